@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. Each row gives the failing case that was
+shown, how serious it is, the fix now in the plan (or why there is none), and
+the testbench run or sign-off check that covers it. Bench runs are named by
+their plusargs (``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A snapshot is handed over with its data held, and ``rst_n`` falls a
+       few nanoseconds later. A synchronous reset of the data registers
+       clears them while the fabric's synchronizer still shows the
+       acknowledge, so firmware reads zeros or a torn word with OKAY.
+     - serious
+     - The data registers of every crossing have no reset, so a started
+       transfer completes with its own data. A side leaving reset starts
+       nothing until it sees its partner's handshake signal low.
+     - ``test=reset_min``: a compute reset in each cycle of a snapshot.
+   * - R2
+     - A commit or status read waits on the compute domain with
+       ``ahb_readyout`` low when ``rst_n`` falls. The bus stalls for the whole
+       reset, or for good if ``clk`` stops.
+     - serious
+     - The slave never waits on the compute domain. Commits and snapshots
+       are posted and complete in a status bit, and reads return fabric-side
+       registers. A request during a compute reset gets ERROR. The compute
+       reset lasts at least three ``hclk`` periods.
+     - ``test=reset_min``, ``test=ahb``.
+   * - R3
+     - Scan flops have no reset pin. After a scan flush of zeros the one-hot
+       level register of the DFE loop holds no level, the AND-OR selections
+       give zero, and every tile decodes garbage.
+     - serious
+     - The loop holds the two selections and one term that loads the warm-up
+       level at reset and at segment start.
+     - The four-state reset simulation, ``test=scan_reset``, and the bench
+       on the netlists from random and all-ones starts (sign-off gatesim).
+   * - R4
+     - Firmware commits a set and ``rst_n`` pulses alone. The compute copy
+       resets and AHB still reads back the committed set. Whether it is
+       sent again depends on the cycle of the pulse.
+     - serious
+     - The compute copy is loaded only by a completed handshake and is
+       reloaded from the committed set after a compute reset. The feeder
+       ignores ``adc_valid`` until the load completes. A fabric reset alone
+       keeps the applied set.
+     - ``test=reset_mid``.
+   * - R5
+     - The top's registers are balanced against the tiles' insertion delay
+       (about 390 ps at SS), which seemed to leave no room for the 612 ps ADC
+       budget and too little for ``fec_data``.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the level's
+       registers, so the insertion delay cancels. The cost is OCV on the
+       clock path that is not shared and the rule that port registers lie
+       within 5% of the period of the mean. The integration notes publish
+       the mean arrival.
+     - Sign-off at the top: ``sdc``, ``slack`` and ``clocks`` at every corner.
+   * - R6
+     - A coefficient change lands between segments n-8 and n. If the set is
+       latched once at a segment's first cycle, the new DFE tap reaches pair
+       254 of segment n-8 in the speculation stage, and its hard bits differ
+       from the model's.
+     - minor
+     - The segment's set travels down the pipeline with it, and each stage
+       switches when the segment's first pair reaches it.
+     - ``test=commit_edge``: commits at each cycle around a segment
+       boundary.
+   * - R7
+     - The SRAM Liberty asks for 50 ps of hold at every corner. A port flop
+       25 um away arrives at about 45 ps at FF, against 58 ps needed, on 264
+       inputs a macro.
+     - minor
+     - Hold-delay cells of the kit (HB*) on every SRAM input, with room
+       beside the pin edge, counted in the tile's area before the outline
+       freezes.
+     - Sign-off hold at FF on the tile.
+
+The review found no fault of ordinary operation in the rates, buffers, word
+alignment, read-back order or loop latencies, and none of size, pins, routing
+tracks, the DFE loop's delay or IR drop against the budgets.
+
+Second review
+-------------
+
+A second reading of the plan found six more cases. They are settled in the
+specification and the reference model as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The fabric raises a commit request and ``rst_n`` falls before the
+       acknowledge rises. The fabric waits for an acknowledge that never
+       came, the compute side waits for the request to fall, and the reload
+       after reset never runs, so the feeder ignores ``adc_valid`` for good.
+     - serious
+     - When the fabric sees the compute domain in reset it drops every
+       request, returns to idle and marks a snapshot in flight as aborted.
+       The reload starts after release.
+     - ``test=races``.
+   * - C2
+     - A fabric reset during the reload after a compute reset loses it.
+       Nothing triggers another, and the feeder discards every beat until
+       firmware commits. The same happens when ``rst_n`` pulses wholly
+       inside a fabric reset.
+     - serious
+     - The compute domain drives a "set loaded" level. The fabric starts a
+       reload whenever it sees that level low with the link idle.
+     - ``test=races``.
+   * - C3
+     - Symbol 0 of a segment needs samples from before word 0. A streaming
+       tile would use the previous segment's samples and a per-segment model
+       zeros, so rare cases decode differently.
+     - serious
+     - Samples before word 0 are zero in every segment, in the RTL and in
+       the model.
+     - Every bench run that compares output words (``test=workload``).
+   * - C4
+     - An asynchronously asserted reset reaches the D pins of synchronously
+       reset registers untimed, so ``fec_valid`` or the ``adc_phase`` bits
+       can go metastable or change apart in mid-traffic.
+     - serious
+     - Both reset synchronizers synchronize assertion as well as release.
+       Their delay is counted in each reset's minimum length.
+     - ``test=reset_mid``; sign-off ``crossings`` and ``constrained``.
+   * - C5
+     - A master released by the same ``hresetn`` writes in the first cycle
+       while the slave's synchronizer still holds it in reset. The write
+       gets a zero-wait OKAY and is lost.
+     - serious
+     - The slave captures address phases during the release delay and holds
+       ``ahb_readyout`` low until the internal reset ends, then completes the
+       transfer.
+     - ``test=ahb``.
+   * - C6
+     - Firmware commits set A and then set B while A's transfer is still
+       running. Whether B is dropped, queued or refused was not defined.
+     - minor
+     - One pending flag. A commit during a transfer sets it, and another
+       transfer of the latest committed set follows. Status shows the commit
+       done only when nothing is active or pending.
+     - ``test=races``.
