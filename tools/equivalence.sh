@@ -1,0 +1,58 @@
+#!/bin/sh
+# equivalence.sh TOP NETLIST STAGES WORK "CLOCKS" "BLACKBOXES" SOURCES...
+set -e
+top=$1 netlist=$2 stages=$3 work=$4 clocks=$5 boxes=$6
+shift 6
+platform=${PLATFORM_DIR:?}/lib/NLDM
+
+# The checker refuses paths through symbolic links and inputs in its own folder.
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work/in"
+mkdir -p "$work/in"
+cp "$netlist" "$work/in/netlist.v"
+cp -r "$stages" "$work/in/stages"
+
+libs=""
+for vt in L R SL; do
+    for group in AO INVBUF OA SIMPLE; do
+        libs="$libs $(ls "$platform"/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz | head -n 1)"
+    done
+    libs="$libs $platform/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib"
+done
+libs="$libs $platform/fakeram7_64x256.lib"
+
+lib_flags=""
+for lib in $libs; do lib_flags="$lib_flags --lib $lib"; done
+box_flags=""
+for box in $boxes; do box_flags="$box_flags --blackbox $box"; done
+${SYNTH_BIN:-gatesyn} ref --top "$top" $lib_flags $box_flags -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
+
+{
+    echo "input_paths:"
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/netlist.v', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
+    printf "liberty_files: ["
+    separator=""
+    for lib in $libs; do printf "%s'%s'" "$separator" "$lib"; separator=", "; done
+    echo "]"
+    echo "mode: replace"
+    echo "golden_x: free"
+    echo "coarse_cells: true"
+    printf "clock: ["
+    separator=""
+    for clock in $clocks; do printf "%s'%s'" "$separator" "$clock"; separator=", "; done
+    echo "]"
+    if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
+        # With several clocks the control rule is off, so glitches and crossings go unchecked here.
+        echo "control_rule: off"
+    fi
+    echo "hints: ['in/stages']"
+    echo "budget_wall_s: 1800"
+} > "$work/job.yaml"
+
+cd "$work"
+${EQUIV_BIN:-eqcheck} --config job.yaml > equivalence.log 2>&1 || { tail -n 5 equivalence.log; exit 1; }
+grep -h "Verdict" equivalence.log
