@@ -1,0 +1,20 @@
+# ASAP7 timing views for one corner (SS unless CORNER says otherwise)
+
+set platform $::env(PLATFORM_DIR)
+set corner SS
+if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+}
+
+foreach vt {R L SL} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz]] 0]
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+
+# Cells kept out of repair
+# The thin xp cells crowd pin access and DFFHQx4 has no scan twin. The HB delay cells are barred
+# too, since setup and electrical repair would take them for buffers. Hold repair frees them.
+set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*}

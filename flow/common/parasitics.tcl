@@ -1,0 +1,3 @@
+# Wire values for estimates
+
+source $platform/setRC.tcl

@@ -1,0 +1,26 @@
+# rxdsp_tile global placement and scan stitching
+
+source $::env(FLOW_SETTINGS)
+source flow/common/kit.tcl
+read_db $::env(IN_DB)
+read_sdc constraints/rxdsp_tile.sdc
+source flow/common/parasitics.tcl
+source flow/common/scan.tcl
+
+global_placement -timing_driven -density $place_density
+
+# Scan chains
+# The tile has one clock, so its scan flops are cut into chains by location alone.
+set block [ord::get_db_block]
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+}
+set chain 0
+foreach order [scan_chain_order $flops $scan_chains $scan_row_height] {
+    stitch_scan_chain $order scan_in\[$chain\] scan_out\[$chain\]
+    puts "scan chain $chain: [llength $order] flops"
+    incr chain
+}
+
+write_db $::env(OUT_DB)

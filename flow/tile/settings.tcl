@@ -1,0 +1,45 @@
+# rxdsp_tile layout settings
+
+# Floorplan
+set utilization 0.60
+set aspect_ratio 1.2
+set core_margin 1.08
+set site asap7sc7p5t
+set input_sram u_input.u_sram.*
+set output_sram u_output.u_sram.*
+set macro_halo 2.16
+set east_corner_below 96.0
+set hold_cell HB2xp67_ASAP7_75t_R
+set hold_cells_per_pin 2
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set clock_port clk
+set north_pins {rd_en rd_addr* rd_data* seg_done done_half}
+set south_pins {rst scan_en test_mode scan_in* scan_out* wr_* seg_start seg_half coef_* corr_*}
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 10.8
+set m6_offset 1.5
+
+# Placement
+set place_density 0.68
+set scan_enable scan_en
+set scan_skip {}
+set scan_chains 4
+set scan_row_height 2.16

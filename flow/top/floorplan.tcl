@@ -1,0 +1,93 @@
+# rxdsp floorplan: outline, tiles, taps and pins
+
+source $::env(FLOW_SETTINGS)
+source flow/common/lef.tcl
+read_lef $::env(VIEWS)/rxdsp_tile.lef
+source flow/common/kit.tcl
+read_liberty $::env(VIEWS)/rxdsp_tile_$corner.lib
+read_verilog $::env(NETLIST)
+link_design rxdsp
+read_sdc constraints/rxdsp.sdc
+source flow/common/parasitics.tcl
+source flow/common/scan.tcl
+
+# Scan flops
+set swapped [swap_scan_flops $scan_enable $scan_skip]
+puts "scan flops: $swapped"
+
+# Grid steps
+# Tiles go on a step that is both a site and an M5 track, so that their pins meet the top's tracks.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+    if {[set found [$lib findSite $site]] ne "NULL"} { set site_object $found }
+}
+set site_width [expr {[$site_object getWidth] / double($dbu)}]
+set row_height [expr {[$site_object getHeight] / double($dbu)}]
+set track [expr {[[[$block getTech] findLayer M5] getPitch] / double($dbu)}]
+proc gcd {a b} {
+    while {$b} { lassign [list $b [expr {$a % $b}]] a b }
+    return $a
+}
+set site_nm [expr {round($site_width * 1000)}]
+set track_nm [expr {round($track * 1000)}]
+set column_step [expr {$site_nm * $track_nm / [gcd $site_nm $track_nm] / 1000.0}]
+
+# Outline
+# The core holds the south strip, two rows of tiles with a channel between them and the north
+# strip. The die is twice as wide as it is high.
+set tile [[ord::get_db] findMaster $tile_master]
+set tile_width [expr {[$tile getWidth] / double($dbu)}]
+set tile_height [expr {[$tile getHeight] / double($dbu)}]
+set channel_x [expr {floor($channel / $column_step) * $column_step}]
+set channel_y [expr {floor($channel / $row_height) * $row_height}]
+set south_rows [expr {round($south_strip / $row_height)}]
+set north_rows [expr {round($north_strip / $row_height)}]
+set core_rows [expr {$south_rows + $north_rows + round((2 * $tile_height + $channel_y) / $row_height)}]
+set core_height [expr {$core_rows * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set core_sites [expr {round(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width)}]
+set core_width [expr {$core_sites * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+    -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# Tiles
+set row_width [expr {4 * $tile_width + 3 * $channel_x}]
+set x0 [expr {round(($die_width - $row_width) / 2.0 / $column_step) * $column_step}]
+set y0 [expr {$core_margin + $south_rows * $row_height}]
+set y $y0
+foreach row $tile_rows {
+    set x $x0
+    foreach name $row {
+        set inst [$block findInst $name]
+        $inst setOrient R0
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus FIRM
+        puts [format "%s at %.3f %.3f R0" $name $x $y]
+        set x [expr {$x + $tile_width + $channel_x}]
+    }
+    set y [expr {$y + $tile_height + $channel_y}]
+}
+puts [format "die %.3f x %.3f um, channels %.3f and %.3f um, strips %.2f and %.2f um" $die_width $die_height \
+    $channel_x $channel_y [expr {$south_rows * $row_height}] [expr {$north_rows * $row_height}]]
+
+# Taps
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+    -halo_width_x $tile_halo -halo_width_y $tile_halo -tap_prefix TAP_ -endcap_prefix ENDCAP_
+
+# Pins
+foreach {side patterns} [list bottom $south_pins top $north_pins left $west_pins right $east_pins] {
+    set_io_pin_constraint -pin_names [lmap port [get_ports $patterns] {get_name $port}] -region $side:*
+}
+set x [expr {$die_width / 2.0}]
+foreach name $south_centre_pins {
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + 1.0}]
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+write_db $::env(OUT_DB)

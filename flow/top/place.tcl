@@ -1,0 +1,29 @@
+# rxdsp electrical and setup repair, detailed placement and placed timing
+
+source $::env(FLOW_SETTINGS)
+source flow/common/kit.tcl
+read_liberty $::env(VIEWS)/rxdsp_tile_$corner.lib
+read_db $::env(IN_DB)
+read_sdc constraints/rxdsp.sdc
+source flow/common/parasitics.tcl
+source flow/common/reports.tcl
+
+# Options that the place-and-route tool needs beyond OpenROAD's, from its make include
+set repair_design_options {}
+if {[info exists ::env(REPAIR_DESIGN_OPTIONS)]} {
+    set repair_design_options $::env(REPAIR_DESIGN_OPTIONS)
+}
+
+estimate_parasitics -placement
+repair_design {*}$repair_design_options
+repair_timing -setup
+detailed_placement
+global_connect
+check_placement
+
+# Reports
+report_placed_timing $::env(REPORTS)
+
+write_db $::env(OUT_DB)
+write_def [file rootname $::env(OUT_DB)].def
+write_verilog [file rootname $::env(OUT_DB)].v
