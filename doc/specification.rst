@@ -300,13 +300,15 @@ handshake signal low.
 AHB during a fabric reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``hresetn`` is low the slave ignores the bus and drives
-``ahb_readyout`` high and ``ahb_resp`` low. In the two ``hclk`` cycles after
-``hresetn`` rises the internal reset is still active, but the slave captures
-an address phase all the same. It holds ``ahb_readyout`` low in that
-transfer's data phase until the internal reset has ended, and then completes
-it normally. A transfer in the first cycle after a reset is therefore never
-lost.
+The slave captures an address phase whenever the bus offers one, whether
+or not the fabric's internal reset is active, because the capture register
+needs no reset. A master drives IDLE while ``hresetn`` is low, so in practice
+this matters in the two ``hclk`` cycles after ``hresetn`` rises, while the
+internal reset is still active. A transfer captured then waits with
+``ahb_readyout`` low until the internal reset has ended, and then completes
+normally. A transfer in the first cycle after a reset is therefore never lost,
+and no logic reads the raw ``hresetn``. While the internal reset is active and
+no transfer waits, ``ahb_readyout`` is high and ``ahb_resp`` low.
 
 Modes
 -----

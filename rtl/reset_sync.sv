@@ -16,6 +16,28 @@ module reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst = test_mode ? ~rst_in_n : stage2;
+  // Test-mode bypass
+  // The bypass is built from kit cells so that synthesis cannot add a
+  // consensus term that lets the raw reset past test_mode = 0.
+  logic test_mode_n;
+  logic rst_pin;
+
+  INVx1_ASAP7_75t_R u_test_inv (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  INVx1_ASAP7_75t_R u_pin_inv (
+    .A(rst_in_n),
+    .Y(rst_pin)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_pin),
+    .B1(test_mode_n),
+    .B2(stage2),
+    .Y(rst)
+  );
 
 endmodule

@@ -10,7 +10,6 @@ module top_regs
 (
   input  logic hclk,
   input  logic hrst,
-  input  logic hresetn,
   input  logic scan_en,
   // bus
   input  logic ahb_sel,
@@ -108,9 +107,10 @@ module top_regs
   logic held_error;
   logic held_wait;
 
-  // While the internal reset is active only the raw reset input tells the
-  // release cycles apart, so an address phase there is taken on hresetn.
-  assign capture = ahb_sel & ahb_transfer & ahb_ready & ahb_readyout & (~hrst | hresetn);
+  // An address phase is taken during the internal reset too, so that a
+  // transfer in the release cycles waits instead of being lost. The master
+  // drives IDLE while hresetn is low.
+  assign capture = ahb_sel & ahb_transfer & ahb_ready & ahb_readyout;
   assign live_error = access_error(ahb_addr, ahb_size, ahb_write);
   assign live_wait = ahb_write & is_request(ahb_addr[7:2]) & cmp_reset;
   assign held_error = access_error(phase_addr, phase_size, phase_write);
@@ -121,7 +121,7 @@ module top_regs
     read_load = 1'b0;
     read_held = 1'b0;
     if (hrst) begin
-      if (capture || (state == BUS_WAIT_RESET && hresetn)) begin
+      if (capture || (state == BUS_WAIT_RESET)) begin
         state_next = BUS_WAIT_RESET;
       end
     end else begin
