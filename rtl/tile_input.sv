@@ -149,9 +149,9 @@ module tile_input
   end
 
   // A segment starts only after the last one's words are all read
-  a_start_idle: assert property (@(posedge clk) disable iff (rst) (!seg_start || !rd_act));
+  a_start_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) (!seg_start || !rd_act));
   // The feed never reaches a word that is not in its buffer yet
-  a_no_starve: assert property (@(posedge clk) disable iff (rst)
+  a_no_starve: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (!(fd_vld && (fd_c[2:0] == 3'd0)) || ((occ != 2'd0) && !(rdv && (rdv_slot == rslot)))));
 
 endmodule

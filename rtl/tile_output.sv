@@ -160,7 +160,7 @@ module tile_output
   assign done_half = head_half;
 
   // The write buffer never overflows
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (!push || !wb_vld[wb_tail] || (pop && (wb_head == wb_tail))));
 
 endmodule
