@@ -22,7 +22,7 @@ sim_verdict = awk '/BENCH FAIL/ {failed = 1} !/^- / && !/^FIGURE / && NF {last =
 SIM_START_RUNS ?= resets:6 crossings:7 scan:8
 SIM_STARTS ?= random:1 random:2 random:3 1
 
-.PHONY: bench bench-verilator bench-starts xcheck sim-clean
+.PHONY: bench bench-verilator bench-starts xcheck scan-shift scan-shift-tile scan-shift-top scan-shift-cut sim-clean
 
 $(SIM_DIR):
 	mkdir -p $@
@@ -73,6 +73,49 @@ xcheck: $(SIM_DIR)/sim.f
 	  --top rxdsp_xcheck_tb > $$log 2>&1; code=$$?; \
 	if [ $$code -eq 0 ] && grep -q '^XCHECK PASS' $$log && ! grep -q 'XCHECK FAIL' $$log; then grep '^XCHECK PASS' $$log; \
 	else echo "FAIL xcheck (exit $$code): $$(grep -m1 'XCHECK FAIL' $$log || tail -n 1 $$log)"; exit 1; fi
+
+# Scan shift through the routed netlists, from X, with the kit's cell models
+SCAN_DIR ?= $(SIM_DIR)/scan
+SCAN_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_CELLS = $(sort $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*.v)) $(SCAN_CELL_DIR)/empty.v
+SCAN_MODELS := models/fakeram7_64x256.sv models/ICGx2_ASAP7_75t_R.sv
+SCAN_BENCH := tests/scan/scan_shift_tb.sv
+SCAN_TILE_NETLIST ?= build/rxdsp_tile/final.v
+SCAN_TOP_NETLIST ?= build/rxdsp/final.v
+
+# $(1) folder, $(2) module, $(3) netlist, $(4) netlists of the blocks inside, $(5) testbench top.
+# The kit's models come in as libraries, so that the project's own models of the
+# SRAM and the clock gate stand where both define a cell.
+scan_shift = ( mkdir -p $(1) && \
+	for file in $(3) $(4) $(SCAN_CELLS) $(SCAN_MODELS); do \
+	  test -f $$file || { echo "FAIL scan shift $(2): $$file not found"; exit 1; }; done && \
+	python3 scripts/scan_chains.py --netlist $(3) $(addprefix --block ,$(4)) --top $(2) \
+	  --cells $(SCAN_CELLS) --models $(SCAN_MODELS) --out $(1) > $(1)/chains.log 2>&1 \
+	  || { echo "FAIL scan shift $(2): $$(tail -n 1 $(1)/chains.log)"; exit 1; }; \
+	timeout $(SIM_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify \
+	  -f $(1)/chains.f $(SCAN_BENCH) $(3) $(4) $(SCAN_MODELS) $(1)/cells.v $(addprefix -v ,$(SCAN_CELLS)) \
+	  --top $(5) > $(1)/sim.log 2>&1; code=$$?; \
+	if [ $$code -eq 0 ] && grep -q '^SCAN SHIFT PASS' $(1)/sim.log && ! grep -q 'SCAN SHIFT FAIL' $(1)/sim.log; then \
+	  echo "PASS scan shift $(2): $$(grep -m1 '^SCAN SHIFT PASS' $(1)/sim.log | cut -d: -f2-)"; \
+	else echo "FAIL scan shift $(2) (exit $$code): $$(grep -m1 '^chain ' $(1)/sim.log || tail -n 1 $(1)/sim.log)"; exit 1; fi )
+
+scan-shift: scan-shift-tile scan-shift-top
+
+scan-shift-tile:
+	@$(call scan_shift,$(SCAN_DIR)/tile,rxdsp_tile,$(SCAN_TILE_NETLIST),,scan_shift_tile_tb)
+
+scan-shift-top:
+	@$(call scan_shift,$(SCAN_DIR)/top,rxdsp,$(SCAN_TOP_NETLIST),$(SCAN_TILE_NETLIST),scan_shift_top_tb)
+
+# The check must fail on a tile with a flop cut off its chain, by wire and by scan enable
+scan-shift-cut:
+	@for pin in SI SE; do \
+	  mkdir -p $(SCAN_DIR)/cut_$$pin && \
+	  python3 tests/scan/cut_chain.py $(SCAN_TILE_NETLIST) $(SCAN_DIR)/cut_$$pin/final.v --pin $$pin || exit 1; \
+	  if $(call scan_shift,$(SCAN_DIR)/cut_$$pin,rxdsp_tile,$(SCAN_DIR)/cut_$$pin/final.v,,scan_shift_tile_tb); then \
+	    echo "FAIL scan shift: a chain cut at $$pin passed"; exit 1; \
+	  else echo "PASS scan shift: the chain cut at $$pin was caught"; fi; \
+	done
 
 sim-clean:
 	rm -rf $(SIM_DIR)/verilator $(SIM_DIR)/sim.f $(SIM_DIR)/*.log
