@@ -1,8 +1,12 @@
 #!/bin/sh
 # equivalence.sh TOP NETLIST STAGES WORK "CLOCKS" "BLACKBOXES" SOURCES...
+# EQUIV_CONSTANTS ("scan_en=0") holds inputs, and EQUIV_REMOVED names outputs that only the netlist
+# drives, such as stitched scan outputs; both copies lose them.
 set -e
 top=$1 netlist=$2 stages=$3 work=$4 clocks=$5 boxes=$6
 shift 6
+constants=${EQUIV_CONSTANTS:-}
+removed=${EQUIV_REMOVED:-}
 platform=${PLATFORM_DIR:?}/lib/NLDM
 
 # The checker refuses paths through symbolic links and inputs in its own folder.
@@ -10,7 +14,11 @@ mkdir -p "$work"
 work=$(realpath "$work")
 rm -rf "$work/in"
 mkdir -p "$work/in"
-cp "$netlist" "$work/in/netlist.v"
+if [ -n "$removed" ]; then
+    ${PYTHON:-python3} scripts/drop_outputs.py "$netlist" "$work/in/netlist.v" "$top" $removed
+else
+    cp "$netlist" "$work/in/netlist.v"
+fi
 cp -r "$stages" "$work/in/stages"
 
 libs=""
@@ -26,6 +34,7 @@ lib_flags=""
 for lib in $libs; do lib_flags="$lib_flags --lib $lib"; done
 box_flags=""
 for box in $boxes; do box_flags="$box_flags --blackbox $box"; done
+for port in $removed; do box_flags="$box_flags --remove-port $port"; done
 ${SYNTH_BIN:-gatesyn} ref --top "$top" $lib_flags $box_flags -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 
 {
@@ -49,7 +58,19 @@ ${SYNTH_BIN:-gatesyn} ref --top "$top" $lib_flags $box_flags -o "$work/in/ref.v"
         # With several clocks the control rule is off, so glitches and crossings go unchecked here.
         echo "control_rule: off"
     fi
+    if [ -n "$constants" ]; then
+        printf "constants: {"
+        separator=""
+        for constant in $constants; do
+            printf "%s%s: %s" "$separator" "${constant%%=*}" "${constant#*=}"
+            separator=", "
+        done
+        echo "}"
+    fi
     echo "hints: ['in/stages']"
+    if [ -n "${EQUIV_THREADS:-}" ]; then
+        echo "threads: $EQUIV_THREADS"
+    fi
     echo "budget_wall_s: 1800"
 } > "$work/job.yaml"
 

@@ -14,14 +14,23 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_REPORTS='$(3)' SYNTH_SDC='$
 
 # $(call layout,SCRIPT,LOG); the stage's settings arrive in the environment.
 # -case_ports lets repair buffer scan_en and test_mode, which case analysis holds.
+# LAYOUT_OPTIONS holds the options of later stages that go beyond OpenROAD's.
 REPAIR_DESIGN_OPTIONS ?= -case_ports
-layout = PLATFORM_DIR='$(PLATFORM_DIR)' REPAIR_DESIGN_OPTIONS='$(REPAIR_DESIGN_OPTIONS)' $(PNR_BIN) -threads $(THREADS) -no_splash -exit \
+LAYOUT_OPTIONS ?= tools/layout_options.tcl
+# TOP_LAYOUT_OPTIONS holds the commands and options beyond OpenROAD's that the top's stages use.
+TOP_LAYOUT_OPTIONS ?= tools/top_layout_options.tcl
+layout = PLATFORM_DIR='$(PLATFORM_DIR)' REPAIR_DESIGN_OPTIONS='$(REPAIR_DESIGN_OPTIONS)' LAYOUT_OPTIONS='$(LAYOUT_OPTIONS)' $(PNR_BIN) -threads $(THREADS) -no_splash -exit \
 	-log $(2) $(1) > /dev/null 2>&1 \
 	|| { tail -n 30 $(2); exit 1; }
 
 # $(call equivalence,TOP,NETLIST,STAGES,WORK,CLOCKS,BLACKBOXES,SOURCES)
 equivalence = SYNTH_BIN=$(SYNTH_BIN) EQUIV_BIN=$(EQUIV_BIN) PLATFORM_DIR='$(PLATFORM_DIR)' \
 	sh tools/equivalence.sh $(1) $(2) $(3) $(4) '$(5)' '$(6)' $(7)
+
+# $(call equivalence_held,TOP,NETLIST,STAGES,WORK,CLOCKS,CONSTANTS,REMOVED_OUTPUTS,SOURCES)
+# for a netlist with inserted test logic: the constants hold it off, and its extra outputs are dropped.
+equivalence_held = EQUIV_CONSTANTS='$(6)' EQUIV_REMOVED='$(7)' EQUIV_THREADS=$(THREADS) SYNTH_BIN=$(SYNTH_BIN) EQUIV_BIN=$(EQUIV_BIN) \
+	PLATFORM_DIR='$(PLATFORM_DIR)' sh tools/equivalence.sh $(1) $(2) $(3) $(4) '$(5)' '' $(8)
 
 # $(call layout_check,SCRIPT,LOG,VARIABLES): the script's own lines ("check:") are shown
 layout_check = ($(3) PLATFORM_DIR='$(PLATFORM_DIR)' $(PNR_BIN) -threads 1 -no_splash -exit -log $(2) $(1) > /dev/null 2>&1; \
