@@ -7,6 +7,7 @@ BUILD := build
 TILE_DIR := $(BUILD)/rxdsp_tile
 TOP_DIR := $(BUILD)/rxdsp
 PYTHON ?= python3
+KLAYOUT ?= klayout
 STAMP = @$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
 PACKAGE := rtl/rxdsp_pkg.sv
@@ -17,9 +18,9 @@ COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 .PHONY: all synth synth-tile synth-top floorplan floorplan-tile floorplan-top global-place-tile global-place-top \
 	place place-tile \
-	place-top abstract-tile equiv equiv-tile equiv-top checks check-tile check-top check-slvt check-cases ci-flow clean-flow FORCE
+	place-top cts-top post-cts-top global-route-top route-top final-top flat-timing signoff-top-quick cts-tile hold-tile global-route-tile route-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile checks check-tile check-top check-slvt check-cases ci-flow clean-flow FORCE
 
-all: place
+all: place final-tile final-top flat-timing
 
 synth: synth-tile synth-top
 floorplan: floorplan-tile floorplan-top
@@ -50,6 +51,13 @@ equiv-tile: $(TILE_DIR)/synth.v
 equiv-top: $(TOP_DIR)/synth.v
 	$(call equivalence,rxdsp,$<,$(TOP_DIR)/synth/stages,$(TOP_DIR)/equiv,clk hclk,rxdsp_tile,$(TOP_RTL))
 
+# Equivalence of the tile after global placement and of the final tile, with the scan chains
+# stitched: scan_en holds them off and the scan outputs, tied low in the RTL, are left out.
+ci-equiv: $(TILE_DIR)/global_place.v
+	$(call equivalence_held,rxdsp_tile,$<,$(TILE_DIR)/synth/stages,$(TILE_DIR)/equiv_place,clk,scan_en=0,scan_out,$(TILE_RTL))
+equiv-final-tile: $(TILE_DIR)/final.v
+	$(call equivalence_held,rxdsp_tile,$<,$(TILE_DIR)/synth/stages,$(TILE_DIR)/equiv_final,clk,scan_en=0,scan_out,$(TILE_RTL))
+
 # Tile layout
 TILE_ENV = FLOW_SETTINGS=flow/tile/settings.tcl REPORTS=$(TILE_DIR)/reports
 floorplan-tile: $(TILE_DIR)/floorplan.odb $(TILE_DIR)/pdn.odb
@@ -74,6 +82,8 @@ $(TILE_DIR)/global_place.stamp: $(TILE_DIR)/pdn.odb flow/tile/global_place.tcl f
 $(TILE_DIR)/global_place.odb: $(TILE_DIR)/global_place.stamp
 	$(TILE_ENV) IN_DB=$(TILE_DIR)/pdn.odb OUT_DB=$@ $(call layout,flow/tile/global_place.tcl,$(TILE_DIR)/global_place.log)
 
+$(TILE_DIR)/global_place.v $(TILE_DIR)/global_place.def: $(TILE_DIR)/global_place.odb ;
+
 $(TILE_DIR)/place.stamp: $(TILE_DIR)/global_place.odb flow/tile/place.tcl flow/tile/settings.tcl $(COMMON) \
 		constraints/rxdsp_tile.sdc FORCE
 	$(STAMP)
@@ -81,29 +91,88 @@ $(TILE_DIR)/place.odb: $(TILE_DIR)/place.stamp
 	$(TILE_ENV) IN_DB=$(TILE_DIR)/global_place.odb OUT_DB=$@ $(call layout,flow/tile/place.tcl,$(TILE_DIR)/place.log)
 	@cat $(TILE_DIR)/reports/place_timing.txt
 
-# Tile views for the top, one corner a session
+# Tile back end: clock tree, hold, routes, fill and streaming
+cts-tile: $(TILE_DIR)/cts.odb
+hold-tile: $(TILE_DIR)/hold.odb
+global-route-tile: $(TILE_DIR)/global_route.odb
+route-tile: $(TILE_DIR)/detail_route.odb
+final-tile: $(TILE_DIR)/final.gds
+
+$(TILE_DIR)/cts.stamp: $(TILE_DIR)/place.odb flow/tile/cts.tcl flow/tile/settings.tcl $(COMMON) $(LAYOUT_OPTIONS) \
+		constraints/rxdsp_tile.sdc FORCE
+	$(STAMP)
+$(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.stamp
+	$(TILE_ENV) IN_DB=$(TILE_DIR)/place.odb OUT_DB=$@ $(call layout,flow/tile/cts.tcl,$(TILE_DIR)/cts.log)
+	@cat $(TILE_DIR)/reports/cts_timing.txt
+
+$(TILE_DIR)/hold.stamp: $(TILE_DIR)/cts.odb flow/tile/hold.tcl flow/tile/settings.tcl $(COMMON) constraints/rxdsp_tile.sdc \
+		FORCE
+	$(STAMP)
+$(TILE_DIR)/hold.odb: $(TILE_DIR)/hold.stamp
+	$(TILE_ENV) IN_DB=$(TILE_DIR)/cts.odb OUT_DB=$@ $(call layout,flow/tile/hold.tcl,$(TILE_DIR)/hold.log)
+	@cat $(TILE_DIR)/reports/hold_timing.txt
+
+$(TILE_DIR)/global_route.stamp: $(TILE_DIR)/hold.odb flow/tile/global_route.tcl flow/tile/settings.tcl $(COMMON) \
+		constraints/rxdsp_tile.sdc FORCE
+	$(STAMP)
+$(TILE_DIR)/global_route.odb: $(TILE_DIR)/global_route.stamp
+	$(TILE_ENV) IN_DB=$(TILE_DIR)/hold.odb OUT_DB=$@ $(call layout,flow/tile/global_route.tcl,$(TILE_DIR)/global_route.log)
+	@cat $(TILE_DIR)/reports/global_route_timing.txt
+
+$(TILE_DIR)/detail_route.stamp: $(TILE_DIR)/global_route.odb flow/tile/detail_route.tcl flow/tile/settings.tcl $(COMMON) \
+		constraints/rxdsp_tile.sdc FORCE
+	$(STAMP)
+$(TILE_DIR)/detail_route.odb: $(TILE_DIR)/detail_route.stamp
+	$(TILE_ENV) IN_DB=$(TILE_DIR)/global_route.odb OUT_DB=$@ $(call layout,flow/tile/detail_route.tcl,$(TILE_DIR)/detail_route.log)
+	@grep -h "Number of violations" $(TILE_DIR)/detail_route.log | tail -n 1
+
+$(TILE_DIR)/final.stamp: $(TILE_DIR)/detail_route.odb flow/tile/finish.tcl flow/tile/settings.tcl $(COMMON) \
+		constraints/rxdsp_tile.sdc FORCE
+	$(STAMP)
+$(TILE_DIR)/final.odb: $(TILE_DIR)/final.stamp
+	$(TILE_ENV) IN_DB=$(TILE_DIR)/detail_route.odb OUT_DB=$@ $(call layout,flow/tile/finish.tcl,$(TILE_DIR)/final.log)
+	@cat $(TILE_DIR)/reports/final_timing.txt
+$(TILE_DIR)/final.def $(TILE_DIR)/final.v: $(TILE_DIR)/final.odb ;
+
+# The kit has no layout of the SRAM, so the stream gets one drawn from its LEF pins.
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+$(TILE_DIR)/gds.stamp: $(TILE_DIR)/final.def scripts/gds_merge.py $(SRAM_LEF) FORCE
+	$(STAMP)
+$(TILE_DIR)/final.gds: $(TILE_DIR)/gds.stamp
+	@mkdir -p $(TILE_DIR)/macros
+	$(KLAYOUT) -zz -r scripts/gds_merge.py -rd design=$(TILE_DIR)/final.def -rd top=rxdsp_tile -rd out=$@ \
+		-rd platform=$(PLATFORM_DIR) -rd macros=$(SRAM_LEF) -rd macro_gds=$(TILE_DIR)/macros > $(TILE_DIR)/gds.log 2>&1 \
+		|| { tail -n 20 $(TILE_DIR)/gds.log; exit 1; }
+	@tail -n 1 $(TILE_DIR)/gds.log
+
+# Tile views for the top, one corner a session. They come from the routed tile; abstract-tile
+# writes them from placement for a top that starts before the tile is routed.
 CORNERS := SS TT FF
 TILE_VIEWS := $(TILE_DIR)/views
-abstract-tile: $(TILE_VIEWS)/rxdsp_tile.lef
+TILE_VIEW_DB ?= $(TILE_DIR)/final.odb
+views-tile: $(TILE_VIEWS)/rxdsp_tile.lef
+abstract-tile:
+	$(MAKE) views-tile TILE_VIEW_DB=$(TILE_DIR)/place.odb
 
-$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/place.odb flow/tile/abstract.tcl constraints/rxdsp_tile.sdc $(COMMON) FORCE
+$(TILE_DIR)/abstract.stamp: $(TILE_VIEW_DB) flow/tile/abstract.tcl flow/tile/settings.tcl constraints/rxdsp_tile.sdc \
+		$(COMMON) FORCE
 	$(STAMP)
 $(TILE_VIEWS)/rxdsp_tile.lef: $(TILE_DIR)/abstract.stamp
 	@mkdir -p $(TILE_VIEWS)
 	@for corner in $(CORNERS); do \
-		echo "tile views at $$corner"; \
-		CORNER=$$corner VIEWS=$(TILE_VIEWS) IN_DB=$(TILE_DIR)/place.odb $(TILE_ENV) \
+		echo "tile views at $$corner from $(TILE_VIEW_DB)"; \
+		CORNER=$$corner VIEWS=$(TILE_VIEWS) IN_DB=$(TILE_VIEW_DB) $(TILE_ENV) \
 		$(call layout,flow/tile/abstract.tcl,$(TILE_DIR)/abstract_$$corner.log) || exit 1; \
 	done
 
 # Top layout
-TOP_ENV = FLOW_SETTINGS=flow/top/settings.tcl REPORTS=$(TOP_DIR)/reports VIEWS=$(TILE_VIEWS)
+TOP_ENV = FLOW_SETTINGS=flow/top/settings.tcl REPORTS=$(TOP_DIR)/reports VIEWS=$(TILE_VIEWS) TOP_OPTIONS=$(TOP_LAYOUT_OPTIONS)
 floorplan-top: $(TOP_DIR)/floorplan.odb $(TOP_DIR)/pdn.odb
 global-place-top: $(TOP_DIR)/global_place.odb
 place-top: $(TOP_DIR)/place.odb
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(TILE_VIEWS)/rxdsp_tile.lef flow/top/floorplan.tcl flow/top/settings.tcl \
-		$(COMMON) constraints/rxdsp.sdc FORCE
+		flow/top/channels.tcl $(COMMON) constraints/rxdsp.sdc FORCE
 	$(STAMP)
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	@mkdir -p $(TOP_DIR)/reports
@@ -126,6 +195,89 @@ $(TOP_DIR)/place.stamp: $(TOP_DIR)/global_place.odb flow/top/place.tcl flow/top/
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 	$(TOP_ENV) IN_DB=$(TOP_DIR)/global_place.odb OUT_DB=$@ $(call layout,flow/top/place.tcl,$(TOP_DIR)/place.log)
 	@cat $(TOP_DIR)/reports/place_timing.txt
+
+# Top back end: clock trees, repair, routes, fill and streaming. Each stage also reads the
+# tiles' timing views, so a new routed tile redoes them.
+TOP_HELPERS := flow/top/settings.tcl flow/top/corners.tcl flow/top/clock.tcl flow/top/reports.tcl $(COMMON) \
+	$(TOP_LAYOUT_OPTIONS) \
+	constraints/rxdsp.sdc $(TILE_VIEWS)/rxdsp_tile_SS.lib $(TILE_VIEWS)/rxdsp_tile_FF.lib
+$(TILE_VIEWS)/rxdsp_tile_SS.lib $(TILE_VIEWS)/rxdsp_tile_TT.lib $(TILE_VIEWS)/rxdsp_tile_FF.lib: $(TILE_VIEWS)/rxdsp_tile.lef ;
+
+cts-top: $(TOP_DIR)/cts.odb
+post-cts-top: $(TOP_DIR)/post_cts.odb
+global-route-top: $(TOP_DIR)/global_route.odb
+route-top: $(TOP_DIR)/route.odb
+final-top: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb flow/top/cts.tcl $(TOP_HELPERS) FORCE
+	$(STAMP)
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
+	$(TOP_ENV) IN_DB=$(TOP_DIR)/place.odb OUT_DB=$@ $(call layout,flow/top/cts.tcl,$(TOP_DIR)/cts.log)
+	@cat $(TOP_DIR)/reports/cts_clock.txt
+
+$(TOP_DIR)/post_cts.stamp: $(TOP_DIR)/cts.odb flow/top/post_cts.tcl $(TOP_HELPERS) FORCE
+	$(STAMP)
+$(TOP_DIR)/post_cts.odb: $(TOP_DIR)/post_cts.stamp
+	$(TOP_ENV) IN_DB=$(TOP_DIR)/cts.odb OUT_DB=$@ $(call layout,flow/top/post_cts.tcl,$(TOP_DIR)/post_cts.log)
+	@cat $(TOP_DIR)/reports/post_cts_timing.txt
+
+$(TOP_DIR)/global_route.stamp: $(TOP_DIR)/post_cts.odb flow/top/global_route.tcl $(TOP_HELPERS) FORCE
+	$(STAMP)
+$(TOP_DIR)/global_route.odb: $(TOP_DIR)/global_route.stamp
+	$(TOP_ENV) IN_DB=$(TOP_DIR)/post_cts.odb OUT_DB=$@ $(call layout,flow/top/global_route.tcl,$(TOP_DIR)/global_route.log)
+	@cat $(TOP_DIR)/reports/global_route_timing.txt
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/global_route.odb flow/top/route.tcl $(TOP_HELPERS) FORCE
+	$(STAMP)
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
+	$(TOP_ENV) IN_DB=$(TOP_DIR)/global_route.odb OUT_DB=$@ $(call layout,flow/top/route.tcl,$(TOP_DIR)/route.log)
+	@cat $(TOP_DIR)/reports/route_timing.txt
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb flow/top/final.tcl $(TOP_HELPERS) FORCE
+	$(STAMP)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
+	$(TOP_ENV) IN_DB=$(TOP_DIR)/route.odb OUT_DB=$@ $(call layout,flow/top/final.tcl,$(TOP_DIR)/final.log)
+	@cat $(TOP_DIR)/reports/final_timing.txt
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
+
+# The top's stream takes the kit's cells and the routed tile's own stream.
+KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.def scripts/merge_gds.py $(TILE_DIR)/final.gds $(TILE_VIEWS)/rxdsp_tile.lef FORCE
+	$(STAMP)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
+	$(PYTHON) scripts/merge_gds.py $(TOP_DIR)/final.def $@ --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(KIT_LEF) $(SRAM_LEF) $(TILE_VIEWS)/rxdsp_tile.lef --cells $(KIT_GDS) --blocks $(TILE_DIR)/final.gds \
+		--empty fakeram7_64x256 > $(TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }
+	@tail -n 1 $(TOP_DIR)/gds.log
+
+# Flat timing across the hierarchy: the top and every tile from their final netlists and
+# extracted wires, both modes, SS and FF.
+FLAT_DIR := $(TOP_DIR)/flat
+flat-timing: $(FLAT_DIR)/flat_timing.txt
+
+$(FLAT_DIR)/tile_spef.stamp: $(TILE_DIR)/final.odb scripts/extract_spef.tcl FORCE
+	$(STAMP)
+$(FLAT_DIR)/rxdsp_tile.spef: $(FLAT_DIR)/tile_spef.stamp
+	@mkdir -p $(FLAT_DIR)
+	IN_DB=$(TILE_DIR)/final.odb OUT_SPEF=$@ $(call layout,scripts/extract_spef.tcl,$(FLAT_DIR)/extract_tile.log)
+
+$(FLAT_DIR)/flat.stamp: scripts/flat_timing.tcl $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TILE_DIR)/final.v \
+		$(FLAT_DIR)/rxdsp_tile.spef constraints/rxdsp.sdc flow/top/settings.tcl $(COMMON) FORCE
+	$(STAMP)
+$(FLAT_DIR)/flat_timing.txt: $(FLAT_DIR)/flat.stamp
+	@mkdir -p $(FLAT_DIR)
+	@for mode in func shift; do \
+		SIGNOFF_MODE=$$mode TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final.spef \
+		TILE_NETLIST=$(TILE_DIR)/final.v TILE_SPEF=$(FLAT_DIR)/rxdsp_tile.spef OUT=$(FLAT_DIR)/flat_$$mode.txt \
+		$(call layout,scripts/flat_timing.tcl,$(FLAT_DIR)/flat_$$mode.log) || exit 1; \
+	done
+	cat $(FLAT_DIR)/flat_func.txt $(FLAT_DIR)/flat_shift.txt > $@
+	@cat $@
+
+# Sign-off of the slack, limits and clocks alone, between layouts
+signoff-top-quick: $(TOP_DIR)/final.gds
+	signoff run signoff/rxdsp.toml --only slack,electrical,clocks --out $(TOP_DIR)/signoff_quick
 
 # Checks
 # TILE_CHECK_DB and TOP_CHECK_DB name the placed database that the checks read.

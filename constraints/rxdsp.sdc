@@ -90,9 +90,17 @@ set_output_delay {*}[at_mean_arrival hclk] -max $hclk_scan [get_ports {scan_out[
 set_output_delay {*}[at_mean_arrival hclk] -min 0 [get_ports {scan_out[35]}]
 
 # Resets
-# Both reset inputs are asynchronous and enter two-flop synchronizers in each domain that they reset.
-# A bound of one compute period keeps their wires short, and hold is meaningless for them.
-set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_n hresetn}]
+# Both reset inputs are asynchronous. In func mode test_mode is held at 0, so each reaches only the
+# first stage of its synchronizer, and a bound of one compute period to that stage keeps its wire
+# short. A bound to every reset flop would time the test-mode bypass, which func mode never uses.
+# In shift mode the bypass takes the pins to every reset flop, and one shift period bounds them.
+# Hold is meaningless for an asynchronous input in either mode.
+if {$mode eq "shift"} {
+    set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n hresetn}]
+} else {
+    set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_n hresetn}] \
+        -to [get_pins {u_reset_sync_*.stage1*/D}]
+}
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Clock domain crossings

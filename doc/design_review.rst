@@ -28,7 +28,8 @@ First review
      - The data registers of every crossing have no reset, so a started
        transfer completes with its own data. A side leaving reset starts
        nothing until it sees its partner's handshake signal low.
-     - ``test=reset_min``: a compute reset in each cycle of a snapshot.
+     - ``test=crossings``: a compute reset in each cycle of a snapshot
+       transfer and of a set transfer.
    * - R2
      - A commit or status read waits on the compute domain with
        ``ahb_readyout`` low when ``rst_n`` falls. The bus stalls for the whole
@@ -38,7 +39,8 @@ First review
        are posted and complete in a status bit, and reads return fabric-side
        registers. A request during a compute reset gets ERROR. The compute
        reset lasts at least three ``hclk`` periods.
-     - ``test=reset_min``, ``test=ahb``.
+     - ``test=crossings`` (requests during a long compute reset get ERROR),
+       ``test=resets``, ``test=registers``.
    * - R3
      - Scan flops have no reset pin. After a scan flush of zeros the one-hot
        level register of the DFE loop holds no level, the AND-OR selections
@@ -46,8 +48,9 @@ First review
      - serious
      - The loop holds the two selections and one term that loads the warm-up
        level at reset and at segment start.
-     - The four-state reset simulation, ``test=scan_reset``, and the bench
-       on the netlists from random and all-ones starts (sign-off gatesim).
+     - The four-state reset simulation, ``test=scan`` (reset straight after
+       a scan shift), and the bench on the netlists from random and all-ones
+       starts (sign-off gatesim).
    * - R4
      - Firmware commits a set and ``rst_n`` pulses alone. The compute copy
        resets and AHB still reads back the committed set. Whether it is
@@ -57,7 +60,8 @@ First review
        reloaded from the committed set after a compute reset. The feeder
        ignores ``adc_valid`` until the load completes. A fabric reset alone
        keeps the applied set.
-     - ``test=reset_mid``.
+     - ``test=resets``: a compute reset alone in mid-traffic brings back the
+       committed set, not the shadows, and a fabric reset alone keeps it.
    * - R5
      - The top's registers are balanced against the tiles' insertion delay
        (about 390 ps at SS), which seemed to leave no room for the 612 ps ADC
@@ -77,8 +81,7 @@ First review
      - minor
      - The segment's set travels down the pipeline with it, and each stage
        switches when the segment's first pair reaches it.
-     - ``test=commit_edge``: commits at each cycle around a segment
-       boundary.
+     - ``test=commits``: commits at 40 offsets around segment boundaries.
    * - R7
      - The SRAM Liberty asks for 50 ps of hold at every corner. A port flop
        25 um away arrives at about 45 ps at FF, against 58 ps needed, on 264
@@ -117,7 +120,7 @@ specification and the reference model as follows.
      - When the fabric sees the compute domain in reset it drops every
        request, returns to idle and marks a snapshot in flight as aborted.
        The reload starts after release.
-     - ``test=races``.
+     - ``test=crossings``: set transfers cut by a compute reset.
    * - C2
      - A fabric reset during the reload after a compute reset loses it.
        Nothing triggers another, and the feeder discards every beat until
@@ -126,7 +129,8 @@ specification and the reference model as follows.
      - serious
      - The compute domain drives a "set loaded" level. The fabric starts a
        reload whenever it sees that level low with the link idle.
-     - ``test=races``.
+     - ``test=crossings``: fabric resets around the reload after a compute
+       reset.
    * - C3
      - Symbol 0 of a segment needs samples from before word 0. A streaming
        tile would use the previous segment's samples and a per-segment model
@@ -142,7 +146,8 @@ specification and the reference model as follows.
      - serious
      - Both reset synchronizers synchronize assertion as well as release.
        Their delay is counted in each reset's minimum length.
-     - ``test=reset_mid``; sign-off ``crossings`` and ``constrained``.
+     - ``test=resets`` (outputs change only on clock edges, checked at every
+       edge); sign-off ``crossings`` and ``constrained``.
    * - C5
      - A master released by the same ``hresetn`` writes in the first cycle
        while the slave's synchronizer still holds it in reset. The write
@@ -151,7 +156,7 @@ specification and the reference model as follows.
      - The slave captures address phases during the release delay and holds
        ``ahb_readyout`` low until the internal reset ends, then completes the
        transfer.
-     - ``test=ahb``.
+     - ``test=registers``: transfers during and right after a fabric reset.
    * - C6
      - Firmware commits set A and then set B while A's transfer is still
        running. Whether B is dropped, queued or refused was not defined.
@@ -159,4 +164,5 @@ specification and the reference model as follows.
      - One pending flag. A commit during a transfer sets it, and another
        transfer of the latest committed set follows. Status shows the commit
        done only when nothing is active or pending.
-     - ``test=races``.
+     - ``test=crossings``: commits while a transfer is active, the last set
+       wins.

@@ -1,4 +1,5 @@
-# ASAP7 timing views for one corner (SS unless CORNER says otherwise)
+# ASAP7 timing views for one corner (SS unless CORNER says otherwise), or for each corner that
+# a stage lists in corners before it sources this file
 
 set platform $::env(PLATFORM_DIR)
 set corner SS
@@ -6,15 +7,27 @@ if {[info exists ::env(CORNER)]} {
     set corner $::env(CORNER)
 }
 
-foreach vt {R L SL} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz]] 0]
+proc read_kit_corner {platform corner args} {
+    foreach vt {R L SL} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty {*}$args [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz]] 0]
+        }
+        read_liberty {*}$args $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    read_liberty {*}$args $platform/lib/NLDM/fakeram7_64x256.lib
 }
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+
+if {[info exists corners] && [llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach each $corners {
+        read_kit_corner $platform $each -corner $each
+    }
+} else {
+    read_kit_corner $platform $corner
+}
 
 # Cells kept out of repair
 # The thin xp cells crowd pin access and DFFHQx4 has no scan twin. The HB delay cells are barred
 # too, since setup and electrical repair would take them for buffers. Hold repair frees them.
+set hold_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*}

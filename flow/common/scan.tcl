@@ -65,10 +65,14 @@ proc scan_chain_order {flops count band_height} {
 }
 
 # Join one ordered chain from its scan input port to its scan output port. The output port's
-# tie cell is removed.
-proc stitch_scan_chain {order scan_in scan_out} {
+# tie cell is removed. With a buffer master, each port gets a buffer of its own, placed at the
+# port's end of the chain, so that no port meets a flop directly.
+proc stitch_scan_chain {order scan_in scan_out {buffer ""}} {
     set block [ord::get_db_block]
     set previous [[$block findBTerm $scan_in] getNet]
+    if {$buffer ne ""} {
+        set previous [scan_port_buffer $previous [lindex $order 0] $buffer $scan_in]
+    }
     foreach inst $order {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
@@ -76,6 +80,9 @@ proc stitch_scan_chain {order scan_in scan_out} {
     set port [$block findBTerm $scan_out]
     set old [$port getNet]
     $port disconnect
+    if {$buffer ne ""} {
+        set previous [scan_port_buffer $previous [lindex $order end] $buffer $scan_out]
+    }
     $port connect $previous
     if {$old ne "NULL"} {
         foreach iterm [$old getITerms] {
@@ -84,6 +91,22 @@ proc stitch_scan_chain {order scan_in scan_out} {
         }
         if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
     }
+}
+
+# A buffer for a scan port, driven by a net and placed on a flop; returns the new net that it drives.
+proc scan_port_buffer {net flop master port} {
+    set block [ord::get_db_block]
+    set name [string map {[ _ ] ""} $port]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    set out [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $net }
+        if {[$iterm isOutputSignal]} { $iterm connect $out }
+    }
+    lassign [$flop getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $out
 }
 
 # The clock port that reaches a flop's CLK through clock gates and buffers.

@@ -10,7 +10,8 @@ source flow/common/scan.tcl
 global_placement -timing_driven -density $place_density
 
 # Scan chains
-# The tile has one clock, so its scan flops are cut into chains by location alone.
+# The tile has one clock, so its scan flops are cut into chains by location alone. Each scan
+# port gets a buffer, since sign-off wants one between every switching port and the logic.
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
@@ -18,9 +19,11 @@ foreach inst [$block getInsts] {
 }
 set chain 0
 foreach order [scan_chain_order $flops $scan_chains $scan_row_height] {
-    stitch_scan_chain $order scan_in\[$chain\] scan_out\[$chain\]
+    stitch_scan_chain $order scan_in\[$chain\] scan_out\[$chain\] $scan_port_buffer
     puts "scan chain $chain: [llength $order] flops"
     incr chain
 }
 
 write_db $::env(OUT_DB)
+write_verilog [file rootname $::env(OUT_DB)].v
+write_def [file rootname $::env(OUT_DB)].def

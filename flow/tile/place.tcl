@@ -6,6 +6,7 @@ read_db $::env(IN_DB)
 read_sdc constraints/rxdsp_tile.sdc
 source flow/common/parasitics.tcl
 source flow/common/reports.tcl
+source flow/common/ports.tcl
 
 # Options that the place-and-route tool needs beyond OpenROAD's, from its make include
 set repair_design_options {}
@@ -13,6 +14,7 @@ if {[info exists ::env(REPAIR_DESIGN_OPTIONS)]} {
     set repair_design_options $::env(REPAIR_DESIGN_OPTIONS)
 }
 
+puts "input buffers: [buffer_bare_inputs $port_buffer $clock_port]"
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
 repair_timing -setup

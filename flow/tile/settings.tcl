@@ -18,6 +18,7 @@ set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set clock_port clk
+set port_buffer BUFx2_ASAP7_75t_R
 set north_pins {rd_en rd_addr* rd_data* seg_done done_half}
 set south_pins {rst scan_en test_mode scan_in* scan_out* wr_* seg_start seg_half coef_* corr_*}
 
@@ -43,3 +44,24 @@ set scan_enable scan_en
 set scan_skip {}
 set scan_chains 4
 set scan_row_height 2.16
+set scan_port_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_skew 20
+set clock_max_sink_slew 50
+
+# Hold
+set hold_margin 12
+
+# Global route
+set route_adjustment 0.25
+set route_least_slack -20
+
+# Detailed route and fill
+set route_iterations 64
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -78,6 +78,31 @@ puts [format "die %.3f x %.3f um, channels %.3f and %.3f um, strips %.2f and %.2
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
     -halo_width_x $tile_halo -halo_width_y $tile_halo -tap_prefix TAP_ -endcap_prefix ENDCAP_
 
+# Column channels
+# The column channels carry the wires between the strips and the tiles' pins, so their rows go,
+# with the taps on them, but for a window at the clock trunk's middle buffers. Repair buffers
+# that stood there drew their nets up and down the channels.
+source flow/top/channels.tcl
+set removed 0
+foreach box [closed_channels] {
+    lassign $box left bottom right top
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] >= $left && [$row_box xMax] <= $right && [$row_box yMin] >= $bottom && [$row_box yMax] <= $top} {
+            odb::dbRow_destroy $row
+            incr removed
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match TAP* [[$inst getMaster] getName]]} continue
+        set inst_box [$inst getBBox]
+        if {[$inst_box xMin] >= $left && [$inst_box xMax] <= $right && [$inst_box yMin] >= $bottom && [$inst_box yMax] <= $top} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+puts "column channels: $removed rows removed"
+
 # Pins
 foreach {side patterns} [list bottom $south_pins top $north_pins left $west_pins right $east_pins] {
     set_io_pin_constraint -pin_names [lmap port [get_ports $patterns] {get_name $port}] -region $side:*

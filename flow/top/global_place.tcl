@@ -1,4 +1,4 @@
-# rxdsp global placement of the top's own cells and scan stitching
+# rxdsp global placement of the top's own cells, north tile feeds and scan stitching
 
 source $::env(FLOW_SETTINGS)
 source flow/common/kit.tcl
@@ -8,12 +8,57 @@ read_sdc constraints/rxdsp.sdc
 source flow/common/parasitics.tcl
 source flow/common/scan.tcl
 
+# Row channel
+# The row channel carries the buses to the tiles' pins on every horizontal layer that the top
+# has, so global placement fills it to a low density only.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set south_box [[$block findInst [lindex $tile_rows 0 0]] getBBox]
+set north_box [[$block findInst [lindex $tile_rows 1 0]] getBBox]
+set tile_bottom [$south_box yMin]
+set row_channel [odb::dbBlockage_create $block [$core xMin] [$south_box yMax] [$core xMax] [$north_box yMin]]
+$row_channel setMaxDensity $row_channel_density
+
 global_placement -timing_driven -density $place_density
+odb::dbBlockage_destroy $row_channel
+
+# North tile feeds
+# Each input on the south edge of a north-row tile gets a buffer of its own under the south-row
+# tile beneath it, so that its last wire climbs straight up over that tile on M7. Left to
+# repair, these buses ran as buffer chains along the row channel, which has no room for them.
+# The feed nets are kept from repair, and their buffers may only be sized.
+set feed_master [[ord::get_db] findMaster $feed_buffer]
+set feed_y [expr {$tile_bottom - round($feed_drop * $dbu)}]
+set feeds 0
+foreach name [lindex $tile_rows 1] {
+    set tile [$block findInst $name]
+    set edge [[$tile getBBox] yMin]
+    foreach iterm [$tile getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getBTerms]] || [[$iterm getBBox] yMin] != $edge} continue
+        set pin [string map {[ _ ] ""} [[$iterm getMTerm] getName]]
+        set buffer [odb::dbInst_create $block $feed_master ${name}_${pin}_feed]
+        set feed [odb::dbNet_create $block ${name}_${pin}_fed]
+        $iterm disconnect
+        $iterm connect $feed
+        foreach buffer_pin [$buffer getITerms] {
+            if {[$buffer_pin isInputSignal]} { $buffer_pin connect $net }
+            if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $feed }
+        }
+        set box [$iterm getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $feed_y
+        $buffer setPlacementStatus PLACED
+        $feed setDoNotTouch 1
+        incr feeds
+    }
+}
+puts "north tile feeds: $feeds"
 
 # Scan chains
 # No chain mixes clocks. The compute clock's flops take chains 32 to 34 and the fabric's chain 35,
 # which the constraints time on hclk.
-set block [ord::get_db_block]
 set domains {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -26,7 +71,12 @@ if {[lsort [dict keys $domains]] ne [lsort [dict keys $scan_clocks]]} {
 set chain $scan_first_chain
 dict for {clock count} $scan_clocks {
     foreach order [scan_chain_order [dict get $domains $clock] $count $scan_row_height] {
-        stitch_scan_chain $order scan_in\[$chain\] scan_out\[$chain\]
+        foreach inst $order {
+            foreach pattern $scan_skip {
+                if {[string match $pattern [$inst getName]]} { error "synchronizer flop [$inst getName] on a chain" }
+            }
+        }
+        stitch_scan_chain $order scan_in\[$chain\] scan_out\[$chain\] $scan_port_buffer
         puts "scan chain $chain on $clock: [llength $order] flops"
         incr chain
     }

@@ -16,7 +16,8 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks from the rails hold V6 arrays too, which need a wider cut pitch than the default.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8}
 # Default via arrays between M8 and M9 break the cut spacing rule, so their pitch is widened.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

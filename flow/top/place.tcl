@@ -15,7 +15,28 @@ if {[info exists ::env(REPAIR_DESIGN_OPTIONS)]} {
 }
 
 estimate_parasitics -placement
-repair_design {*}$repair_design_options
+# Port buffers
+# Synthesis leaves ports that feed clock gates, reset gates and the tiles without a buffer.
+source flow/common/ports.tcl
+puts "input buffers: [buffer_bare_inputs $port_buffer {clk hclk}]"
+
+# Later repairs rebuilt the logic behind a few ports and took their buffers out, so every
+# buffer on an input port is kept from them.
+foreach port [get_ports -quiet [all_inputs -no_clocks]] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+        set cell [$pin instance]
+        if {[string match BUF* [get_property [get_property $cell liberty_cell] name]]} {
+            set_dont_touch $cell
+        }
+    }
+}
+
+# Test controls
+# Case analysis holds test_mode and scan_en, so their nets show no slew to repair. It comes off
+# for the electrical repair, which then builds their buffer trees like any other net.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_design_options
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 detailed_placement
 global_connect

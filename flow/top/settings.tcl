@@ -29,13 +29,14 @@ set clock_layers M4-M7
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
+# M7 repeats 24 times in the tile step of 131.76 um, with a VDD strap over each tile's centre line
 set m7_width 0.544
 set m7_spacing 0.256
-set m7_pitch 10.8
-set m7_offset 2.0
+set m7_pitch 5.49
+set m7_offset 3.52
 set m8_width 1.6
 set m8_spacing 1.0
-set m8_pitch 21.6
+set m8_pitch 10.8
 set m8_offset 4.0
 set m9_width 1.6
 set m9_spacing 1.0
@@ -44,9 +45,56 @@ set m9_offset 4.0
 
 # Placement
 set place_density 0.60
+set slew_margin 45
+set cap_margin 20
+set row_channel_density 15
+set trunk_window 4.32
+set feed_buffer BUFx6f_ASAP7_75t_R
+set feed_drop 1.08
 set scan_enable scan_en
 set scan_skip {u_reset_sync_* *u_sync_*}
 set scan_chains 4
 set scan_first_chain 32
 set scan_clocks {clk 3 hclk 1}
 set scan_row_height 2.16
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Clock tree
+set clock_port clk
+set clock_wire_layer M5
+set tile_pairs {{0 1} {2 3}}
+set trunk_root_cell BUFx24_ASAP7_75t_L
+set trunk_cell BUFx16f_ASAP7_75t_L
+set trunk_root_y 3.0
+set trunk_feed_rise 8.0
+set trunk_leaf_drop 2.16
+set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_max_skew 20
+set balance_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set balance_steps 24
+set balance_tolerance 3.0
+
+# Repair after the tree
+set setup_margin 25
+set max_fanout 24
+set test_tree_buffer BUFx6f_ASAP7_75t_R
+set hold_margin 10
+
+# Global route
+set route_adjustment 0.25
+
+# Detailed route
+set route_iterations 64
+set route_time_limit 3000
+set routed_repair_rounds 2
+set routed_setup_margin 10
+
+# Fill
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

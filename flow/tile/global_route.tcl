@@ -1,0 +1,45 @@
+# rxdsp_tile global route and timing repair on the routes
+
+set corners {SS FF}
+source $::env(FLOW_SETTINGS)
+source flow/common/kit.tcl
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc constraints/rxdsp_tile.sdc
+source flow/common/parasitics.tcl
+
+# Routes
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -verbose -congestion_report_file $::env(REPORTS)/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $::env(REPORTS)/global_route_before.txt
+report_worst_slack -min -digits 1 >> $::env(REPORTS)/global_route_before.txt
+
+# Repair on the routes
+global_route -start_incremental
+repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
+repair_timing -setup
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS)/congestion_after.rpt
+global_connect
+check_placement
+
+# Reports
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $::env(REPORTS)/global_route_timing.txt
+report_tns -digits 1 >> $::env(REPORTS)/global_route_timing.txt
+report_worst_slack -min -digits 1 >> $::env(REPORTS)/global_route_timing.txt
+report_tns -min -digits 1 >> $::env(REPORTS)/global_route_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/global_route_electrical.txt
+report_design_area > $::env(REPORTS)/global_route_area.txt
+
+write_db $::env(OUT_DB)
+
+# Detailed routing starts only from routes that nearly meet the clock.
+if {[worst_slack -max] < $route_least_slack} {
+    error "setup misses by more than [expr {-$route_least_slack}] ps on the global routes"
+}

@@ -1,0 +1,30 @@
+# rxdsp detailed route and repair on extracted wires
+
+source $::env(FLOW_SETTINGS)
+source flow/top/corners.tcl
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc constraints/rxdsp.sdc
+set_propagated_clock [all_clocks]
+source flow/common/parasitics.tcl
+source flow/top/reports.tcl
+set platform $::env(PLATFORM_DIR)
+
+source $::env(TOP_OPTIONS)
+set report $::env(REPORTS)/route_drc.rpt
+detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1
+
+# Repair
+set violations [repair_on_extracted_wires $platform/rcx_patterns.rules $report]
+if {$violations} {
+    write_db $::env(OUT_DB)
+    error "the router left $violations violations, listed in $report"
+}
+
+# The database goes out ahead of extraction, which drops the router's patches.
+write_db $::env(OUT_DB)
+set spef [file rootname $::env(OUT_DB)].spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+report_stage $::env(REPORTS) route $corners
