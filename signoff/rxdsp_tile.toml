@@ -48,3 +48,30 @@ reason = "sign-off's reading of the RTL drops u_ffe.cs_s_q[3][16], which synthes
 # estimates too. IR drop is fed at the tile's supply pins, the M6 straps.
 [power]
 mode = "func"
+
+# Tile-level testbench: drives the tile ports in patterns the top never uses
+[[extra_bench]]
+top = "rxdsp_tile_tb"
+files = [
+  "rtl/rxdsp_pkg.sv",
+  "rtl/clock_gate.sv",
+  "rtl/sram_64x256.sv",
+  "rtl/reset_sync.sv",
+  "rtl/sync_bit.sv",
+  "rtl/tile_control.sv",
+  "rtl/tile_corr.sv",
+  "rtl/tile_demap.sv",
+  "rtl/tile_demap_pair.sv",
+  "rtl/tile_dfe_loop.sv",
+  "rtl/tile_dfe_spec.sv",
+  "rtl/tile_ffe.sv",
+  "rtl/tile_ffe_csa.sv",
+  "rtl/tile_input.sv",
+  "rtl/tile_output.sv",
+  "rtl/tile_slice.sv",
+  "rtl/tile_spec_pair.sv",
+  "rtl/rxdsp_tile.sv",
+  "tb/rxdsp_model_pkg.sv",
+  "tests/rxdsp_tile_tb.sv",
+]
+plusargs = ["+seed=1", "+seed=2 +first_half=1"]
