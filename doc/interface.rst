@@ -78,11 +78,13 @@ phase is taken while ``STATUS.CMP_RESET`` is high therefore gets one wait
 state, and then ERROR if bit 0 is set or OKAY if it is clear. This is the only
 OKAY with a wait state.
 
-A transfer captured while the fabric's internal reset is active (the two
-``hclk`` cycles after ``hresetn`` rises) waits with ``ahb_readyout`` low until
-the internal reset ends, and then completes as above. Otherwise, during a
-reset, ``ahb_readyout`` is high and ``ahb_resp`` low. Reads have no side
-effects.
+A transfer captured while the fabric's internal reset is active (in the
+cycles after ``hresetn`` rises) waits with ``ahb_readyout`` low until the
+internal reset ends, and then completes as above. A transfer that has waited
+through three cycles of internal reset gets ERROR and has no effect, which
+only happens to a transfer made while ``hresetn`` is low. Otherwise, from the
+fifth cycle of internal reset on, ``ahb_readyout`` is high and ``ahb_resp``
+low. Reads have no side effects.
 
 Registers
 ---------

@@ -303,12 +303,19 @@ AHB during a fabric reset
 The slave captures an address phase whenever the bus offers one, whether
 or not the fabric's internal reset is active, because the capture register
 needs no reset. A master drives IDLE while ``hresetn`` is low, so in practice
-this matters in the two ``hclk`` cycles after ``hresetn`` rises, while the
-internal reset is still active. A transfer captured then waits with
-``ahb_readyout`` low until the internal reset has ended, and then completes
-normally. A transfer in the first cycle after a reset is therefore never lost,
-and no logic reads the raw ``hresetn``. While the internal reset is active and
-no transfer waits, ``ahb_readyout`` is high and ``ahb_resp`` low.
+this matters in the cycles after ``hresetn`` rises, while the internal reset
+is still active. A transfer captured then waits with ``ahb_readyout`` low
+until the internal reset has ended, and then completes normally. A transfer
+in the first cycle after a reset is therefore never lost, and no logic reads
+the raw ``hresetn``.
+
+A transfer waits through at most three cycles of internal reset. That covers
+the release cycles, two when ``hresetn`` rises well before an edge and three
+when the synchronizer resolves late. A transfer that is still waiting after
+three cycles of internal reset was made while ``hresetn`` was low. It gets an
+ERROR response and has no effect. The same rule clears whatever state the
+slave powers up in, so after the fifth cycle of internal reset
+``ahb_readyout`` is high and ``ahb_resp`` low unless a transfer waits.
 
 Modes
 -----

@@ -89,6 +89,8 @@ module top_regs
     BUS_IDLE,
     BUS_OKAY,
     BUS_WAIT_RESET,
+    BUS_WAIT_RESET2,
+    BUS_WAIT_RESET3,
     BUS_WAIT_DATA,
     BUS_ERROR1,
     BUS_ERROR2
@@ -121,12 +123,34 @@ module top_regs
     read_load = 1'b0;
     read_held = 1'b0;
     if (hrst) begin
-      if (capture || (state == BUS_WAIT_RESET)) begin
-        state_next = BUS_WAIT_RESET;
-      end
-    end else begin
+      // A transfer waits through three cycles of internal reset at most, which
+      // covers the release cycles even when the synchronizer resolves late.
+      // One that has waited longer was made while hresetn was low, or is a
+      // state left from power-up, and ends in ERROR with no effect.
       case (state)
         BUS_WAIT_RESET: begin
+          state_next = BUS_WAIT_RESET2;
+        end
+        BUS_WAIT_RESET2: begin
+          state_next = BUS_WAIT_RESET3;
+        end
+        BUS_WAIT_RESET3: begin
+          state_next = BUS_ERROR1;
+        end
+        BUS_ERROR1: begin
+          state_next = BUS_ERROR2;
+        end
+        default: begin
+          if (capture) begin
+            state_next = BUS_WAIT_RESET;
+          end
+        end
+      endcase
+    end else begin
+      case (state)
+        BUS_WAIT_RESET,
+        BUS_WAIT_RESET2,
+        BUS_WAIT_RESET3: begin
           read_held = 1'b1;
           if (held_error) begin
             state_next = BUS_ERROR1;
