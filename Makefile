@@ -18,9 +18,9 @@ COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 .PHONY: all synth synth-tile synth-top floorplan floorplan-tile floorplan-top global-place-tile global-place-top \
 	place place-tile \
-	place-top cts-top post-cts-top global-route-top route-top final-top flat-timing signoff-top-quick cts-tile hold-tile global-route-tile route-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile checks check-tile check-top check-slvt check-cases ci-flow clean-flow FORCE
+	place-top cts-top post-cts-top global-route-top route-top final-top flat-timing signoff-top-quick cts-tile hold-tile global-route-tile route-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases ci-flow clean-flow FORCE
 
-all: place final-tile final-top flat-timing
+all: place final-tile final-top views-top flat-timing
 
 synth: synth-tile synth-top
 floorplan: floorplan-tile floorplan-top
@@ -251,6 +251,20 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
 		--empty fakeram7_64x256 > $(TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(TOP_DIR)/gds.log
 
+# Top views for chip integration, one corner a session
+TOP_VIEWS := $(TOP_DIR)/views
+views-top: $(TOP_VIEWS)/rxdsp.lef
+
+$(TOP_DIR)/abstract.stamp: $(TOP_DIR)/final.odb flow/top/abstract.tcl constraints/rxdsp.sdc $(COMMON) FORCE
+	$(STAMP)
+$(TOP_VIEWS)/rxdsp.lef: $(TOP_DIR)/abstract.stamp
+	@mkdir -p $(TOP_VIEWS)
+	@for corner in $(CORNERS); do \
+		echo "top views at $$corner"; \
+		CORNER=$$corner TOP_VIEWS=$(TOP_VIEWS) IN_DB=$(TOP_DIR)/final.odb $(TOP_ENV) \
+		$(call layout,flow/top/abstract.tcl,$(TOP_DIR)/abstract_$$corner.log) || exit 1; \
+	done
+
 # Flat timing across the hierarchy: the top and every tile from their final netlists and
 # extracted wires, both modes, SS and FF.
 FLAT_DIR := $(TOP_DIR)/flat
@@ -278,6 +292,24 @@ $(FLAT_DIR)/flat_timing.txt: $(FLAT_DIR)/flat.stamp
 # Sign-off of the slack, limits and clocks alone, between layouts
 signoff-top-quick: $(TOP_DIR)/final.gds
 	signoff run signoff/rxdsp.toml --only slack,electrical,clocks --out $(TOP_DIR)/signoff_quick
+
+# Whole sign-off
+# Every level is rebuilt from an empty build folder, then judged by the sign-off
+# command and by the project's own checks; every step runs, and the target fails
+# at the end if any failed. OPEN (all misses listed in signoff/pending) passes.
+SIGNOFF_DIR := $(BUILD)/signoff
+signoff:
+	rm -rf $(TILE_DIR) $(TOP_DIR)
+	$(MAKE) final-tile views-tile final-top views-top
+	@failed=""; \
+	signoff run signoff/rxdsp_tile.toml --out $(SIGNOFF_DIR)/rxdsp_tile || failed="$$failed rxdsp_tile"; \
+	signoff run signoff/rxdsp.toml --out $(SIGNOFF_DIR)/rxdsp || failed="$$failed rxdsp"; \
+	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
+	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) xcheck || failed="$$failed xcheck"; \
+	$(MAKE) checks SLVT_NETLISTS="$(TILE_DIR)/final.def $(TOP_DIR)/final.def" || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # Checks
 # TILE_CHECK_DB and TOP_CHECK_DB name the placed database that the checks read.

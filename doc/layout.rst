@@ -466,6 +466,25 @@ demapper. The worst setup path across a tile's edge runs from the feeder's
 ``wr_data`` to tile 7, and the worst hold path from ``scan_in`` to a tile's
 first scan flop.
 
+Sign-off
+~~~~~~~~
+
+The figures of the routed top, from its whole sign-off (run U5 in
+``runs/``), are:
+
+=====================  ==========  ============================================
+figure                 value       limit
+=====================  ==========  ============================================
+setup slack, SS        15.4 ps     0
+hold slack, FF         7.7 ps      0
+clock latency, SS      393 ps
+clock skew             30 ps
+port register spread   17.4 ps     5% of the period (47 ps)
+static drop            1.97%       2% (an estimate)
+=====================  ==========  ============================================
+
+The verdicts of each run, and what failed, are in ``runs/README.rst``.
+
 Checks
 ------
 
@@ -497,6 +516,7 @@ target                   does
 ``floorplan``            floorplan and grid of both levels
 ``place``                placement of both levels, with the tile's views
 ``final-top``            the top's back end up to ``build/rxdsp/final.gds``
+``views-top``            the top's LEF and Liberty views for integration
 ``flat-timing``          flat timing of the top with its eight tiles
 ``signoff-top-quick``    sign-off of the top's slack, limits and clocks
 ``checks``               layout checks of both levels, SLVT share, cases
@@ -510,9 +530,10 @@ target                   does
 ``final-tile``           the tile's fill, final database, netlist and GDS
 ``views-tile``           the tile's LEF and Liberty views from its routes
 ``abstract-tile``        the same views from the placed tile
+``signoff``              every level from an empty build, sign-off and checks
 =======================  ====================================================
 
-``make`` alone builds both levels through placement and the tile through GDS.
+``make`` alone builds both levels to GDS, the top's views and flat timing.
 
 A stage is redone only when the content of its inputs changes, since each
 stage depends on a hash stamp of its inputs (``scripts/stamp.py``).

@@ -1,5 +1,6 @@
 # Layout picture of a level: openroad -exit scripts/layout_image.tcl, with
-# IMAGE_DEF, IMAGE_PNG and IMAGE_LEFS (extra LEF views, such as the tile's) set.
+# IMAGE_DEF, IMAGE_PNG, IMAGE_WIDTH and IMAGE_LEFS (extra LEF views, such as the
+# tile's) set.
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -16,4 +17,4 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 1200 $::env(IMAGE_PNG)
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
