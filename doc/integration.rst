@@ -4,7 +4,7 @@ Integration notes
 ``rxdsp`` is delivered as a hard macro of 537.84 x 268.92 um with its eight
 tiles inside. This page lists what chip integration receives and what it must
 know to place, supply, clock and time the block. The figures come from the
-whole sign-off run U4 of the top and T2 of the tile (``runs/README.rst``).
+whole sign-off run U6 of the top and T3 of the tile (``runs/README.rst``).
 
 Views
 -----
@@ -40,8 +40,8 @@ outputs on the north, AHB-Lite on the west and the test ports on the east.
 M7. Power is on M8 and M9, and the chip's bumps must land on the M9 straps.
 The IR analysis assumed 16 um bumps on every VDD and VSS strap, each rail
 every 43.2 x 54 um (65 VDD and 48 VSS points, listed in
-``signoff/rxdsp.toml``). With that feed the static drop is 1.97% of the
-supply at 189.6 mW, against the top's share of 2%. The tile adds its own
+``signoff/rxdsp.toml``). With that feed the static drop is 1.98% of the
+supply at 189.8 mW, against the top's share of 2%. The tile adds its own
 0.46% against 1%. Both figures are estimates, because they rest on 2 mW for
 each SRAM.
 
@@ -56,8 +56,8 @@ than the outside register's clock to see the budgets below.
 ======  =============  =============  =============
 clock   SS             TT             FF
 ======  =============  =============  =============
-clk     392.6 ps       301.3 ps       249.6 ps
-hclk    169.9 ps       126.8 ps       102.5 ps
+clk     394.6 ps       296.7 ps       241.4 ps
+hclk    192.6 ps       142.1 ps       114.5 ps
 ======  =============  =============  =============
 
 =====================  ==========  ==========================================
@@ -68,7 +68,7 @@ ports                  delay       meaning
 ``ahb_*``              2.0 ns      input and output, on ``hclk``
 =====================  ==========  ==========================================
 
-Every port register lies within 17.4 ps of the mean arrival at every corner.
+Every port register lies within 22.7 ps of the mean arrival at every corner.
 
 Resets and test
 ---------------

@@ -1,5 +1,5 @@
-T1 and T2: whole sign-off of the tile
-=====================================
+T1 to T3: whole sign-off of the tile
+====================================
 
 T1 was the tile's first whole sign-off, on the routed tile of commit 70c94ef's
 flow (then uncommitted). Every layout, timing and deck check passed, and five
@@ -20,7 +20,8 @@ failed:
   listed under ``[[retimed]]``, so that ``rtl`` rests on random runs for the
   71 points behind it.
 
-T2 reran the whole sign-off on the same layout (commit 2e137e1),
+T2 reran the whole sign-off on the same layout (commit 2e137e1), and T3 again
+after the AHB slave fix of commit 6f1368a (commit ad61cc7),
 with the tile-level bench added as an extra bench. It passed.
 
 ::

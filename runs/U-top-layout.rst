@@ -59,3 +59,28 @@ verdict                FAIL            FAIL
 
 The die is 537.84 x 268.92 um with 26,962 cells of the top's own and 70.4%
 used, tiles included.
+
+U6 is the whole sign-off after the fix (commit ad61cc7, with the tile's run
+T3 beside it). ``gatesim`` passed from every start, and 28 checks passed. One
+failed: ``electrical``, with two clock-gate ``SE`` pins at the end of the
+``scan_en`` tree over the 0.32 ns slew limit at SS (0.383 and 0.352 ns) and
+one at TT (0.339 ns). The change to the slave moved the top's placement, and
+the tree's far ends in the read-back grew longer wires. A repair of electrical
+limits at no margin on the global routes was tried, and it buffered 14,676
+nets into or over the tiles and overflowed by 25,221 tracks, so it was not
+kept. The miss is listed in ``signoff/pending``, and the next step is a
+targeted repair of the ``scan_en`` tree's ends on the routed database.
+
+=====================  ==============  ==============
+figure                 U5              U6
+=====================  ==============  ==============
+setup slack, SS        +15.4 ps        +15.5 ps
+hold slack, FF         +7.7 ps         +10.2 ps
+clock skew             30 ps           57 ps
+port register spread   17.4 ps         22.7 ps
+IR drop (estimate)     1.97%           1.98%
+top's own cells        26,962          28,024
+failed checks          gatesim         electrical
+=====================  ==============  ==============
+
+Excerpts of both reports are in ``runs/excerpts/``.
