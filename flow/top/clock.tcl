@@ -1,4 +1,4 @@
-# Clock trunk and balance helpers
+# Clock trunk and balance procedures
 
 # A buffer placed at x y (um) that takes the input net and drives a new net of the given name.
 proc trunk_buffer {master name x y input output} {
