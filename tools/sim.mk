@@ -22,7 +22,7 @@ sim_verdict = awk '/BENCH FAIL/ {failed = 1} !/^- / && !/^FIGURE / && NF {last =
 SIM_START_RUNS ?= resets:6 crossings:7 scan:8
 SIM_STARTS ?= random:1 random:2 random:3 1
 
-.PHONY: bench bench-verilator bench-starts xcheck scan-shift scan-shift-tile scan-shift-top scan-shift-cut sim-clean
+.PHONY: bench bench-tile bench-verilator bench-starts xcheck scan-shift scan-shift-tile scan-shift-top scan-shift-cut sim-clean
 
 $(SIM_DIR):
 	mkdir -p $@
@@ -47,6 +47,21 @@ $(SIM_DIR)/verilator/bench: $(SIM_RTL) $(SIM_BENCH) | $(SIM_DIR)
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-WIDTHCONCAT --top-module rxdsp_tb --Mdir $(SIM_DIR)/verilator -o bench \
 	  $(SIM_RTL) $(SIM_BENCH) -CFLAGS -O1 > $(SIM_DIR)/verilator.build.log 2>&1 \
 	  || { grep -m5 '%Error' $(SIM_DIR)/verilator.build.log; exit 1; }
+
+# The tile's own bench, with the runs that the tile's sign-off configuration gives it (seed:first_half)
+SIM_TILE_BENCH := tb/rxdsp_model_pkg.sv tests/rxdsp_tile_tb.sv
+SIM_TILE_RUNS ?= 1:0 2:1
+
+bench-tile: $(SIM_DIR)/sim.f
+	@status=0; for run in $(SIM_TILE_RUNS); do \
+	  seed=$${run%%:*}; half=$${run##*:}; log=$(SIM_DIR)/poppy.tile.$$seed.$$half.log; \
+	  start=$$(date +%s.%N); \
+	  timeout $(SIM_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(SIM_DIR)/sim.f $(SIM_TILE_BENCH) \
+	    --top rxdsp_tile_tb +seed=$$seed +first_half=$$half +period_ns=$(SIM_PERIOD) > $$log 2>&1; code=$$?; \
+	  seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN {printf "%.2f", b - a}'); \
+	  if [ $$code -eq 0 ] && $(call sim_verdict,$$log); then echo "PASS tile seed $$seed first half $$half ($$seconds s)"; \
+	  else echo "FAIL tile seed $$seed first half $$half (exit $$code, $$seconds s): $$(grep -m1 'BENCH FAIL' $$log || tail -n 1 $$log)"; status=1; fi; \
+	done; exit $$status
 
 bench-verilator: $(SIM_DIR)/verilator/bench
 	@status=0; total=0; for run in $(SIM_RUNS); do \
