@@ -16,9 +16,9 @@ TILE_RTL := $(PACKAGE) $(WRAPPERS) $(sort $(wildcard rtl/tile_*.sv)) rtl/rxdsp_t
 TOP_RTL := $(PACKAGE) $(WRAPPERS) $(sort $(wildcard rtl/top_*.sv)) rtl/rxdsp_tile.sv rtl/rxdsp.sv
 COMMON := $(sort $(wildcard flow/common/*.tcl))
 
-.PHONY: all synth synth-tile synth-top floorplan floorplan-tile floorplan-top global-place-tile global-place-top \
+.PHONY: all synth synth-tile synth-top floorplan floorplan-tile floorplan-top global-place-tile global-place-top test-tree-top \
 	place place-tile \
-	place-top cts-top post-cts-top global-route-top route-top final-top flat-timing signoff-top-quick cts-tile hold-tile global-route-tile route-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases ci-flow clean-flow FORCE
+	place-top cts-top post-cts-top global-route-top route-top eco-top final-top flat-timing signoff-top-quick cts-tile hold-tile global-route-tile route-tile eco-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases ci-flow clean-flow FORCE
 
 all: place final-tile final-top views-top flat-timing
 
@@ -126,11 +126,24 @@ $(TILE_DIR)/detail_route.odb: $(TILE_DIR)/detail_route.stamp
 	$(TILE_ENV) IN_DB=$(TILE_DIR)/global_route.odb OUT_DB=$@ $(call layout,flow/tile/detail_route.tcl,$(TILE_DIR)/detail_route.log)
 	@grep -h "Number of violations" $(TILE_DIR)/detail_route.log | tail -n 1
 
-$(TILE_DIR)/final.stamp: $(TILE_DIR)/detail_route.odb flow/tile/finish.tcl flow/tile/settings.tcl $(COMMON) \
+# ECO on the routed tile: repairs what extraction shows, and copies the database when nothing is left
+eco-tile: $(TILE_DIR)/eco.odb
+
+$(TILE_DIR)/eco.stamp: $(TILE_DIR)/detail_route.odb flow/eco.tcl flow/tile/corners.tcl flow/tile/settings.tcl $(COMMON) \
+		scripts/extract_spef.tcl constraints/rxdsp_tile.sdc FORCE
+	$(STAMP)
+$(TILE_DIR)/eco.odb: $(TILE_DIR)/eco.stamp
+	IN_DB=$(TILE_DIR)/detail_route.odb OUT_SPEF=$(TILE_DIR)/detail_route.spef \
+		$(call layout,scripts/extract_spef.tcl,$(TILE_DIR)/detail_route_spef.log)
+	$(TILE_ENV) LEVEL_CORNERS=flow/tile/corners.tcl LEVEL_SDC=constraints/rxdsp_tile.sdc IN_DB=$(TILE_DIR)/detail_route.odb \
+		IN_SPEF=$(TILE_DIR)/detail_route.spef OUT_DB=$@ $(call layout,flow/eco.tcl,$(TILE_DIR)/eco.log)
+	@head -n 4 $(TILE_DIR)/reports/eco.txt
+
+$(TILE_DIR)/final.stamp: $(TILE_DIR)/eco.odb flow/tile/finish.tcl flow/tile/settings.tcl $(COMMON) \
 		constraints/rxdsp_tile.sdc FORCE
 	$(STAMP)
 $(TILE_DIR)/final.odb: $(TILE_DIR)/final.stamp
-	$(TILE_ENV) IN_DB=$(TILE_DIR)/detail_route.odb OUT_DB=$@ $(call layout,flow/tile/finish.tcl,$(TILE_DIR)/final.log)
+	$(TILE_ENV) IN_DB=$(TILE_DIR)/eco.odb OUT_DB=$@ $(call layout,flow/tile/finish.tcl,$(TILE_DIR)/final.log)
 	@cat $(TILE_DIR)/reports/final_timing.txt
 $(TILE_DIR)/final.def $(TILE_DIR)/final.v: $(TILE_DIR)/final.odb ;
 
@@ -204,6 +217,7 @@ TOP_HELPERS := flow/top/settings.tcl flow/top/corners.tcl flow/top/clock.tcl flo
 $(TILE_VIEWS)/rxdsp_tile_SS.lib $(TILE_VIEWS)/rxdsp_tile_TT.lib $(TILE_VIEWS)/rxdsp_tile_FF.lib: $(TILE_VIEWS)/rxdsp_tile.lef ;
 
 cts-top: $(TOP_DIR)/cts.odb
+test-tree-top: $(TOP_DIR)/test_tree.odb
 post-cts-top: $(TOP_DIR)/post_cts.odb
 global-route-top: $(TOP_DIR)/global_route.odb
 route-top: $(TOP_DIR)/route.odb
@@ -215,10 +229,17 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(TOP_ENV) IN_DB=$(TOP_DIR)/place.odb OUT_DB=$@ $(call layout,flow/top/cts.tcl,$(TOP_DIR)/cts.log)
 	@cat $(TOP_DIR)/reports/cts_clock.txt
 
-$(TOP_DIR)/post_cts.stamp: $(TOP_DIR)/cts.odb flow/top/post_cts.tcl $(TOP_HELPERS) FORCE
+# Scan enable and test mode trees, once the clock gates have their places
+$(TOP_DIR)/test_tree.stamp: $(TOP_DIR)/cts.odb flow/top/test_tree.tcl $(TOP_HELPERS) FORCE
+	$(STAMP)
+$(TOP_DIR)/test_tree.odb: $(TOP_DIR)/test_tree.stamp
+	$(TOP_ENV) IN_DB=$(TOP_DIR)/cts.odb OUT_DB=$@ $(call layout,flow/top/test_tree.tcl,$(TOP_DIR)/test_tree.log)
+	@grep 'tree:' $(TOP_DIR)/test_tree.log
+
+$(TOP_DIR)/post_cts.stamp: $(TOP_DIR)/test_tree.odb flow/top/post_cts.tcl $(TOP_HELPERS) FORCE
 	$(STAMP)
 $(TOP_DIR)/post_cts.odb: $(TOP_DIR)/post_cts.stamp
-	$(TOP_ENV) IN_DB=$(TOP_DIR)/cts.odb OUT_DB=$@ $(call layout,flow/top/post_cts.tcl,$(TOP_DIR)/post_cts.log)
+	$(TOP_ENV) IN_DB=$(TOP_DIR)/test_tree.odb OUT_DB=$@ $(call layout,flow/top/post_cts.tcl,$(TOP_DIR)/post_cts.log)
 	@cat $(TOP_DIR)/reports/post_cts_timing.txt
 
 $(TOP_DIR)/global_route.stamp: $(TOP_DIR)/post_cts.odb flow/top/global_route.tcl $(TOP_HELPERS) FORCE
@@ -233,10 +254,21 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(TOP_ENV) IN_DB=$(TOP_DIR)/global_route.odb OUT_DB=$@ $(call layout,flow/top/route.tcl,$(TOP_DIR)/route.log)
 	@cat $(TOP_DIR)/reports/route_timing.txt
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb flow/top/final.tcl $(TOP_HELPERS) FORCE
+# ECO on the routed top, from the route stage's extracted wires, with the trunk balanced first
+eco-top: $(TOP_DIR)/eco.odb
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb flow/eco.tcl flow/top/balance.tcl $(TOP_HELPERS) FORCE
+	$(STAMP)
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
+	$(TOP_ENV) LEVEL_CORNERS=flow/top/corners.tcl LEVEL_SDC=constraints/rxdsp.sdc ECO_EDITS=flow/top/balance.tcl \
+		IN_DB=$(TOP_DIR)/route.odb \
+		IN_SPEF=$(TOP_DIR)/route.spef OUT_DB=$@ $(call layout,flow/eco.tcl,$(TOP_DIR)/eco.log)
+	@head -n 4 $(TOP_DIR)/reports/eco.txt
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb flow/top/final.tcl $(TOP_HELPERS) FORCE
 	$(STAMP)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
-	$(TOP_ENV) IN_DB=$(TOP_DIR)/route.odb OUT_DB=$@ $(call layout,flow/top/final.tcl,$(TOP_DIR)/final.log)
+	$(TOP_ENV) IN_DB=$(TOP_DIR)/eco.odb OUT_DB=$@ $(call layout,flow/top/final.tcl,$(TOP_DIR)/final.log)
 	@cat $(TOP_DIR)/reports/final_timing.txt
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
 
@@ -298,12 +330,14 @@ signoff-top-quick: $(TOP_DIR)/final.gds
 # command and by the project's own checks; every step runs, and the target fails
 # at the end if any failed. OPEN (all misses listed in signoff/pending) passes.
 SIGNOFF_DIR := $(BUILD)/signoff
+# SIGNOFF_FLAGS=--release gives the release run.
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(TILE_DIR) $(TOP_DIR)
 	$(MAKE) final-tile views-tile final-top views-top
 	@failed=""; \
-	signoff run signoff/rxdsp_tile.toml --out $(SIGNOFF_DIR)/rxdsp_tile || failed="$$failed rxdsp_tile"; \
-	signoff run signoff/rxdsp.toml --out $(SIGNOFF_DIR)/rxdsp || failed="$$failed rxdsp"; \
+	signoff run signoff/rxdsp_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rxdsp_tile || failed="$$failed rxdsp_tile"; \
+	signoff run signoff/rxdsp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rxdsp || failed="$$failed rxdsp"; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
@@ -317,6 +351,7 @@ TILE_CHECK_DB ?= $(TILE_DIR)/place.odb
 TOP_CHECK_DB ?= $(TOP_DIR)/place.odb
 CHECK = scripts/check_layout.tcl
 checks: check-tile check-top check-slvt check-cases
+
 
 check-tile: $(TILE_DIR)/floorplan.odb $(TILE_CHECK_DB)
 	$(call layout_check,$(CHECK),$(TILE_DIR)/check_floorplan.log,CHECK_LEVEL=tile CHECK_STAGE=floorplan \

@@ -15,11 +15,13 @@ global_route -congestion_report_file $::env(REPORTS)/global_route_congestion.rpt
 
 # Repair
 # Electrical repair stays at placement, with a wide slew margin for the routes to come. On
-# global routes it buffered some 10,000 nets that run over the tiles.
+# global routes it buffered some 10,000 nets that run over the tiles. Hold stays with the
+# placement estimates and the extracted wires too: global routes put the register tree's
+# leaves some 60 ps late at FF, against both, and hold repair here padded about 800 paths
+# from the tiles with 4,000 buffers that the extracted wires do not need.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/global_route_congestion_final.rpt

@@ -18,7 +18,13 @@ estimate_parasitics -placement
 # Port buffers
 # Synthesis leaves ports that feed clock gates, reset gates and the tiles without a buffer.
 source flow/common/ports.tcl
-puts "input buffers: [buffer_bare_inputs $port_buffer {clk hclk}]"
+puts "input buffers: [buffer_bare_inputs $port_buffer {clk hclk scan_en test_mode}]"
+
+# Test controls
+# Their trees are built after the clock tree, so repair leaves the two nets alone until then.
+foreach port {scan_en test_mode} {
+    set_dont_touch [get_nets -of_objects [get_ports $port]]
+}
 
 # Later repairs rebuilt the logic behind a few ports and took their buffers out, so every
 # buffer on an input port is kept from them.
@@ -31,9 +37,8 @@ foreach port [get_ports -quiet [all_inputs -no_clocks]] {
     }
 }
 
-# Test controls
-# Case analysis holds test_mode and scan_en, so their nets show no slew to repair. It comes off
-# for the electrical repair, which then builds their buffer trees like any other net.
+# Electrical repair
+# Case analysis comes off so that every net reached from scan_en and test_mode is repaired too.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_design_options
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -60,6 +60,14 @@ set scan_row_height 2.16
 set scan_port_buffer BUFx2_ASAP7_75t_R
 set port_buffer BUFx4_ASAP7_75t_R
 
+# Test control trees
+set test_leaf_cell BUFx6f_ASAP7_75t_R
+set test_branch_cell BUFx12f_ASAP7_75t_R
+set test_leaf_fanout 24
+set test_leaf_span 40.0
+set test_branch_fanout 4
+set test_repeat_step 60.0
+
 # Clock tree
 set clock_port clk
 set clock_wire_layer M5

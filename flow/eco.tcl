@@ -1,0 +1,163 @@
+# ECO on the routed database: electrical, setup and hold repair with an incremental reroute
+
+source $::env(FLOW_SETTINGS)
+source $::env(LEVEL_CORNERS)
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+source flow/common/parasitics.tcl
+foreach each $corners {
+    read_spef -corner $each $::env(IN_SPEF)
+}
+set reports $::env(REPORTS)
+
+# Margins
+set eco_slew_margin 20
+set eco_cap_margin 10
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+set test_ports [get_ports -quiet {scan_en test_mode}]
+set block [ord::get_db_block]
+
+# Counts
+# Setup and hold count the failing endpoints over every loaded corner. Limits are read with the
+# test controls free, as sign-off reads them.
+proc failing_endpoints {side} {
+    llength [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+}
+proc electrical_misses {} {
+    global test_ports
+    unset_case_analysis $test_ports
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+    set_case_analysis 0 $test_ports
+    return $count
+}
+proc worst {side} {
+    set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { return none }
+    format %.1f [get_property [lindex $paths 0] slack]
+}
+proc counts {} {
+    list setup [failing_endpoints max] hold [failing_endpoints min] electrical [electrical_misses] \
+        worst_setup [worst max] worst_hold [worst min]
+}
+
+# Cells before the ECO
+set masters {}
+set locations {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
+}
+
+# Edits of the level's own, ahead of the repair
+set edited 0
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+    source $::env(ECO_EDITS)
+    foreach inst [$block getInsts] {
+        if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} { incr edited }
+    }
+}
+
+set out [open $reports/eco.txt w]
+set before [counts]
+puts $out "before: $before"
+set misses [expr {[dict get $before setup] + [dict get $before hold] + [dict get $before electrical]}]
+if {$misses == 0 && $edited == 0} {
+    puts $out "changes: 0"
+    close $out
+    puts "eco: nothing to repair"
+    file copy -force $::env(IN_DB) $::env(OUT_DB)
+    file mtime $::env(OUT_DB) [clock seconds]
+    exit
+}
+
+# Repair
+# Every cell that the repair does not add or resize stays where it is.
+global_route -start_incremental
+if {[dict get $before electrical]} {
+    unset_case_analysis $test_ports
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    set_case_analysis 0 $test_ports
+}
+if {[dict get $before setup]} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {[dict get $before hold]} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Changes, and the wires of every net that they touch
+set added {}
+set resized {}
+set moved {}
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        lappend added $name
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend resized $name
+    } elseif {[dict get $locations $name] ne [$inst getLocation]} {
+        lappend moved $name
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+set removed 0
+dict for {name master} $masters {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+set drc $reports/eco_drc.rpt
+detailed_route -output_drc $drc -droute_end_iter $route_iterations -verbose 0
+set violations 0
+if {[file exists $drc]} {
+    set file [open $drc]
+    set violations [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+write_db $::env(OUT_DB)
+
+# Timing on the new wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file rootname $::env(OUT_DB)].spef
+write_spef $spef
+foreach each $corners {
+    read_spef -corner $each $spef
+}
+set after [counts]
+puts $out "changes: [expr {[llength $added] + [llength $resized] + [llength $moved] + $removed}]"
+puts $out "added [llength $added], resized [llength $resized], moved [llength $moved], removed $removed,\
+    nets rerouted [dict size $touched]"
+puts $out "after: $after"
+puts $out "router violations: $violations"
+foreach name [lsort $added] { puts $out "added $name [[[$block findInst $name] getMaster] getName]" }
+foreach name [lsort $resized] { puts $out "resized $name [dict get $masters $name] -> [[[$block findInst $name] getMaster] getName]" }
+close $out
+if {$violations} {
+    error "the router left $violations violations after the ECO, listed in $drc"
+}

@@ -1,0 +1,58 @@
+# rxdsp balance of the tile trunk against the top's registers, on extracted wires
+
+# The tree stage balances the trunk at SS on estimated wires. Routed, the trunk's long nets come
+# out faster than their estimates, so the tiles' registers see the clock up to 16 ps ahead of
+# the top's, and the two corners drift apart. Each balance buffer that the tree stage left is
+# sized again here, on the routed database, for the least gap over both corners. The ECO stage
+# reroutes the nets of a buffer that changes.
+source flow/top/clock.tcl
+
+set block [ord::get_db_block]
+set tile_iterms {}
+foreach name [concat {*}$tile_rows] {
+    lappend tile_iterms [[$block findInst $name] findITerm $clock_port]
+}
+set insertion {}
+foreach corner $corners {
+    dict set insertion $corner [block_insertion $::env(VIEWS)/rxdsp_tile_$corner.lib]
+}
+
+proc balance_gaps {} {
+    global tile_iterms insertion corners
+    set gaps {}
+    foreach corner $corners {
+        dict set gaps $corner [tile_register_gap $tile_iterms [dict get $insertion $corner] $corner]
+    }
+    return $gaps
+}
+proc balance_cost {gaps} {
+    tcl::mathfunc::max {*}[lmap gap [dict values $gaps] { expr {abs($gap)} }]
+}
+
+set balance_out [open $::env(REPORTS)/eco_balance.txt w]
+set gaps [balance_gaps]
+puts $balance_out "before: [dict map {corner gap} $gaps { format %.1f $gap }]"
+foreach inst [$block getInsts] {
+    if {![string match clk_balance* [$inst getName]]} continue
+    set original [$inst getMaster]
+    set best $original
+    set best_cost [balance_cost $gaps]
+    $inst setDoNotTouch 0
+    foreach cell $balance_cells {
+        set master [[ord::get_db] findMaster $cell]
+        if {$master eq $original} continue
+        $inst swapMaster $master
+        set cost [balance_cost [balance_gaps]]
+        if {$cost < $best_cost - 0.5} {
+            set best $master
+            set best_cost $cost
+        }
+    }
+    $inst swapMaster $best
+    $inst setDoNotTouch 1
+    set gaps [balance_gaps]
+    puts $balance_out [format "%s: %s -> %s, largest gap %.1f ps" [$inst getName] [$original getName] \
+        [$best getName] $best_cost]
+}
+puts $balance_out "after: [dict map {corner gap} $gaps { format %.1f $gap }]"
+close $balance_out
