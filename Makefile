@@ -18,7 +18,7 @@ COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 .PHONY: all synth synth-tile synth-top floorplan floorplan-tile floorplan-top global-place-tile global-place-top test-tree-top \
 	place place-tile \
-	place-top cts-top post-cts-top global-route-top route-top eco-top final-top flat-timing signoff-top-quick cts-tile hold-tile global-route-tile route-tile eco-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases ci-flow clean-flow FORCE
+	place-top cts-top post-cts-top global-route-top route-top eco-top final-top flat-timing signoff-top-quick cts-tile hold-tile global-route-tile route-tile eco-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases check-ffe-bit ci-flow clean-flow FORCE
 
 all: place final-tile final-top views-top flat-timing
 
@@ -350,8 +350,16 @@ signoff:
 TILE_CHECK_DB ?= $(TILE_DIR)/place.odb
 TOP_CHECK_DB ?= $(TOP_DIR)/place.odb
 CHECK = scripts/check_layout.tcl
-checks: check-tile check-top check-slvt check-cases
+checks: check-tile check-top check-slvt check-cases check-ffe-bit
 
+# The FFE sum bit that sign-off's reading of the RTL renames is not constant: each of the eight
+# proofs in the script must fail with a model.
+FFE_BIT_SCRIPT ?= tests/formal/ffe_sum_bit.ys
+check-ffe-bit:
+	@mkdir -p $(BUILD)/flow-scratch
+	@yosys -s $(FFE_BIT_SCRIPT) > $(BUILD)/flow-scratch/ffe_sum_bit.log 2>&1 || { tail -n 5 $(BUILD)/flow-scratch/ffe_sum_bit.log; exit 1; }
+	@found=$$(grep -c 'model found: FAIL' $(BUILD)/flow-scratch/ffe_sum_bit.log); \
+		echo "check-ffe-bit: $$found of 8 proofs found both values"; test "$$found" -eq 8
 
 check-tile: $(TILE_DIR)/floorplan.odb $(TILE_CHECK_DB)
 	$(call layout_check,$(CHECK),$(TILE_DIR)/check_floorplan.log,CHECK_LEVEL=tile CHECK_STAGE=floorplan \

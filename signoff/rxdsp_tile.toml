@@ -40,10 +40,6 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no reset synchronizer for test_mode to bypass, and the port stays so that the tile has the same test ports as the top"
 
-[[retimed]]
-registers = ["u_ffe.cs_s_q"]
-reason = "sign-off's reading of the RTL drops u_ffe.cs_s_q[3][16], which synthesis keeps, so the FFE outputs that it feeds (u_ffe.y[27] to u_ffe.y[35]) find no partner. The equivalence checker proves the final netlist equal to the RTL with scan_en at 0 (make equiv-final-tile)."
-
 # The SRAMs' power is the specification's estimate of 2 mW each, so power and IR drop are
 # estimates too. IR drop is fed at the tile's supply pins, the M6 straps.
 [power]
