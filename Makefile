@@ -334,7 +334,7 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(TILE_DIR) $(TOP_DIR)
-	$(MAKE) final-tile views-tile final-top views-top
+	$(MAKE) final-tile views-tile final-top views-top handoff
 	@failed=""; \
 	signoff run signoff/rxdsp_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rxdsp_tile || failed="$$failed rxdsp_tile"; \
 	signoff run signoff/rxdsp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rxdsp || failed="$$failed rxdsp"; \
@@ -402,3 +402,4 @@ clean-flow:
 	rm -rf $(TILE_DIR) $(TOP_DIR)
 
 FORCE:
+include handoff.mk

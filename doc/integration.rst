@@ -9,27 +9,126 @@ whole sign-off run U6 of the top and T3 of the tile (``runs/README.rst``).
 Views
 -----
 
-``make all`` builds every view from a clean checkout. Nothing below is
-committed, since it is all generated.
+``make handoff`` builds the delivery of release 1.0 in
+``build/handoff/rxdsp-1.0/`` from the final layout of both levels, and every
+step of the flow that is out of date runs first. The folder holds:
 
-==================  ===============================================  ==========================
-view                file                                             notes
-==================  ===============================================  ==========================
-GDS                 ``build/rxdsp/final.gds``                        tiles and kit cells merged
-layout database     ``build/rxdsp/final.def``, ``final.odb``
-netlist             ``build/rxdsp/final.v``                          tiles as instances
-tile netlist        ``build/rxdsp_tile/final.v``
-parasitics          ``build/rxdsp/final.spef``, tile SPEF under
-                    ``build/rxdsp/flat/``
-constraints         ``constraints/rxdsp.sdc``                        ``SIGNOFF_MODE`` = func or shift
-abstract            ``build/rxdsp/views/rxdsp.lef``
-timing models       ``build/rxdsp/views/rxdsp_{SS,TT,FF}.lib``       one corner a session
-tile views          ``build/rxdsp_tile/views/``                      LEF, Liberty at SS, TT, FF
-==================  ===============================================  ==========================
+=========================================  ===================================================
+file                                       contents
+=========================================  ===================================================
+``gds/rxdsp.gds``                          the top's stream with the tiles and kit cells merged
+``lef/rxdsp.lef``                          abstract
+``lib/rxdsp_SS.lib`` (``TT``, ``FF``)      timing model of one corner
+``netlist/rxdsp.v``                        the top's final netlist, tiles as instances
+``netlist/rxdsp_tile.v``                   the tile's final netlist
+``spef/rxdsp.spef``                        the top's extracted wires, tiles left out
+``spef/rxdsp_tile.spef``                   the tile's extracted wires
+``sdc/rxdsp_func_SS.sdc`` and five more    stand-alone constraints, one for each mode and corner
+``MANIFEST``                               SHA-256 and size of every other file
+=========================================  ===================================================
 
 The timing models are written from the constraints without port drivers,
 whose delay would otherwise be counted into every arc. They leave out the
-crossing bounds between ``clk`` and ``hclk``, which are internal.
+crossing bounds between ``clk`` and ``hclk``, which are internal, and they
+carry no on-chip variation, so the chip's derates apply to them as to any
+cell. Read one corner in a session. The tile's SPEF is extracted from its final
+database by ``scripts/extract_spef.tcl``, as for flat timing, and is read
+once for each of the eight tiles under its instance path
+(``read_spef -path u_tile3``).
+
+The small views (LEF, Liberty, netlists and constraints) are committed under
+``views/`` in the same layout, and the manifest as ``views/MANIFEST``. The GDS
+and the SPEF files (some 230 MB together) are not committed, but the manifest
+holds their hashes. The netlists are committed although each has some 3 MB,
+because they compress to 0.4 MB, no more than a Liberty file, and a change to
+them between releases should show in the history.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/rxdsp.sdc`` is the source of all timing constraints, but it
+counts every port budget from the mean clock arrival at the block's own
+registers (``at_mean_arrival`` of the sign-off helpers), which only a session
+with the block's netlist and extracted wires can resolve. The delivered files
+are the same constraints resolved for the final layout: each was written by
+``scripts/handoff_sdc.tcl`` from the final database and SPEF with one corner
+loaded, and is read without any helper.
+
+Clocks, uncertainty, case analysis, derates, port drivers, loads and the
+exceptions are those of ``constraints/rxdsp.sdc``. A port delay that counted
+from a reference register is a plain number against the clock at the block's
+port instead. An input delay adds the register's late clock arrival to its
+budget (its early one for ``-min``), and an output delay subtracts the early
+arrival (the late one for ``-min``). The register is the one nearest the mean
+arrival at that corner, so each corner has a file of its own. For example, the
+ADC inputs at SS read 612 + 413.7 = 1025.7 ps for ``-max`` and 361.1 ps for
+``-min`` on the present layout.
+
+The numbers hold for one layout only. After any change to the layout the
+files must be written again, and the committed ones renewed (section
+Manifest). Read in a fresh session, each file must time the layout as the
+constraints did. ``make handoff`` compares the worst setup and hold slack of
+the whole design, which must agree to 0.001 ps, and of the port paths. A port
+path loses the common-path credit between the reference register and the
+register at its other end, so it may read worse, by no more than 30 ps
+(``PORT_TOLERANCE``), and never better. The figures of each mode and corner
+are in ``build/handoff-work/sdc/sdc_check.txt``.
+
+Manifest
+~~~~~~~~
+
+``make handoff`` writes ``MANIFEST`` into the delivery and fails unless it
+equals ``views/MANIFEST`` byte for byte. Two rebuilds of both levels from an
+empty build folder give the same bytes in every delivered file once the GDS
+carries no date. The tile's stream never had one, and ``scripts/merge_gds.py``
+writes the top's without time stamps as well. The netlists, the SPEF files,
+the Liberty and LEF views and the constraints carry no date.
+
+The LEF and Liberty writers put their own name and version in a first comment
+line, which ``scripts/deliver.py`` replaces by a line naming the script that
+wrote the view and the release. Every other file is copied unchanged, so the
+delivered GDS is the one that sign-off judged. After a new layout,
+``make handoff-views`` copies the small views and the manifest into ``views/``
+for the next commit.
+
+Consumer check
+~~~~~~~~~~~~~~
+
+``scripts/handoff_consumer.tcl`` reads the delivery as chip integration would,
+in a fresh session for each corner: the abstract, the timing model and the
+constraints of func mode, and from the kit only its technology and cell LEF and
+the Liberty of its registers and buffers. It reads nothing else of the
+project or of the build. It writes a wrapper in which a kit register
+(``DFFHQNx1``) launches into every budgeted input and captures every budgeted
+output, and the block's clock pins are driven by the cell that the constraints
+name as their driver. Each register's clock is moved so that its data crosses
+the port exactly at the budget of the delivered constraints, so the slack of
+a port is what the block has to spare. The check fails when a file is missing,
+when a budgeted port is not timed, and when any port has negative setup or
+hold slack. Inputs that the block never reads (``ahb_burst``, ``ahb_prot``,
+``ahb_trans[0]`` and ``ahb_wdata[31:12]``) have no check in the model and are
+listed apart.
+
+The model is close to the block's own timing but not equal to it. On the
+present layout at SS, ``adc_data`` reads 33.7 ps in the wrapper against 22.2 ps with
+the stand-alone constraints, and ``scan_out`` 2.7 ps against 11.9 ps.
+
+Make targets
+~~~~~~~~~~~~
+
+=======================  ======================================================
+target                   does
+=======================  ======================================================
+``handoff``              the delivery, its checks and the comparison with
+                         ``views/MANIFEST``
+``handoff-files``        the delivery and its manifest alone
+``handoff-sdc-check``    read-back of the stand-alone constraints
+``handoff-consumer``     the consumer check on the delivery
+``handoff-views``        renews ``views/`` from the delivery
+``handoff-cases``        shows that the comparison fails on an altered file and
+                         the consumer check on a missing one, on copies under
+                         ``build/handoff-work/cases/``
+=======================  ======================================================
 
 Placement and supply
 --------------------

@@ -95,5 +95,8 @@ missing = sorted(cell.name for cell in layout.each_cell()
 if missing:
     sys.exit(f"merge_gds: no layout for {len(missing)} cells: {' '.join(missing[:20])}")
 
-layout.write(args.out)
+# The stream gets no time stamps, so that the same layout always gives the same bytes.
+writer = pya.SaveLayoutOptions()
+writer.gds2_write_timestamps = False
+layout.write(args.out, writer)
 print(f"merge_gds: wrote {args.out} with top cell {top.name}")

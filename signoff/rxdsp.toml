@@ -25,6 +25,28 @@ lef = "build/rxdsp_tile/views/rxdsp_tile.lef"
 gds = "build/rxdsp_tile/final.gds"
 lib = { slow = "build/rxdsp_tile/views/rxdsp_tile_SS.lib", typical = "build/rxdsp_tile/views/rxdsp_tile_TT.lib", fast = "build/rxdsp_tile/views/rxdsp_tile_FF.lib" }
 
+# Views delivered to chip integration: the committed copies must equal the ones that
+# make handoff has just built, and the manifest holds the hashes of every delivered file.
+[[rebuilt]]
+committed = "views/lef/*.lef"
+built = "build/handoff/rxdsp-1.0/lef/*.lef"
+
+[[rebuilt]]
+committed = "views/lib/*.lib"
+built = "build/handoff/rxdsp-1.0/lib/*.lib"
+
+[[rebuilt]]
+committed = "views/sdc/*.sdc"
+built = "build/handoff/rxdsp-1.0/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "views/netlist/*.v"
+built = "build/handoff/rxdsp-1.0/netlist/*.v"
+
+[[rebuilt]]
+committed = "views/MANIFEST"
+built = "build/handoff/rxdsp-1.0/MANIFEST"
+
 # Shift-mode budgets: the functional ports keep their func delays under the 10 ns shift clock.
 [[timing.port]]
 name = "adc_*"

@@ -1,0 +1,107 @@
+# rxdsp delivery for chip integration, built from the final layout of both levels
+
+RELEASE := 1.0
+HANDOFF := $(BUILD)/handoff/rxdsp-$(RELEASE)
+HANDOFF_WORK := $(BUILD)/handoff-work
+COMMITTED_VIEWS := views
+MODES := func shift
+BANNER := generated-by: flow/top/abstract.tcl, delivered by make handoff, release $(RELEASE)
+DELIVER = $(PYTHON) scripts/deliver.py
+
+.PHONY: handoff handoff-files handoff-sdc-check handoff-consumer handoff-views handoff-cases
+
+# Delivered files
+HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/sdc/rxdsp_$(mode)_$(corner).sdc))
+HANDOFF_SMALL := $(HANDOFF)/lef/rxdsp.lef $(CORNERS:%=$(HANDOFF)/lib/rxdsp_%.lib) $(HANDOFF_SDC) \
+	$(HANDOFF)/netlist/rxdsp.v $(HANDOFF)/netlist/rxdsp_tile.v
+HANDOFF_LARGE := $(HANDOFF)/gds/rxdsp.gds $(HANDOFF)/spef/rxdsp.spef $(HANDOFF)/spef/rxdsp_tile.spef
+HANDOFF_FILES := $(HANDOFF_LARGE) $(HANDOFF_SMALL)
+
+$(CORNERS:%=$(TOP_VIEWS)/rxdsp_%.lib): $(TOP_VIEWS)/rxdsp.lef ;
+
+$(HANDOFF)/gds/rxdsp.gds: $(TOP_DIR)/final.gds scripts/deliver.py
+	$(DELIVER) $< $@
+$(HANDOFF)/lef/rxdsp.lef: $(TOP_VIEWS)/rxdsp.lef scripts/deliver.py handoff.mk
+	$(DELIVER) $< $@ --banner "$(BANNER)"
+$(HANDOFF)/lib/rxdsp_%.lib: $(TOP_VIEWS)/rxdsp_%.lib scripts/deliver.py handoff.mk
+	$(DELIVER) $< $@ --banner "$(BANNER)"
+$(HANDOFF)/netlist/rxdsp.v: $(TOP_DIR)/final.v scripts/deliver.py handoff.mk
+	$(DELIVER) $< $@ --comment "rxdsp $(RELEASE) final netlist, written by flow/top/final.tcl, delivered by make handoff"
+$(HANDOFF)/netlist/rxdsp_tile.v: $(TILE_DIR)/final.v scripts/deliver.py handoff.mk
+	$(DELIVER) $< $@ --comment "rxdsp_tile $(RELEASE) final netlist, written by flow/tile/finish.tcl, delivered by make handoff"
+$(HANDOFF)/spef/rxdsp.spef: $(TOP_DIR)/final.spef scripts/deliver.py
+	$(DELIVER) $< $@
+$(HANDOFF)/spef/rxdsp_tile.spef: $(FLAT_DIR)/rxdsp_tile.spef scripts/deliver.py
+	$(DELIVER) $< $@
+
+# Stand-alone constraints, one session for each mode and corner
+SDC_WORK := $(HANDOFF_WORK)/sdc
+SDC_INPUTS := $(TOP_DIR)/final.odb $(HANDOFF)/spef/rxdsp.spef $(CORNERS:%=$(TILE_VIEWS)/rxdsp_tile_%.lib) \
+	constraints/rxdsp.sdc scripts/handoff_sdc.tcl scripts/handoff_slack.tcl flow/common/kit.tcl handoff.mk
+$(HANDOFF_SDC) &: $(SDC_INPUTS)
+	@mkdir -p $(SDC_WORK) $(HANDOFF)/sdc
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+		echo "stand-alone constraints, $$mode at $$corner"; \
+		SIGNOFF_MODE=$$mode CORNER=$$corner RELEASE=$(RELEASE) IN_DB=$(TOP_DIR)/final.odb \
+		SPEF=$(HANDOFF)/spef/rxdsp.spef TILE_LIB=$(TILE_VIEWS)/rxdsp_tile_$$corner.lib \
+		OUT_SDC=$(HANDOFF)/sdc/rxdsp_$${mode}_$$corner.sdc OUT_SLACK=$(SDC_WORK)/rxdsp_$${mode}_$$corner.slack \
+		$(call layout,scripts/handoff_sdc.tcl,$(SDC_WORK)/write_$${mode}_$$corner.log) || exit 1; \
+	done; done
+
+# Each stand-alone file, read back in a session of its own, must time the layout as the
+# constraints did. Port paths may read worse by the common-path credit, up to PORT_TOLERANCE ps.
+PORT_TOLERANCE ?= 30
+handoff-sdc-check: $(HANDOFF_SDC) scripts/handoff_sdc_check.tcl
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+		SIGNOFF_MODE=$$mode CORNER=$$corner IN_DB=$(TOP_DIR)/final.odb SPEF=$(HANDOFF)/spef/rxdsp.spef \
+		TILE_LIB=$(TILE_VIEWS)/rxdsp_tile_$$corner.lib SDC=$(HANDOFF)/sdc/rxdsp_$${mode}_$$corner.sdc \
+		SLACK=$(SDC_WORK)/rxdsp_$${mode}_$$corner.slack PORT_TOLERANCE=$(PORT_TOLERANCE) \
+		OUT=$(SDC_WORK)/check_$${mode}_$$corner.txt \
+		$(call layout,scripts/handoff_sdc_check.tcl,$(SDC_WORK)/check_$${mode}_$$corner.log) || exit 1; \
+	done; done
+	@cat $(foreach mode,$(MODES),$(CORNERS:%=$(SDC_WORK)/check_$(mode)_%.txt)) > $(SDC_WORK)/sdc_check.txt
+	@cat $(SDC_WORK)/sdc_check.txt
+
+# Consumer check: the delivery alone, with registers on the ports at their budgets
+# $(call consumer_check,DELIVERY,WORK)
+consumer_check = rm -rf $(2) && mkdir -p $(2) && for corner in $(CORNERS); do \
+	DELIVERY=$(1) CORNER=$$corner WORK=$(2) \
+	$(call layout,scripts/handoff_consumer.tcl,$(2)/consumer_$$corner.log) || exit 1; done
+CONSUMER_WORK := $(HANDOFF_WORK)/consumer
+handoff-consumer: $(HANDOFF_SMALL) scripts/handoff_consumer.tcl
+	@$(call consumer_check,$(HANDOFF),$(CONSUMER_WORK))
+	@cat $(CORNERS:%=$(CONSUMER_WORK)/consumer_%.txt)
+
+handoff-files: $(HANDOFF_FILES)
+	$(PYTHON) scripts/manifest.py $(HANDOFF) $(HANDOFF)/MANIFEST
+
+# The delivery must equal the committed manifest, byte for byte.
+handoff: handoff-files handoff-sdc-check handoff-consumer
+	$(PYTHON) scripts/manifest.py $(HANDOFF) $(COMMITTED_VIEWS)/MANIFEST --check
+
+# Renew the committed views and manifest from the delivery, for a new layout
+handoff-views: handoff-files handoff-sdc-check handoff-consumer
+	@for file in $(HANDOFF_SMALL:$(HANDOFF)/%=%); do \
+		mkdir -p $(COMMITTED_VIEWS)/$$(dirname $$file) && cp $(HANDOFF)/$$file $(COMMITTED_VIEWS)/$$file || exit 1; \
+	done
+	cp $(HANDOFF)/MANIFEST $(COMMITTED_VIEWS)/MANIFEST
+
+# The comparison must fail on an altered file, and the consumer check on a missing one. The
+# copies share the delivery's files by hard links, so a file is replaced, never edited in place.
+CASES := $(HANDOFF_WORK)/cases
+handoff-cases: handoff-files scripts/handoff_consumer.tcl
+	@rm -rf $(CASES)
+	@mkdir -p $(CASES)
+	@cp -rl $(HANDOFF) $(CASES)/altered
+	@sed 's/-period 941.0000/-period 940.0000/' $(HANDOFF)/sdc/rxdsp_func_SS.sdc > $(CASES)/altered.sdc
+	@rm $(CASES)/altered/sdc/rxdsp_func_SS.sdc
+	@mv $(CASES)/altered.sdc $(CASES)/altered/sdc/rxdsp_func_SS.sdc
+	@if $(PYTHON) scripts/manifest.py $(CASES)/altered $(HANDOFF)/MANIFEST --check > $(CASES)/altered.txt; then \
+		echo "handoff-cases: the manifest passed an altered file"; exit 1; fi
+	@grep -q "differs   sdc/rxdsp_func_SS.sdc" $(CASES)/altered.txt
+	@cp -rl $(HANDOFF) $(CASES)/missing
+	@rm $(CASES)/missing/lib/rxdsp_TT.lib
+	@if ( $(call consumer_check,$(CASES)/missing,$(CASES)/consumer) ); then \
+		echo "handoff-cases: the consumer check passed a delivery without a file"; exit 1; fi
+	@grep -q "rxdsp_TT.lib is missing from the delivery" $(CASES)/consumer/consumer_TT.log
+	@echo "handoff-cases: the manifest fails on an altered file and the consumer check on a missing one, as they must"

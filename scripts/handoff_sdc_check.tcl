@@ -1,0 +1,43 @@
+# Stand-alone constraints read back, against the slacks of the constraints they were written from
+
+set mode $::env(SIGNOFF_MODE)
+foreach name {IN_DB SPEF TILE_LIB SDC SLACK} {
+    if {![file isfile $::env($name)]} { error "handoff sdc check: $::env($name) is missing" }
+}
+
+source flow/common/kit.tcl
+read_liberty $::env(TILE_LIB)
+read_db $::env(IN_DB)
+read_spef $::env(SPEF)
+read_sdc $::env(SDC)
+
+source scripts/handoff_slack.tcl
+set expected {}
+set in [open $::env(SLACK)]
+foreach line [split [string trim [read $in]] \n] {
+    lassign $line - - - name value
+    dict set expected $name $value
+}
+close $in
+
+# The whole design must match exactly. Port paths may only lose the common-path credit, which
+# stays under the tolerance.
+set tolerance $::env(PORT_TOLERANCE)
+set failed 0
+set out [open $::env(OUT) w]
+foreach {name value} [slack_figures] {
+    set before [dict get $expected $name]
+    set difference [expr {$value - $before}]
+    if {[string match port_* $name]} {
+        set ok [expr {$difference <= 0.0005 && $difference >= -$tolerance}]
+    } else {
+        set ok [expr {abs($difference) <= 0.0005}]
+    }
+    set line [format "%-5s %-2s %-10s constraints %9.2f  stand-alone %9.2f  %s" $mode $corner $name $before $value \
+        [expr {$ok ? "ok" : "FAIL"}]]
+    puts $out $line
+    puts "handoff sdc check: $line"
+    if {!$ok} { incr failed }
+}
+close $out
+if {$failed} { error "handoff sdc check: $::env(SDC) gives other slacks than constraints/rxdsp.sdc" }

@@ -1,0 +1,27 @@
+# Worst slacks of a timed session: the whole design, and the paths that start or end at a port
+
+proc worst_slack {side args} {
+    set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]
+    if {![llength $paths]} { return "none" }
+    format %.4f [get_property [lindex $paths 0] slack]
+}
+
+proc slack_figures {} {
+    set figures {}
+    foreach side {max min} name {setup hold} {
+        set whole [worst_slack $side]
+        set from [worst_slack $side -from [all_inputs -no_clocks]]
+        set to [worst_slack $side -to [all_outputs]]
+        set port [expr {$from eq "none" ? $to : ($to eq "none" ? $from : min($from, $to))}]
+        lappend figures $name $whole port_$name $port
+    }
+    return $figures
+}
+
+proc write_slack {file mode corner label} {
+    set out [open $file w]
+    foreach {name value} [slack_figures] {
+        puts $out "$mode $corner $label $name $value"
+    }
+    close $out
+}
