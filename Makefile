@@ -345,6 +345,28 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# Layout reports: clock arrival by register group, hold buffers by path class, the worst setup
+# paths, placed cells, IR drop and the DFE loop in each tile, all from the final layouts.
+ANALYSIS := $(BUILD)/analysis
+PYTHON_KLAYOUT ?= $(PYTHON_EXE)
+.PHONY: layout-reports images
+layout-reports:
+	@mkdir -p $(ANALYSIS)
+	@for corner in SS FF; do \
+		CORNER=$$corner $(call layout,scripts/clock_groups.tcl,$(ANALYSIS)/clock_groups_$$corner.log) || exit 1; \
+	done
+	@for level in rxdsp rxdsp_tile; do \
+		LEVEL=$$level $(call layout,scripts/hold_buffers.tcl,$(ANALYSIS)/hold_buffers_$$level.log) || exit 1; \
+		LEVEL=$$level $(call layout,scripts/worst_paths.tcl,$(ANALYSIS)/worst_paths_$$level.log) || exit 1; \
+	done
+	$(PYTHON) scripts/placed_cells.py
+	$(PYTHON) scripts/ir_drop.py
+	$(PYTHON) scripts/dfe_loop.py
+	@ls $(ANALYSIS)/*.txt
+
+images:
+	$(PYTHON_KLAYOUT) scripts/floorplan_image.py --out $(BUILD)/images
+
 # Checks
 # TILE_CHECK_DB and TOP_CHECK_DB name the placed database that the checks read.
 TILE_CHECK_DB ?= $(TILE_DIR)/place.odb
