@@ -16,6 +16,14 @@ TILE_RTL := $(PACKAGE) $(WRAPPERS) $(sort $(wildcard rtl/tile_*.sv)) rtl/rxdsp_t
 TOP_RTL := $(PACKAGE) $(WRAPPERS) $(sort $(wildcard rtl/top_*.sv)) rtl/rxdsp_tile.sv rtl/rxdsp.sv
 COMMON := $(sort $(wildcard flow/common/*.tcl))
 
+# $(call routed_wires,STEM,LEFS): STEM.odb to STEM.def, and its wires to STEM_rcx.spef in OpenROAD,
+# whose extraction sign-off uses. The flow's own extraction read long wires up to a third faster.
+EXTRACT_BIN ?= openroad
+routed_wires = IN_DB=$(1).odb OUT_DEF=$(1).def $(call layout,scripts/write_def.tcl,$(1)_def.log) && \
+	LEFS='$(2)' IN_DEF=$(1).def OUT_SPEF=$(1)_rcx.spef PLATFORM_DIR='$(PLATFORM_DIR)' \
+	$(EXTRACT_BIN) -no_splash -threads $(THREADS) -exit scripts/extract_def.tcl > $(1)_rcx.log 2>&1 \
+	|| { tail -n 20 $(1)_rcx.log; exit 1; }
+
 .PHONY: all synth synth-tile synth-top floorplan floorplan-tile floorplan-top global-place-tile global-place-top test-tree-top \
 	place place-tile \
 	place-top cts-top post-cts-top global-route-top route-top eco-top final-top flat-timing signoff-top-quick cts-tile hold-tile global-route-tile route-tile eco-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases check-ffe-bit ci-flow clean-flow FORCE
@@ -126,18 +134,22 @@ $(TILE_DIR)/detail_route.odb: $(TILE_DIR)/detail_route.stamp
 	$(TILE_ENV) IN_DB=$(TILE_DIR)/global_route.odb OUT_DB=$@ $(call layout,flow/tile/detail_route.tcl,$(TILE_DIR)/detail_route.log)
 	@grep -h "Number of violations" $(TILE_DIR)/detail_route.log | tail -n 1
 
-# ECO on the routed tile: repairs what extraction shows, and copies the database when nothing is left
+# ECO on the routed tile. Its wires are extracted from the DEF in OpenROAD, as sign-off extracts
+# them; a second count on the result must find nothing left.
 eco-tile: $(TILE_DIR)/eco.odb
 
 $(TILE_DIR)/eco.stamp: $(TILE_DIR)/detail_route.odb flow/eco.tcl flow/tile/corners.tcl flow/tile/settings.tcl $(COMMON) \
-		scripts/extract_spef.tcl constraints/rxdsp_tile.sdc FORCE
+		scripts/write_def.tcl scripts/extract_def.tcl constraints/rxdsp_tile.sdc FORCE
 	$(STAMP)
 $(TILE_DIR)/eco.odb: $(TILE_DIR)/eco.stamp
-	IN_DB=$(TILE_DIR)/detail_route.odb OUT_SPEF=$(TILE_DIR)/detail_route.spef \
-		$(call layout,scripts/extract_spef.tcl,$(TILE_DIR)/detail_route_spef.log)
+	$(call routed_wires,$(TILE_DIR)/detail_route,$(KIT_LEF) $(SRAM_LEF))
 	$(TILE_ENV) LEVEL_CORNERS=flow/tile/corners.tcl LEVEL_SDC=constraints/rxdsp_tile.sdc IN_DB=$(TILE_DIR)/detail_route.odb \
-		IN_SPEF=$(TILE_DIR)/detail_route.spef OUT_DB=$@ $(call layout,flow/eco.tcl,$(TILE_DIR)/eco.log)
+		IN_SPEF=$(TILE_DIR)/detail_route_rcx.spef OUT_DB=$@ $(call layout,flow/eco.tcl,$(TILE_DIR)/eco.log)
 	@head -n 4 $(TILE_DIR)/reports/eco.txt
+	$(call routed_wires,$(TILE_DIR)/eco,$(KIT_LEF) $(SRAM_LEF))
+	$(TILE_ENV) LEVEL_CORNERS=flow/tile/corners.tcl LEVEL_SDC=constraints/rxdsp_tile.sdc IN_DB=$@ ECO_CHECK=1 \
+		IN_SPEF=$(TILE_DIR)/eco_rcx.spef $(call layout,flow/eco.tcl,$(TILE_DIR)/eco_check.log)
+	@head -n 1 $(TILE_DIR)/reports/eco_check.txt
 
 $(TILE_DIR)/final.stamp: $(TILE_DIR)/eco.odb flow/tile/finish.tcl flow/tile/settings.tcl $(COMMON) \
 		constraints/rxdsp_tile.sdc FORCE
@@ -197,13 +209,13 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.stamp
 	$(TOP_ENV) IN_DB=$(TOP_DIR)/floorplan.odb OUT_DB=$@ $(call layout,flow/top/pdn.tcl,$(TOP_DIR)/pdn.log)
 
 $(TOP_DIR)/global_place.stamp: $(TOP_DIR)/pdn.odb flow/top/global_place.tcl flow/top/settings.tcl $(COMMON) \
-		constraints/rxdsp.sdc FORCE
+		constraints/rxdsp.sdc $(TILE_VIEWS)/rxdsp_tile_SS.lib FORCE
 	$(STAMP)
 $(TOP_DIR)/global_place.odb: $(TOP_DIR)/global_place.stamp
 	$(TOP_ENV) IN_DB=$(TOP_DIR)/pdn.odb OUT_DB=$@ $(call layout,flow/top/global_place.tcl,$(TOP_DIR)/global_place.log)
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/global_place.odb flow/top/place.tcl flow/top/settings.tcl $(COMMON) \
-		constraints/rxdsp.sdc FORCE
+		constraints/rxdsp.sdc $(TILE_VIEWS)/rxdsp_tile_SS.lib FORCE
 	$(STAMP)
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 	$(TOP_ENV) IN_DB=$(TOP_DIR)/global_place.odb OUT_DB=$@ $(call layout,flow/top/place.tcl,$(TOP_DIR)/place.log)
@@ -254,16 +266,21 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(TOP_ENV) IN_DB=$(TOP_DIR)/global_route.odb OUT_DB=$@ $(call layout,flow/top/route.tcl,$(TOP_DIR)/route.log)
 	@cat $(TOP_DIR)/reports/route_timing.txt
 
-# ECO on the routed top, from the route stage's extracted wires, with the trunk balanced first
+# ECO on the routed top, with the trunk balanced first and the wires extracted as for the tile
 eco-top: $(TOP_DIR)/eco.odb
 
-$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb flow/eco.tcl flow/top/balance.tcl $(TOP_HELPERS) FORCE
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb flow/eco.tcl flow/top/eco.tcl scripts/write_def.tcl scripts/extract_def.tcl \
+		$(TOP_HELPERS) FORCE
 	$(STAMP)
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
-	$(TOP_ENV) LEVEL_CORNERS=flow/top/corners.tcl LEVEL_SDC=constraints/rxdsp.sdc ECO_EDITS=flow/top/balance.tcl \
-		IN_DB=$(TOP_DIR)/route.odb \
-		IN_SPEF=$(TOP_DIR)/route.spef OUT_DB=$@ $(call layout,flow/eco.tcl,$(TOP_DIR)/eco.log)
+	$(call routed_wires,$(TOP_DIR)/route,$(KIT_LEF) $(SRAM_LEF) $(TILE_VIEWS)/rxdsp_tile.lef)
+	$(TOP_ENV) LEVEL_CORNERS=flow/top/corners.tcl LEVEL_SDC=constraints/rxdsp.sdc ECO_EDITS=flow/top/eco.tcl \
+		IN_DB=$(TOP_DIR)/route.odb IN_SPEF=$(TOP_DIR)/route_rcx.spef OUT_DB=$@ $(call layout,flow/eco.tcl,$(TOP_DIR)/eco.log)
 	@head -n 4 $(TOP_DIR)/reports/eco.txt
+	$(call routed_wires,$(TOP_DIR)/eco,$(KIT_LEF) $(SRAM_LEF) $(TILE_VIEWS)/rxdsp_tile.lef)
+	$(TOP_ENV) LEVEL_CORNERS=flow/top/corners.tcl LEVEL_SDC=constraints/rxdsp.sdc ECO_EDITS=flow/top/eco.tcl \
+		IN_DB=$@ ECO_CHECK=1 IN_SPEF=$(TOP_DIR)/eco_rcx.spef $(call layout,flow/eco.tcl,$(TOP_DIR)/eco_check.log)
+	@head -n 1 $(TOP_DIR)/reports/eco_check.txt
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb flow/top/final.tcl $(TOP_HELPERS) FORCE
 	$(STAMP)
@@ -345,8 +362,9 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# Layout reports: clock arrival by register group, hold buffers by path class, the worst setup
-# paths, placed cells, IR drop and the DFE loop in each tile, all from the final layouts.
+# Layout reports: clock arrival by register group, slew at the test trees' ends, hold buffers by
+# path class, the worst setup paths, placed cells, IR drop and the DFE loop in each tile, all
+# from the final layouts.
 ANALYSIS := $(BUILD)/analysis
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 .PHONY: layout-reports images
@@ -355,6 +373,7 @@ layout-reports:
 	@for corner in SS FF; do \
 		CORNER=$$corner $(call layout,scripts/clock_groups.tcl,$(ANALYSIS)/clock_groups_$$corner.log) || exit 1; \
 	done
+	@CORNER=SS $(call layout,scripts/test_trees.tcl,$(ANALYSIS)/test_trees_SS.log)
 	@for level in rxdsp rxdsp_tile; do \
 		LEVEL=$$level $(call layout,scripts/hold_buffers.tcl,$(ANALYSIS)/hold_buffers_$$level.log) || exit 1; \
 		LEVEL=$$level $(call layout,scripts/worst_paths.tcl,$(ANALYSIS)/worst_paths_$$level.log) || exit 1; \

@@ -1,4 +1,7 @@
 # ECO on the routed database: electrical, setup and hold repair with an incremental reroute
+#
+# IN_SPEF holds the routed database's wires as sign-off extracts them. With ECO_CHECK set, the
+# stage only counts, and fails if anything is left to repair.
 
 source $::env(FLOW_SETTINGS)
 source $::env(LEVEL_CORNERS)
@@ -62,10 +65,17 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
     }
 }
 
-set out [open $reports/eco.txt w]
+set out [open $reports/[expr {[info exists ::env(ECO_CHECK)] ? "eco_check" : "eco"}].txt w]
 set before [counts]
 puts $out "before: $before"
 set misses [expr {[dict get $before setup] + [dict get $before hold] + [dict get $before electrical]}]
+if {[info exists ::env(ECO_CHECK)]} {
+    puts $out "edits: $edited"
+    close $out
+    if {$misses || $edited} { error "eco check: $misses misses and $edited edits left, see $reports/eco_check.txt" }
+    puts "eco check: nothing left"
+    exit
+}
 if {$misses == 0 && $edited == 0} {
     puts $out "changes: 0"
     close $out
@@ -87,7 +97,10 @@ if {[dict get $before setup]} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {[dict get $before hold]} {
+    # The HB delay cells, barred from the other repairs, serve hold here, one for several buffers.
+    unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin
+    set_dont_use $hold_cells
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -142,18 +155,9 @@ if {[file exists $drc]} {
 }
 write_db $::env(OUT_DB)
 
-# Timing on the new wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname $::env(OUT_DB)].spef
-write_spef $spef
-foreach each $corners {
-    read_spef -corner $each $spef
-}
-set after [counts]
 puts $out "changes: [expr {[llength $added] + [llength $resized] + [llength $moved] + $removed}]"
 puts $out "added [llength $added], resized [llength $resized], moved [llength $moved], removed $removed,\
     nets rerouted [dict size $touched]"
-puts $out "after: $after"
 puts $out "router violations: $violations"
 foreach name [lsort $added] { puts $out "added $name [[[$block findInst $name] getMaster] getName]" }
 foreach name [lsort $resized] { puts $out "resized $name [dict get $masters $name] -> [[[$block findInst $name] getMaster] getName]" }

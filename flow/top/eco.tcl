@@ -1,5 +1,6 @@
-# rxdsp balance of the tile trunk against the top's registers, on extracted wires
+# rxdsp ECO edits: the tile trunk balanced against the top's registers
 
+# Trunk balance
 # The tree stage balances the trunk at SS on estimated wires. Routed, the trunk's long nets come
 # out faster than their estimates, so the tiles' registers see the clock up to 16 ps ahead of
 # the top's, and the two corners drift apart. Each balance buffer that the tree stage left is
@@ -56,3 +57,4 @@ foreach inst [$block getInsts] {
 }
 puts $balance_out "after: [dict map {corner gap} $gaps { format %.1f $gap }]"
 close $balance_out
+
