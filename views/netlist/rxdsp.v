@@ -41781,7 +41781,7 @@ module rxdsp (adc_valid,
     .Y(ahb_size_2_buffered14966));
  BUFx4_ASAP7_75t_R ahb_trans_1_input14967 (.A(ahb_trans[1]),
     .Y(ahb_trans_1_buffered14967));
- BUFx3_ASAP7_75t_L clk_balance21408 (.A(clk_root_net),
+ BUFx4_ASAP7_75t_R clk_balance21408 (.A(clk_root_net),
     .Y(clk_balance_net21047));
  BUFx12f_ASAP7_75t_L clk_balance21409 (.A(clk_root_net),
     .Y(clk_balance_net21048));
