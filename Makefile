@@ -18,11 +18,13 @@ COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 # $(call routed_wires,STEM,LEFS): STEM.odb to STEM.def, and its wires to STEM_rcx.spef in OpenROAD,
 # whose extraction sign-off uses. The flow's own extraction read long wires up to a third faster.
+# $(call extract_wires,DEF,SPEF,LEFS) does the second part alone.
 EXTRACT_BIN ?= openroad
+extract_wires = LEFS='$(3)' IN_DEF=$(1) OUT_SPEF=$(2) PLATFORM_DIR='$(PLATFORM_DIR)' \
+	$(EXTRACT_BIN) -no_splash -threads $(THREADS) -exit scripts/extract_def.tcl > $(2).log 2>&1 \
+	|| { tail -n 20 $(2).log; exit 1; }
 routed_wires = IN_DB=$(1).odb OUT_DEF=$(1).def $(call layout,scripts/write_def.tcl,$(1)_def.log) && \
-	LEFS='$(2)' IN_DEF=$(1).def OUT_SPEF=$(1)_rcx.spef PLATFORM_DIR='$(PLATFORM_DIR)' \
-	$(EXTRACT_BIN) -no_splash -threads $(THREADS) -exit scripts/extract_def.tcl > $(1)_rcx.log 2>&1 \
-	|| { tail -n 20 $(1)_rcx.log; exit 1; }
+	$(call extract_wires,$(1).def,$(1)_rcx.spef,$(2))
 
 .PHONY: all synth synth-tile synth-top floorplan floorplan-tile floorplan-top global-place-tile global-place-top test-tree-top \
 	place place-tile \
@@ -304,34 +306,41 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
 TOP_VIEWS := $(TOP_DIR)/views
 views-top: $(TOP_VIEWS)/rxdsp.lef
 
-$(TOP_DIR)/abstract.stamp: $(TOP_DIR)/final.odb flow/top/abstract.tcl constraints/rxdsp.sdc $(COMMON) FORCE
+$(TOP_DIR)/abstract.stamp: $(TOP_DIR)/final.odb $(TOP_DIR)/final_rcx.spef flow/top/abstract.tcl constraints/rxdsp.sdc \
+		$(COMMON) FORCE
 	$(STAMP)
 $(TOP_VIEWS)/rxdsp.lef: $(TOP_DIR)/abstract.stamp
 	@mkdir -p $(TOP_VIEWS)
 	@for corner in $(CORNERS); do \
 		echo "top views at $$corner"; \
-		CORNER=$$corner TOP_VIEWS=$(TOP_VIEWS) IN_DB=$(TOP_DIR)/final.odb $(TOP_ENV) \
+		CORNER=$$corner TOP_VIEWS=$(TOP_VIEWS) IN_DB=$(TOP_DIR)/final.odb SPEF=$(TOP_DIR)/final_rcx.spef $(TOP_ENV) \
 		$(call layout,flow/top/abstract.tcl,$(TOP_DIR)/abstract_$$corner.log) || exit 1; \
 	done
 
 # Flat timing across the hierarchy: the top and every tile from their final netlists and
-# extracted wires, both modes, SS and FF.
+# wires extracted from the final DEF files as sign-off extracts them, both modes, SS and FF.
+# The same SPEF files go to chip integration.
 FLAT_DIR := $(TOP_DIR)/flat
 flat-timing: $(FLAT_DIR)/flat_timing.txt
 
-$(FLAT_DIR)/tile_spef.stamp: $(TILE_DIR)/final.odb scripts/extract_spef.tcl FORCE
+$(FLAT_DIR)/tile_spef.stamp: $(TILE_DIR)/final.def scripts/extract_def.tcl FORCE
 	$(STAMP)
 $(FLAT_DIR)/rxdsp_tile.spef: $(FLAT_DIR)/tile_spef.stamp
 	@mkdir -p $(FLAT_DIR)
-	IN_DB=$(TILE_DIR)/final.odb OUT_SPEF=$@ $(call layout,scripts/extract_spef.tcl,$(FLAT_DIR)/extract_tile.log)
+	$(call extract_wires,$(TILE_DIR)/final.def,$@,$(KIT_LEF) $(SRAM_LEF))
 
-$(FLAT_DIR)/flat.stamp: scripts/flat_timing.tcl $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TILE_DIR)/final.v \
+$(TOP_DIR)/final_rcx.stamp: $(TOP_DIR)/final.def $(TILE_VIEWS)/rxdsp_tile.lef scripts/extract_def.tcl FORCE
+	$(STAMP)
+$(TOP_DIR)/final_rcx.spef: $(TOP_DIR)/final_rcx.stamp
+	$(call extract_wires,$(TOP_DIR)/final.def,$@,$(KIT_LEF) $(SRAM_LEF) $(TILE_VIEWS)/rxdsp_tile.lef)
+
+$(FLAT_DIR)/flat.stamp: scripts/flat_timing.tcl $(TOP_DIR)/final.v $(TOP_DIR)/final_rcx.spef $(TILE_DIR)/final.v \
 		$(FLAT_DIR)/rxdsp_tile.spef constraints/rxdsp.sdc flow/top/settings.tcl $(COMMON) FORCE
 	$(STAMP)
 $(FLAT_DIR)/flat_timing.txt: $(FLAT_DIR)/flat.stamp
 	@mkdir -p $(FLAT_DIR)
 	@for mode in func shift; do \
-		SIGNOFF_MODE=$$mode TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final.spef \
+		SIGNOFF_MODE=$$mode TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final_rcx.spef \
 		TILE_NETLIST=$(TILE_DIR)/final.v TILE_SPEF=$(FLAT_DIR)/rxdsp_tile.spef OUT=$(FLAT_DIR)/flat_$$mode.txt \
 		$(call layout,scripts/flat_timing.tcl,$(FLAT_DIR)/flat_$$mode.log) || exit 1; \
 	done

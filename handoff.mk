@@ -29,7 +29,7 @@ $(HANDOFF)/netlist/rxdsp.v: $(TOP_DIR)/final.v scripts/deliver.py handoff.mk
 	$(DELIVER) $< $@ --comment "rxdsp $(RELEASE) final netlist, written by flow/top/final.tcl, delivered by make handoff"
 $(HANDOFF)/netlist/rxdsp_tile.v: $(TILE_DIR)/final.v scripts/deliver.py handoff.mk
 	$(DELIVER) $< $@ --comment "rxdsp_tile $(RELEASE) final netlist, written by flow/tile/finish.tcl, delivered by make handoff"
-$(HANDOFF)/spef/rxdsp.spef: $(TOP_DIR)/final.spef scripts/deliver.py
+$(HANDOFF)/spef/rxdsp.spef: $(TOP_DIR)/final_rcx.spef scripts/deliver.py
 	$(DELIVER) $< $@
 $(HANDOFF)/spef/rxdsp_tile.spef: $(FLAT_DIR)/rxdsp_tile.spef scripts/deliver.py
 	$(DELIVER) $< $@

@@ -16,10 +16,13 @@ foreach each $corners {
 set reports $::env(REPORTS)
 
 # Margins
+# A hold floor above 0 makes the ECO repair hold slack below it too.
 set eco_slew_margin 20
 set eco_cap_margin 10
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_floor 0
+set eco_hold_cell HB1xp67_ASAP7_75t_R
+set eco_hold_rounds 4
 
 set test_ports [get_ports -quiet {scan_en test_mode}]
 set block [ord::get_db_block]
@@ -27,8 +30,8 @@ set block [ord::get_db_block]
 # Counts
 # Setup and hold count the failing endpoints over every loaded corner. Limits are read with the
 # test controls free, as sign-off reads them.
-proc failing_endpoints {side} {
-    llength [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+proc failing_endpoints {side {floor 0}} {
+    llength [find_timing_paths -path_delay $side -slack_max $floor -group_path_count 1000000 -endpoint_path_count 1]
 }
 proc electrical_misses {} {
     global test_ports
@@ -44,7 +47,7 @@ proc worst {side} {
     format %.1f [get_property [lindex $paths 0] slack]
 }
 proc counts {} {
-    list setup [failing_endpoints max] hold [failing_endpoints min] electrical [electrical_misses] \
+    list setup [failing_endpoints max] hold [failing_endpoints min $::eco_hold_floor] electrical [electrical_misses] \
         worst_setup [worst max] worst_hold [worst min]
 }
 
@@ -97,10 +100,18 @@ if {[dict get $before setup]} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {[dict get $before hold]} {
-    # The HB delay cells, barred from the other repairs, serve hold here, one for several buffers.
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin
-    set_dont_use $hold_cells
+    # One delay cell goes ahead of each endpoint under the floor, round by round. Hold repair by
+    # the tool padded 1,747 paths here to mend four.
+    for {set round 0} {$round < $eco_hold_rounds} {incr round} {
+        set paths [find_timing_paths -path_delay min -slack_max $eco_hold_floor -group_path_count 1000000 \
+            -endpoint_path_count 1]
+        if {![llength $paths]} break
+        foreach path $paths {
+            set pin [get_property $path endpoint]
+            if {[$pin is_top_level_port]} { error "eco: hold miss at the port [get_full_name $pin]" }
+            insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+        }
+    }
 }
 set locked {}
 foreach inst [$block getInsts] {

@@ -74,14 +74,14 @@ if {$level eq "rxdsp_tile"} {
     read_verilog [needed $build/rxdsp/final.v]
     link_design -hier rxdsp
     set sdc [needed constraints/rxdsp.sdc]
-    set spef [routed_spef rxdsp $corner $build/rxdsp/final.spef]
+    set spef [routed_spef rxdsp $corner $build/rxdsp/final_rcx.spef]
     set tile_spef [routed_spef rxdsp_tile $corner $build/rxdsp/flat/rxdsp_tile.spef]
 } else {
     source flow/common/kit.tcl
     read_liberty [needed $build/rxdsp_tile/views/rxdsp_tile_$corner.lib]
     read_db [needed $build/rxdsp/final.odb]
     set sdc [needed constraints/rxdsp.sdc]
-    set spef [routed_spef rxdsp $corner $build/rxdsp/final.spef]
+    set spef [routed_spef rxdsp $corner $build/rxdsp/final_rcx.spef]
 }
 
 # The wires go in ahead of the constraints, which find the mean clock arrival from them, and again

@@ -12,7 +12,8 @@ set ::env(PORT_DRIVERS) 0
 read_sdc constraints/rxdsp.sdc
 set_propagated_clock [all_clocks]
 source flow/common/parasitics.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# Wires as sign-off extracts them, the same that chip integration receives
+read_spef $::env(SPEF)
 
 set views $::env(TOP_VIEWS)
 write_timing_model -library_name rxdsp_$corner -cell_name rxdsp $views/rxdsp_$corner.lib

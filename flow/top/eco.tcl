@@ -1,4 +1,9 @@
-# rxdsp ECO edits: the tile trunk balanced against the top's registers
+# rxdsp ECO edits: the tile trunk balanced against the top's registers, and a hold floor
+
+# Hold floor
+# Flat timing reads the read-back paths from the tiles about 1 ps worse at FF than the top
+# alone with the tiles' views, so the top's ECO repairs hold slack below 5 ps.
+set eco_hold_floor 5
 
 # Trunk balance
 # The tree stage balances the trunk at SS on estimated wires. Routed, the trunk's long nets come
