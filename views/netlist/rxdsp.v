@@ -24703,6 +24703,10 @@ module rxdsp (adc_valid,
  wire net32303;
  wire net32304;
  wire net32305;
+ wire eco_hold_net32306;
+ wire eco_hold_net32307;
+ wire eco_hold_net32308;
+ wire eco_hold_net32309;
 
  INVx2_ASAP7_75t_L _11795_ (.A(_00009_),
     .Y(net8436));
@@ -42875,6 +42879,14 @@ module rxdsp (adc_valid,
     .Y(clknet_leaf_9_clk));
  BUFx12f_ASAP7_75t_L clkbuf_leaf_9_hclk (.A(clknet_2_1__f_hclk),
     .Y(clknet_leaf_9_hclk));
+ HB1xp67_ASAP7_75t_R eco_hold32893 (.A(net21757),
+    .Y(eco_hold_net32306));
+ HB1xp67_ASAP7_75t_R eco_hold32894 (.A(net21758),
+    .Y(eco_hold_net32307));
+ HB1xp67_ASAP7_75t_R eco_hold32895 (.A(net15733),
+    .Y(eco_hold_net32308));
+ HB1xp67_ASAP7_75t_R eco_hold32896 (.A(net20063),
+    .Y(eco_hold_net32309));
  BUFx2_ASAP7_75t_R fanout21468 (.A(net10720),
     .Y(net21107));
  BUFx2_ASAP7_75t_R fanout21469 (.A(net10712),
@@ -79442,7 +79454,7 @@ module rxdsp (adc_valid,
     .SI(_02533_));
  SDFHx1_ASAP7_75t_R \u_readback.g_return[6].held_word[152]$_DFF_P_  (.CLK(clknet_leaf_4__06360_),
     .QN(_02601_),
-    .D(net20063),
+    .D(eco_hold_net32309),
     .SE(scan_en_tree0_351_net),
     .SI(_02679_));
  SDFHx1_ASAP7_75t_R \u_readback.g_return[6].held_word[153]$_DFF_P_  (.CLK(clknet_leaf_8__06360_),
@@ -79511,7 +79523,7 @@ module rxdsp (adc_valid,
     .SE(scan_en_tree0_270_net),
     .SI(_02548_));
  SDFHx2_ASAP7_75t_R \u_readback.g_return[6].held_word[165]$_DFF_P_  (.CLK(clknet_leaf_9__06360_),
-    .D(net21757),
+    .D(eco_hold_net32306),
     .QN(_02614_),
     .SE(scan_en_tree0_269_net),
     .SI(_02626_));
@@ -80272,7 +80284,7 @@ module rxdsp (adc_valid,
     .SI(_02668_));
  SDFHx1_ASAP7_75t_R \u_readback.g_return[6].held_word[86]$_DFF_P_  (.CLK(clknet_leaf_9__06360_),
     .QN(_02535_),
-    .D(net21758),
+    .D(eco_hold_net32307),
     .SE(scan_en_tree0_269_net),
     .SI(_02596_));
  SDFHx1_ASAP7_75t_R \u_readback.g_return[6].held_word[87]$_DFF_P_  (.CLK(clknet_leaf_9__06360_),
@@ -80307,7 +80319,7 @@ module rxdsp (adc_valid,
     .SI(_02455_));
  SDFHx1_ASAP7_75t_R \u_readback.g_return[6].held_word[92]$_DFF_P_  (.CLK(clknet_leaf_2__06360_),
     .QN(_02541_),
-    .D(net15733),
+    .D(eco_hold_net32308),
     .SE(scan_en_tree0_353_net),
     .SI(_02458_));
  SDFHx1_ASAP7_75t_R \u_readback.g_return[6].held_word[93]$_DFF_P_  (.CLK(clknet_leaf_4__06360_),
