@@ -35,7 +35,7 @@ proc balance_cost {gaps} {
     tcl::mathfunc::max {*}[lmap gap [dict values $gaps] { expr {abs($gap)} }]
 }
 
-set balance_out [open $::env(REPORTS)/eco_balance.txt w]
+set balance_out [open $::env(REPORTS)/[expr {[info exists ::env(ECO_CHECK)] ? "eco_check" : "eco"}]_balance.txt w]
 set gaps [balance_gaps]
 puts $balance_out "before: [dict map {corner gap} $gaps { format %.1f $gap }]"
 foreach inst [$block getInsts] {
