@@ -4,7 +4,8 @@ Integration notes
 ``rxdsp`` is delivered as a hard macro of 537.84 x 268.92 um with its eight
 tiles inside. This page lists what chip integration receives and what it must
 know to place, supply, clock and time the block. The figures come from the
-whole sign-off run U6 of the top and T3 of the tile (``runs/README.rst``).
+whole sign-off run U9 of the top and T5 of the tile (``runs/README.rst``), on
+commit cbea34b.
 
 Views
 -----
@@ -31,10 +32,10 @@ The timing models are written from the constraints without port drivers,
 whose delay would otherwise be counted into every arc. They leave out the
 crossing bounds between ``clk`` and ``hclk``, which are internal, and they
 carry no on-chip variation, so the chip's derates apply to them as to any
-cell. Read one corner in a session. The tile's SPEF is extracted from its final
-database by ``scripts/extract_spef.tcl``, as for flat timing, and is read
-once for each of the eight tiles under its instance path
-(``read_spef -path u_tile3``).
+cell. Read one corner in a session. Both SPEF files are extracted from the
+final DEF files in OpenROAD by ``scripts/extract_def.tcl``, as sign-off and
+flat timing extract them, and the tile's is read once for each of the eight
+tiles under its instance path (``read_spef -path u_tile3``).
 
 The small views (LEF, Liberty, netlists and constraints) are committed under
 ``views/`` in the same layout, and the manifest as ``views/MANIFEST``. The GDS
@@ -61,8 +62,8 @@ port instead. An input delay adds the register's late clock arrival to its
 budget (its early one for ``-min``), and an output delay subtracts the early
 arrival (the late one for ``-min``). The register is the one nearest the mean
 arrival at that corner, so each corner has a file of its own. For example, the
-ADC inputs at SS read 612 + 413.7 = 1025.7 ps for ``-max`` and 361.1 ps for
-``-min`` on the present layout.
+ADC inputs at SS read 612 + 477.5 = 1089.5 ps for ``-max`` and 415.4 ps for
+``-min`` on the final layout.
 
 The numbers hold for one layout only. After any change to the layout the
 files must be written again, and the committed ones renewed (section
@@ -110,8 +111,9 @@ hold slack. Inputs that the block never reads (``ahb_burst``, ``ahb_prot``,
 listed apart.
 
 The model is close to the block's own timing but not equal to it. On the
-present layout at SS, ``adc_data`` reads 33.7 ps in the wrapper against 22.2 ps with
-the stand-alone constraints, and ``scan_out`` 2.7 ps against 11.9 ps.
+final layout at SS, ``adc_data`` reads 58.5 ps of setup slack in the wrapper
+against 47.0 ps with the stand-alone constraints, so the model is 11.5 ps
+optimistic there.
 
 Make targets
 ~~~~~~~~~~~~
@@ -133,16 +135,39 @@ target                   does
 Placement and supply
 --------------------
 
-Pins are on the die edges: the ADC interface on the south edge, the host
-outputs on the north, AHB-Lite on the west and the test ports on the east.
-``clk`` and ``rst_n`` sit at the centre of the south edge. Signals use M1 to
-M7. Power is on M8 and M9, and the chip's bumps must land on the M9 straps.
-The IR analysis assumed 16 um bumps on every VDD and VSS strap, each rail
-every 43.2 x 54 um (65 VDD and 48 VSS points, listed in
-``signoff/rxdsp.toml``). With that feed the static drop is 1.98% of the
-supply at 189.8 mW, against the top's share of 2%. The tile adds its own
-0.46% against 1%. Both figures are estimates, because they rest on 2 mW for
-each SRAM.
+Signal pins sit on the die edges, on M5 on the south and north edges and on
+M4 on the west and east edges:
+
+======  =====  ==============================================================
+edge    layer  pins
+======  =====  ==============================================================
+south   M5     ``adc_data`` (224), ``adc_valid``, ``adc_phase`` (8), and
+               ``clk`` and ``rst_n`` at the centre
+north   M5     ``fec_data`` (240), ``fec_valid``
+west    M4     AHB-Lite (``ahb_*``), ``hclk``, ``hresetn``
+east    M4     ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` (36 each)
+======  =====  ==============================================================
+
+Signals use M1 to M7 inside the block. Power is on M8 and M9, whose straps are
+the block's supply pins (``VDD`` and ``VSS`` on M9), and the chip's bumps must
+land on the M9 straps. The IR analysis assumed 16 um bumps on every second
+M9 strap of each net, in rows 27 um apart that take VDD and VSS in turn, so
+each rail has a bump every 43.2 x 54 um (65 VDD and 48 VSS bumps, fed at three
+points each, listed in ``signoff/rxdsp.toml``). With that feed the static drop
+is 1.93% on VDD and 1.97% on VSS at 189.3 mW (TT, the workload of the
+bench), against the top's share of 2%. The tile adds its own 0.46% against
+1%. Both figures are estimates, because they rest on the SRAM's figure below.
+
+SRAM views and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile holds two ``fakeram7_64x256``. The kit gives them one typical timing
+view, no layout and no power model. Paths through an SRAM are timed from that
+view at every corner with a 10% derate. The GDS draws only the SRAM's pins
+from its LEF, so LVS stops at them. Every SRAM counts with the specification's
+2 mW, and every power and IR figure on this page is an estimate for that
+reason. Integration must replace the SRAMs with real macros of the same
+outline and pins, and time and supply them again.
 
 Clocks and port timing
 ----------------------
@@ -150,13 +175,14 @@ Clocks and port timing
 ``clk`` runs at 1.0625 GHz and ``hclk`` at 250 MHz, asynchronous to each
 other. Port budgets count from the mean clock arrival at the block's own
 registers, so the chip's clock must reach the block's pin that much earlier
-than the outside register's clock to see the budgets below.
+than the outside register's clock to see the budgets below. The mean arrival
+(insertion) at each corner is:
 
 ======  =============  =============  =============
 clock   SS             TT             FF
 ======  =============  =============  =============
-clk     394.6 ps       296.7 ps       241.4 ps
-hclk    192.6 ps       142.1 ps       114.5 ps
+clk     446.3 ps       338.9 ps       277.9 ps
+hclk    194.4 ps       144.2 ps       116.7 ps
 ======  =============  =============  =============
 
 =====================  ==========  ==========================================
@@ -165,20 +191,41 @@ ports                  delay       meaning
 ``adc_*``              612 ps      input and output, taken by the ADC
 ``fec_*``              425 ps      output, taken by the FEC decoder's side
 ``ahb_*``              2.0 ns      input and output, on ``hclk``
+``scan_*``             10%         of the clock of its chain (``hclk`` for
+                                   chain 35), in both modes
 =====================  ==========  ==========================================
 
-Every port register lies within 22.7 ps of the mean arrival at every corner.
+Every port register lies within 8.3 ps of the mean arrival at every
+corner, against 5% of the period (47 ps). Each input and output has 5 fF of
+load and a ``BUFx2`` driver in the constraints.
 
 Resets and test
 ---------------
 
-Both clocks must run during a reset. ``rst_n`` must stay low for at least
-16 ns and ``hresetn`` for at least four ``hclk`` periods. ``adc_valid`` is
-ignored until the block has loaded its coefficient set after a compute reset,
-which takes a few ``hclk`` periods after release.
+Both clocks must run during a reset. ``rst_n`` and ``hresetn`` are
+asynchronous and active low. Each enters a two-flop synchronizer in every
+domain that it resets, so it must stay low for at least 16 ns (``rst_n``) and
+four ``hclk`` periods (``hresetn``). They may be released in either order.
+``adc_valid`` is ignored until the block has loaded its coefficient set after
+a compute reset, which takes a few ``hclk`` periods after release.
 
-Scan shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. There are
-36 chains. Chains 0 to 31 run through the tiles (1,222 flops each), chains 32
-to 34 hold the top's ``clk`` flops and chain 35 its ``hclk`` flops. The scan
-flops have only an inverted output, so a chain may return its pattern
-inverted (chains 33 and 34 do).
+Scan shift runs at 100 MHz (10 ns on both clocks) with ``scan_en`` and
+``test_mode`` high, which opens every clock gate and takes both resets straight
+from their pins past the synchronizers. There are 36 chains. Chains 0 to 31
+run through the tiles (1,222 flops each), chains 32 to 34 hold the top's
+``clk`` flops and chain 35 its ``hclk`` flops. The scan flops have only an
+inverted output, so a chain returns its pattern inverted when it has an odd
+number of flops. ``make scan-shift`` shifts a pattern through every chain of
+the final netlists.
+
+Open items
+----------
+
+* The block is not signed off: both levels end in SIGNOFF OPEN on one row of
+  ``signoff/pending``, a fault of the sign-off command that misnames one tile
+  register. The equivalence checker's proof of the final netlists against the
+  RTL stands in. See the README.
+* The top's hold margin at FF is +5.8 ps, on read-back paths from tile 6.
+* The SRAMs are stand-ins (section SRAM views and estimates).
+* The timing model reads the ``adc_data`` inputs a little better than the
+  block's own constraints do (section Consumer check).

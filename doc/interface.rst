@@ -3,7 +3,7 @@ Woodruff-RXDSP interface
 
 This page gives what is seen at the ports and registers of ``rxdsp`` and of
 its tile, ``rxdsp_tile``, fully enough to verify from. The arithmetic behind
-the data is in the specification (``specification.rst``).
+the data is in the specification.
 
 Top-level ports
 ---------------

@@ -1,9 +1,8 @@
 Woodruff-RXDSP layout
 =====================
 
-This page explains how the tile and the top are laid out from the synthesized
-netlists up to placement, how the tile goes on to a routed and signed-off
-layout, and where the sizes and margins come from. The plan
+This page explains how the tile and the top go from the synthesized netlists
+to routed and signed-off layouts, and where the sizes and margins come from. The plan
 that they follow is in the specification (sections Floorplan and Timing
 budgets). Build commands are at the end.
 
@@ -23,7 +22,8 @@ global_place       timing-driven global placement, scan chains stitched
 place              electrical and setup repair, detailed placement, timing
 =================  ===========================================================
 
-The tile goes on to a clock tree, routes and GDS (section Tile back end), and
+The tile goes on to a clock tree, routes, an ECO stage and GDS (section Tile
+back end), and
 then writes the views that the top places: the abstract LEF and one Liberty
 model for each corner (SS, TT and FF), each corner in a session of its own,
 because with several corners loaded every view would get the slow
@@ -76,22 +76,24 @@ rows, and the die adds a margin of 1.08 um (four rows) on each side. Tap cells
 depend on the core, so the outline is computed twice, the second time with
 the taps of the first.
 
-For example, the tile netlist at N_TAPS = 7 (21,286 cells after synthesis) gives:
+The frozen tile netlist (N_TAPS = 9, 22,548 cells after synthesis) gives:
 
 =====================================  ==============
 item                                   area (um2)
 =====================================  ==============
-cells, with scan flops                 3,563.0
+cells, with scan flops                 3,701.5
 two ``fakeram7_64x256``                3,112.2
 hold reserve (1,056 x 0.0729)          77.0
-taps (1,263 x 0.0292)                  36.8
-total                                  6,789.0
-core at 60%                            11,315
+taps (1,277 x 0.0292)                  37.3
+total                                  6,928.0
+core at 60%                            11,547
 =====================================  ==============
 
-The height is the square root of 11,315 / 1.2, or 97.10 um, which rounds to 360
-rows (97.20 um). The width is 1.2 times that, 2,160 sites (116.64 um). The die
-is 118.80 x 99.36 um, and the output SRAM fits in the north-west corner.
+The height is the square root of 11,547 / 1.2, or 98.09 um, which rounds up to
+364 rows (98.28 um). The width is 1.2 times that, 2,184 sites (117.936 um). The
+die is 120.096 x 100.44 um (12,063 um2), and the output SRAM fits in the
+north-west corner. This outline was frozen with the RTL and is a goal of the
+tile's sign-off, which fails if the die grows.
 
 SRAMs
 ~~~~~
@@ -135,8 +137,8 @@ shares hold in shift mode at 10 ns.
 Tile back end
 -------------
 
-After placement the tile goes through five more stages, each with a script in
-``flow/tile/`` and a database of its own:
+After placement the tile goes through six more stages, each with a script in
+``flow/tile/`` (the ECO's in ``flow/eco.tcl``) and a database of its own:
 
 =================  ===========================================================
 stage              what happens
@@ -145,6 +147,7 @@ cts                clock tree, SRAM clocks hung on it, setup repair at SS
 hold               hold repair at SS and FF with the HB delay cells
 global_route       global routes, setup and hold repair on them
 detail_route       detailed routes, which must end with no violation
+eco                repair of what the extracted wires show (section ECO)
 final              fill, final database, DEF and netlist, extracted timing
 =================  ===========================================================
 
@@ -227,7 +230,10 @@ final           22.5       5.1        SS and FF, extracted wires
 ==============  =========  =========  ====================================
 
 The worst final hold paths run from ``scan_in`` to the first flop of a chain.
-Sign-off, which times each corner alone, gives:
+The ECO stage, on wires extracted as sign-off extracts them, reads setup at
++25.8 ps and hold at +5.9 ps and finds nothing to repair.
+Sign-off, which times each corner alone, gives (runs T3 and T4, the same
+layout):
 
 ==============================  =========================  ====================
 figure                          value                      limit
@@ -254,22 +260,23 @@ Top
 The die is 2:1. Its height is the sum of the strips, two tile rows and the
 channel between them, and its width follows:
 
-=========================  =========  ==================================
-item                       size (um)  rule
-=========================  =========  ==================================
-south strip                29.97      111 rows
-tile rows                  2 x 99.36  abstract of the placed tile
-channel between rows       11.88      44 rows, at most 12 um
-north strip                24.03      89 rows
-core height                264.60
-die                        533.52 x   margins of 1.08 um, width twice
-                           266.76     the height
-channel between columns    11.664     27 steps of 0.432 um
-=========================  =========  ==================================
+=========================  ==========  ==================================
+item                       size (um)   rule
+=========================  ==========  ==================================
+south strip                29.97       111 rows
+tile rows                  2 x 100.44  the tile's die
+channel between rows       11.88       44 rows, at most 12 um
+north strip                24.03       89 rows
+core height                266.76
+die                        537.84 x    margins of 1.08 um, width twice
+                           268.92      the height (144,637 um2)
+channel between columns    11.664      27 steps of 0.432 um
+=========================  ==========  ==================================
 
 Tiles sit on a 0.432 um step, which is both a site (0.054 um) and an M5 track
 (0.048 um), so that their pins meet the top's tracks. The four columns take
-510.19 um and are centred, leaving 11.66 um at each side. Tiles 0 to 3 form the
+515.38 um and are centred, leaving 10.15 um of core at each side. This outline
+was frozen with the RTL and is a goal of the top's sign-off. Tiles 0 to 3 form the
 south row and tiles 4 to 7 the north row, all in ``R0``. ADC ports are on the
 south edge, with ``clk`` and ``rst_n`` at its centre, ``fec_data`` and
 ``fec_valid`` on the north edge, AHB-Lite with ``hclk`` and ``hresetn`` on the
@@ -278,21 +285,27 @@ west edge and the test ports on the east edge.
 Signals route on M2 to M7. The grid has M1 and M2 rails, M7 straps (0.544 um
 every 10.8 um) that cross the tiles and land on their M6 pins, and M8 and M9
 straps of 1.6 um every 21.6 um. The vias from M6 to M7 and from M8 to M9 use a
-wider cut pitch than the default, which breaks the cut spacing rule.
+wider cut pitch than the default, since the default arrays break the cut
+spacing rules (section Power grid).
 
 Top back end
 ------------
 
-After placement the top goes through five more stages, each with a script in
-``flow/top/`` and a database of its own under ``build/rxdsp/``:
+After placement the top goes through seven more stages, each with a script in
+``flow/top/`` (the ECO's in ``flow/eco.tcl``) and a database of its own under
+``build/rxdsp/``:
 
 =================  ===========================================================
 stage              what happens
 =================  ===========================================================
 cts                register trees, trunk to the tiles, balance against them
+test_tree          scan chains re-stitched by clock leaf, ``scan_en`` and
+                   ``test_mode`` trees
 post_cts           electrical, setup and hold repair at SS and FF
-global_route       global routes, repair on them
+global_route       global routes, setup repair on them
 route              detailed routes, repair on extracted wires
+eco                trunk balance and repair on extracted wires, with an
+                   incremental reroute
 final              fill, final database, DEF, netlist and SPEF
 =================  ===========================================================
 
@@ -356,17 +369,40 @@ one at a time, until the mean arrival at the top's registers is within 3 ps of
 the tile pins plus that insertion at SS. The port registers must stay within
 5% of the period of their mean arrival at every corner.
 
-======  ============  =========  ==============  =====  ================
-corner  tile pins     insertion  register mean   gap    port registers
-======  ============  =========  ==============  =====  ================
-SS      188.0-198.7   179.9      385.5           -11.6  -9.7 to +8.4
-FF      121.2-129.2   110.8      243.1           -6.6   -3.9 to +13.7
-======  ============  =========  ==============  =====  ================
+That balance is struck on estimated wires, and the routed trunk comes out
+faster than its estimate, so on the routed layout the tiles' registers saw the
+clock 9 to 16 ps ahead of the top's at both corners. The top's ECO stage
+therefore sizes the balance buffers again on extracted wires, for the least
+gap over SS and FF (``flow/top/eco.tcl``). It changes ``clk_balance21408``, at
+the head of the trunk, from LVT to RVT:
 
-The figures are from the final layout on extracted wires, in ps. The balance
-was struck on estimated wires (a gap of 2.3 ps at SS), and the routed trunk
-came out a little faster than its estimate, so the tiles' registers see the
-clock 12 ps ahead of the top's at SS. ``hclk`` has a tree of its own for the fabric registers.
+======  =========================  =========================
+corner  gap before the ECO (ps)    gap after the ECO (ps)
+======  =========================  =========================
+SS      -13.0                      +9.4
+FF      -14.6                      -8.7
+======  =========================  =========================
+
+A negative gap means the tiles' registers are early. The trunk is mostly
+wire and the register tree mostly cells, so the two corners move apart and
+one buffer cannot close both. The figures are from the ECO's report, on wires
+extracted as sign-off extracts them. ``make layout-reports`` gives the arrival
+of every register group and the offset of each tile (``clock_groups_SS.txt``
+and ``clock_groups_FF.txt``):
+
+======  ===============  =====================================  ==================
+corner  tile pins (ps)   tiles' registers less the top's mean   port registers
+======  ===============  =====================================  ==================
+SS      265.5 - 286.4    -1.0 to +19.9 ps                       -6.3 to +3.8 ps
+FF      149.8 - 166.9    -17.2 to -0.1 ps                       within 8.3 ps
+======  ===============  =====================================  ==================
+
+The tile pins spread by 21 ps at SS: the trunk's 269 um balance net reaches
+``clk_trunk_lead0`` later than ``lead1``, and the south rows' nets are longer
+(162 and 173 um) than the north rows' (134 um), so tiles 0 and 1 are latest
+and tiles 6 and 7 earliest.
+
+``hclk`` has a tree of its own for the fabric registers.
 
 Power grid
 ~~~~~~~~~~
@@ -391,7 +427,8 @@ on every second strap of its net, so each rail has a bump every 43.2 by 54 um
 (65 for VDD, 48 for VSS). Each bump feeds its strap at three points under the
 pad. ``scripts/bump_sources.py`` writes these points from the final DEF into
 ``signoff/rxdsp.toml``. The static drop must stay within 2% at the top, since
-the tile takes 1%. Each tile counts with the 21.7 mW of its own sign-off run:
+the tile takes 1%. Each tile counts with the 21.7 mW of its own sign-off run.
+Run U9 reads:
 
 ======  ================  =====  ===================================
 net     drop              limit  where
@@ -400,50 +437,138 @@ VDD     1.93% (13.5 mV)   2%     load point of tile 1
 VSS     1.97% (13.8 mV)   2%     load point of tile 3
 ======  ================  =====  ===================================
 
-The total is 189.6 mW at TT, 173.6 mW of it in the tiles. The SRAMs inside the
+The total is 189.3 mW at TT, 173.6 mW of it in the tiles. The SRAMs inside the
 tiles count with the specification's 2 mW each, so these figures are
 estimates.
+
+Test controls
+~~~~~~~~~~~~~
+
+``scan_en`` reaches 4,294 sinks at the top: the scan flops and clock gates of
+the three strips, the four south tiles' pins and the feed buffers of the four
+north tiles. ``test_mode`` reaches twelve: the eight tiles and the bypass cells
+of the two reset synchronizers. Case analysis holds both, so repair sees no
+slew on them, and trees that electrical repair built for them grew 30 buffers
+deep, with nets of up to 300 um. The tree builder then moved clock gates by
+more than 100 um, and two gates' ``SE`` pins ended at 0.383 and 0.352 ns, over
+the 0.32 ns limit (run U6).
+
+The test_tree stage therefore runs after the clock tree, when the gates have
+their places, and builds both trees itself (``flow/top/test_tree.tcl``). It
+removes any buffers on the two nets, cuts the sinks by location into leaves of
+at most 24 sinks within 40 um (half perimeter), puts a ``BUFx6f`` at the centre
+of each leaf, and groups the leaf buffers four at a time within twice the span,
+level by level, with ``BUFx12f`` cells. A load further than 60 um from its
+driver is reached through ``BUFx12f`` repeaters on a straight line, and a
+buffer that would land on a tile moves to the nearest strip or channel. A
+``BUFx12f`` beside the east-edge pin, with its repeaters, drives the top of
+each tree. The placement stage keeps the two nets from repair, and every net
+and buffer of the finished trees is kept from it too.
+
+``scan_en`` takes 366 leaves under five branch levels, and ``test_mode``,
+whose sinks are far apart, mostly repeaters. ``make layout-reports`` writes
+the slew at the loads of every level (``test_trees_SS.txt``). On the final
+layout, read on sign-off's extraction at SS against the 320 ps limit:
+
+=========  =====  ====  ==================  =====================  ==================
+tree       depth  nets  longest net (um)    worst at a buffer      worst at a sink
+=========  =====  ====  ==================  =====================  ==================
+scan_en    19     602   167                 138.7 ps               80.0 ps
+test_mode  16     55    234                 139.6 ps               10.0 ps
+=========  =====  ====  ==================  =====================  ==================
+
+The depth counts buffers from the port, five of them repeaters between the
+east-edge pin and the top of the tree. The worst sink of ``scan_en`` is a
+read-back register's ``SE`` pin. The clock gates that missed the limit in U6
+now read under 75 ps.
+
+The same stage re-stitches the top's four chains. They were cut by location
+before the clock tree stood, so neighbours on a chain often hung on different
+leaves of the tree, and hold repair padded the shift paths between them (1,111
+hold buffers in U6). Each chain keeps its flops and its two ends and now takes
+the others leaf by leaf, which cut the changes of leaf along the chains from
+1,826 to 372.
 
 Repair and routes
 ~~~~~~~~~~~~~~~~~
 
-Case analysis holds ``scan_en`` and ``test_mode``, so their nets show no slew.
-The electrical repair at placement and on the global routes takes it off and
-builds their buffer trees like any other. Inputs that meet logic directly get
-a ``BUFx4`` first, since synthesis leaves those that feed clock gates and the
-tiles without one. Setup is repaired with a margin of 25 ps before routing and 10 ps after it.
-The router ends with no violation, and two rounds of repair on extracted wires
-follow it.
+Inputs that meet logic directly get a ``BUFx4`` at placement, since synthesis
+leaves those that feed clock gates and the tiles without one, and every buffer
+on an input port is kept from later repairs, which once rebuilt the logic
+behind a few AHB inputs and took their buffers out. Electrical repair runs at
+placement and after the tree, with the test controls free of case analysis
+and a fanout bound of 24 after the tree. Setup is repaired with a margin of 25
+ps before routing and 10 ps after it, and hold after the tree with a margin of
+10 ps on placement estimates.
 
-==============  ==================  =================  =======================
+Hold is not repaired on global routes. Those estimates put the leaves of the
+register tree some 60 ps late at FF, against both the placement estimate and
+the extracted wires, and hold repair there padded about 800 paths from the
+tiles with 4,000 buffers that the routed layout did not need. The router ends
+with no violation, and two rounds of repair on extracted wires follow it.
+
+==============  ==================  =================  ==============================
 stage           setup WNS at SS     hold WNS at FF     timed with
-==============  ==================  =================  =======================
-place           21.8                                   ideal clocks
-post_cts        35.4                10.2               estimated wires
-global_route    18.3                9.9                global routes
-route, final    15.5                6.5                extracted wires
-==============  ==================  =================  =======================
+==============  ==================  =================  ==============================
+place           -51.5                                  ideal clocks, before the tree
+post_cts        40.2                10.6               estimated wires
+global_route    30.6                -30.0              global routes, hold left
+route           46.1                10.0               the flow's extraction
+final           46.0                10.0               the flow's extraction
+==============  ==================  =================  ==============================
 
-TNS is 0 at every stage. The final netlist holds 27,000 cells besides fill and
-taps, among them some 8,400 buffers of the electrical and setup repairs and
-6,700 hold buffers, and the die is 70% used, tiles included. Hold is repaired
-with a margin of 10 ps, since sign-off read scan paths between read-back
-registers 1 ps from failing at FF with 5 ps.
+Placement is timed with ideal clocks and misses by 51.5 ps (TNS -92.7 ps)
+before the tree and its repair. Global routes read hold 30 ps short at FF, the
+estimate that is no longer repaired, and the routed layout is back at +10.0 ps.
+Sign-off's extraction reads the final layout a little differently (section
+Sign-off).
 
-Two repairs needed help. Branches of the ``scan_en`` tree that ran along the
-north strip met the slew limit on estimates and missed it by 90 ps once routed,
-so after the electrical repair every buffer of the ``scan_en`` and
-``test_mode`` trees is at least a ``BUFx6f``, and later repairs leave both
-trees alone. Setup repair also rebuilt the logic behind a few AHB inputs and
-took their port buffers out, so every buffer on an input port is kept from it.
+The final layout holds 22,502 cells of the top's own besides fill and taps,
+among them 2,190 hold buffers and 7,849 buffers of the electrical and setup
+repairs (``placed_cells.txt`` and ``hold_buffers_rxdsp_FF.txt`` of
+``make layout-reports``). Run U6 had 28,024, with 5,264 hold buffers.
+
+ECO
+~~~
+
+Both levels end with the same ECO stage (``flow/eco.tcl``), which starts from
+the routed database. It writes the DEF, extracts the wires in OpenROAD as
+sign-off does, and counts setup and hold misses over SS and FF and electrical
+misses with the test controls free. A level may first make edits of its own:
+the top sizes the trunk's balance buffers (section Clock). If nothing is
+missed and nothing edited, the database goes on unchanged. Otherwise the stage
+repairs each class that misses (electrical, then setup, then hold with the HB
+delay cells freed), keeps every unchanged cell where it is, legalizes the new
+and resized ones, takes the wires off every net that they touch and reroutes
+them incrementally, and fails if the router leaves a violation. Its result is
+extracted the same way and counted again, and the stage fails unless that
+count finds nothing left. ``reports/eco.txt`` lists every added and resized
+cell.
+
+The flow's own extraction is not used here. On the top it read the register
+tree's long wires 19 to 35% faster at FF than sign-off, and run U7 failed hold
+by 1.9 ps on two read-back paths from tile 6 that the flow read at +11.9 ps.
+
+The tool's own hold repair, run there with a margin of 5 ps, padded 1,747
+paths to mend four, so the ECO mends hold itself: one ``HB1xp67`` goes ahead
+of each endpoint under the floor, round by round. The floor is 0 in the tile
+and 5 ps at the top, where flat timing reads the read-back paths about 1 ps
+worse than the top alone.
+
+On the final layouts the tile's ECO finds nothing to repair. The top's
+resizes one buffer, ``clk_balance21408``, from ``BUFx4`` in LVT to RVT (which
+alone put the read-back paths from tile 6 at +2.5 ps), adds four ``HB1xp67``
+on the four endpoints under 5 ps, and reroutes ten nets with no violation. Its
+second count reads setup at +44.2 ps and hold at +5.8 ps.
 
 Flat timing
 ~~~~~~~~~~~
 
 The tile's views leave out the paths inside the tiles. ``make flat-timing``
-reads the top's and the tile's final netlists, the top's SPEF and the tile's,
-which ``scripts/extract_spef.tcl`` extracts from the tile's final database,
-once for each tile under its instance path (``read_spef -path``). It times
+reads the top's and the tile's final netlists and their wires, which
+``scripts/extract_def.tcl`` extracts from each final DEF in OpenROAD as
+sign-off does, the tile's once for each tile under its instance path
+(``read_spef -path``). It times
 both modes at SS and FF and writes ``build/rxdsp/flat/flat_timing.txt``: the
 worst slack of the whole design, the worst setup slack into the DFE loop
 register of each tile (``u_tileN/u_dfe_loop.last_level*``) and the five worst
@@ -451,37 +576,51 @@ paths across the tile boundary on each side. It fails when a file is missing
 or a tile or a path is not found.
 
 The tiles are alike, so the loop, which lies inside one tile, has the same
-slack in all eight:
+slack in all eight. The flat timing of the final top (run F3, commit cbea34b)
+gives, in ps:
 
-======  ============================  ============  ============================
-mode    DFE loop setup, each tile     whole design  worst across a tile's edge
-======  ============================  ============  ============================
-func    359.9 (SS), 647.1 (FF)        22.5 / 6.5    176.6 setup, 22.7 hold
-shift   9418.9 (SS), 9706.1 (FF)      713.8 / 6.5   8386.7 setup, 22.7 hold
-======  ============================  ============  ============================
+========  =======  =======  =======  =======  =======  =======  =======  =======
+mode      tile 0   tile 1   tile 2   tile 3   tile 4   tile 5   tile 6   tile 7
+========  =======  =======  =======  =======  =======  =======  =======  =======
+func SS   368.5    368.5    368.5    368.5    368.5    368.5    368.5    368.5
+func FF   650.2    650.2    650.2    650.2    650.2    650.2    650.2    650.2
+========  =======  =======  =======  =======  =======  =======  =======  =======
 
-Figures in ps; the whole design gives the setup slack at SS and the hold
-slack at FF. The whole design's worst setup path lies inside tile 0, in the
-demapper. The worst setup path across a tile's edge runs from the feeder's
-``wr_data`` to tile 7, and the worst hold path from ``scan_in`` to a tile's
-first scan flop.
+The loop's two ends share the tile's clock pin, so the spread of the pins
+cancels. Over the whole design F3 reads:
+
+======  ============  ============  ===============================
+mode    setup, SS     hold, FF      worst across a tile's edge
+======  ============  ============  ===============================
+func    25.8          3.1           176.2 setup, 5.2 hold
+shift   695.5         3.1           8393.6 setup, 5.2 hold
+======  ============  ============  ===============================
+
+The whole design's worst setup path lies inside a tile, in the demapper, as
+in the tile's own ECO count (+25.8 ps). Its worst hold path (+3.1 ps) does not
+cross a tile's edge; the tile's own sign-off reads +6.8 ps inside the tile.
+The worst setup path across a tile's edge runs from a tile's ``rd_data`` to
+the read-back, and the worst hold path from ``scan_in`` to a tile's first scan
+flop.
 
 Sign-off
 ~~~~~~~~
 
-The figures of the routed top, from its whole sign-off (run U5 in
-``runs/``), are:
+The figures of the routed top, from its whole sign-off (run U9 in
+``runs/``, commit cbea34b), are:
 
-=====================  ==========  ============================================
-figure                 value       limit
-=====================  ==========  ============================================
-setup slack, SS        15.4 ps     0
-hold slack, FF         7.7 ps      0
-clock latency, SS      393 ps
-clock skew             30 ps
-port register spread   17.4 ps     5% of the period (47 ps)
-static drop            1.97%       2% (an estimate)
-=====================  ==========  ============================================
+=====================  ====================  ============================================
+figure                 value                 limit
+=====================  ====================  ============================================
+setup slack, SS        47.0 ps               0
+hold slack, FF         5.8 ps                0
+worst slew             0.220 ns              0.32 ns
+clock pin slew, TT     27.2 ps               60 ps
+port register spread   6.3 / 7.5 / 8.3 ps    5% of the period (47 ps), at SS / TT / FF
+static drop            1.93% VDD, 1.97% VSS  2% (an estimate)
+power, TT              189.3 mW              (an estimate)
+die                    144,637 um2           144,637 um2, frozen
+=====================  ====================  ============================================
 
 The verdicts of each run, and what failed, are in ``runs/README.rst``.
 
@@ -500,6 +639,11 @@ targets, and fails on any miss:
 * scan chains, each stitched from its input to its output on one clock, and at
   the top the 32 tile chains from ``scan_in[n]`` to ``scan_out[n]``
 
+``make check-ffe-bit`` proves that bit 16 of each of the FFE's four
+carry-save sums takes both values (``tests/formal/ffe_sum_bit.ys``), which
+shows that the register that sign-off's reading of the RTL misnames is not
+constant logic. It fails if any of its eight proofs holds.
+
 ``tests/cases/tile_bad_settings.tcl`` holds deliberately wrong settings, and
 ``make check-cases`` passes only if the check fails on them and on a missing
 database. ``scripts/slvt_share.py`` counts the SLVT share of the cells (taps
@@ -515,6 +659,8 @@ target                   does
 ``equiv``                equivalence of each netlist with its RTL
 ``floorplan``            floorplan and grid of both levels
 ``place``                placement of both levels, with the tile's views
+``test-tree-top``        the top's chains by leaf and test control trees
+``eco-top``              the top's trunk balance, ECO stage and second count
 ``final-top``            the top's back end up to ``build/rxdsp/final.gds``
 ``views-top``            the top's LEF and Liberty views for integration
 ``flat-timing``          flat timing of the top with its eight tiles
@@ -527,9 +673,13 @@ target                   does
 ``hold-tile``            the tile's hold repair
 ``global-route-tile``    the tile's global routes
 ``route-tile``           the tile's detailed routes
+``eco-tile``             the tile's ECO stage and its second count
 ``final-tile``           the tile's fill, final database, netlist and GDS
 ``views-tile``           the tile's LEF and Liberty views from its routes
 ``abstract-tile``        the same views from the placed tile
+``layout-reports``       reports of the final layouts (``build/analysis/``)
+``images``               the floorplan pictures (``build/images/``)
+``handoff``              the delivery for chip integration (integration notes)
 ``signoff``              every level from an empty build, sign-off and checks
 =======================  ====================================================
 

@@ -11,7 +11,7 @@ cycle and owns two ``fakeram7_64x256`` SRAMs.
 
 This document is the plan: the arithmetic that the reference model and the RTL
 share bit for bit, the data flow, the clocks and resets, and the floorplan.
-Ports and registers are in the interface specification (``interface.rst``).
+Ports and registers are in the interface specification.
 
 Data flow
 ---------
@@ -96,7 +96,7 @@ level indices ``(a, b)`` without its four corners (0,0), (0,5), (5,0) and
 (5,5). ``a`` is the first symbol's level and ``b`` the second's.
 
 For a pair whose first symbol follows level ``p``, with FFE outputs ``y0`` and
-``y1``, the metric of a point is the L1 distance
+``y1``, the metric of a point is the L1 distance::
 
     z0      = y0 - fb(p)
     w(a)    = y1 - fb(a)
@@ -251,12 +251,12 @@ request while one is in flight is ignored.
 Clocks and resets
 -----------------
 
-=======  =========  ===================  ==============================================
-clock    port       period               drives
-=======  =========  ===================  ==============================================
+=======  =========  =====================  ==============================================
+clock    port       period                 drives
+=======  =========  =====================  ==============================================
 compute  ``clk``    0.941 ns (1.0625 GHz)  datapath, SRAMs, timing recovery, crossings
-fabric   ``hclk``   4.0 ns (250 MHz)     AHB-Lite slave, shadow and status registers
-=======  =========  ===================  ==============================================
+fabric   ``hclk``   4.0 ns (250 MHz)       AHB-Lite slave, shadow and status registers
+=======  =========  =====================  ==============================================
 
 The clocks are asynchronous. ``rst_n`` resets the compute domain and
 ``hresetn`` the fabric domain. Each reset input passes a two-flop synchronizer
@@ -399,6 +399,16 @@ landing on the tiles' M6 pins and M8 and M9 for power. The compute clock
 enters at the south centre and reaches the eight tile clock pins through a
 balanced trunk. ADC ports are on the south edge, host outputs on the north,
 AHB-Lite on the west and test ports on the east.
+
+Both outlines were frozen with the RTL, and neither may grow:
+
+=======  ========================  ==========  =====================================================
+level    die (um)                  area (um2)  derivation
+=======  ========================  ==========  =====================================================
+tile     120.096 x 100.44          12,063      60% starting utilization of the frozen netlist, 1.2:1
+top      537.84 x 268.92           144,637     two rows of four tiles, 12 um channels and the two
+                                               strips, at 2:1
+=======  ========================  ==========  =====================================================
 
 Timing budgets
 ~~~~~~~~~~~~~~
