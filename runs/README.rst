@@ -22,10 +22,30 @@ U2   top        70c94ef  whole sign-off    +16.9  0    +6.8   0         40,653  
 U4   top        70c94ef  whole sign-off    +15.4  0    +7.7   0         0       537.8 x 268.9       ``U-top-layout.rst``
 U5   top        2e137e1  whole sign-off    +15.4  0    +7.7   0         0       537.8 x 268.9       ``U-top-layout.rst``
 U6   top        ad61cc7  whole sign-off    +15.5  0    +10.2  0         0       537.8 x 268.9       ``U-top-layout.rst``
+V1   top        30b6e05  global route      --     --   --     0         --      537.8 x 268.9       ``V-closure.rst``
+V2   top        30b6e05  ECO, final        +46.0  0    +10.0  0         0       537.8 x 268.9       ``V-closure.rst``
+T4   tile       189e7ab  whole sign-off    +35.5  0    +6.8   0         0       120.1 x 100.4       ``V-closure.rst``
+U7   top        30b6e05  whole sign-off    +47.0  0    -1.9   0         0       537.8 x 268.9       ``V-closure.rst``
+V3   top        59faa5d  ECO               +32.1  0    +20.2  0         0       537.8 x 268.9       ``V-closure.rst``
+V4   top        59faa5d  ECO               +6.3   0    +5.2   0         0       537.8 x 268.9       ``V-closure.rst``
+U8   top        8846522  whole sign-off    +47.0  0    +2.5   0         0       537.8 x 268.9       ``V-closure.rst``
+F2   top        8846522  flat timing       +22.5  0    +5.5   --        --      537.8 x 268.9       ``V-closure.rst``
+V5   top        89a7593  ECO               +44.2  0    +5.8   0         0       537.8 x 268.9       ``V-closure.rst``
+F3   top        cbea34b  flat timing       +25.8  0    +3.1   --        --      537.8 x 268.9       ``V-closure.rst``
+T5   tile       cbea34b  whole sign-off    +35.5  0    +6.8   0         0       120.1 x 100.4       ``V-closure.rst``
+U9   top        cbea34b  whole sign-off    +47.0  0    +5.8   0         0       537.8 x 268.9       ``V-closure.rst``
+R1   tile       17ba71b  release sign-off  +35.5  0    +6.8   0         0       120.1 x 100.4       ``V-closure.rst``
+R2   top        cbea34b  release sign-off  +47.0  0    +5.8   0         0       537.8 x 268.9       ``V-closure.rst``
 ===  =========  =======  ================  =====  ===  =====  ========  ======  ==================  ==========================
 
 P2's WNS column gives the top's worst slack at placement; the tile's was
-+26.6 ps. In every run TNS and the hold misses were zero. U1, U2, U4 and T1 were
++26.6 ps. In every run but U7 TNS and the hold misses were zero. V1 to V5, U7,
+U8 and F2 ran on the working tree just before the commit named, with the
+same files as that commit; V3 and V4 tried ECO settings that were not kept.
+V2 to V5 give the flow's own timing, the rest sign-off's. R1 and R2 end in
+FAIL, since a release allows no pending row; the verdict of every whole run
+is in its excerpt in ``excerpts/``. F2 gives the whole design's worst setup slack at
+SS and hold slack at FF. U1, U2, U4 and T1 were
 runs of the flow before it was committed, on the commit named. DRC counts markers
 of rules that stock ASAP7 blocks do not break; sign-off notes the others
 (12,361 in the tile) and does not judge them.

@@ -3,19 +3,19 @@ rxdsp,bench_cycles,3281
 rxdsp,bench_symbols_per_cycle,30
 rxdsp,bench_workload_end_ns,1645.2
 rxdsp,bench_workload_start_ns,681.6
-rxdsp,cell_area_um2,3697.27
+rxdsp,cell_area_um2,3697.5
 rxdsp,core_area_um2,142898
 rxdsp,die_area_um2,144636
 rxdsp,excepted_endpoints,2716
 rxdsp,exceptions,11
-rxdsp,hold_slack_ns,0.002463
+rxdsp,hold_slack_ns,0.005818
 rxdsp,max_delays_ns,10.941
 rxdsp,period_ns,0.941
 rxdsp,power_mw,189.3
 rxdsp,setup_slack_ns,0.04702
 rxdsp,synth_cells,9621
 rxdsp,timed_endpoints,23014
-rxdsp,wire_length_um,906983
+rxdsp,wire_length_um,906993
 rxdsp_tile,bench_cycles,3281
 rxdsp_tile,bench_symbols_per_cycle,30
 rxdsp_tile,bench_workload_end_ns,1645.2
