@@ -100,6 +100,11 @@ R2. U8's report ended:
     PASS  goals        2 of 2 items passed, 0 s
     SIGNOFF OPEN rxdsp (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, faults, record
 
+The ECO's second count was seen to fail once on a layout with something left:
+run in check mode on the routed top before the ECO, it stopped with "4 misses
+and 1 edits left". ``scripts/test_trees.tcl`` stops with "scan_en has no tree
+of its own" on U6's layout, whose tree repair had built.
+
 Findings of the review
 ----------------------
 
