@@ -25,3 +25,15 @@ if {$cuts == 0} { error "extract_def: no via resistance in setRC.tcl" }
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUT_SPEF)
+
+# The writer stamps the date in the header, which would make every delivery differ from the
+# last. The date is taken out.
+set file [open $::env(OUT_SPEF) r]
+fconfigure $file -translation binary
+set text [read $file]
+close $file
+if {![regsub {\*DATE "[^"]*"} $text {*DATE ""} text]} { error "extract_def: no date line in $::env(OUT_SPEF)" }
+set file [open $::env(OUT_SPEF) w]
+fconfigure $file -translation binary
+puts -nonewline $file $text
+close $file
