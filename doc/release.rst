@@ -4,8 +4,9 @@ Woodruff-RXDSP 1.0 release notes
 Release 1.0 is the PAM6 receive equalizer and joint pair demapper ``rxdsp``,
 with eight hardened ``rxdsp_tile`` tiles, laid out on ASAP7 at 1.0625 GHz. It
 is tagged ``v1.0``. The layout, the views and the delivery come from commit
-cbea34b, and the commits after it change only records, documents and the name
-of one ECO report.
+cbea34b; after it, commit d523420 takes the date out of the delivered SPEF
+files, and the others change only records, documents and the name of one ECO
+report.
 
 Verdict
 -------
@@ -25,12 +26,17 @@ T5     tile   whole sign-off            OPEN: 28 passed, ``rtl`` open (the row a
 U9     top    whole sign-off, recorded  OPEN: 29 passed, ``levels`` open (through T5)
 R1     tile   ``--release``             FAIL: 28 passed, ``rtl`` (the row above)
 R2     top    ``--release``             FAIL: 30 passed, ``levels`` (through T5)
+R3     tile   clean ``make signoff``    FAIL: 27 passed, ``rtl`` (the row above)
+R4     top    clean ``make signoff``    FAIL: 29 passed, ``levels`` (through R3)
 =====  =====  ========================  ==============================================
 
 A ``--release`` run allows nothing open, so the pending row fails R1 and,
 through the ``levels`` check, R2. R2's ``record`` check passes: the top's
 figures lie within 2% of those that U9 recorded in ``runs/signoff.csv``.
-Excerpts of all four are in ``runs/excerpts/``.
+R3 and R4 are ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit d523420 with an empty build folder: they rebuilt both levels and a
+delivery equal to ``views/MANIFEST`` byte for byte, and their ``record`` and
+``rebuilt`` checks pass. Excerpts of all six are in ``runs/excerpts/``.
 
 Results
 -------

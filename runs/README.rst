@@ -36,6 +36,8 @@ T5   tile       cbea34b  whole sign-off    +35.5  0    +6.8   0         0       
 U9   top        cbea34b  whole sign-off    +47.0  0    +5.8   0         0       537.8 x 268.9       ``V-closure.rst``
 R1   tile       17ba71b  release sign-off  +35.5  0    +6.8   0         0       120.1 x 100.4       ``V-closure.rst``
 R2   top        cbea34b  release sign-off  +47.0  0    +5.8   0         0       537.8 x 268.9       ``V-closure.rst``
+R3   tile       d523420  clean release     +35.5  0    +6.8   0         0       120.1 x 100.4       ``V-closure.rst``
+R4   top        d523420  clean release     +47.0  0    +5.8   0         0       537.8 x 268.9       ``V-closure.rst``
 ===  =========  =======  ================  =====  ===  =====  ========  ======  ==================  ==========================
 
 P2's WNS column gives the top's worst slack at placement; the tile's was
@@ -43,7 +45,9 @@ P2's WNS column gives the top's worst slack at placement; the tile's was
 U8 and F2 ran on the working tree just before the commit named, with the
 same files as that commit; V3 and V4 tried ECO settings that were not kept.
 V2 to V5 give the flow's own timing, the rest sign-off's. R1 and R2 end in
-FAIL, since a release allows no pending row; the verdict of every whole run
+FAIL, since a release allows no pending row. R3 and R4 are
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone with an empty build
+folder (35 minutes at 6 threads); the verdict of every whole run
 is in its excerpt in ``excerpts/``. F2 gives the whole design's worst setup slack at
 SS and hold slack at FF. U1, U2, U4 and T1 were
 runs of the flow before it was committed, on the commit named. DRC counts markers

@@ -89,7 +89,18 @@ eight tiles, the whole design +25.8 ps of setup at SS (inside a tile) and
 T5 and U9 are the whole sign-offs of that layout (commit cbea34b), U9 with
 ``--record``. R1 and R2 are the ``--release`` runs. A release allows nothing
 open, so the ``tool:`` row fails R1's ``rtl`` check and, through ``levels``,
-R2. U8's report ended:
+R2.
+
+A first ``make signoff`` on a clean clone of c61e3dc rebuilt both levels and a
+delivery equal to the committed manifest in every file but the two SPEF files,
+which differed only in the date that OpenROAD's writer stamps; that line is now
+blanked (commit d523420). R3 and R4 are ``make signoff SIGNOFF_FLAGS=--release``
+on a clean clone of d523420 with an empty build folder, in 35 minutes at 6
+threads. The delivery matched ``views/MANIFEST`` byte for byte, ``rebuilt``
+and ``record`` passed at both levels, the top's slacks came out equal to U9's
+(+47.0 and +5.8 ps), scan shift, the four-state check, flat timing and the
+layout checks passed, and both verdicts are FAIL on the ``tool:`` row alone
+(the lock check is not applicable outside the project's home). U8's report ended:
 
 ::
 
