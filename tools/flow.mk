@@ -36,3 +36,7 @@ equivalence_held = EQUIV_CONSTANTS='$(6)' EQUIV_REMOVED='$(7)' EQUIV_THREADS=$(T
 layout_check = ($(3) PLATFORM_DIR='$(PLATFORM_DIR)' $(PNR_BIN) -threads 1 -no_splash -exit -log $(2) $(1) > /dev/null 2>&1; \
 	status=$$?; grep -h '^check:' $(2); \
 	if [ $$status -ne 0 ] && ! grep -q '^check: [0-9]* failed' $(2); then tail -n 5 $(2); fi; exit $$status)
+
+# $(call equivalence_paired,TOP,GOLDEN,CANDIDATE,WORK,CLOCKS): two netlists, register by register
+equivalence_paired = EQUIV_THREADS=$(THREADS) EQUIV_BIN=$(EQUIV_BIN) PLATFORM_DIR='$(PLATFORM_DIR)' \
+	sh tools/equivalence_paired.sh $(1) $(2) $(3) $(4) '$(5)'
