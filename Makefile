@@ -28,7 +28,7 @@ routed_wires = IN_DB=$(1).odb OUT_DEF=$(1).def $(call layout,scripts/write_def.t
 
 .PHONY: all synth synth-tile synth-top floorplan floorplan-tile floorplan-top global-place-tile global-place-top test-tree-top \
 	place place-tile \
-	place-top cts-top post-cts-top global-route-top route-top eco-top final-top flat-timing signoff-top-quick cts-tile hold-tile global-route-tile route-tile eco-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases check-ffe-bit ci-flow clean-flow FORCE
+	place-top cts-top post-cts-top global-route-top route-top eco-top final-top flat-timing signoff-top-quick cts-tile hold-tile global-route-tile route-tile eco-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases check-ffe-bit check-register-names equiv-released-tile check-names-cases ci-flow clean-flow FORCE
 
 all: place final-tile final-top views-top flat-timing
 
@@ -67,6 +67,53 @@ ci-equiv: $(TILE_DIR)/global_place.v
 	$(call equivalence_held,rxdsp_tile,$<,$(TILE_DIR)/synth/stages,$(TILE_DIR)/equiv_place,clk,scan_en=0,scan_out,$(TILE_RTL))
 equiv-final-tile: $(TILE_DIR)/final.v
 	$(call equivalence_held,rxdsp_tile,$<,$(TILE_DIR)/synth/stages,$(TILE_DIR)/equiv_final,clk,scan_en=0,scan_out,$(TILE_RTL))
+
+# Register names: every flop of the tile's RTL, as Yosys's SystemVerilog frontend reads it (the
+# frontend of sign-off's RTL check), has the same name in the synthesized netlist.
+NAME_LIBS = $(addprefix --lib ,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_*.lib.gz)) \
+	$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz)) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib)
+check-register-names: $(TILE_DIR)/synth.v
+	$(PYTHON) scripts/register_names.py designs/rxdsp_tile.json $< $(TILE_DIR)/register_names.txt \
+		$(NAME_LIBS) --record $(TILE_DIR)/synth/registers.tsv --work $(TILE_DIR)/register_names
+
+# Release 1.0's tile RTL (commit RELEASED_COMMIT) against this one. Both are synthesized by the same
+# script; the released netlist's registers of unpacked arrays are renamed to their packed names
+# (scripts/rename_registers.py) and the two netlists are proved equal register by register. With
+# equiv-tile (this netlist against this RTL) and the released netlist against the released RTL
+# (below), this proves the two RTL versions equal.
+RELEASED_COMMIT ?= 7f0a166
+RELEASED_DIR := $(TILE_DIR)/released
+$(RELEASED_DIR)/synth.v:
+	@git cat-file -e $(RELEASED_COMMIT)^{commit} 2>/dev/null || { echo "commit $(RELEASED_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(RELEASED_DIR) && mkdir -p $(RELEASED_DIR)/src $(RELEASED_DIR)/synth
+	git archive $(RELEASED_COMMIT) rtl constraints designs | tar -x -C $(RELEASED_DIR)/src
+	$(call synthesize,rxdsp_tile,$@,$(RELEASED_DIR)/synth,$(RELEASED_DIR)/src/constraints/rxdsp_tile.sdc,$(addprefix $(RELEASED_DIR)/src/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rxdsp_tile.json'))['files']))")),)
+equiv-released-tile: $(RELEASED_DIR)/synth.v $(TILE_DIR)/synth.v
+	@echo "released netlist against the released RTL:"
+	@$(call equivalence,rxdsp_tile,$(RELEASED_DIR)/synth.v,$(RELEASED_DIR)/synth/stages,$(RELEASED_DIR)/equiv,clk,,$(addprefix $(RELEASED_DIR)/src/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rxdsp_tile.json'))['files']))")))
+	@echo "this netlist against this RTL:"
+	@$(call equivalence,rxdsp_tile,$(TILE_DIR)/synth.v,$(TILE_DIR)/synth/stages,$(TILE_DIR)/equiv,clk,,$(TILE_RTL))
+	@echo "released netlist, registers renamed, against this netlist, register by register:"
+	@$(PYTHON) scripts/rename_registers.py $(RELEASED_DIR)/synth.v $(TILE_DIR)/synth.v $(RELEASED_DIR)/renamed.v \
+		> $(RELEASED_DIR)/renamed.txt && tail -n 1 $(RELEASED_DIR)/renamed.txt
+	@$(call equivalence_paired,rxdsp_tile,$(RELEASED_DIR)/renamed.v,$(TILE_DIR)/synth.v,$(RELEASED_DIR)/paired,clk)
+
+# Both checks above must fail on a bad input: the released RTL's names (unpacked arrays) against its
+# own netlist, and the paired proof with two registers' names swapped in the golden.
+check-names-cases: $(RELEASED_DIR)/synth.v $(TILE_DIR)/synth.v
+	@if $(PYTHON) scripts/register_names.py $(RELEASED_DIR)/src/designs/rxdsp_tile.json $(RELEASED_DIR)/synth.v \
+		$(RELEASED_DIR)/register_names.txt $(NAME_LIBS) --record $(RELEASED_DIR)/synth/registers.tsv \
+		--root $(RELEASED_DIR)/src --work $(RELEASED_DIR)/register_names > /dev/null; \
+		then echo "check-names-cases: the released RTL's names passed"; exit 1; fi
+	@grep -q "only in the netlist: u_ffe.cs_s_q\[3\]\[16\]" $(RELEASED_DIR)/register_names.txt
+	@$(PYTHON) scripts/rename_registers.py $(RELEASED_DIR)/synth.v $(TILE_DIR)/synth.v $(RELEASED_DIR)/renamed.v > /dev/null
+	@sed -e 's/\\u_ffe.cs_s_q\[16\]\$$_/\\SWAP_A$$_/; s/\\u_ffe.cs_s_q\[17\]\$$_/\\u_ffe.cs_s_q[16]$$_/; s/\\SWAP_A\$$_/\\u_ffe.cs_s_q[17]$$_/' \
+		$(RELEASED_DIR)/renamed.v > $(RELEASED_DIR)/swapped.v
+	@! cmp -s $(RELEASED_DIR)/renamed.v $(RELEASED_DIR)/swapped.v || { echo "check-names-cases: nothing was swapped"; exit 1; }
+	@if $(call equivalence_paired,rxdsp_tile,$(RELEASED_DIR)/swapped.v,$(TILE_DIR)/synth.v,$(RELEASED_DIR)/paired_swapped,clk) > /dev/null; \
+		then echo "check-names-cases: the paired proof passed two swapped registers"; exit 1; fi
+	@echo "check-names-cases: the name check fails on the released RTL and the paired proof on two swapped registers, as they must"
 
 # Tile layout
 TILE_ENV = FLOW_SETTINGS=flow/tile/settings.tcl REPORTS=$(TILE_DIR)/reports

@@ -32,16 +32,20 @@ module tile_corr
 
   localparam int NC = N_TAPS + 1;
 
-  logic [3:0]                 xs_dly [14];
+  // Registers are packed arrays, so that every reading names each flop alike
+  // (outer dimensions ascending, element 0 in the top bits, as the arrays were
+  // unpacked before); corr_t keeps the accumulators' elements signed
+  typedef logic signed [CORR_BITS-1:0] corr_t;
+  logic [0:13][3:0]           xs_dly;
   logic [15:0]                xneg;
   logic [3:0]                 msk;
   logic signed [3:0]          ps [NC];
   logic signed [3:0]          pmax [NC];
   logic signed [3:0]          pmin [NC];
-  logic signed [CORR_BITS-1:0] acc [NC];
+  corr_t [0:NC-1]             acc;
   logic signed [CORR_BITS-1:0] acc_nx [NC];
   logic                       snap_clk;
-  logic signed [CORR_BITS-1:0] snp [NC];
+  corr_t [0:NC-1]             snp;
 
   // Sample signs: f(k) enters at offset 5 + k; f(c + 1) is needed at 17 + c
   always_ff @(posedge clk) begin

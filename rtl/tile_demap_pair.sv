@@ -60,42 +60,47 @@ module tile_demap_pair (
     return l;
   endfunction
 
+  // Registers, and the arrays assigned to them whole, are packed arrays, so
+  // that every reading names each flop alike (outer dimensions ascending,
+  // element 0 in the top bits, as the arrays were unpacked before); s11_t
+  // keeps elements signed
+  typedef logic signed [10:0] s11_t;
   // D1
   logic [9:0]         pmag;
   logic               pneg;
   logic [2:0]         a_c;
   logic [2:0]         b_c;
   logic signed [10:0] t_d1;
-  logic signed [10:0] w_d1 [6];
+  s11_t [0:5]         w_d1;
   logic [2:0]         a_d1;
   logic [4:0]         ldec_d1;
   logic [1:0]         lvl_d1;
   // D2
-  logic [9:0]         r_c [6];
-  logic [2:0]         bst_c [6];
+  logic [0:5][9:0]    r_c;
+  logic [0:5][2:0]    bst_c;
   logic [5:0]         upos_c;
   logic [5:0]         nbu_c;
   logic [5:0]         nbd_c;
-  logic [3:0]         hq_c [6];
-  logic [9:0]         r_d2 [6];
-  logic [2:0]         bst_d2 [6];
+  logic [0:5][3:0]    hq_c;
+  logic [0:5][9:0]    r_d2;
+  logic [0:5][2:0]    bst_d2;
   logic [5:0]         nbu_d2;
   logic [5:0]         nbd_d2;
-  logic [3:0]         hq_d2 [6];
-  logic [9:0]         am_c [6];
+  logic [0:5][3:0]    hq_d2;
+  logic [0:5][9:0]    am_c;
   logic [9:0]         amin_c;
-  logic [9:0]         am_d2 [6];
+  logic [0:5][9:0]    am_d2;
   logic [9:0]         amin_d2;
   logic [5:0]         a_d2;
   logic [4:0]         ldec_d2;
   logic [1:0]         lvl_d2;
   logic [1:0]         eneg_d2;
   // D3
-  logic [4:0]         da_c [6];
-  logic [1:0]         xc_c [6][5];
-  logic [4:0]         da_d3 [6];
-  logic [1:0]         xc_d3 [6][5];
-  logic [3:0]         hq_d3 [6];
+  logic [0:5][4:0]      da_c;
+  logic [0:5][0:4][1:0] xc_c;
+  logic [0:5][4:0]      da_d3;
+  logic [0:5][0:4][1:0] xc_d3;
+  logic [0:5][3:0]      hq_d3;
   logic [4:0]         ldec_d3;
   logic [1:0]         lvl_d3;
   logic [1:0]         eneg_d3;

@@ -61,7 +61,9 @@ module tile_dfe_spec (
   end
 
   // FFE outputs from offset 8 to offset 13, for t(p) here and the demapper
-  logic [35:0] y_dly [5];
+  // (a packed array, so that every reading names each flop alike; ascending,
+  // element 0 in the top bits, as the array was unpacked before)
+  logic [0:4][35:0] y_dly;
 
   always_ff @(posedge clk) begin
     y_dly[0] <= y;

@@ -62,12 +62,15 @@ module tile_ffe
   logic [PW-1:0]                    ce_s [4];
   logic [PW-1:0]                    ce_c [4];
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [EW-1:0]                    ce_s_q [4];
-  logic [EW-1:0]                    ce_c_q [4];
   logic [PW-1:0]                    cs_s [4];
   logic [PW-1:0]                    cs_c [4];
-  logic [PW-1:0]                    cs_s_q [4];
-  logic [PW-1:0]                    cs_c_q [4];
+  // Registers are packed arrays, so that every reading names each flop alike
+  // (outer dimension ascending, element 0 in the top bits, as the arrays were
+  // unpacked before)
+  logic [0:3][EW-1:0]               ce_s_q;
+  logic [0:3][EW-1:0]               ce_c_q;
+  logic [0:3][PW-1:0]               cs_s_q;
+  logic [0:3][PW-1:0]               cs_c_q;
   logic signed [PW-1:0]             acc [4];
   logic signed [PW-6:0]             acc_sh [4];
   logic signed [8:0]                ysat [4];
@@ -178,9 +181,9 @@ module tile_ffe
     for (int q = 0; q < 4; q++) begin
       ce_s_q[q] <= ce_s[q][EW-1:0];
       ce_c_q[q] <= ce_c[q][EW-1:0];
+      cs_s_q[q] <= cs_s[q];
+      cs_c_q[q] <= cs_c[q];
     end
-    cs_s_q <= cs_s;
-    cs_c_q <= cs_c;
   end
 
   // Stage 2: sum, shift, saturate

@@ -29,29 +29,35 @@ module tile_spec_pair (
   output logic [17:0] ahyp
 );
 
+  // Registers, and the arrays assigned to them whole, are packed arrays, so
+  // that every reading names each flop alike (outer dimensions ascending,
+  // element 0 in the top bits, as the arrays were unpacked before); s11_t and
+  // s12_t keep elements signed
+  typedef logic signed [10:0] s11_t;
+  typedef logic signed [11:0] s12_t;
   // E1
-  logic signed [10:0] w_e1 [6];
+  s11_t [0:5]         w_e1;
   // E2
-  logic [9:0]         r_c [6];
-  logic [2:0]         bst_c [6];
-  logic [9:0]         r_e2 [6];
-  logic [2:0]         bst_e2 [6];
+  logic [0:5][9:0]    r_c;
+  logic [0:5][2:0]    bst_c;
+  logic [0:5][9:0]    r_e2;
+  logic [0:5][2:0]    bst_e2;
   // E3
-  logic signed [10:0] t_c [6];
+  s11_t [0:5]         t_c;
   logic signed [11:0] dlt [6][6];
   logic signed [11:0] psi [6][6];
   logic               lf [6][6];
   logic               lg [6][6];
   logic [5:0]         pl_c [6];
   logic [5:0]         pr_c [6];
-  logic signed [11:0] th_c [5];
+  s12_t [0:4]         th_c;
   logic [19:0]        pl_q;
   logic [19:0]        pr_q;
   logic [5:0]         pl_e3 [6];
   logic [5:0]         pr_e3 [6];
-  logic signed [11:0] th_e3 [5];
-  logic signed [10:0] t_e3 [6];
-  logic [2:0]         bst_e3 [6];
+  s12_t [0:4]         th_e3;
+  s11_t [0:5]         t_e3;
+  logic [0:5][2:0]    bst_e3;
   // E4
   logic [35:0]        bhyp_c;
   logic [17:0]        ahyp_c;
