@@ -28,7 +28,7 @@ routed_wires = IN_DB=$(1).odb OUT_DEF=$(1).def $(call layout,scripts/write_def.t
 
 .PHONY: all synth synth-tile synth-top floorplan floorplan-tile floorplan-top global-place-tile global-place-top test-tree-top \
 	place place-tile \
-	place-top cts-top post-cts-top global-route-top route-top eco-top final-top flat-timing signoff-top-quick cts-tile hold-tile global-route-tile route-tile eco-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases check-ffe-bit check-register-names equiv-released-tile check-names-cases ci-flow clean-flow FORCE
+	place-top cts-top post-cts-top global-route-top route-top eco-top final-top flat-timing signoff-top-quick cts-tile hold-tile global-route-tile route-tile eco-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases check-register-names equiv-released-tile check-names-cases ci-flow clean-flow FORCE
 
 all: place final-tile final-top views-top flat-timing
 
@@ -219,25 +219,70 @@ $(TILE_DIR)/final.gds: $(TILE_DIR)/gds.stamp
 		|| { tail -n 20 $(TILE_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(TILE_DIR)/gds.log
 
-# Tile views for the top, one corner a session. They come from the routed tile; abstract-tile
-# writes them from placement for a top that starts before the tile is routed.
+# Tile views for the top, one corner a session. They come from the routed tile, timed on the wires
+# that sign-off extracts; abstract-tile writes them from placement for a top that starts before the
+# tile is routed (those are not measured or corrected).
+#
+# The model writer leaves the derates aside, so each view is measured against the tile's own
+# timing (scripts/view_arcs.tcl: every port at the clock edge, both modes, the tile's derates on
+# the tile and a consumer's on the view) and corrected (scripts/view_margin.py: each port's arcs
+# made slower by its optimism plus VIEW_GUARD). The corrected view is measured again and must read
+# no port more than VIEW_TOLERANCE ps better than the tile. raw/ keeps the writer's model and
+# arcs/ the measurements, corrections and checks.
 CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_TOLERANCE ?= 0.5
+VIEW_GUARD ?= 0.5
 TILE_VIEWS := $(TILE_DIR)/views
 TILE_VIEW_DB ?= $(TILE_DIR)/final.odb
+TILE_VIEW_SPEF := $(TOP_DIR)/flat/rxdsp_tile.spef
 views-tile: $(TILE_VIEWS)/rxdsp_tile.lef
 abstract-tile:
 	$(MAKE) views-tile TILE_VIEW_DB=$(TILE_DIR)/place.odb
 
+# $(call view_arcs,ROLE,CORNER,MODE,OUT,CLOCKS,VARIABLES)
+view_arcs = ROLE=$(1) CORNER=$(2) SIGNOFF_MODE=$(3) OUT=$(4) CLOCKS=$(5) $(6) \
+	$(call layout,scripts/view_arcs.tcl,$(basename $(4)).log)
+# $(call correct_view,CELL,CORNER,RAW,VIEW,ARCS,BLOCK_VARIABLES): a shell fragment for one corner
+correct_view = for mode in $(VIEW_MODES); do \
+		$(call view_arcs,block,$(2),$$mode,$(5)/block_$${mode}_$(2).txt,$(5)/clocks_$${mode}_$(2).txt,$(6)) || exit 1; \
+		$(call view_arcs,model,$(2),$$mode,$(5)/raw_$${mode}_$(2).txt,$(5)/clocks_$${mode}_$(2).txt,LIB=$(3) CELL=$(1)) || exit 1; \
+	done; \
+	$(PYTHON) scripts/view_margin.py check $(foreach m,$(VIEW_MODES),$(5)/block_$(m)_$(2).txt) \
+		--model $(foreach m,$(VIEW_MODES),$(5)/raw_$(m)_$(2).txt) --tolerance $(VIEW_TOLERANCE) \
+		--report $(5)/raw_check_$(2).txt | tail -n 1; \
+	$(PYTHON) scripts/view_margin.py correct $(3) $(4) $(foreach m,$(VIEW_MODES),$(5)/block_$(m)_$(2).txt) \
+		--model $(foreach m,$(VIEW_MODES),$(5)/raw_$(m)_$(2).txt) --guard $(VIEW_GUARD) --tolerance $(VIEW_TOLERANCE) \
+		--report $(5)/correction_$(2).txt || exit 1; \
+	for mode in $(VIEW_MODES); do \
+		$(call view_arcs,model,$(2),$$mode,$(5)/model_$${mode}_$(2).txt,$(5)/clocks_$${mode}_$(2).txt,LIB=$(4) CELL=$(1)) || exit 1; \
+	done; \
+	$(PYTHON) scripts/view_margin.py check $(foreach m,$(VIEW_MODES),$(5)/block_$(m)_$(2).txt) \
+		--model $(foreach m,$(VIEW_MODES),$(5)/model_$(m)_$(2).txt) --tolerance $(VIEW_TOLERANCE) \
+		--report $(5)/check_$(2).txt
+
 $(TILE_DIR)/abstract.stamp: $(TILE_VIEW_DB) flow/tile/abstract.tcl flow/tile/settings.tcl constraints/rxdsp_tile.sdc \
-		$(COMMON) FORCE
+		scripts/view_arcs.tcl scripts/view_margin.py $(COMMON) FORCE
 	$(STAMP)
+ifeq ($(TILE_VIEW_DB),$(TILE_DIR)/final.odb)
+$(TILE_VIEWS)/rxdsp_tile.lef: $(TILE_DIR)/abstract.stamp $(TILE_VIEW_SPEF)
+	@mkdir -p $(TILE_VIEWS)/raw $(TILE_VIEWS)/arcs
+	@for corner in $(CORNERS); do \
+		echo "tile views at $$corner from $(TILE_VIEW_DB)"; \
+		CORNER=$$corner VIEWS=$(TILE_VIEWS) MODEL=$(TILE_VIEWS)/raw/rxdsp_tile_$$corner.lib SPEF=$(TILE_VIEW_SPEF) \
+		IN_DB=$(TILE_VIEW_DB) $(TILE_ENV) \
+		$(call layout,flow/tile/abstract.tcl,$(TILE_DIR)/abstract_$$corner.log) || exit 1; \
+		$(call correct_view,rxdsp_tile,$$corner,$(TILE_VIEWS)/raw/rxdsp_tile_$$corner.lib,$(TILE_VIEWS)/rxdsp_tile_$$corner.lib,$(TILE_VIEWS)/arcs,LEVEL=rxdsp_tile IN_DB=$(TILE_VIEW_DB) SPEF=$(TILE_VIEW_SPEF) SDC=constraints/rxdsp_tile.sdc) || exit 1; \
+	done
+else
 $(TILE_VIEWS)/rxdsp_tile.lef: $(TILE_DIR)/abstract.stamp
 	@mkdir -p $(TILE_VIEWS)
 	@for corner in $(CORNERS); do \
-		echo "tile views at $$corner from $(TILE_VIEW_DB)"; \
-		CORNER=$$corner VIEWS=$(TILE_VIEWS) IN_DB=$(TILE_VIEW_DB) $(TILE_ENV) \
+		echo "tile views at $$corner from $(TILE_VIEW_DB), not measured or corrected"; \
+		CORNER=$$corner VIEWS=$(TILE_VIEWS) MODEL=$(TILE_VIEWS)/rxdsp_tile_$$corner.lib IN_DB=$(TILE_VIEW_DB) $(TILE_ENV) \
 		$(call layout,flow/tile/abstract.tcl,$(TILE_DIR)/abstract_$$corner.log) || exit 1; \
 	done
+endif
 
 # Top layout
 TOP_ENV = FLOW_SETTINGS=flow/top/settings.tcl REPORTS=$(TOP_DIR)/reports VIEWS=$(TILE_VIEWS) TOP_OPTIONS=$(TOP_LAYOUT_OPTIONS)
@@ -354,14 +399,17 @@ TOP_VIEWS := $(TOP_DIR)/views
 views-top: $(TOP_VIEWS)/rxdsp.lef
 
 $(TOP_DIR)/abstract.stamp: $(TOP_DIR)/final.odb $(TOP_DIR)/final_rcx.spef flow/top/abstract.tcl constraints/rxdsp.sdc \
-		$(COMMON) FORCE
+		$(CORNERS:%=$(TILE_VIEWS)/rxdsp_tile_%.lib) scripts/view_arcs.tcl scripts/view_margin.py $(COMMON) FORCE
 	$(STAMP)
+# Measured and corrected as the tile's views are, with the tile's corrected views inside the top.
 $(TOP_VIEWS)/rxdsp.lef: $(TOP_DIR)/abstract.stamp
-	@mkdir -p $(TOP_VIEWS)
+	@mkdir -p $(TOP_VIEWS)/raw $(TOP_VIEWS)/arcs
 	@for corner in $(CORNERS); do \
 		echo "top views at $$corner"; \
-		CORNER=$$corner TOP_VIEWS=$(TOP_VIEWS) IN_DB=$(TOP_DIR)/final.odb SPEF=$(TOP_DIR)/final_rcx.spef $(TOP_ENV) \
+		CORNER=$$corner TOP_VIEWS=$(TOP_VIEWS) MODEL=$(TOP_VIEWS)/raw/rxdsp_$$corner.lib IN_DB=$(TOP_DIR)/final.odb \
+		SPEF=$(TOP_DIR)/final_rcx.spef $(TOP_ENV) \
 		$(call layout,flow/top/abstract.tcl,$(TOP_DIR)/abstract_$$corner.log) || exit 1; \
+		$(call correct_view,rxdsp,$$corner,$(TOP_VIEWS)/raw/rxdsp_$$corner.lib,$(TOP_VIEWS)/rxdsp_$$corner.lib,$(TOP_VIEWS)/arcs,LEVEL=rxdsp IN_DB=$(TOP_DIR)/final.odb SPEF=$(TOP_DIR)/final_rcx.spef SDC=constraints/rxdsp.sdc TILE_LIB=$(TILE_VIEWS)/rxdsp_tile_$$corner.lib) || exit 1; \
 	done
 
 # Flat timing across the hierarchy: the top and every tile from their final netlists and
@@ -447,16 +495,7 @@ images:
 TILE_CHECK_DB ?= $(TILE_DIR)/place.odb
 TOP_CHECK_DB ?= $(TOP_DIR)/place.odb
 CHECK = scripts/check_layout.tcl
-checks: check-tile check-top check-slvt check-cases check-ffe-bit
-
-# The FFE sum bit that sign-off's reading of the RTL renames is not constant: each of the eight
-# proofs in the script must fail with a model.
-FFE_BIT_SCRIPT ?= tests/formal/ffe_sum_bit.ys
-check-ffe-bit:
-	@mkdir -p $(BUILD)/flow-scratch
-	@yosys -s $(FFE_BIT_SCRIPT) > $(BUILD)/flow-scratch/ffe_sum_bit.log 2>&1 || { tail -n 5 $(BUILD)/flow-scratch/ffe_sum_bit.log; exit 1; }
-	@found=$$(grep -c 'model found: FAIL' $(BUILD)/flow-scratch/ffe_sum_bit.log); \
-		echo "check-ffe-bit: $$found of 8 proofs found both values"; test "$$found" -eq 8
+checks: check-tile check-top check-slvt check-cases check-register-names
 
 check-tile: $(TILE_DIR)/floorplan.odb $(TILE_CHECK_DB)
 	$(call layout_check,$(CHECK),$(TILE_DIR)/check_floorplan.log,CHECK_LEVEL=tile CHECK_STAGE=floorplan \

@@ -1,6 +1,6 @@
 # rxdsp delivery for chip integration, built from the final layout of both levels
 
-RELEASE := 1.0
+RELEASE := 1.1
 HANDOFF := $(BUILD)/handoff/rxdsp-$(RELEASE)
 HANDOFF_WORK := $(BUILD)/handoff-work
 COMMITTED_VIEWS := views
@@ -8,7 +8,7 @@ MODES := func shift
 BANNER := generated-by: flow/top/abstract.tcl, delivered by make handoff, release $(RELEASE)
 DELIVER = $(PYTHON) scripts/deliver.py
 
-.PHONY: handoff handoff-files handoff-sdc-check handoff-consumer handoff-views handoff-cases
+.PHONY: handoff handoff-files handoff-sdc-check handoff-consumer handoff-view-check handoff-views handoff-cases
 
 # Delivered files
 HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/sdc/rxdsp_$(mode)_$(corner).sdc))
@@ -67,6 +67,22 @@ handoff-sdc-check: $(HANDOFF_SDC) scripts/handoff_sdc_check.tcl
 consumer_check = rm -rf $(2) && mkdir -p $(2) && for corner in $(CORNERS); do \
 	DELIVERY=$(1) CORNER=$$corner WORK=$(2) \
 	$(call layout,scripts/handoff_consumer.tcl,$(2)/consumer_$$corner.log) || exit 1; done
+
+# View check of the delivery: each delivered timing model, alone in a wrapper, against the top's own
+# timing of its ports (the block measurements that make views-top took), both modes; no port may
+# read more than VIEW_TOLERANCE ps better than the block.
+# $(call view_check,DELIVERY,WORK)
+view_check = rm -rf $(2) && mkdir -p $(2) && for corner in $(CORNERS); do \
+	for mode in $(VIEW_MODES); do \
+		$(call view_arcs,model,$$corner,$$mode,$(2)/model_$${mode}_$$corner.txt,$(TOP_VIEWS)/arcs/clocks_$${mode}_$$corner.txt,LIB=$(1)/lib/rxdsp_$$corner.lib CELL=rxdsp) || exit 1; \
+	done; \
+	$(PYTHON) scripts/view_margin.py check $(foreach m,$(VIEW_MODES),$(TOP_VIEWS)/arcs/block_$(m)_$$corner.txt) \
+		--model $(foreach m,$(VIEW_MODES),$(2)/model_$(m)_$$corner.txt) --tolerance $(VIEW_TOLERANCE) \
+		--report $(2)/check_$$corner.txt > $(2)/check_$$corner.log; status=$$?; tail -n 1 $(2)/check_$$corner.log; \
+		[ $$status -eq 0 ] || exit 1; done
+VIEW_CHECK_WORK := $(HANDOFF_WORK)/views
+handoff-view-check: $(HANDOFF_SMALL) $(TOP_VIEWS)/rxdsp.lef scripts/view_arcs.tcl scripts/view_margin.py
+	@$(call view_check,$(HANDOFF),$(VIEW_CHECK_WORK))
 CONSUMER_WORK := $(HANDOFF_WORK)/consumer
 handoff-consumer: $(HANDOFF_SMALL) scripts/handoff_consumer.tcl
 	@$(call consumer_check,$(HANDOFF),$(CONSUMER_WORK))
@@ -76,11 +92,11 @@ handoff-files: $(HANDOFF_FILES)
 	$(PYTHON) scripts/manifest.py $(HANDOFF) $(HANDOFF)/MANIFEST
 
 # The delivery must equal the committed manifest, byte for byte.
-handoff: handoff-files handoff-sdc-check handoff-consumer
+handoff: handoff-files handoff-sdc-check handoff-consumer handoff-view-check
 	$(PYTHON) scripts/manifest.py $(HANDOFF) $(COMMITTED_VIEWS)/MANIFEST --check
 
 # Renew the committed views and manifest from the delivery, for a new layout
-handoff-views: handoff-files handoff-sdc-check handoff-consumer
+handoff-views: handoff-files handoff-sdc-check handoff-consumer handoff-view-check
 	@for file in $(HANDOFF_SMALL:$(HANDOFF)/%=%); do \
 		mkdir -p $(COMMITTED_VIEWS)/$$(dirname $$file) && cp $(HANDOFF)/$$file $(COMMITTED_VIEWS)/$$file || exit 1; \
 	done
@@ -104,4 +120,11 @@ handoff-cases: handoff-files scripts/handoff_consumer.tcl
 	@if ( $(call consumer_check,$(CASES)/missing,$(CASES)/consumer) ); then \
 		echo "handoff-cases: the consumer check passed a delivery without a file"; exit 1; fi
 	@grep -q "rxdsp_TT.lib is missing from the delivery" $(CASES)/consumer/consumer_TT.log
-	@echo "handoff-cases: the manifest fails on an altered file and the consumer check on a missing one, as they must"
+	@cp -rl $(HANDOFF) $(CASES)/optimistic
+	@rm $(CASES)/optimistic/lib/rxdsp_SS.lib
+	@$(PYTHON) scripts/view_margin.py alter $(HANDOFF)/lib/rxdsp_SS.lib $(CASES)/optimistic/lib/rxdsp_SS.lib \
+		--ports 'adc_data' --kind setup_rising --delta -10
+	@if ( $(call view_check,$(CASES)/optimistic,$(CASES)/views_optimistic) ); then \
+		echo "handoff-cases: the view check passed a model 10 ps optimistic"; exit 1; fi
+	@grep -q "^FAIL input adc_data.* setup optimistic by" $(CASES)/views_optimistic/check_SS.txt
+	@echo "handoff-cases: the manifest fails on an altered file, the consumer check on a missing one and the view check on a model 10 ps optimistic, as they must"

@@ -74,13 +74,11 @@ read_liberty $lib
 
 # Wrapper
 # A register launches into every budgeted input and captures every budgeted output. The block's
-# clock pins are driven by the cells that the constraints name as their drivers, and the other
-# inputs are the wrapper's own ports.
+# clock pins and its other inputs are the wrapper's own ports.
 set clock_ports [lmap {clock spec} $clocks { lindex $spec 1 }]
 set wrapper_ports [list seed]
 set wires {}
 set connections {}
-set drivers_used {}
 set registers {}
 dict for {name direction} $directions {
     set width [dict get $widths $name]
@@ -91,14 +89,14 @@ dict for {name direction} $directions {
         for {set bit 0} {$bit <= $width} {incr bit} { lappend ports "$name\[$bit\]" }
     }
     if {$name in $clock_ports} {
+        # A clock pin is a port of the wrapper with the driver that the constraints name on it,
+        # as the block's own timing has it. A driver cell placed in the wrapper would delay the
+        # block's clock by its own delay and so hand every input that much setup time.
+        # The wrapper's registers take the same clock from a port of their own (NAME_regs), so
+        # that the driver's load is the block's pin alone.
         if {![dict exists $drivers $name]} { error "consumer: the constraints name no driver for $name" }
-        lassign [dict get $drivers $name] cell output
-        set input [get_name [get_lib_pins -of_objects [get_lib_cells */$cell] -filter "direction == input"]]
-        if {[llength $input] != 1} { error "consumer: driver $cell of $name has no single input" }
-        lappend wrapper_ports $name
-        lappend wires "  wire ${name}_pin;"
-        lappend drivers_used "  $cell driver_$name (.$input\($name\), .$output\(${name}_pin\));"
-        lappend connections ".$name\(${name}_pin\)"
+        lappend wrapper_ports $name ${name}_regs
+        lappend connections ".$name\($name\)"
         continue
     }
     lappend connections ".$name\($name\)"
@@ -129,10 +127,9 @@ dict for {name direction} $directions {
     if {[dict get $widths $name] < 0 && $name ni $wrapper_ports} { puts $out "  wire $name;" }
 }
 puts $out "  rxdsp u_block ([join $connections {, }]);"
-foreach line $drivers_used { puts $out $line }
 foreach entry $registers {
     lassign $entry instance port clock_port data output
-    puts $out "  $register $instance (.CLK($clock_port), .D($data), .QN($output));"
+    puts $out "  $register $instance (.CLK(${clock_port}_regs), .D($data), .QN($output));"
 }
 puts $out "endmodule"
 close $out
@@ -141,7 +138,9 @@ read_verilog $netlist
 link_design rxdsp_consumer
 
 dict for {clock spec} $clocks {
-    create_clock -name $clock -period [lindex $spec 0] [get_ports [lindex $spec 1]]
+    create_clock -name $clock -period [lindex $spec 0] [get_ports [list [lindex $spec 1] [lindex $spec 1]_regs]]
+    lassign [dict get $drivers [lindex $spec 1]] cell output
+    set_driving_cell -lib_cell $cell -pin $output [get_ports [lindex $spec 1]]
 }
 dict for {port value} $cases {
     set_case_analysis $value [get_ports $port]
@@ -231,3 +230,4 @@ if {[llength $unread]} { puts $summary "not read by the block: [join $unread { }
 close $summary
 puts "consumer: [llength $timed] ports timed at $corner, [llength $unread] not read, slacks in $work/consumer_$corner.txt"
 if {$failed} { error "consumer: $failed port checks miss their budget at $corner" }
+

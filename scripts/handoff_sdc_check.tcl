@@ -21,14 +21,23 @@ foreach line [split [string trim [read $in]] \n] {
 close $in
 
 # The whole design must match exactly. Port paths may only lose the common-path credit, which
-# stays under the tolerance.
+# stays under the tolerance; so may the whole design's figure where its worst path is a port path
+# under both constraints (its figure equals the port figure in both).
 set tolerance $::env(PORT_TOLERANCE)
 set failed 0
 set out [open $::env(OUT) w]
-foreach {name value} [slack_figures] {
+set figures [slack_figures]
+foreach {name value} $figures {
     set before [dict get $expected $name]
     set difference [expr {$value - $before}]
-    if {[string match port_* $name]} {
+    set port_path 0
+    if {![string match port_* $name]} {
+        set port_value [dict get $figures port_$name]
+        set port_before [dict get $expected port_$name]
+        set port_path [expr {$port_value ne "none" && $port_before ne "none" && \
+            abs($value - $port_value) <= 0.0005 && abs($before - $port_before) <= 0.0005}]
+    }
+    if {[string match port_* $name] || $port_path} {
         set ok [expr {$difference <= 0.0005 && $difference >= -$tolerance}]
     } else {
         set ok [expr {abs($difference) <= 0.0005}]

@@ -20,3 +20,23 @@ proc buffer_bare_inputs {master skip} {
     }
     return $count
 }
+
+# Keep the net of every input port whose loads are all buffers or inverters, but those named in
+# skip, from repair (set_dont_touch), so that no repair removes the port's buffer.
+proc keep_port_nets {skip} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" || [$port getName] in $skip} continue
+        set net [$port getNet]
+        if {$net eq "NULL"} continue
+        set buffered 1
+        foreach iterm [$net getITerms] {
+            if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
+        }
+        if {!$buffered || ![llength [$net getITerms]]} continue
+        set_dont_touch [get_nets [$net getName]]
+        incr count
+    }
+    return $count
+}

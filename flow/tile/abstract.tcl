@@ -21,13 +21,17 @@ set ::env(PORT_DRIVERS) 0
 read_sdc constraints/rxdsp_tile.sdc
 source flow/common/parasitics.tcl
 if {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    # Wires as sign-off extracts them (OpenROAD's extraction of the final DEF). The flow's own
+    # extraction read long clock wires up to a third faster, which shortened the insertion delay
+    # inside every arc.
+    read_spef $::env(SPEF)
 } else {
     estimate_parasitics -placement
 }
 
-set views $::env(VIEWS)
-write_timing_model -library_name rxdsp_tile_$corner -cell_name rxdsp_tile $views/rxdsp_tile_$corner.lib
+# The model as written leaves the derates aside; make views-tile measures each port's arcs
+# against the tile's own timing and corrects the model (scripts/view_arcs.tcl, view_margin.py).
+write_timing_model -library_name rxdsp_tile_$corner -cell_name rxdsp_tile $::env(MODEL)
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views/rxdsp_tile.lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/rxdsp_tile.lef
 }

@@ -15,6 +15,10 @@ if {[info exists ::env(REPAIR_DESIGN_OPTIONS)]} {
 }
 
 puts "input buffers: [buffer_bare_inputs $port_buffer $clock_port]"
+# Setup repair may otherwise take a port's buffer out and leave the port on logic (seen on rd_en
+# and corr_snap, which sign-off's port_buffers check then failed): the net from each input port to
+# its buffers stays as it is. Repairs work behind the buffers.
+puts "input port nets kept: [keep_port_nets $clock_port]"
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
 repair_timing -setup

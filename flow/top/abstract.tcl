@@ -15,8 +15,10 @@ source flow/common/parasitics.tcl
 # Wires as sign-off extracts them, the same that chip integration receives
 read_spef $::env(SPEF)
 
+# The model as written leaves the derates aside; make views-top measures each port's arcs against
+# the top's own timing and corrects the model (scripts/view_arcs.tcl, view_margin.py).
 set views $::env(TOP_VIEWS)
-write_timing_model -library_name rxdsp_$corner -cell_name rxdsp $views/rxdsp_$corner.lib
+write_timing_model -library_name rxdsp_$corner -cell_name rxdsp $::env(MODEL)
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/rxdsp.lef
 }
