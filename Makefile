@@ -361,7 +361,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	@cat $(TOP_DIR)/reports/route_timing.txt
 
 # ECO on the routed top, with the trunk balanced first and the wires extracted as for the tile
-eco-top: $(TOP_DIR)/eco.odb
+eco-top: $(TOP_DIR)/eco_hold.odb
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb flow/eco.tcl flow/top/eco.tcl scripts/write_def.tcl scripts/extract_def.tcl \
 		$(TOP_HELPERS) FORCE
@@ -372,14 +372,34 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 		IN_DB=$(TOP_DIR)/route.odb IN_SPEF=$(TOP_DIR)/route_rcx.spef OUT_DB=$@ $(call layout,flow/eco.tcl,$(TOP_DIR)/eco.log)
 	@head -n 4 $(TOP_DIR)/reports/eco.txt
 	$(call routed_wires,$(TOP_DIR)/eco,$(KIT_LEF) $(SRAM_LEF) $(TILE_VIEWS)/rxdsp_tile.lef)
-	$(TOP_ENV) LEVEL_CORNERS=flow/top/corners.tcl LEVEL_SDC=constraints/rxdsp.sdc ECO_EDITS=flow/top/eco.tcl \
-		IN_DB=$@ ECO_CHECK=1 IN_SPEF=$(TOP_DIR)/eco_rcx.spef $(call layout,flow/eco.tcl,$(TOP_DIR)/eco_check.log)
-	@head -n 1 $(TOP_DIR)/reports/eco_check.txt
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb flow/top/final.tcl $(TOP_HELPERS) FORCE
+# A second pass repairs hold at FF with that corner alone loaded, as sign-off times it. Its result
+# is counted again at SS alone, at FF alone and at both together, each with a floor of 0 (no
+# edits), and none of the three may find a miss.
+$(TOP_DIR)/eco_hold.stamp: $(TOP_DIR)/eco.odb flow/eco.tcl flow/top/eco_hold.tcl flow/top/eco_count.tcl \
+		flow/top/corners_ss.tcl flow/top/corners_ff.tcl $(TOP_HELPERS) FORCE
+	$(STAMP)
+$(TOP_DIR)/eco_hold.odb: $(TOP_DIR)/eco_hold.stamp
+	$(TOP_ENV) LEVEL_CORNERS=flow/top/corners_ff.tcl LEVEL_SDC=constraints/rxdsp.sdc ECO_EDITS=flow/top/eco_hold.tcl \
+		ECO_NAME=eco_hold IN_DB=$(TOP_DIR)/eco.odb IN_SPEF=$(TOP_DIR)/eco_rcx.spef OUT_DB=$@ \
+		$(call layout,flow/eco.tcl,$(TOP_DIR)/eco_hold.log)
+	@head -n 4 $(TOP_DIR)/reports/eco_hold.txt
+	$(call routed_wires,$(TOP_DIR)/eco_hold,$(KIT_LEF) $(SRAM_LEF) $(TILE_VIEWS)/rxdsp_tile.lef)
+	@for corners in ss ff; do \
+		$(TOP_ENV) LEVEL_CORNERS=flow/top/corners_$$corners.tcl LEVEL_SDC=constraints/rxdsp.sdc ECO_EDITS=flow/top/eco_count.tcl \
+			ECO_NAME=eco_hold_$$corners IN_DB=$@ ECO_CHECK=1 IN_SPEF=$(TOP_DIR)/eco_hold_rcx.spef \
+			$(call layout,flow/eco.tcl,$(TOP_DIR)/eco_hold_$${corners}_check.log) || exit 1; \
+		head -n 1 $(TOP_DIR)/reports/eco_hold_$${corners}_check.txt; \
+	done
+	$(TOP_ENV) LEVEL_CORNERS=flow/top/corners.tcl LEVEL_SDC=constraints/rxdsp.sdc ECO_EDITS=flow/top/eco_count.tcl \
+		ECO_NAME=eco_hold_both IN_DB=$@ ECO_CHECK=1 IN_SPEF=$(TOP_DIR)/eco_hold_rcx.spef \
+		$(call layout,flow/eco.tcl,$(TOP_DIR)/eco_hold_both_check.log)
+	@head -n 1 $(TOP_DIR)/reports/eco_hold_both_check.txt
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco_hold.odb flow/top/final.tcl $(TOP_HELPERS) FORCE
 	$(STAMP)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
-	$(TOP_ENV) IN_DB=$(TOP_DIR)/eco.odb OUT_DB=$@ $(call layout,flow/top/final.tcl,$(TOP_DIR)/final.log)
+	$(TOP_ENV) IN_DB=$(TOP_DIR)/eco_hold.odb OUT_DB=$@ $(call layout,flow/top/final.tcl,$(TOP_DIR)/final.log)
 	@cat $(TOP_DIR)/reports/final_timing.txt
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
 

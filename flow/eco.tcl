@@ -7,12 +7,27 @@ source $::env(FLOW_SETTINGS)
 source $::env(LEVEL_CORNERS)
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
+source flow/common/parasitics.tcl
+
+# The wires go in ahead of the constraints, whose port budgets count from the register nearest
+# the mean clock arrival on those wires (as sign-off reads them), and again after, since a load
+# that the constraints set is timed wrongly until the wires are read once more. Read before the
+# wires, the budgets counted from another register, and the top's ECO passed two adc_data paths
+# that sign-off found 0.2 ps short of hold at FF (run U10).
+proc read_wires {} {
+    global corners
+    if {[llength $corners] > 1} {
+        foreach each $corners {
+            read_spef -corner $each $::env(IN_SPEF)
+        }
+    } else {
+        read_spef $::env(IN_SPEF)
+    }
+}
+read_wires
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-source flow/common/parasitics.tcl
-foreach each $corners {
-    read_spef -corner $each $::env(IN_SPEF)
-}
+read_wires
 set reports $::env(REPORTS)
 
 # Margins
@@ -68,14 +83,16 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
     }
 }
 
-set out [open $reports/[expr {[info exists ::env(ECO_CHECK)] ? "eco_check" : "eco"}].txt w]
+# ECO_NAME names the reports of a pass (eco by default)
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+set out [open $reports/[expr {[info exists ::env(ECO_CHECK)] ? "${eco_name}_check" : $eco_name}].txt w]
 set before [counts]
 puts $out "before: $before"
 set misses [expr {[dict get $before setup] + [dict get $before hold] + [dict get $before electrical]}]
 if {[info exists ::env(ECO_CHECK)]} {
     puts $out "edits: $edited"
     close $out
-    if {$misses || $edited} { error "eco check: $misses misses and $edited edits left, see $reports/eco_check.txt" }
+    if {$misses || $edited} { error "eco check: $misses misses and $edited edits left, see $reports/${eco_name}_check.txt" }
     puts "eco check: nothing left"
     exit
 }
@@ -156,7 +173,7 @@ dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-set drc $reports/eco_drc.rpt
+set drc $reports/${eco_name}_drc.rpt
 detailed_route -output_drc $drc -droute_end_iter $route_iterations -verbose 0
 set violations 0
 if {[file exists $drc]} {
