@@ -7,7 +7,6 @@ top=$1 netlist=$2 stages=$3 work=$4 clocks=$5 boxes=$6
 shift 6
 constants=${EQUIV_CONSTANTS:-}
 removed=${EQUIV_REMOVED:-}
-platform=${PLATFORM_DIR:?}/lib/NLDM
 
 # The checker refuses paths through symbolic links and inputs in its own folder.
 mkdir -p "$work"
@@ -21,14 +20,7 @@ else
 fi
 cp -r "$stages" "$work/in/stages"
 
-libs=""
-for vt in L R SL; do
-    for group in AO INVBUF OA SIMPLE; do
-        libs="$libs $(ls "$platform"/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz | head -n 1)"
-    done
-    libs="$libs $platform/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib"
-done
-libs="$libs $platform/fakeram7_64x256.lib"
+. tools/equivalence_common.sh
 
 lib_flags=""
 for lib in $libs; do lib_flags="$lib_flags --lib $lib"; done
@@ -43,17 +35,13 @@ ${SYNTH_BIN:-gatesyn} ref --top "$top" $lib_flags $box_flags -o "$work/in/ref.v"
     echo "  - ['in/netlist.v', 'in/ref.v.boxes']"
     echo "verilog_design1_top: '$top'"
     echo "verilog_design2_top: '$top'"
-    printf "liberty_files: ["
-    separator=""
-    for lib in $libs; do printf "%s'%s'" "$separator" "$lib"; separator=", "; done
-    echo "]"
+    printf "liberty_files: "
+    yaml_list $libs
     echo "mode: replace"
     echo "golden_x: free"
     echo "coarse_cells: true"
-    printf "clock: ["
-    separator=""
-    for clock in $clocks; do printf "%s'%s'" "$separator" "$clock"; separator=", "; done
-    echo "]"
+    printf "clock: "
+    yaml_list $clocks
     if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
         # With several clocks the control rule is off, so glitches and crossings go unchecked here.
         echo "control_rule: off"

@@ -6,7 +6,6 @@
 # a proof; the verdict line is printed.
 set -e
 top=$1 golden=$2 candidate=$3 work=$4 clocks=$5
-platform=${PLATFORM_DIR:?}/lib/NLDM
 
 # The checker refuses paths through symbolic links and inputs in its own folder.
 mkdir -p "$work"
@@ -16,30 +15,19 @@ mkdir -p "$work/in"
 cp "$golden" "$work/in/golden.v"
 cp "$candidate" "$work/in/candidate.v"
 
-libs=""
-for vt in L R SL; do
-    for group in AO INVBUF OA SIMPLE; do
-        libs="$libs $(ls "$platform"/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz | head -n 1)"
-    done
-    libs="$libs $platform/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib"
-done
-libs="$libs $platform/fakeram7_64x256.lib"
+. tools/equivalence_common.sh
 
 {
     echo "input_paths: ['in/golden.v', 'in/candidate.v']"
     echo "verilog_design1_top: '$top'"
     echo "verilog_design2_top: '$top'"
-    printf "liberty_files: ["
-    separator=""
-    for lib in $libs; do printf "%s'%s'" "$separator" "$lib"; separator=", "; done
-    echo "]"
+    printf "liberty_files: "
+    yaml_list $libs
     echo "registers: paired"
     echo "polarity: either"
     echo "controls: plain"
-    printf "clock: ["
-    separator=""
-    for clock in $clocks; do printf "%s'%s'" "$separator" "$clock"; separator=", "; done
-    echo "]"
+    printf "clock: "
+    yaml_list $clocks
     if [ -n "${EQUIV_THREADS:-}" ]; then
         echo "threads: $EQUIV_THREADS"
     fi
