@@ -3,15 +3,15 @@ Integration notes
 
 ``rxdsp`` is delivered as a hard macro of 537.84 x 268.92 um with its eight
 tiles inside. This page lists what chip integration receives and what it must
-know to place, supply, clock and time the block. The figures come from the
-whole sign-off run U9 of the top and T5 of the tile (``runs/README.rst``), on
-commit cbea34b.
+know to place, supply, clock and time the block. The figures are those of
+release 1.1: the whole sign-off runs U11 of the top and T7 of the tile
+(``runs/README.rst``), on the layouts of commit ae2af50.
 
 Views
 -----
 
-``make handoff`` builds the delivery of release 1.0 in
-``build/handoff/rxdsp-1.0/`` from the final layout of both levels, and every
+``make handoff`` builds the delivery of release 1.1 in
+``build/handoff/rxdsp-1.1/`` from the final layout of both levels, and every
 step of the flow that is out of date runs first. The folder holds:
 
 =========================================  ===================================================
@@ -29,10 +29,20 @@ file                                       contents
 =========================================  ===================================================
 
 The timing models are written from the constraints without port drivers,
-whose delay would otherwise be counted into every arc. They leave out the
-crossing bounds between ``clk`` and ``hclk``, which are internal, and they
-carry no on-chip variation, so the chip's derates apply to them as to any
-cell. Read one corner in a session. Both SPEF files are extracted from the
+whose delay would otherwise be counted into every arc, on the wires that
+sign-off extracts, one corner a session. They leave out the crossing bounds
+between ``clk`` and ``hclk``, which are internal, and the chip's derates apply
+to their delay arcs as to any cell. Each model is then measured against the
+block's own timing at every port, both modes (``scripts/view_arcs.tcl``: each
+port at the clock edge, the block with its sign-off constraints, derates and
+wires, the model alone in a wrapper with 5% derates on its delay arcs), and
+each port's arcs are made slower by its optimism plus 0.5 ps
+(``scripts/view_margin.py``). An output whose one delay arc cannot serve both
+the late and the early side carries a second, faster arc for hold; a timer
+takes the slower for setup and the faster for hold. ``make handoff`` checks
+the delivered models again and fails if any port reads more than 0.5 ps
+better than the block (``handoff-view-check``). The tile's views inside the
+top are measured and corrected the same way. Read one corner in a session. Both SPEF files are extracted from the
 final DEF files in OpenROAD by ``scripts/extract_def.tcl``, as sign-off and
 flat timing extract them, and the tile's is read once for each of the eight
 tiles under its instance path (``read_spef -path u_tile3``).
@@ -110,10 +120,15 @@ hold slack. Inputs that the block never reads (``ahb_burst``, ``ahb_prot``,
 ``ahb_trans[0]`` and ``ahb_wdata[31:12]``) have no check in the model and are
 listed apart.
 
-The model is close to the block's own timing but not equal to it. On the
-final layout at SS, ``adc_data`` reads 58.5 ps of setup slack in the wrapper
-against 47.0 ps with the stand-alone constraints, so the model is 11.5 ps
-optimistic there.
+The consumer check's wrapper gives the model lighter loads than the
+constraints' 5 fF and its own registers' setup and hold, so its slacks are not
+the block's own; the view check above compares the model with the block. In
+release 1.0 the wrapper drove the block's clock pin through a ``BUFx2``
+instance, which delayed the block's clock by that cell's delay and read
+``adc_data`` 11.5 ps better at SS than the block's own timing. The driver is
+now set on the clock port, as the constraints set it, and the wrapper's
+registers take the clock from a port of their own; on the 1.0 delivery
+``adc_data`` then reads 42.1 ps of setup at SS against the block's 47.0 ps.
 
 Make targets
 ~~~~~~~~~~~~
@@ -126,9 +141,11 @@ target                   does
 ``handoff-files``        the delivery and its manifest alone
 ``handoff-sdc-check``    read-back of the stand-alone constraints
 ``handoff-consumer``     the consumer check on the delivery
+``handoff-view-check``   the delivered models against the block's own timing
 ``handoff-views``        renews ``views/`` from the delivery
-``handoff-cases``        shows that the comparison fails on an altered file and
-                         the consumer check on a missing one, on copies under
+``handoff-cases``        shows that the comparison fails on an altered file,
+                         the consumer check on a missing one and the view
+                         check on a model 10 ps optimistic, on copies under
                          ``build/handoff-work/cases/``
 =======================  ======================================================
 
@@ -154,19 +171,26 @@ land on the M9 straps. The IR analysis assumed 16 um bumps on every second
 M9 strap of each net, in rows 27 um apart that take VDD and VSS in turn, so
 each rail has a bump every 43.2 x 54 um (65 VDD and 48 VSS bumps, fed at three
 points each, listed in ``signoff/rxdsp.toml``). With that feed the static drop
-is 1.93% on VDD and 1.97% on VSS at 189.3 mW (TT, the workload of the
-bench), against the top's share of 2%. The tile adds its own 0.46% against
-1%. Both figures are estimates, because they rest on the SRAM's figure below.
+is 1.93% on VDD and 1.97% on VSS at 189.2 mW (TT, the workload of the bench), against the top's
+share of 2%. The tile adds its own 0.44% against 1%. Both figures are
+estimates, because they rest on the SRAM figures below.
 
 SRAM views and estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each tile holds two ``fakeram7_64x256``. The kit gives them one typical timing
-view, no layout and no power model. Paths through an SRAM are timed from that
-view at every corner with a 10% derate. The GDS draws only the SRAM's pins
-from its LEF, so LVS stops at them. Every SRAM counts with the specification's
-2 mW, and every power and IR figure on this page is an estimate for that
-reason. Integration must replace the SRAMs with real macros of the same
+view, no layout and no power model of its own beyond that view. Paths through
+an SRAM are timed from that view at every corner with a 10% derate. The GDS
+draws only the SRAM's pins from its LEF, so LVS stops at them.
+
+Power counts each SRAM twice over: once with what its Liberty states (about
+3.0 mW each in the workload, 2.86 mW internal and 0.13 mW leakage) and once
+with the specification's 2 mW each, which the sign-off limits add for IR
+analysis (``power.macro_mw``). The tile's sign-off (T7) therefore reports
+10.0 mW of macro power for its two SRAMs, 6.0 mW from the Liberty and 4.0 mW
+from the specification's figure, within its 21.36 mW. Every power and IR
+figure in this project, the top's 189 mW included, holds both and is an
+estimate. Integration must replace the SRAMs with real macros of the same
 outline and pins, and time and supply them again.
 
 Clocks and port timing
@@ -181,9 +205,12 @@ than the outside register's clock to see the budgets below. The mean arrival
 ======  =============  =============  =============
 clock   SS             TT             FF
 ======  =============  =============  =============
-clk     446.3 ps       338.9 ps       277.9 ps
-hclk    194.4 ps       144.2 ps       116.7 ps
+clk     403.1 ps       301.6 ps       244.0 ps
+hclk    190.7 ps       143.3 ps       116.6 ps
 ======  =============  =============  =============
+
+(Each value is midway between the early and the late arrival that the
+delivered constraints count from, run U11's layout.)
 
 =====================  ==========  ==========================================
 ports                  delay       meaning
@@ -195,8 +222,8 @@ ports                  delay       meaning
                                    chain 35), in both modes
 =====================  ==========  ==========================================
 
-Every port register lies within 8.3 ps of the mean arrival at every
-corner, against 5% of the period (47 ps). Each input and output has 5 fF of
+Every port register lies within 12.9 ps of the mean arrival at every
+corner, against 5% of the period (47 ps) (run U11). Each input and output has 5 fF of
 load and a ``BUFx2`` driver in the constraints.
 
 Resets and test
@@ -221,11 +248,8 @@ the final netlists.
 Open items
 ----------
 
-* The block is not signed off: both levels end in SIGNOFF OPEN on one row of
-  ``signoff/pending``, a fault of the sign-off command that misnames one tile
-  register. The equivalence checker's proof of the final netlists against the
-  RTL stands in. See the README.
-* The top's hold margin at FF is +5.8 ps, on read-back paths from tile 6.
 * The SRAMs are stand-ins (section SRAM views and estimates).
-* The timing model reads the ``adc_data`` inputs a little better than the
-  block's own constraints do (section Consumer check).
+* The top's setup margin at SS is +8.6 ps and its hold margin at FF
+  +4.9 ps, both on port paths of ``adc_data`` (run U11).
+* Release 1.1 holds 232,525 placed cells against the plan's 205,000
+  (+13.4%), most of the excess in hold buffers (release notes).

@@ -232,8 +232,8 @@ final           22.5       5.1        SS and FF, extracted wires
 The worst final hold paths run from ``scan_in`` to the first flop of a chain.
 The ECO stage, on wires extracted as sign-off extracts them, reads setup at
 +25.8 ps and hold at +5.9 ps and finds nothing to repair.
-Sign-off, which times each corner alone, gives (runs T3 and T4, the same
-layout):
+Sign-off, which times each corner alone, gave for release 1.0 (runs T3 and
+T4, the same layout):
 
 ==============================  =========================  ====================
 figure                          value                      limit
@@ -250,9 +250,16 @@ power, an estimate              21.7 mW (SRAMs 10.0 mW)
 cell area, fill and taps aside  3,981 um2
 ==============================  =========================  ====================
 
-Power and IR drop rest on the specification's 2 mW for each SRAM, whose
-Liberty has one typical view, so both are estimates. IR drop is fed at the
-tile's supply pins, the nine M6 straps of each net.
+Release 1.1's tile (registers rewritten as packed arrays, port buffers kept
+from repair) reads in its whole sign-off T7: setup +38.0 ps at SS, hold
++10.9 ps at FF, IR drop 0.44% (3.06 mV), 21.36 mW at TT of which the two SRAMs
+take 10.0 mW, cell area 3,999 um2; every check passes (SIGNOFF PASS).
+
+Power and IR drop count each SRAM with both what its Liberty states (about
+3.0 mW in the workload) and the specification's 2 mW, which the sign-off
+limits add for IR analysis, so the SRAMs' 10.0 mW hold 6.0 mW from the
+Liberty and 4.0 mW from the specification. Both figures are estimates. IR
+drop is fed at the tile's supply pins, the nine M6 straps of each net.
 
 Top
 ---
@@ -427,8 +434,8 @@ on every second strap of its net, so each rail has a bump every 43.2 by 54 um
 (65 for VDD, 48 for VSS). Each bump feeds its strap at three points under the
 pad. ``scripts/bump_sources.py`` writes these points from the final DEF into
 ``signoff/rxdsp.toml``. The static drop must stay within 2% at the top, since
-the tile takes 1%. Each tile counts with the 21.7 mW of its own sign-off run.
-Run U9 reads:
+the tile takes 1%. Each tile counts with 21.7 mW, its figure in release 1.0's
+sign-off (1.1's tile reads 21.36 mW in T7). Runs U9 and U11 read the same:
 
 ======  ================  =====  ===================================
 net     drop              limit  where
@@ -437,9 +444,10 @@ VDD     1.93% (13.5 mV)   2%     load point of tile 1
 VSS     1.97% (13.8 mV)   2%     load point of tile 3
 ======  ================  =====  ===================================
 
-The total is 189.3 mW at TT, 173.6 mW of it in the tiles. The SRAMs inside the
-tiles count with the specification's 2 mW each, so these figures are
-estimates.
+The total is 189.2 mW at TT in U11 (189.3 mW in U9), 173.6 mW of it in the
+tiles. The SRAMs inside the tiles count with both their Liberty's power and
+the specification's 2 mW each (see the tile's sign-off above), so these
+figures are estimates.
 
 Test controls
 ~~~~~~~~~~~~~
@@ -606,21 +614,30 @@ flop.
 Sign-off
 ~~~~~~~~
 
-The figures of the routed top, from its whole sign-off (run U9 in
-``runs/``, commit cbea34b), are:
+The figures of the routed top, from its whole sign-off, are (runs U9 of
+release 1.0, commit cbea34b, and U11 of release 1.1, layouts of commit
+ae2af50; both in ``runs/``):
 
-=====================  ====================  ============================================
-figure                 value                 limit
-=====================  ====================  ============================================
-setup slack, SS        47.0 ps               0
-hold slack, FF         5.8 ps                0
-worst slew             0.220 ns              0.32 ns
-clock pin slew, TT     27.2 ps               60 ps
-port register spread   6.3 / 7.5 / 8.3 ps    5% of the period (47 ps), at SS / TT / FF
-static drop            1.93% VDD, 1.97% VSS  2% (an estimate)
-power, TT              189.3 mW              (an estimate)
-die                    144,637 um2           144,637 um2, frozen
-=====================  ====================  ============================================
+=====================  ====================  =====================  ============================================
+figure                 U9 (1.0)              U11 (1.1)              limit
+=====================  ====================  =====================  ============================================
+setup slack, SS        47.0 ps               8.6 ps                 0
+hold slack, FF         5.8 ps                4.9 ps                 0
+worst slew             0.220 ns              0.176 ns               0.32 ns
+clock pin slew, TT     27.2 ps               29.6 ps                60 ps
+port register spread   6.3 / 7.5 / 8.3 ps    11.5 / 12.9 / 12.8 ps  5% of the period (47 ps), at SS / TT / FF
+static drop            1.93% VDD, 1.97% VSS  1.93% VDD, 1.97% VSS   2% (an estimate)
+power, TT              189.3 mW              189.2 mW               (an estimate)
+die                    144,637 um2           144,637 um2            144,637 um2, frozen
+=====================  ====================  =====================  ============================================
+
+In 1.1 the ECO stage reads the wires ahead of the constraints, as sign-off
+does (the port budgets count from the register nearest the mean clock arrival
+on those wires), and the top has a second ECO pass that repairs hold at FF
+with that corner alone loaded, since sign-off's reference register at FF alone
+differs from the one that a session with both corners picks. Its result is
+counted at SS alone, FF alone and both together, with no miss allowed
+(``make eco-top``).
 
 The verdicts of each run, and what failed, are in ``runs/README.rst``.
 
@@ -639,10 +656,14 @@ targets, and fails on any miss:
 * scan chains, each stitched from its input to its output on one clock, and at
   the top the 32 tile chains from ``scan_in[n]`` to ``scan_out[n]``
 
-``make check-ffe-bit`` proves that bit 16 of each of the FFE's four
-carry-save sums takes both values (``tests/formal/ffe_sum_bit.ys``), which
-shows that the register that sign-off's reading of the RTL misnames is not
-constant logic. It fails if any of its eight proofs holds.
+``make check-register-names`` reads the tile's RTL with Yosys's SystemVerilog
+frontend, the reading of sign-off's RTL check, names each flip-flop after the
+register that its process assigns, and fails unless every flop of the
+synthesized netlist has the same name there (bits that synthesis removes as
+unobservable, by its register record, are listed apart). It failed on release
+1.0's RTL, whose unpacked register arrays that reading flattens (2,100 bits of
+36 arrays, and 8 arrays read as memories); ``make check-names-cases`` repeats
+that failure on every run.
 
 ``tests/cases/tile_bad_settings.tcl`` holds deliberately wrong settings, and
 ``make check-cases`` passes only if the check fails on them and on a missing
@@ -660,22 +681,28 @@ target                   does
 ``floorplan``            floorplan and grid of both levels
 ``place``                placement of both levels, with the tile's views
 ``test-tree-top``        the top's chains by leaf and test control trees
-``eco-top``              the top's trunk balance, ECO stage and second count
+``eco-top``              the top's trunk balance, ECO stage, hold pass at FF
+                         alone and the counts at SS, FF and both
 ``final-top``            the top's back end up to ``build/rxdsp/final.gds``
-``views-top``            the top's LEF and Liberty views for integration
+``views-top``            the top's LEF and Liberty views for integration,
+                         measured and corrected against the top's timing
 ``flat-timing``          flat timing of the top with its eight tiles
 ``signoff-top-quick``    sign-off of the top's slack, limits and clocks
-``checks``               layout checks of both levels, SLVT share, cases
+``checks``               layout checks of both levels, SLVT share, cases,
+                         register names
 ``ci-flow``              synthesis, the tile up to global placement, checks
 ``ci-equiv``             equivalence of the tile after global placement
 ``equiv-final-tile``     equivalence of the final tile netlist with its RTL
+``equiv-released-tile``  this tile RTL against release 1.0's, register by
+                         register through their netlists
 ``cts-tile``             the tile's clock tree (and the stages before it)
 ``hold-tile``            the tile's hold repair
 ``global-route-tile``    the tile's global routes
 ``route-tile``           the tile's detailed routes
 ``eco-tile``             the tile's ECO stage and its second count
 ``final-tile``           the tile's fill, final database, netlist and GDS
-``views-tile``           the tile's LEF and Liberty views from its routes
+``views-tile``           the tile's LEF and Liberty views from its routes,
+                         measured and corrected against the tile's timing
 ``abstract-tile``        the same views from the placed tile
 ``layout-reports``       reports of the final layouts (``build/analysis/``)
 ``images``               the floorplan pictures (``build/images/``)

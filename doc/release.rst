@@ -1,21 +1,167 @@
-Woodruff-RXDSP 1.0 release notes
-================================
+Woodruff-RXDSP release notes
+============================
+
+Each release is named by the commit that it was built and signed off from;
+the repository holds no tags.
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit from which the release runs R5 and R6 rebuilt both
+levels from a clean checkout (``runs/README.rst``). Its layouts, views and delivery come from commit
+ae2af50, built by the flow of commit 7bc5da3 from the RTL of commit e5e3d8b;
+the commits after ae2af50 change only documents and records.
+
+Verdict
+~~~~~~~
+
+Both levels are signed off. The tile ends in SIGNOFF PASS in its recorded run
+T7 and the top in SIGNOFF PASS in U11, whose ``levels`` check reads T7.
+Nothing stands open: ``signoff/pending`` is gone, and the sign-off command's
+one list of open items is the locked ``tb/pending``.
+
+=====  =====  ========================  ==============================================
+run    level  kind                      verdict
+=====  =====  ========================  ==============================================
+T6     tile   whole sign-off            stopped; ``rtl`` passed, ``electrical`` failed
+                                        (port buffers of ``rd_en`` and ``corr_snap``)
+T7     tile   whole sign-off, recorded  PASS: 28 passed
+U10    top    whole sign-off, recorded  FAIL: 29 passed, ``slack`` (hold -0.16 ps at FF)
+U11    top    whole sign-off, recorded  PASS: 30 passed
+=====  =====  ========================  ==============================================
+
+The release runs R5 and R6, ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone with an empty build folder, follow this commit. Excerpts of T7,
+U10 and U11 are in ``runs/excerpts/``.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The tile's ``rtl`` check, open in 1.0 on a row whose reason blamed the
+  sign-off command, is closed at its cause, which was the RTL. The check reads
+  the RTL with Yosys's SystemVerilog frontend, which makes each unpacked
+  register array one flat vector or a memory, while synthesis names the same
+  flops by element and bit, so 2,100 flops of 36 arrays carried different
+  names and one was left unpaired. The register arrays of ``tile_ffe``,
+  ``tile_corr``, ``tile_demap_pair``, ``tile_spec_pair`` and ``tile_dfe_spec``
+  are now packed, outer dimensions ascending, so every flop keeps its name in
+  both readings (``make check-register-names``). The rewrite changes no
+  function: ``make equiv-released-tile`` proves release 1.0's RTL and this one
+  equal through their netlists, the two netlists register by register. That
+  proof, the name check and their failing cases run in CI.
+* The tile's views were written on the flow's own extraction, and read up to
+  5.7 ps of hold (2.9 ps of setup) better than the tile's own timing. They now
+  read the wires that sign-off extracts, and the views of both levels are
+  measured against their level's own timing at every port and corrected
+  before use; the delivered models are checked the same way by
+  ``make handoff``. The 11.5 ps that 1.0 reported for ``adc_data`` came from
+  the consumer check's own wrapper (a driver cell on the block's clock pin),
+  not from the model; the wrapper is fixed. Release 1.0's tile views fail the
+  view check at every corner (run V6), its top views pass.
+* The ECO reads the wires ahead of the constraints, as sign-off does, and the
+  top has a second hold pass at FF alone; run U10 had failed hold by 0.16 ps
+  on two ``adc_data`` inputs before.
+* The tile's place stage keeps its input ports' buffers from repair (T6).
+* The top was laid out again from its floorplan on the new tile views.
+* Power and IR drop: each SRAM counts both with what its Liberty states (about
+  3.0 mW) and with the specification's 2 mW, which the sign-off limits add, so
+  the tile's 10.0 mW of macro power hold 6.0 mW from the Liberty and 4.0 mW
+  from the specification. All power and IR figures are estimates.
+* Releases are named by their commits; the repository has no tags.
+* The testbench files are locked, with ``tb/pending`` of the one row ``*``.
+
+Results
+~~~~~~~
+
+==================================  =================================================
+figure                              value (run)
+==================================  =================================================
+setup slack at SS, tile and top     +38.0 ps, +8.6 ps (T7, U11)
+hold slack at FF, tile and top      +10.9 ps, +4.9 ps (T7, U11)
+whole design, flat timing           +16.4 ps setup at SS, +8.9 ps hold at FF (F5)
+DFE loop setup slack, each tile     +405.8 ps at SS (flat timing F5)
+throughput                          30.00 symbols per cycle (bench in U11)
+worst slew, top                     0.176 ns against 0.32 ns (U11)
+static IR drop, tile and top        0.44%, 1.97% (estimates; T7, U11)
+power at TT                         21.36 mW a tile, 189.2 mW in all (estimates)
+die, tile and top                   120.096 x 100.44 um, 537.84 x 268.92 um
+placed cells                        232,525 against the plan's 205,000 (+13.4%)
+==================================  =================================================
+
+The top's IR analysis counts each tile with 21.7 mW, release 1.0's figure,
+above the 21.36 mW of T7.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` builds ``build/handoff/rxdsp-1.1/`` and checks it against
+``views/MANIFEST``:
+
+==========================  ===========  ===================
+file                        bytes        SHA-256 (first 16)
+==========================  ===========  ===================
+``gds/rxdsp.gds``           110,512,106  55c4371dd5a0c1dc
+``lef/rxdsp.lef``           102,932      ffe68c300d0fa875
+``lib/rxdsp_FF.lib``        1,630,694    085ad2050ee6029d
+``lib/rxdsp_SS.lib``        1,611,702    10d91470b145f5c5
+``lib/rxdsp_TT.lib``        1,652,124    7c92a438ebac28f1
+``netlist/rxdsp.v``         2,925,887    52b394a8b6ba9fbc
+``netlist/rxdsp_tile.v``    3,199,781    08b1e672daf88e5b
+``sdc/rxdsp_func_FF.sdc``   187,767      394487e417fb4fb4
+``sdc/rxdsp_func_SS.sdc``   187,751      7a1cad7c357adfc2
+``sdc/rxdsp_func_TT.sdc``   187,767      7c37f2bfe336ec02
+``sdc/rxdsp_shift_FF.sdc``  187,651      3f393d0c7c433d5c
+``sdc/rxdsp_shift_SS.sdc``  187,635      78b791553351334a
+``sdc/rxdsp_shift_TT.sdc``  187,651      9699f17a8bd10176
+``spef/rxdsp.spef``         80,025,232   43e0d5c7ba15c5da
+``spef/rxdsp_tile.spef``    41,374,472   59d3dd119d5bfa97
+==========================  ===========  ===================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The top's margins are thin: setup +8.6 ps at SS and hold +4.9 ps at FF,
+  both on ``adc_data`` input paths, whose capture registers sit about 13 ps
+  after the mean clock arrival that the port budgets count from. The hold
+  cells that the ECO added there cost the setup side about 8 ps.
+* 232,525 placed cells against the plan's 205,000 (+13.4%, 1.0 had +10.1%),
+  among them 1,923 hold buffers in each tile and 2,732 at the top; release 1.2
+  is to remove them at their causes.
+* The tiles' registers and the top's do not see the clock together at both
+  corners (a trunk that is mostly wire against a register tree that is mostly
+  cells).
+* The SRAMs are stand-ins with a typical view, counted twice over in power
+  (Liberty and the specification's 2 mW), so power, IR drop and the paths
+  through them are estimates, and LVS stops at their pins.
+* One tile mutant survives at a release, where the tile's own bench does not
+  count (a ``seg_start`` term of ``tile_input``); the bars are met.
+* The late-resolving reset synchronizer case of the AHB slave is not
+  simulated.
+* The view correction works from one point of each table (clock at the edge,
+  no input slew, 5 fF of load) and shifts the whole table; a consumer far from
+  that point may see a difference of a few tenths of a picosecond.
+
+The README lists these with their causes.
+
+
+Release 1.0
+-----------
 
 Release 1.0 is the PAM6 receive equalizer and joint pair demapper ``rxdsp``,
 with eight hardened ``rxdsp_tile`` tiles, laid out on ASAP7 at 1.0625 GHz. It
-is tagged ``v1.0``. The layout, the views and the delivery come from commit
+is commit 7f0a166. The layout, the views and the delivery come from commit
 cbea34b; after it, commit d523420 takes the date out of the delivered SPEF
 files, and the others change only records, documents and the name of one ECO
 report.
 
 Verdict
--------
+~~~~~~~
 
-The release is not signed off. Neither level reaches SIGNOFF PASS, because
-one row stands in ``signoff/pending``: the sign-off command's reading of the
+Release 1.0 is not signed off. Neither level reaches SIGNOFF PASS, because
+one row stood in ``signoff/pending``: the sign-off command's reading of the
 RTL misnames one register bit of the tile's FFE (``u_ffe.cs_s_q[3][16]``), so
 its ``rtl`` check cannot pair the nine FFE output registers behind it. The bit
-is not constant (``make check-ffe-bit``), and the equivalence checker proves
+is not constant (``make check-ffe-bit`` of that release), and the equivalence checker proves
 the final tile netlist equal to the RTL (``make equiv-final-tile``), which
 stands in for that check. Every other check passes at both levels.
 
@@ -39,7 +185,7 @@ delivery equal to ``views/MANIFEST`` byte for byte, and their ``record`` and
 ``rebuilt`` checks pass. Excerpts of all six are in ``runs/excerpts/``.
 
 Results
--------
+~~~~~~~
 
 ==================================  =================================================
 figure                              value (run)
@@ -56,7 +202,7 @@ placed cells                        225,694 against the plan's 205,000
 ==================================  =================================================
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` builds ``build/handoff/rxdsp-1.0/`` and checks it against
 ``views/MANIFEST``, which lists the SHA-256 and size of each delivered file:
@@ -84,7 +230,7 @@ file                        bytes         SHA-256 (first 16)
 The integration notes describe each file and how to take it.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * The pending ``tool:`` row above.
 * The top's hold margin at FF is small (+5.8 ps in U9).

@@ -38,6 +38,14 @@ R1   tile       17ba71b  release sign-off  +35.5  0    +6.8   0         0       
 R2   top        cbea34b  release sign-off  +47.0  0    +5.8   0         0       537.8 x 268.9       ``V-closure.rst``
 R3   tile       d523420  clean release     +35.5  0    +6.8   0         0       120.1 x 100.4       ``V-closure.rst``
 R4   top        d523420  clean release     +47.0  0    +5.8   0         0       537.8 x 268.9       ``V-closure.rst``
+T6   tile       e5e3d8b  whole sign-off    --     --   --     0         --      120.1 x 100.4       ``W-release-1.1.rst``
+T7   tile       934cdb1  whole sign-off    +38.0  0    +10.9  0         0       120.1 x 100.4       ``W-release-1.1.rst``
+V6   both       934cdb1  view check, 1.0   --     --   --     --        --      --                  ``W-release-1.1.rst``
+U10  top        934cdb1  whole sign-off    +16.8  0    -0.2   0         0       537.8 x 268.9       ``W-release-1.1.rst``
+F4   top        934cdb1  flat timing       +16.8  0    +3.1   --        --      537.8 x 268.9       ``W-release-1.1.rst``
+V7   top        7bc5da3  ECO, two passes   +8.6   0    +5.7   0         0       537.8 x 268.9       ``W-release-1.1.rst``
+U11  top        ae2af50  whole sign-off    +8.6   0    +4.9   0         0       537.8 x 268.9       ``W-release-1.1.rst``
+F5   top        ae2af50  flat timing       +16.4  0    +8.9   --        --      537.8 x 268.9       ``W-release-1.1.rst``
 ===  =========  =======  ================  =====  ===  =====  ========  ======  ==================  ==========================
 
 P2's WNS column gives the top's worst slack at placement; the tile's was
@@ -53,3 +61,12 @@ SS and hold slack at FF. U1, U2, U4 and T1 were
 runs of the flow before it was committed, on the commit named. DRC counts markers
 of rules that stock ASAP7 blocks do not break; sign-off notes the others
 (12,361 in the tile) and does not judge them.
+
+T6 to F5 belong to release 1.1. T6 ran on the first tile of the packed-array
+RTL (commit e5e3d8b); ``rtl`` passed and ``electrical`` failed on two port
+buffers, and the run was stopped before its end, since the tile was rebuilt
+while it ran; its other columns are not given. T7,
+U10 and F4 ran on the working tree just before commit 934cdb1 (T7) or with
+its files, V7 on that of 7bc5da3; V6 checked release 1.0's views against
+release 1.0's layouts. U10 failed hold at FF by 0.16 ps. V7 gives the ECO's
+own counts (SS alone, FF alone), the rest sign-off's or flat timing's.
