@@ -7,8 +7,8 @@ the repository holds no tags.
 Release 1.1
 -----------
 
-Release 1.1 is the commit from which the release runs R5 and R6 rebuilt both
-levels from a clean checkout (``runs/README.rst``). Its layouts, views and delivery come from commit
+Release 1.1 is commit c9a98b9, from which the release runs R5 and R6 rebuilt
+both levels from a clean checkout. Its layouts, views and delivery come from commit
 ae2af50, built by the flow of commit 7bc5da3 from the RTL of commit e5e3d8b;
 the commits after ae2af50 change only documents and records.
 
@@ -28,11 +28,24 @@ T6     tile   whole sign-off            stopped; ``rtl`` passed, ``electrical`` 
 T7     tile   whole sign-off, recorded  PASS: 28 passed
 U10    top    whole sign-off, recorded  FAIL: 29 passed, ``slack`` (hold -0.16 ps at FF)
 U11    top    whole sign-off, recorded  PASS: 30 passed
+R5     tile   clean ``make signoff``,   PASS: 28 passed, ``record`` among them
+              ``--release``
+R6     top    clean ``make signoff``,   PASS: 30 passed, ``record`` and ``rebuilt``
+              ``--release``             among them
 =====  =====  ========================  ==============================================
 
-The release runs R5 and R6, ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean clone with an empty build folder, follow this commit. Excerpts of T7,
-U10 and U11 are in ``runs/excerpts/``.
+R5 and R6 are ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit c9a98b9 with an empty build folder (about 50 minutes at 6 threads, CI
+running beside it). They rebuilt both levels and a delivery equal to
+``views/MANIFEST`` byte for byte; both ``--release`` runs end in SIGNOFF PASS,
+their ``record`` checks pass against the figures of T7 and U11, and the
+project's own steps of ``make signoff`` pass too: flat timing (the figures of
+F5), scan shift through all 4 tile chains and all 36 top chains, the
+four-state reset check and the layout, SLVT and register-name checks. Their
+lock check found no locked set beside the clone and was not applicable; T7
+and U11 ran it and passed. One tile mutant survives in R5, where the tile's
+own bench does not count (see the weaknesses); the bars are met. Excerpts of
+T7, U10, U11, R5 and R6 are in ``runs/excerpts/``.
 
 What changed since 1.0
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -46,6 +46,8 @@ F4   top        934cdb1  flat timing       +16.8  0    +3.1   --        --      
 V7   top        7bc5da3  ECO, two passes   +8.6   0    +5.7   0         0       537.8 x 268.9       ``W-release-1.1.rst``
 U11  top        ae2af50  whole sign-off    +8.6   0    +4.9   0         0       537.8 x 268.9       ``W-release-1.1.rst``
 F5   top        ae2af50  flat timing       +16.4  0    +8.9   --        --      537.8 x 268.9       ``W-release-1.1.rst``
+R5   tile       c9a98b9  clean release     +38.0  0    +10.9  0         0       120.1 x 100.4       ``W-release-1.1.rst``
+R6   top        c9a98b9  clean release     +8.6   0    +4.9   0         0       537.8 x 268.9       ``W-release-1.1.rst``
 ===  =========  =======  ================  =====  ===  =====  ========  ======  ==================  ==========================
 
 P2's WNS column gives the top's worst slack at placement; the tile's was
@@ -62,7 +64,9 @@ runs of the flow before it was committed, on the commit named. DRC counts marker
 of rules that stock ASAP7 blocks do not break; sign-off notes the others
 (12,361 in the tile) and does not judge them.
 
-T6 to F5 belong to release 1.1. T6 ran on the first tile of the packed-array
+T6 to R6 belong to release 1.1; R5 and R6 are ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of the release commit, and both
+pass. T6 ran on the first tile of the packed-array
 RTL (commit e5e3d8b); ``rtl`` passed and ``electrical`` failed on two port
 buffers, and the run was stopped before its end, since the tile was rebuilt
 while it ran; its other columns are not given. T7,

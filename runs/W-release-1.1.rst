@@ -1,5 +1,5 @@
-T6, T7, V6, U10, V7, F4, U11, R5, R6: release 1.1
-===================================================
+T6, T7, V6, U10, V7, F4, U11, F5, R5, R6: release 1.1
+=======================================================
 
 Release 1.0 stood open on one row, the tile's ``rtl`` check, whose reason
 started with ``tool:``. Its points file listed ``u_ffe.cs_s_q[16]`` only in
@@ -140,3 +140,15 @@ placed cells, whole    225,694     232,525 (+13.4% over 205,000)
 The top was laid out again from its floorplan, since the tile's views
 changed, and its ports took 485 more hold buffers (124 of them from the ECO
 above). Release 1.2 is to remove these classes at their causes.
+
+Release runs (R5, R6)
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit c9a98b9
+with an empty build folder, CI running beside it: both levels rebuilt, the
+delivery equal to ``views/MANIFEST`` byte for byte, R5 (tile) SIGNOFF PASS
+with 28 checks and R6 (top) SIGNOFF PASS with 30, their ``record`` checks
+passing against T7 and U11, and the project's flat timing, scan shift (4 tile
+and 36 top chains), four-state and layout checks passing
+(``excerpts/R5-rxdsp_tile-release-clean.txt``,
+``excerpts/R6-rxdsp-release-clean.txt``).
