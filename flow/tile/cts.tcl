@@ -20,8 +20,15 @@ set detached [detach_macro_clocks $srams clk]
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
     {*}[clock_tree_options]
-attach_macro_clocks $detached clk $clock_macro_buffer
+attach_macro_clocks $detached clk $clock_macro_buffer $clock_macro_levels
 detailed_placement
+
+# Scan chains by clock leaf
+# The chains were cut by location at global placement; neighbours on other leaves needed hold
+# buffers on their shift paths (451 of them in release 1.1).
+source flow/common/scan_leaves.tcl
+foreach line [restitch_by_leaf 0 $scan_chains] { puts $line }
+puts "idle buffers removed: [remove_idle_buffers]"
 
 # Constraints again with the tree
 # Port delays count from the registers' mean clock arrival, which the constraints find only
