@@ -44,7 +44,7 @@ proc tree_leaves {net} {
 # Hang each detached macro clock pin on a buffer of its own, driven from the net that feeds the
 # nearest leaf buffer of its own tree, so that the macro is clocked about when the registers
 # beside it are.
-proc attach_macro_clocks {detached pin buffer} {
+proc attach_macro_clocks {detached pin buffer {levels 0}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer]
     foreach pair $detached {
@@ -63,6 +63,21 @@ proc attach_macro_clocks {detached pin buffer} {
         if {$nearest eq ""} { error "no leaf of the tree of [$net getName] for [$inst getName]/$pin" }
         foreach term [$nearest getITerms] {
             if {[$term isInputSignal]} { set feed [$term getNet] }
+        }
+        # levels > 0 hangs the macro that many buffers further up the tree, so that its clock
+        # arrives ahead of the registers on the leaf
+        for {set level 0} {$level < $levels} {incr level} {
+            set up ""
+            foreach term [$feed getITerms] {
+                set driver [$term getInst]
+                if {[$term isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+                    foreach input [$driver getITerms] {
+                        if {[$input isInputSignal]} { set up [$input getNet] }
+                    }
+                }
+            }
+            if {$up eq ""} break
+            set feed $up
         }
         set name [string map {. _ / _} [$inst getName]]_clock
         set driver [odb::dbInst_create $block $master ${name}_buffer]
