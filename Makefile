@@ -28,7 +28,7 @@ routed_wires = IN_DB=$(1).odb OUT_DEF=$(1).def $(call layout,scripts/write_def.t
 
 .PHONY: all synth synth-tile synth-top floorplan floorplan-tile floorplan-top global-place-tile global-place-top test-tree-top \
 	place place-tile \
-	place-top cts-top post-cts-top global-route-top route-top eco-top final-top flat-timing signoff-top-quick cts-tile hold-tile global-route-tile route-tile eco-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases check-register-names equiv-released-tile check-names-cases ci-flow clean-flow FORCE
+	place-top cts-top post-cts-top global-route-top route-top eco-top final-top flat-timing signoff-top-quick cts-tile hold-tile global-route-tile route-tile eco-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases check-register-names equiv-released-tile check-names-cases tile-budget ci-flow clean-flow FORCE
 
 all: place final-tile final-top views-top flat-timing
 
@@ -461,6 +461,25 @@ $(FLAT_DIR)/flat_timing.txt: $(FLAT_DIR)/flat.stamp
 	done
 	cat $(FLAT_DIR)/flat_func.txt $(FLAT_DIR)/flat_shift.txt > $@
 	@cat $@
+
+# The tile's minimum input budgets against what the top guarantees on the final layouts
+# (specification, Timing budgets): the tile alone and the flat design, both modes, SS and FF. It
+# fails if a budget in use (TILE_BUDGETS) exceeds its group's least guarantee.
+TILE_BUDGETS ?= functional=20 scan_in=-11
+BUDGET_DIR := $(FLAT_DIR)/budget
+tile-budget: $(FLAT_DIR)/rxdsp_tile.spef $(TOP_DIR)/final_rcx.spef
+	@mkdir -p $(BUDGET_DIR)
+	@for mode in func shift; do for corner in SS FF; do \
+		ROLE=tile CORNER=$$corner SIGNOFF_MODE=$$mode IN_DB=$(TILE_DIR)/final.odb SPEF=$(FLAT_DIR)/rxdsp_tile.spef \
+		OUT=$(BUDGET_DIR)/tile_$${mode}_$$corner.txt \
+		$(call layout,scripts/tile_input_budget.tcl,$(BUDGET_DIR)/tile_$${mode}_$$corner.log) || exit 1; \
+	done; \
+		ROLE=flat SIGNOFF_MODE=$$mode PORTS=$(BUDGET_DIR)/tile_$${mode}_FF.txt TOP_NETLIST=$(TOP_DIR)/final.v \
+		TOP_SPEF=$(TOP_DIR)/final_rcx.spef TILE_NETLIST=$(TILE_DIR)/final.v TILE_SPEF=$(FLAT_DIR)/rxdsp_tile.spef \
+		OUT=$(BUDGET_DIR)/flat_$$mode.txt $(call layout,scripts/tile_input_budget.tcl,$(BUDGET_DIR)/flat_$$mode.log) || exit 1; \
+	done
+	$(PYTHON) scripts/tile_input_budget.py $(BUDGET_DIR)/budget.txt 10 $(addprefix --use ,$(TILE_BUDGETS)) \
+		$(foreach mode,func shift,$(foreach corner,SS FF,$(mode):$(corner):$(BUDGET_DIR)/tile_$(mode)_$(corner).txt:$(BUDGET_DIR)/flat_$(mode).txt))
 
 # Sign-off of the slack, limits and clocks alone, between layouts
 signoff-top-quick: $(TOP_DIR)/final.gds

@@ -54,6 +54,13 @@ set outside [expr {0.6 * $period}]
 set data_inputs [get_ports {rst wr_* seg_start seg_half coef_* rd_en rd_addr* corr_snap corr_sel* scan_in*}]
 set data_outputs [all_outputs]
 set_input_delay {*}[at_mean_arrival clk] -max $outside $data_inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0 $data_inputs
+# Minimum input budgets: what the top guarantees at the tile's pins, measured on the top's layout
+# with the eight tiles inside it (specification, Timing budgets): the least over every tile, corner
+# and mode, less 10 ps. The top's registers launch the functional inputs; the scan inputs come
+# from the top's scan ports, whose own minimum budget is 0 at the top's mean arrival.
+set functional_inputs [get_ports {rst wr_* seg_start seg_half coef_* rd_en rd_addr* corr_snap corr_sel*}]
+set scan_inputs [get_ports {scan_in*}]
+set_input_delay {*}[at_mean_arrival clk] -min 20 $functional_inputs
+set_input_delay {*}[at_mean_arrival clk] -min -11 $scan_inputs
 set_output_delay {*}[at_mean_arrival clk] -max $outside $data_outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0 $data_outputs

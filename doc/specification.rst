@@ -420,6 +420,31 @@ inputs and outputs have 612 ps of outside delay, ``fec_data`` 425 ps, and
 AHB-Lite 2.0 ns on ``hclk``. The SRAM Liberty is one typical view, so it takes
 a 10% derate, and every figure that rests on it is an estimate.
 
+The tile's minimum input budgets are what the top guarantees at the tile's
+pins. For each tile input pin ``P`` of each of the eight tiles, at SS and FF
+and in both modes, flat timing of the top with its tiles inside gives the hold
+slack of the path through ``P``, with every derate, the top's launching
+register's own clock arrival, its clock-to-output and its shortest wire. The
+tile alone, under its own constraints with a minimum input delay of 0 at its
+mean clock arrival, gives the hold slack of the same path. Their difference
+is the input delay at the tile's mean arrival that the top guarantees. One
+budget serves all eight tiles, so the least difference over every tile,
+corner and mode counts, less 10 ps for the next layout:
+
+=====================  ============================  ==========  =======
+inputs                 launched by                   least       budget
+=====================  ============================  ==========  =======
+functional             the top's registers           +30.4 ps    +20 ps
+``scan_in``            the top's scan ports          -0.8 ps     -11 ps
+=====================  ============================  ==========  =======
+
+(Measured on release 1.1's layouts, ``make tile-budget``; the least functional
+figure is ``wr_addr`` and ``wr_data`` of ``u_tile1`` at FF.) The scan inputs
+come from the top's ports, whose own minimum budget is 0 at the top's mean
+arrival, and so guarantee nothing more. The tile's views keep every hold
+requirement at its pins, so the top's own sign-off still sees what a tile
+needs at each input and repairs any remainder on its side.
+
 Static IR drop is held to 3% per rail, 1% in the tile and 2% at the top, with
 2 mW for each SRAM (an estimate). SLVT cells are at most 35% of the cells at
 each level.

@@ -20,11 +20,29 @@ name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
 # Port budgets: every tile port is registered beside its pin, so the top keeps 60% of the
-# period on its side of each flop-to-flop path and the tile 40%.
+# period on its side of each flop-to-flop path and the tile 40%. The minimum input budgets are
+# those that the top guarantees (specification, Timing budgets): 20 ps at the mean arrival for the
+# functional inputs (2.13% of 941 ps), -11 ps for the scan inputs.
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
-input_pct = [0, 60]
+input_pct = [2.13, 60]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [-1.16, 60]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_pct = [-0.1, 60]
 output_pct = [0, 60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5

@@ -1,0 +1,67 @@
+# Hold slack of the tile's input paths, alone and inside the top, for deriving the tile's minimum
+# input budget (scripts/tile_input_budget.py)
+#
+# ROLE=tile: the final tile alone at CORNER with its own constraints in mode SIGNOFF_MODE (port
+# drivers included, as sign-off reads them), but with every timed input's minimum delay at 0 at
+# the mean arrival; one line a timed input port: "port slack".
+# ROLE=flat: the top with its eight tiles as netlists (scripts/flat_load.tcl), SS and FF in one
+# session; one line a tile input pin that a hold path crosses: "corner tile port slack".
+# Slacks in ps. A path that the tile alone times and the flat design does not is written "none".
+
+proc needed {path} {
+    if {![file isfile $path]} { error "tile input budget: $path is missing" }
+    return $path
+}
+
+set role $::env(ROLE)
+set out_file $::env(OUT)
+
+if {$role eq "tile"} {
+    source flow/common/kit.tcl
+    read_db [needed $::env(IN_DB)]
+    read_spef [needed $::env(SPEF)]
+    set ::clock_tree_built 1
+    read_sdc constraints/rxdsp_tile.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $::env(SPEF)
+    # Every input's minimum delay at 0 at the mean arrival, whatever budget the constraints use
+    set inputs [get_ports -filter "direction == input"]
+    set timed {}
+    foreach port $inputs {
+        if {[llength [find_timing_paths -from $port -path_delay min -group_path_count 1]]} { lappend timed $port }
+    }
+    set_input_delay {*}[at_mean_arrival clk] -min 0 $timed
+    set out [open $out_file w]
+    set count 0
+    foreach port [get_ports -filter "direction == input"] {
+        set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
+        if {![llength $paths]} continue
+        puts $out [format "%s %.2f" [get_full_name $port] [get_property [lindex $paths 0] slack]]
+        incr count
+    }
+    close $out
+    if {!$count} { error "tile input budget: no input of the tile is timed" }
+    puts "tile input budget: $count inputs of the tile alone at $::env(CORNER) in $::env(SIGNOFF_MODE)"
+} elseif {$role eq "flat"} {
+    source scripts/flat_load.tcl
+    set ports {}
+    set in [open [needed $::env(PORTS)]]
+    foreach line [split [string trim [read $in]] \n] { lappend ports [lindex $line 0] }
+    close $in
+    set out [open $out_file w]
+    foreach corner $corners {
+        foreach tile $tiles {
+            foreach port $ports {
+                set pin [get_pins -quiet $tile/$port]
+                if {![llength $pin]} { error "tile input budget: $tile has no pin $port" }
+                set paths [find_timing_paths -through $pin -path_delay min -scenes $corner -group_path_count 1]
+                set slack [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]
+                puts $out "$corner $tile $port $slack"
+            }
+        }
+    }
+    close $out
+    puts "tile input budget: [llength $ports] pins of [llength $tiles] tiles in the flat design in $mode"
+} else {
+    error "tile input budget: ROLE must be tile or flat, not $role"
+}
