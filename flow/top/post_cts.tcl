@@ -4,11 +4,13 @@ source $::env(FLOW_SETTINGS)
 source flow/top/corners.tcl
 read_db $::env(IN_DB)
 
-# Port budgets count from the mean arrival at the registers once the tree stands.
+# Port budgets count from the mean arrival at the registers once the tree stands, on the wires:
+# the estimates go in ahead of the constraints, as sign-off reads its extracted wires first.
 set ::clock_tree_built 1
+source flow/common/parasitics.tcl
+estimate_parasitics -placement
 read_sdc constraints/rxdsp.sdc
 set_propagated_clock [all_clocks]
-source flow/common/parasitics.tcl
 source flow/top/reports.tcl
 
 # Options that the place-and-route tool needs beyond OpenROAD's, from its make include
@@ -28,7 +30,19 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_desig
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin $setup_margin
+
+# Hold repair, but for the paths from the tiles to the top's registers
+# The estimates put the read-back registers' clock (leaf nets behind their clock gates) some
+# 50 ps later than the routes do, so repair here padded 798 such paths, 771 of which had no need
+# of it once routed (release 1.2's trial). Those registers' data nets are kept from this repair;
+# the ECO stage repairs their real misses on extracted wires.
+set tile_outputs [get_pins -quiet [lmap tile [concat {*}$tile_rows] { string cat $tile /* }] -filter "direction == output"]
+set tile_endpoints [get_fanout -from $tile_outputs -endpoints_only]
+set kept_nets [get_nets -quiet -of_objects $tile_endpoints]
+set_dont_touch $kept_nets
+puts "hold repair leaves [llength $kept_nets] nets from the tiles to the top's registers to the ECO"
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $kept_nets
 detailed_placement
 global_connect
 check_placement

@@ -88,7 +88,10 @@ set balance_tolerance 3.0
 set setup_margin 25
 set max_fanout 24
 set test_tree_buffer BUFx6f_ASAP7_75t_R
-set hold_margin 10
+# Hold repair on placement estimates aims at 0: the estimates read the read-back registers' leaf
+# nets slower than the routes, and a margin of 10 ps padded 764 paths from the tiles of which
+# 749 had no need of it once routed (release 1.1). The ECO stage repairs hold on extracted wires.
+set hold_margin 0
 
 # Global route
 set route_adjustment 0.25
