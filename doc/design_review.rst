@@ -166,3 +166,50 @@ specification and the reference model as follows.
        done only when nothing is active or pending.
      - ``test=crossings``: commits while a transfer is active, the last set
        wins.
+
+Review of the hold-buffer and area change (release 1.2)
+-------------------------------------------------------
+
+The plan of release 1.2's change (SRAM clocks, the tile's input budgets, the
+tile's scan order, the top's hold repair) was reviewed for budget faults
+across the tile and top boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A tile input budget taken from the mean tile-to-top clock gap alone.
+       A top register 15 ps ahead of the top's mean, with 30 ps of
+       clock-to-output and wire, gives 13 ps; with 5% OCV at FF it arrives
+       8.7 ps after the tile's mean, and tile views without the derate on
+       the insertion hide the 4.3 ps miss from the top.
+     - serious
+     - The budget is the least difference, over every tile input pin of all
+       eight tiles, both corners and both modes, between the flat design's
+       hold slack and the tile's own, with every derate and each launching
+       register's own clock arrival, less 10 ps. The tile's views are
+       measured against the tile's own derated timing and corrected.
+     - ``make tile-budget`` on the final layouts (budgets in use at most the
+       guarantee); flat timing of both modes at SS and FF; the view check.
+   * - H2
+     - Delay cells at the SRAM inputs costed at one per input, where
+       release 1.1 needed 824 in a tile.
+     - minor
+     - Both ways were built and counted: the SRAMs hung two buffers up the
+       tree, ahead of their launching registers, need 38 delay cells in a
+       tile, against 824 on the leaf.
+     - The tile's hold buffers by class (``make layout-reports``).
+   * - H3
+     - An SRAM clock offset stated at SS, which is about half at FF while the
+       model's 50 ps hold is not.
+     - minor
+     - The offset is stated as measured at FF, where hold binds, and its SS
+       value, about twice, is charged to the write paths' setup.
+     - The tile's hold at FF and setup at SS on the SRAM paths (sign-off
+       ``slack``, the SRAM path report).
