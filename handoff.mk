@@ -1,6 +1,6 @@
 # rxdsp delivery for chip integration, built from the final layout of both levels
 
-RELEASE := 1.1
+RELEASE := 1.2
 HANDOFF := $(BUILD)/handoff/rxdsp-$(RELEASE)
 HANDOFF_WORK := $(BUILD)/handoff-work
 COMMITTED_VIEWS := views

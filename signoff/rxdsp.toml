@@ -29,23 +29,23 @@ lib = { slow = "build/rxdsp_tile/views/rxdsp_tile_SS.lib", typical = "build/rxds
 # make handoff has just built, and the manifest holds the hashes of every delivered file.
 [[rebuilt]]
 committed = "views/lef/*.lef"
-built = "build/handoff/rxdsp-1.1/lef/*.lef"
+built = "build/handoff/rxdsp-1.2/lef/*.lef"
 
 [[rebuilt]]
 committed = "views/lib/*.lib"
-built = "build/handoff/rxdsp-1.1/lib/*.lib"
+built = "build/handoff/rxdsp-1.2/lib/*.lib"
 
 [[rebuilt]]
 committed = "views/sdc/*.sdc"
-built = "build/handoff/rxdsp-1.1/sdc/*.sdc"
+built = "build/handoff/rxdsp-1.2/sdc/*.sdc"
 
 [[rebuilt]]
 committed = "views/netlist/*.v"
-built = "build/handoff/rxdsp-1.1/netlist/*.v"
+built = "build/handoff/rxdsp-1.2/netlist/*.v"
 
 [[rebuilt]]
 committed = "views/MANIFEST"
-built = "build/handoff/rxdsp-1.1/MANIFEST"
+built = "build/handoff/rxdsp-1.2/MANIFEST"
 
 # Shift-mode budgets: the functional ports keep their func delays under the 10 ns shift clock.
 [[timing.port]]
