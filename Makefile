@@ -317,7 +317,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 
 # Top back end: clock trees, repair, routes, fill and streaming. Each stage also reads the
 # tiles' timing views, so a new routed tile redoes them.
-TOP_HELPERS := flow/top/settings.tcl flow/top/corners.tcl flow/top/clock.tcl flow/top/reports.tcl $(COMMON) \
+TOP_HELPERS := flow/top/settings.tcl flow/top/corners.tcl flow/top/clock.tcl flow/top/reports.tcl flow/top/tile_paths.tcl $(COMMON) \
 	$(TOP_LAYOUT_OPTIONS) \
 	constraints/rxdsp.sdc $(TILE_VIEWS)/rxdsp_tile_SS.lib $(TILE_VIEWS)/rxdsp_tile_FF.lib
 $(TILE_VIEWS)/rxdsp_tile_SS.lib $(TILE_VIEWS)/rxdsp_tile_TT.lib $(TILE_VIEWS)/rxdsp_tile_FF.lib: $(TILE_VIEWS)/rxdsp_tile.lef ;

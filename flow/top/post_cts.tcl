@@ -31,14 +31,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin $setup_margin
 
-# Hold repair, but for the paths from the tiles to the top's registers
-# The estimates put the read-back registers' clock (leaf nets behind their clock gates) some
-# 50 ps later than the routes do, so repair here padded 798 such paths, 771 of which had no need
-# of it once routed (release 1.2's trial). Those registers' data nets are kept from this repair;
-# the ECO stage repairs their real misses on extracted wires.
-set tile_outputs [get_pins -quiet [lmap tile [concat {*}$tile_rows] { string cat $tile /* }] -filter "direction == output"]
-set tile_endpoints [get_fanout -from $tile_outputs -endpoints_only]
-set kept_nets [get_nets -quiet -of_objects $tile_endpoints]
+# Hold repair, but for the paths from the tiles to the top's registers (flow/top/tile_paths.tcl)
+source flow/top/tile_paths.tcl
+set kept_nets [tile_to_top_nets $tile_rows]
 set_dont_touch $kept_nets
 puts "hold repair leaves [llength $kept_nets] nets from the tiles to the top's registers to the ECO"
 repair_timing -hold -hold_margin $hold_margin

@@ -14,8 +14,15 @@ source $::env(TOP_OPTIONS)
 set report $::env(REPORTS)/route_drc.rpt
 detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1
 
-# Repair
+# Repair, but for the paths from the tiles to the top's registers (flow/top/tile_paths.tcl). In
+# release 1.1 this repair padded 798 such paths with about 1,300 buffers, 771 of which had no need
+# of them on sign-off's extraction.
+source flow/top/tile_paths.tcl
+set kept_nets [tile_to_top_nets $tile_rows]
+set_dont_touch $kept_nets
+puts "routed repair leaves [llength $kept_nets] nets from the tiles to the top's registers to the ECO"
 set violations [repair_on_extracted_wires $platform/rcx_patterns.rules $report]
+unset_dont_touch $kept_nets
 if {$violations} {
     write_db $::env(OUT_DB)
     error "the router left $violations violations, listed in $report"

@@ -88,9 +88,9 @@ set balance_tolerance 3.0
 set setup_margin 25
 set max_fanout 24
 set test_tree_buffer BUFx6f_ASAP7_75t_R
-# Hold repair on placement estimates aims at 0: the estimates read the read-back registers' leaf
-# nets slower than the routes, and a margin of 10 ps padded 764 paths from the tiles of which
-# 749 had no need of it once routed (release 1.1). The ECO stage repairs hold on extracted wires.
+# Hold repair after the tree (estimated wires) and after routing (the flow's own extraction) aims
+# at 0; the ECO stage then repairs hold to 5 ps on sign-off's extraction. Both also leave the paths
+# from the tiles to the top to the ECO (flow/top/tile_paths.tcl).
 set hold_margin 0
 
 # Global route
