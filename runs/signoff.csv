@@ -3,32 +3,32 @@ rxdsp,bench_cycles,3281
 rxdsp,bench_symbols_per_cycle,30
 rxdsp,bench_workload_end_ns,1645.2
 rxdsp,bench_workload_start_ns,681.6
-rxdsp,cell_area_um2,3878.67
+rxdsp,cell_area_um2,3645.95
 rxdsp,core_area_um2,142898
 rxdsp,die_area_um2,144636
 rxdsp,excepted_endpoints,2716
 rxdsp,exceptions,11
-rxdsp,hold_slack_ns,0.004922
+rxdsp,hold_slack_ns,0.005155
 rxdsp,max_delays_ns,10.941
 rxdsp,period_ns,0.941
-rxdsp,power_mw,189.223
-rxdsp,setup_slack_ns,0.008613
+rxdsp,power_mw,188.756
+rxdsp,setup_slack_ns,0.016863
 rxdsp,synth_cells,9621
 rxdsp,timed_endpoints,23014
-rxdsp,wire_length_um,899624
+rxdsp,wire_length_um,917204
 rxdsp_tile,bench_cycles,3281
 rxdsp_tile,bench_symbols_per_cycle,30
 rxdsp_tile,bench_workload_end_ns,1645.2
 rxdsp_tile,bench_workload_start_ns,681.6
-rxdsp_tile,cell_area_um2,3999.05
+rxdsp_tile,cell_area_um2,3911.38
 rxdsp_tile,core_area_um2,8109.28
 rxdsp_tile,die_area_um2,12062.4
 rxdsp_tile,excepted_endpoints,0
 rxdsp_tile,exceptions,4
-rxdsp_tile,hold_slack_ns,0.010861
+rxdsp_tile,hold_slack_ns,0.011184
 rxdsp_tile,period_ns,0.941
-rxdsp_tile,power_mw,21.3638
-rxdsp_tile,setup_slack_ns,0.037989
+rxdsp_tile,power_mw,21.6946
+rxdsp_tile,setup_slack_ns,0.038726
 rxdsp_tile,synth_cells,22821
 rxdsp_tile,timed_endpoints,20986
-rxdsp_tile,wire_length_um,124188
+rxdsp_tile,wire_length_um,124525
