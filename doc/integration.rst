@@ -4,14 +4,14 @@ Integration notes
 ``rxdsp`` is delivered as a hard macro of 537.84 x 268.92 um with its eight
 tiles inside. This page lists what chip integration receives and what it must
 know to place, supply, clock and time the block. The figures are those of
-release 1.1: the whole sign-off runs U11 of the top and T7 of the tile
-(``runs/README.rst``), on the layouts of commit ae2af50.
+release 1.2: the whole sign-off runs U12 of the top and T8 of the tile
+(``runs/README.rst``), on the layouts of commit 49c20fe.
 
 Views
 -----
 
-``make handoff`` builds the delivery of release 1.1 in
-``build/handoff/rxdsp-1.1/`` from the final layout of both levels, and every
+``make handoff`` builds the delivery of release 1.2 in
+``build/handoff/rxdsp-1.2/`` from the final layout of both levels, and every
 step of the flow that is out of date runs first. The folder holds:
 
 =========================================  ===================================================
@@ -171,8 +171,8 @@ land on the M9 straps. The IR analysis assumed 16 um bumps on every second
 M9 strap of each net, in rows 27 um apart that take VDD and VSS in turn, so
 each rail has a bump every 43.2 x 54 um (65 VDD and 48 VSS bumps, fed at three
 points each, listed in ``signoff/rxdsp.toml``). With that feed the static drop
-is 1.93% on VDD and 1.97% on VSS at 189.2 mW (TT, the workload of the bench), against the top's
-share of 2%. The tile adds its own 0.44% against 1%. Both figures are
+is 1.92% on VDD and 1.97% on VSS at 188.8 mW (TT, the workload of the bench), against the top's
+share of 2%. The tile adds its own 0.46% against 1%. Both figures are
 estimates, because they rest on the SRAM figures below.
 
 SRAM views and estimates
@@ -188,7 +188,7 @@ Power counts each SRAM twice over: once with what its Liberty states (about
 with the specification's 2 mW each, which the sign-off limits add for IR
 analysis (``power.macro_mw``). The tile's sign-off (T7) therefore reports
 10.0 mW of macro power for its two SRAMs, 6.0 mW from the Liberty and 4.0 mW
-from the specification's figure, within its 21.36 mW. Every power and IR
+from the specification's figure, within its 21.36 mW (21.70 mW in T8). Every power and IR
 figure in this project, the top's 189 mW included, holds both and is an
 estimate. Integration must replace the SRAMs with real macros of the same
 outline and pins, and time and supply them again.
@@ -205,12 +205,12 @@ than the outside register's clock to see the budgets below. The mean arrival
 ======  =============  =============  =============
 clock   SS             TT             FF
 ======  =============  =============  =============
-clk     403.1 ps       301.6 ps       244.0 ps
-hclk    190.7 ps       143.3 ps       116.6 ps
+clk     409.6 ps       308.4 ps       251.7 ps
+hclk    188.4 ps       141.3 ps       115.0 ps
 ======  =============  =============  =============
 
 (Each value is midway between the early and the late arrival that the
-delivered constraints count from, run U11's layout.)
+delivered constraints count from, run U12's layout.)
 
 =====================  ==========  ==========================================
 ports                  delay       meaning
@@ -222,8 +222,17 @@ ports                  delay       meaning
                                    chain 35), in both modes
 =====================  ==========  ==========================================
 
-Every port register lies within 12.9 ps of the mean arrival at every
-corner, against 5% of the period (47 ps) (run U11). Each input and output has 5 fF of
+Every port register lies within 11.0 ps of the mean arrival at every
+corner, against 5% of the period (47 ps) (run U12).
+
+Inside the block, each tile's inputs have minimum budgets that the top
+guarantees at the tile's pins: 20 ps at the tile's mean clock arrival for the
+functional inputs and -11 ps for ``scan_in`` (specification, Timing budgets;
+``make tile-budget`` checks them on the final layouts, +25.8 ps and -4.6 ps
+guaranteed in 1.2). The tile's views carry each input's own hold requirement,
+measured against the tile's derated timing, so a top timed with them repairs
+whatever a tile still needs; flat timing of 1.2 reads every tile input path at
++29.5 ps of hold or more at FF. Each input and output has 5 fF of
 load and a ``BUFx2`` driver in the constraints.
 
 Resets and test
@@ -249,7 +258,7 @@ Open items
 ----------
 
 * The SRAMs are stand-ins (section SRAM views and estimates).
-* The top's setup margin at SS is +8.6 ps and its hold margin at FF
-  +4.9 ps, both on port paths of ``adc_data`` (run U11).
-* Release 1.1 holds 232,525 placed cells against the plan's 205,000
-  (+13.4%), most of the excess in hold buffers (release notes).
+* The top's setup margin at SS is +16.9 ps (``adc_data`` inputs) and its hold
+  margin at FF +5.1 ps (a read-back path from ``u_tile6``), run U12.
+* Release 1.2 holds 218,434 placed cells against the plan's 205,000 (+6.6%);
+  the release notes give the hold buffers that remain and why.

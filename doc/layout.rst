@@ -255,6 +255,22 @@ from repair) reads in its whole sign-off T7: setup +38.0 ps at SS, hold
 +10.9 ps at FF, IR drop 0.44% (3.06 mV), 21.36 mW at TT of which the two SRAMs
 take 10.0 mW, cell area 3,999 um2; every check passes (SIGNOFF PASS).
 
+Release 1.2's tile reads in T8: setup +38.7 ps at SS, hold +11.2 ps at FF,
+IR drop 0.46% (3.20 mV), 21.70 mW at TT, cell area 3,911 um2; SIGNOFF PASS.
+Three changes took its hold buffers from 1,923 to 629:
+
+* The SRAMs hang two buffers above the leaf nearest them
+  (``clock_macro_levels``), so their clock arrives 33.1 ps ahead of the
+  registers' mean at FF and 56.8 ps at SS; their view asks 50 ps of hold. The
+  SRAM inputs need 38 delay cells (824 on the leaf); the write paths keep
+  +278.6 ps of setup at SS and the read paths +142.1 ps of hold at FF.
+* The minimum input budgets are 20 ps (functional) and -11 ps (``scan_in``) at
+  the mean arrival, from what the top guarantees (specification, Timing
+  budgets; ``make tile-budget``).
+* The clock tree stage restitches the four chains leaf by leaf
+  (``flow/common/scan_leaves.tcl``), as the top's test tree stage does; leaf
+  changes along the chains fell from 2,077 to 294.
+
 Power and IR drop count each SRAM with both what its Liberty states (about
 3.0 mW in the workload) and the specification's 2 mW, which the sign-off
 limits add for IR analysis, so the SRAMs' 10.0 mW hold 6.0 mW from the
@@ -615,21 +631,21 @@ Sign-off
 ~~~~~~~~
 
 The figures of the routed top, from its whole sign-off, are (runs U9 of
-release 1.0, commit cbea34b, and U11 of release 1.1, layouts of commit
-ae2af50; both in ``runs/``):
+release 1.0, commit cbea34b, U11 of release 1.1, layouts of commit ae2af50,
+and U12 of release 1.2, commit 49c20fe; all in ``runs/``):
 
-=====================  ====================  =====================  ============================================
-figure                 U9 (1.0)              U11 (1.1)              limit
-=====================  ====================  =====================  ============================================
-setup slack, SS        47.0 ps               8.6 ps                 0
-hold slack, FF         5.8 ps                4.9 ps                 0
-worst slew             0.220 ns              0.176 ns               0.32 ns
-clock pin slew, TT     27.2 ps               29.6 ps                60 ps
-port register spread   6.3 / 7.5 / 8.3 ps    11.5 / 12.9 / 12.8 ps  5% of the period (47 ps), at SS / TT / FF
-static drop            1.93% VDD, 1.97% VSS  1.93% VDD, 1.97% VSS   2% (an estimate)
-power, TT              189.3 mW              189.2 mW               (an estimate)
-die                    144,637 um2           144,637 um2            144,637 um2, frozen
-=====================  ====================  =====================  ============================================
+=====================  ====================  =====================  ====================  ============================================
+figure                 U9 (1.0)              U11 (1.1)              U12 (1.2)             limit
+=====================  ====================  =====================  ====================  ============================================
+setup slack, SS        47.0 ps               8.6 ps                 16.9 ps               0
+hold slack, FF         5.8 ps                4.9 ps                 5.1 ps                0
+worst slew             0.220 ns              0.176 ns               0.196 ns              0.32 ns
+clock pin slew, TT     27.2 ps               29.6 ps                39.5 ps               60 ps
+port register spread   6.3 / 7.5 / 8.3 ps    11.5 / 12.9 / 12.8 ps  11.0 / 7.8 / 6.3 ps   5% of the period (47 ps), at SS / TT / FF
+static drop            1.93% VDD, 1.97% VSS  1.93% VDD, 1.97% VSS   1.92% VDD, 1.97% VSS  2% (an estimate)
+power, TT              189.3 mW              189.2 mW               188.8 mW              (an estimate)
+die                    144,637 um2           144,637 um2            144,637 um2           144,637 um2, frozen
+=====================  ====================  =====================  ====================  ============================================
 
 In 1.1 the ECO stage reads the wires ahead of the constraints, as sign-off
 does (the port budgets count from the register nearest the mean clock arrival
@@ -638,6 +654,14 @@ with that corner alone loaded, since sign-off's reference register at FF alone
 differs from the one that a session with both corners picks. Its result is
 counted at SS alone, FF alone and both together, with no miss allowed
 (``make eco-top``).
+
+In 1.2 the hold repairs after the tree (on estimated wires) and after routing
+(on the flow's own extraction) aim at 0 ps and leave the nets from the tiles'
+outputs to the registers that capture them (``flow/top/tile_paths.tcl``) to
+the ECO, which repairs hold on sign-off's extraction. Both estimates put the
+read-back registers' gated leaf nets later than sign-off's extraction does,
+and in 1.1 the routed repair had padded 798 such paths, 771 of them without
+need. The top's hold buffers fell from 2,732 to 878; the ECO added 39.
 
 The verdicts of each run, and what failed, are in ``runs/README.rst``.
 
@@ -683,6 +707,7 @@ target                   does
 ``test-tree-top``        the top's chains by leaf and test control trees
 ``eco-top``              the top's trunk balance, ECO stage, hold pass at FF
                          alone and the counts at SS, FF and both
+``tile-budget``          the tile's input budgets against the top's guarantee
 ``final-top``            the top's back end up to ``build/rxdsp/final.gds``
 ``views-top``            the top's LEF and Liberty views for integration,
                          measured and corrected against the top's timing

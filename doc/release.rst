@@ -4,6 +4,131 @@ Woodruff-RXDSP release notes
 Each release is named by the commit that it was built and signed off from;
 the repository holds no tags.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 49c20fe: its layouts, views and delivery, and the
+records of T8 and U12. The commits after it change only documents and
+records. It removes hold buffers and cells at their causes; the RTL, the
+outlines, the limits and the bench are those of 1.1.
+
+Verdict
+~~~~~~~
+
+Both levels are signed off: the tile in T8 (SIGNOFF PASS, 28 checks) and the
+top in U12 (SIGNOFF PASS, 30 checks, ``levels`` through T8), both recorded.
+
+=====  =====  ========================  ==============================================
+run    level  kind                      verdict
+=====  =====  ========================  ==============================================
+T8     tile   whole sign-off, recorded  PASS: 28 passed
+U12    top    whole sign-off, recorded  PASS: 30 passed
+R7     tile   clean ``make signoff``,   PASS: 28 passed, ``record`` among them
+              ``--release``
+R8     top    clean ``make signoff``,   PASS: 30 passed, ``record`` and ``rebuilt``
+              ``--release``             among them
+=====  =====  ========================  ==============================================
+
+R7 and R8 are ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 49c20fe with an empty build folder. They rebuilt both levels and a
+delivery equal to ``views/MANIFEST`` byte for byte; both ``--release`` runs end
+in SIGNOFF PASS with their ``record`` checks passing against T8 and U12, and
+flat timing (the figures of F7), scan shift through all 4 tile and 36 top
+chains, the four-state reset check and the layout, SLVT and register-name
+checks pass. One tile mutant survives in R7, where the tile's own bench does
+not count; the bars are met. CI on the same commit: 7 passed, 0 failed.
+Excerpts of T8, U12, R7 and R8 are in ``runs/excerpts/``.
+
+What changed since 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The tile's SRAMs hang two buffers up the clock tree, 33.1 ps ahead of the
+  registers' mean at FF (56.8 ps at SS, charged to the write paths' setup,
+  which keep +278.6 ps): 38 delay cells at the SRAM inputs, against 824 on
+  the leaf.
+* The tile's minimum input budgets are derived from what the top guarantees
+  at the tile's pins (``make tile-budget``; specification, Timing budgets):
+  20 ps for the functional inputs and -11 ps for ``scan_in``, in place of 0.
+  On 1.2's layouts the guarantee is +25.8 ps and -4.6 ps, and flat timing
+  reads every tile input path at +29.5 ps of hold or more at FF.
+* The tile's scan chains are restitched leaf by leaf after the clock tree, as
+  the top's are; chains, lengths and ports are unchanged.
+* The top's hold repairs on estimated and on the flow's own extracted wires
+  leave the paths from the tiles to the top to the ECO stage, which repairs
+  them on sign-off's extraction, and aim at 0 ps (the ECO at 5 ps).
+* ``doc/design_review.rst`` holds three cases of this change's review.
+
+Results
+~~~~~~~
+
+==================================  =================================================
+figure                              value (run)
+==================================  =================================================
+setup slack at SS, tile and top     +38.7 ps, +16.9 ps (T8, U12)
+hold slack at FF, tile and top      +11.2 ps, +5.1 ps (T8, U12)
+whole design, flat timing           +22.5 ps setup at SS, +5.1 ps hold at FF (F7)
+DFE loop setup slack, each tile     +411.6 ps at SS (F7)
+throughput                          30.00 symbols per cycle (bench in U12)
+worst slew, top                     0.196 ns against 0.32 ns (U12)
+static IR drop, tile and top        0.46%, 1.97% (estimates; T8, U12)
+power at TT                         21.70 mW a tile, 188.8 mW in all (estimates)
+hold buffers                        629 a tile (1,923 in 1.1), 878 at the top (2,732)
+placed cells                        218,434 against the plan's 205,000 (+6.6%; 1.1: +13.4%)
+==================================  =================================================
+
+The hold buffers by class, before and after, with the cause of what remains,
+are in ``runs/X-release-1.2.rst``.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` builds ``build/handoff/rxdsp-1.2/`` and checks it against
+``views/MANIFEST``:
+
+==========================  ===========  ===================
+file                        bytes        SHA-256 (first 16)
+==========================  ===========  ===================
+``gds/rxdsp.gds``           110,661,636  f8951d18b3161ac5
+``lef/rxdsp.lef``           102,932      99d8395049970201
+``lib/rxdsp_FF.lib``        1,747,815    cc2a4adcb78e9de4
+``lib/rxdsp_SS.lib``        1,693,216    5b6934b70e2b736c
+``lib/rxdsp_TT.lib``        1,764,602    b3ede1a64776e25d
+``netlist/rxdsp.v``         2,725,522    48cd3e06eb3078c3
+``netlist/rxdsp_tile.v``    3,091,197    08f0cfcd103e18db
+``sdc/rxdsp_func_FF.sdc``   187,767      8852cec757e40002
+``sdc/rxdsp_func_SS.sdc``   187,751      fa7947a348ace541
+``sdc/rxdsp_func_TT.sdc``   187,767      08a912c7331e88ed
+``sdc/rxdsp_shift_FF.sdc``  187,651      0c72c57d53165370
+``sdc/rxdsp_shift_SS.sdc``  187,635      5227841b58f1d7eb
+``sdc/rxdsp_shift_TT.sdc``  187,651      3663a6fdd05b49dd
+``spef/rxdsp.spef``         82,437,966   61b6ede95373e26a
+``spef/rxdsp_tile.spef``    40,246,833   845c3ed39ac9273e
+==========================  ===========  ===================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The top's margins are thin: hold +5.1 ps at FF (U12) on a read-back path
+  from ``u_tile6``, the ECO's floor of 5 ps, now that the tile-to-top paths
+  are repaired on sign-off's extraction alone; setup +16.9 ps at SS on the
+  ``adc_data`` inputs, whose capture registers sit about 11 ps after the mean
+  arrival that the port budgets count from.
+* 218,434 placed cells against the plan's 205,000 (+6.6%). Of the remaining
+  hold buffers, 756 at the top's ports stand for the specification's budgets,
+  and 411 in each tile on its inputs come mostly from the tile's 12 ps hold
+  repair margin on top of the 20 ps budget.
+* The tiles' registers and the top's do not see the clock together at both
+  corners: -14.9 to -2.4 ps at SS and +3.3 to +13.1 ps at FF (U12's layout).
+* The SRAMs are stand-ins with a typical view, counted twice over in power
+  (Liberty and the specification's 2 mW), so power, IR drop and the paths
+  through them are estimates, and LVS stops at their pins. The SRAM clock
+  offset rests on that view's 50 ps of hold.
+* One tile mutant survives at a release, where the tile's own bench does not
+  count; the bars are met.
+* The late-resolving reset synchronizer case of the AHB slave is not
+  simulated.
+* The view correction works from one point of each table.
+
 Release 1.1
 -----------
 

@@ -439,7 +439,10 @@ functional             the top's registers           +30.4 ps    +20 ps
 =====================  ============================  ==========  =======
 
 (Measured on release 1.1's layouts, ``make tile-budget``; the least functional
-figure is ``wr_addr`` and ``wr_data`` of ``u_tile1`` at FF.) The scan inputs
+figure is ``wr_addr`` and ``wr_data`` of ``u_tile1`` at FF. On release 1.2's
+own layouts, which these budgets built, the least figures are +25.8 ps and
+-4.6 ps, so both budgets hold; ``make tile-budget`` fails if a budget in use
+exceeds the guarantee.) The scan inputs
 come from the top's ports, whose own minimum budget is 0 at the top's mean
 arrival, and so guarantee nothing more. The tile's views keep every hold
 requirement at its pins, so the top's own sign-off still sees what a tile

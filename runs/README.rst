@@ -48,6 +48,16 @@ U11  top        ae2af50  whole sign-off    +8.6   0    +4.9   0         0       
 F5   top        ae2af50  flat timing       +16.4  0    +8.9   --        --      537.8 x 268.9       ``W-release-1.1.rst``
 R5   tile       c9a98b9  clean release     +38.0  0    +10.9  0         0       120.1 x 100.4       ``W-release-1.1.rst``
 R6   top        c9a98b9  clean release     +8.6   0    +4.9   0         0       537.8 x 268.9       ``W-release-1.1.rst``
+V8   both       23e5853  final, trial      --     --   --     0         0       --                  ``X-release-1.2.rst``
+F6   top        2ace12d  flat timing       +24.3  0    +7.1   --        --      537.8 x 268.9       ``X-release-1.2.rst``
+V9   top        2ace12d  ECO, trial        +15.3  0    +7.1   0         0       537.8 x 268.9       ``X-release-1.2.rst``
+T8   tile       b7fe4f5  whole sign-off    +38.7  0    +11.2  0         0       120.1 x 100.4       ``X-release-1.2.rst``
+V10  top        e6ac661  ECO, two passes   +16.8  0    +5.1   0         0       537.8 x 268.9       ``X-release-1.2.rst``
+U12  top        49c20fe  whole sign-off    +16.9  0    +5.1   0         0       537.8 x 268.9       ``X-release-1.2.rst``
+F7   top        49c20fe  flat timing       +22.5  0    +5.1   --        --      537.8 x 268.9       ``X-release-1.2.rst``
+V11  both       49c20fe  tile budget       --     --   --     --        --      --                  ``X-release-1.2.rst``
+R7   tile       49c20fe  clean release     +38.7  0    +11.2  0         0       120.1 x 100.4       ``X-release-1.2.rst``
+R8   top        49c20fe  clean release     +16.9  0    +5.1   0         0       537.8 x 268.9       ``X-release-1.2.rst``
 ===  =========  =======  ================  =====  ===  =====  ========  ======  ==================  ==========================
 
 P2's WNS column gives the top's worst slack at placement; the tile's was
@@ -74,3 +84,10 @@ U10 and F4 ran on the working tree just before commit 934cdb1 (T7) or with
 its files, V7 on that of 7bc5da3; V6 checked release 1.0's views against
 release 1.0's layouts. U10 failed hold at FF by 0.16 ps. V7 gives the ECO's
 own counts (SS alone, FF alone), the rest sign-off's or flat timing's.
+
+V8 to V11, F6, T8, U12, F7, R7 and R8 belong to release 1.2; R7 and R8 are
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of its commit, and
+both pass. V8 to V10 are trials on
+the working tree of the commit named; V9 and V10 give the ECO's own counts.
+T8 and U12 ran on the files of the commit named before their records were
+committed.
