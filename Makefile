@@ -7,7 +7,6 @@ BUILD := build
 TILE_DIR := $(BUILD)/rxdsp_tile
 TOP_DIR := $(BUILD)/rxdsp
 PYTHON ?= python3
-KLAYOUT ?= klayout
 STAMP = @$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
 PACKAGE := rtl/rxdsp_pkg.sv
@@ -210,13 +209,14 @@ $(TILE_DIR)/final.def $(TILE_DIR)/final.v: $(TILE_DIR)/final.odb ;
 
 # The kit has no layout of the SRAM, so the stream gets one drawn from its LEF pins.
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-$(TILE_DIR)/gds.stamp: $(TILE_DIR)/final.def scripts/gds_merge.py $(SRAM_LEF) FORCE
+# The kit's layouts are read in name order and the tree is copied, as the tile's released stream
+# was made, because either choice changes the bytes.
+$(TILE_DIR)/gds.stamp: $(TILE_DIR)/final.def scripts/merge_gds.py $(SRAM_LEF) FORCE
 	$(STAMP)
 $(TILE_DIR)/final.gds: $(TILE_DIR)/gds.stamp
-	@mkdir -p $(TILE_DIR)/macros
-	$(KLAYOUT) -zz -r scripts/gds_merge.py -rd design=$(TILE_DIR)/final.def -rd top=rxdsp_tile -rd out=$@ \
-		-rd platform=$(PLATFORM_DIR) -rd macros=$(SRAM_LEF) -rd macro_gds=$(TILE_DIR)/macros > $(TILE_DIR)/gds.log 2>&1 \
-		|| { tail -n 20 $(TILE_DIR)/gds.log; exit 1; }
+	$(PYTHON) scripts/merge_gds.py $(TILE_DIR)/final.def $@ --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(KIT_LEF) $(SRAM_LEF) --cells $(sort $(KIT_GDS)) --draw fakeram7_64x256 --copy-tree \
+		> $(TILE_DIR)/gds.log 2>&1 || { tail -n 20 $(TILE_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(TILE_DIR)/gds.log
 
 # Tile views for the top, one corner a session. They come from the routed tile, timed on the wires

@@ -91,8 +91,8 @@ Manifest
 ``make handoff`` writes ``MANIFEST`` into the delivery and fails unless it
 equals ``views/MANIFEST`` byte for byte. Two rebuilds of both levels from an
 empty build folder give the same bytes in every delivered file once the GDS
-carries no date. The tile's stream never had one, and ``scripts/merge_gds.py``
-writes the top's without time stamps as well. The netlists, the SPEF files,
+carries no date, and ``scripts/merge_gds.py`` writes both levels' streams
+without time stamps. The netlists, the SPEF files,
 the Liberty and LEF views and the constraints carry no date.
 
 The LEF and Liberty writers put their own name and version in a first comment

@@ -199,12 +199,14 @@ The detail_route stage fails if the router leaves any violation. Filler cells
 of the three thresholds fill every gap after routing, since they carry only the
 rails, and every n-well then reaches a tap.
 
-``scripts/gds_merge.py`` streams ``final.def`` in KLayout with the platform's
+``scripts/merge_gds.py`` streams ``final.def`` in KLayout with the platform's
 layer map and replaces every standard cell by its layout from the kit's GDS,
 keeping the cells as instances. The kit has no layout of ``fakeram7_64x256``,
-so the script draws one from its LEF pins (M4 metal, pin shapes and labels)
-into ``build/rxdsp_tile/macros/`` and merges that. Sign-off then traces the
-routes to the SRAM pins, but nothing inside the SRAM.
+so ``--draw`` gives it one from its LEF pins (M4 metal, pin shapes and labels).
+Sign-off then traces the routes to the SRAM pins, but nothing inside the SRAM.
+The tile's run reads the kit's GDS files in name order and writes its tree from
+a copy (``--copy-tree``), as the released stream was made, because either
+choice changes the bytes of the stream.
 
 Views
 ~~~~~
@@ -332,7 +334,7 @@ eco                trunk balance and repair on extracted wires, with an
 final              fill, final database, DEF, netlist and SPEF
 =================  ===========================================================
 
-``scripts/merge_gds.py`` then streams ``final.def`` with KLayout, taking the
+The same ``scripts/merge_gds.py`` then streams ``final.def``, taking the
 kit's cells and the routed tile's own ``final.gds``. The kit has no layout of
 the SRAM, which the tile's stream draws from its LEF pins. From the tree on,
 every stage reads the constraints with ``::clock_tree_built`` set and loads SS

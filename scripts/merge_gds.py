@@ -1,16 +1,24 @@
 #!/usr/bin/env python3
-"""Stream a routed DEF to GDS with the layouts of its cells and blocks, by KLayout's module.
-
-Kit cells replace the DEF's LEF outlines by name. A block's layout is copied with its own
-hierarchy, and its cells that the kit also has take the kit's layout. A cell named under
---empty may stay without a layout (a memory that the kit ships as a black box); any other such
-cell stops the run.
-"""
+"""Stream a routed DEF to GDS with the layouts of its cells, macros and blocks."""
 import argparse
 import os
 import sys
 
 import klayout.db as pya
+
+
+def fail(reason):
+    sys.exit(f"merge_gds: {reason}")
+
+
+def read(layout, path, options=None):
+    try:
+        if options is None:
+            layout.read(path)
+        else:
+            layout.read(path, options)
+    except RuntimeError as error:
+        fail(f"cannot read {path}: {str(error).splitlines()[0]}")
 
 
 def copy_cell(source_layout, source, target_layout, made):
@@ -35,48 +43,89 @@ def copy_cell(source_layout, source, target_layout, made):
     return target
 
 
-parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("design", help="routed DEF")
 parser.add_argument("out", help="GDS to write")
 parser.add_argument("--technology", required=True, help="KLayout technology (.lyt)")
-parser.add_argument("--lef", nargs="+", default=[], help="technology and cell LEF files")
+parser.add_argument("--lef", nargs="+", default=[],
+                    help="LEF files, the technology first, then cells and macros")
 parser.add_argument("--cells", nargs="+", default=[], help="GDS files of the kit's cells")
 parser.add_argument("--blocks", nargs="*", default=[], help="GDS files of hardened blocks")
+parser.add_argument("--draw", nargs="*", default=[],
+                    help="macros that get a layout drawn from their LEF pins")
 parser.add_argument("--empty", nargs="*", default=[], help="cells that may stay without a layout")
+parser.add_argument("--copy-tree", action="store_true",
+                    help="write the top cell's tree from a copy in a new layout")
 args = parser.parse_args()
+
+# Inputs
+for path in [args.design, args.technology] + args.lef + args.cells + args.blocks:
+    if not os.path.isfile(path):
+        fail(f"no file {path}")
+if not os.path.isdir(os.path.dirname(os.path.abspath(args.out))):
+    fail(f"no folder for {args.out}")
+if args.draw and not args.lef:
+    fail("--draw takes the macros from the --lef files, and none is given")
 
 technology = pya.Technology()
 technology.load(args.technology)
 options = technology.load_layout_options
+config = options.lefdef_config
 # The reader takes LEF paths from the DEF's folder, so they are made absolute.
-options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
-options.lefdef_config.read_lef_with_def = False
+config.lef_files = [os.path.abspath(path) for path in args.lef]
+config.read_lef_with_def = False
 
+# Design
+# The reader leaves every placed cell and macro empty, and only the vias keep the DEF's shapes.
 layout = pya.Layout()
-layout.read(args.design, options)
-top = layout.top_cell()
+read(layout, args.design, options)
+tops = layout.top_cells()
+if len(tops) != 1:
+    fail(f"{args.design} gives {len(tops)} top cells")
+top = tops[0]
 
 # Kit cells
-# The DEF gives each cell its LEF outline and pins; those that the kit's GDS holds are emptied
-# and filled from it. Via cells keep the DEF's geometry.
 for path in args.cells:
     kit = pya.Layout()
-    kit.read(path)
+    read(kit, path)
     for cell in kit.each_cell():
         target = layout.cell(cell.name)
         if target is not None and target.cell_index() != top.cell_index():
             target.clear()
             copy_cell(kit, cell, layout, {})
 
+# Macros drawn from their pins
+# The kit ships its SRAMs without a layout. A named macro gets its LEF abstract (outline, pins
+# and labels), and its pin shapes are copied onto the metal itself, so that the routes to its
+# pins can be traced. Reading the first LEF file brings in the macros of the whole LEF list.
+if args.draw:
+    abstracts = pya.Layout()
+    read(abstracts, args.lef[0], options)
+for name in args.draw:
+    source = abstracts.cell(name)
+    target = layout.cell(name)
+    if source is None:
+        fail(f"no macro {name} in the LEF files")
+    if target is None:
+        fail(f"{args.design} places no {name}")
+    for layer in list(abstracts.layer_indexes()):
+        info = abstracts.get_info(layer)
+        if info.name.endswith(config.pins_suffix):
+            metal = pya.LayerInfo(info.layer, config.routing_datatype, info.name[:-len(config.pins_suffix)])
+            source.shapes(abstracts.layer(metal)).insert(source.shapes(layer))
+    target.clear()
+    copy_cell(abstracts, source, layout, {})
+
 # Blocks
+# A block brings its own hierarchy, and its cells that are already filled keep that layout.
 for path in args.blocks:
     block = pya.Layout()
-    block.read(path)
+    read(block, path)
     made = {}
     for cell in block.top_cells():
         target = layout.cell(cell.name)
         if target is None:
-            sys.exit(f"merge_gds: {path} holds {cell.name}, which the DEF does not place")
+            fail(f"{path} holds {cell.name}, which the DEF does not place")
         target.clear()
         made[cell.name] = target
         for layer in block.layer_indexes():
@@ -87,16 +136,26 @@ for path in args.blocks:
             array.cell_index = child.cell_index()
             target.insert(array)
 
-# Cells left without a layout
+# Cells without a layout
 allowed = set(args.empty)
 missing = sorted(cell.name for cell in layout.each_cell()
                  if cell.is_empty() and cell.cell_index() != top.cell_index()
                  and cell.child_cells() == 0 and cell.name not in allowed)
 if missing:
-    sys.exit(f"merge_gds: no layout for {len(missing)} cells: {' '.join(missing[:20])}")
+    more = f" and {len(missing) - 20} more" if len(missing) > 20 else ""
+    fail(f"no layout for {' '.join(missing[:20])}{more}")
 
-# The stream gets no time stamps, so that the same layout always gives the same bytes.
+# Stream
+# Time stamps stay out, so the same layout always gives the same bytes. The copy of --copy-tree
+# writes the instances of a cell in another order, so each level must keep the choice that its
+# released stream was made with (the tile with it, the top without).
 writer = pya.SaveLayoutOptions()
 writer.gds2_write_timestamps = False
-layout.write(args.out, writer)
+if args.copy_tree:
+    result = pya.Layout()
+    result.dbu = layout.dbu
+    result.create_cell(top.name).copy_tree(top)
+    result.write(args.out, writer)
+else:
+    layout.write(args.out, writer)
 print(f"merge_gds: wrote {args.out} with top cell {top.name}")
