@@ -4,8 +4,17 @@ include tools/flow.mk
 -include tools/sim.mk
 
 BUILD := build
-TILE_DIR := $(BUILD)/rxdsp_tile
-TOP_DIR := $(BUILD)/rxdsp
+
+# Speed grade (constraints/grade.tcl): empty for the 1.0625 GHz grade, whose levels are rxdsp and
+# rxdsp_tile, or 1125 for the 1.125 GHz grade, whose levels are rxdsp_1125 and rxdsp_tile_1125.
+# Each level has its own build folder and sign-off configuration; the modules keep their names.
+GRADE ?=
+export RXDSP_GRADE := $(GRADE)
+SUFFIX := $(if $(GRADE),_$(GRADE))
+TILE_LEVEL := rxdsp_tile$(SUFFIX)
+TOP_LEVEL := rxdsp$(SUFFIX)
+TILE_DIR := $(BUILD)/$(TILE_LEVEL)
+TOP_DIR := $(BUILD)/$(TOP_LEVEL)
 PYTHON ?= python3
 STAMP = @$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
@@ -27,7 +36,7 @@ routed_wires = IN_DB=$(1).odb OUT_DEF=$(1).def $(call layout,scripts/write_def.t
 
 .PHONY: all synth synth-tile synth-top floorplan floorplan-tile floorplan-top global-place-tile global-place-top test-tree-top \
 	place place-tile \
-	place-top cts-top post-cts-top global-route-top route-top eco-top final-top flat-timing signoff-top-quick cts-tile hold-tile global-route-tile route-tile eco-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases check-register-names equiv-released-tile check-names-cases tile-budget ci-flow clean-flow FORCE
+	place-top cts-top post-cts-top global-route-top route-top eco-top final-top flat-timing signoff-top-quick signoff-grades cts-tile hold-tile global-route-tile route-tile eco-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases check-register-names equiv-released-tile check-names-cases tile-budget ci-flow clean-flow FORCE
 
 all: place final-tile final-top views-top flat-timing
 
@@ -464,8 +473,11 @@ $(FLAT_DIR)/flat_timing.txt: $(FLAT_DIR)/flat.stamp
 
 # The tile's minimum input budgets against what the top guarantees on the final layouts
 # (specification, Timing budgets): the tile alone and the flat design, both modes, SS and FF. It
-# fails if a budget in use (TILE_BUDGETS) exceeds its group's least guarantee.
-TILE_BUDGETS ?= functional=20 scan_in=-11
+# fails if a budget in use exceeds its group's least guarantee. The budgets in use are the grade's
+# own, from constraints/grade.tcl.
+PERIOD_PS := $(shell printf '%s\n' 'source constraints/grade.tcl' 'puts $$clk_period_func' | tclsh)
+TILE_BUDGETS ?= $(shell printf '%s\n' 'source constraints/grade.tcl' \
+	'puts "functional=$$tile_min_functional scan_in=$$tile_min_scan_in"' | tclsh)
 BUDGET_DIR := $(FLAT_DIR)/budget
 tile-budget: $(FLAT_DIR)/rxdsp_tile.spef $(TOP_DIR)/final_rcx.spef
 	@mkdir -p $(BUDGET_DIR)
@@ -478,37 +490,45 @@ tile-budget: $(FLAT_DIR)/rxdsp_tile.spef $(TOP_DIR)/final_rcx.spef
 		TOP_SPEF=$(TOP_DIR)/final_rcx.spef TILE_NETLIST=$(TILE_DIR)/final.v TILE_SPEF=$(FLAT_DIR)/rxdsp_tile.spef \
 		OUT=$(BUDGET_DIR)/flat_$$mode.txt $(call layout,scripts/tile_input_budget.tcl,$(BUDGET_DIR)/flat_$$mode.log) || exit 1; \
 	done
-	$(PYTHON) scripts/tile_input_budget.py $(BUDGET_DIR)/budget.txt 10 $(addprefix --use ,$(TILE_BUDGETS)) \
+	$(PYTHON) scripts/tile_input_budget.py $(BUDGET_DIR)/budget.txt $(addprefix --use ,$(TILE_BUDGETS)) \
 		$(foreach mode,func shift,$(foreach corner,SS FF,$(mode):$(corner):$(BUDGET_DIR)/tile_$(mode)_$(corner).txt:$(BUDGET_DIR)/flat_$(mode).txt))
 
 # Sign-off of the slack, limits and clocks alone, between layouts
 signoff-top-quick: $(TOP_DIR)/final.gds
-	signoff run signoff/rxdsp.toml --only slack,electrical,clocks --out $(TOP_DIR)/signoff_quick
+	signoff run signoff/$(TOP_LEVEL).toml --only slack,electrical,clocks --out $(TOP_DIR)/signoff_quick
 
-# Whole sign-off
-# Every level is rebuilt from an empty build folder, then judged by the sign-off
-# command and by the project's own checks; every step runs, and the target fails
-# at the end if any failed. OPEN (all misses listed in signoff/pending) passes.
+# Whole sign-off of the grade that GRADE names
+# Both levels are rebuilt from empty build folders, then judged by the sign-off command and by
+# the project's own checks; every step runs, and the target fails at the end if any failed.
+# SIGNOFF_FLAGS=--release gives the release run. signoff-grades runs it for both grades.
 SIGNOFF_DIR := $(BUILD)/signoff
-# SIGNOFF_FLAGS=--release gives the release run.
 SIGNOFF_FLAGS ?=
+GRADES := "" 1125
 signoff:
 	rm -rf $(TILE_DIR) $(TOP_DIR)
 	$(MAKE) final-tile views-tile final-top views-top handoff
 	@failed=""; \
-	signoff run signoff/rxdsp_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rxdsp_tile || failed="$$failed rxdsp_tile"; \
-	signoff run signoff/rxdsp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rxdsp || failed="$$failed rxdsp"; \
+	signoff run signoff/$(TILE_LEVEL).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TILE_LEVEL) || failed="$$failed $(TILE_LEVEL)"; \
+	signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP_LEVEL) || failed="$$failed $(TOP_LEVEL)"; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
+	$(MAKE) tile-budget || failed="$$failed tile-budget"; \
 	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) checks SLVT_NETLISTS="$(TILE_DIR)/final.def $(TOP_DIR)/final.def" || failed="$$failed checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff$(SUFFIX): failed:$$failed"; exit 1; fi; \
+	echo "make signoff$(SUFFIX): every step passed"
+
+signoff-grades:
+	@failed=""; for grade in $(GRADES); do \
+		$(MAKE) signoff GRADE=$$grade || failed="$$failed $${grade:-1062}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff-grades: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-grades: both grades passed every step"
 
 # Layout reports: clock arrival by register group, slew at the test trees' ends, hold buffers by
 # path class, the worst setup paths, placed cells, IR drop and the DFE loop in each tile, all
 # from the final layouts.
-ANALYSIS := $(BUILD)/analysis
+ANALYSIS := $(BUILD)/analysis$(SUFFIX)
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 .PHONY: layout-reports images
 layout-reports:
@@ -521,13 +541,15 @@ layout-reports:
 		LEVEL=$$level $(call layout,scripts/hold_buffers.tcl,$(ANALYSIS)/hold_buffers_$$level.log) || exit 1; \
 		LEVEL=$$level $(call layout,scripts/worst_paths.tcl,$(ANALYSIS)/worst_paths_$$level.log) || exit 1; \
 	done
-	$(PYTHON) scripts/placed_cells.py
-	$(PYTHON) scripts/ir_drop.py
-	$(PYTHON) scripts/dfe_loop.py
+	$(PYTHON) scripts/placed_cells.py --top $(TOP_DIR)/final.def --tile $(TILE_DIR)/final.def --out $(ANALYSIS)/placed_cells.txt
+	$(PYTHON) scripts/ir_drop.py --levels $(TOP_LEVEL) $(TILE_LEVEL) --out $(ANALYSIS)/ir_drop.txt
+	$(PYTHON) scripts/dfe_loop.py --report $(FLAT_DIR)/flat_timing.txt --netlists $(TOP_DIR)/final.v $(TILE_DIR)/final.v \
+		--out $(ANALYSIS)/dfe_loop.txt
 	@ls $(ANALYSIS)/*.txt
 
 images:
-	$(PYTHON_KLAYOUT) scripts/floorplan_image.py --out $(BUILD)/images
+	$(PYTHON_KLAYOUT) scripts/floorplan_image.py --top-def $(TOP_DIR)/final.def --tile-def $(TILE_DIR)/final.def \
+		--tile-lef $(TILE_VIEWS)/rxdsp_tile.lef --out $(BUILD)/images$(SUFFIX)
 
 # Checks
 # TILE_CHECK_DB and TOP_CHECK_DB name the placed database that the checks read.

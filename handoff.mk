@@ -1,11 +1,14 @@
 # rxdsp delivery for chip integration, built from the final layout of both levels
 
-RELEASE := 1.2
-HANDOFF := $(BUILD)/handoff/rxdsp-$(RELEASE)
-HANDOFF_WORK := $(BUILD)/handoff-work
-COMMITTED_VIEWS := views
+# Each grade has its own release, folder, banner and committed views. Both deliver cells named
+# rxdsp and rxdsp_tile, so a chip takes one grade.
+RELEASE := $(if $(GRADE),1.3,1.2)
+RELEASE_LABEL := $(RELEASE)$(if $(GRADE), (1.125 GHz grade))
+HANDOFF := $(BUILD)/handoff/$(TOP_LEVEL)-$(RELEASE)
+HANDOFF_WORK := $(BUILD)/handoff-work$(SUFFIX)
+COMMITTED_VIEWS := views$(SUFFIX)
 MODES := func shift
-BANNER := generated-by: flow/top/abstract.tcl, delivered by make handoff, release $(RELEASE)
+BANNER := generated-by: flow/top/abstract.tcl, delivered by make handoff, release $(RELEASE_LABEL)
 DELIVER = $(PYTHON) scripts/deliver.py
 
 .PHONY: handoff handoff-files handoff-sdc-check handoff-consumer handoff-view-check handoff-views handoff-cases
@@ -26,9 +29,9 @@ $(HANDOFF)/lef/rxdsp.lef: $(TOP_VIEWS)/rxdsp.lef scripts/deliver.py handoff.mk
 $(HANDOFF)/lib/rxdsp_%.lib: $(TOP_VIEWS)/rxdsp_%.lib scripts/deliver.py handoff.mk
 	$(DELIVER) $< $@ --banner "$(BANNER)"
 $(HANDOFF)/netlist/rxdsp.v: $(TOP_DIR)/final.v scripts/deliver.py handoff.mk
-	$(DELIVER) $< $@ --comment "rxdsp $(RELEASE) final netlist, written by flow/top/final.tcl, delivered by make handoff"
+	$(DELIVER) $< $@ --comment "rxdsp $(RELEASE_LABEL) final netlist, written by flow/top/final.tcl, delivered by make handoff"
 $(HANDOFF)/netlist/rxdsp_tile.v: $(TILE_DIR)/final.v scripts/deliver.py handoff.mk
-	$(DELIVER) $< $@ --comment "rxdsp_tile $(RELEASE) final netlist, written by flow/tile/finish.tcl, delivered by make handoff"
+	$(DELIVER) $< $@ --comment "rxdsp_tile $(RELEASE_LABEL) final netlist, written by flow/tile/finish.tcl, delivered by make handoff"
 $(HANDOFF)/spef/rxdsp.spef: $(TOP_DIR)/final_rcx.spef scripts/deliver.py
 	$(DELIVER) $< $@
 $(HANDOFF)/spef/rxdsp_tile.spef: $(FLAT_DIR)/rxdsp_tile.spef scripts/deliver.py
@@ -42,7 +45,7 @@ $(HANDOFF_SDC) &: $(SDC_INPUTS)
 	@mkdir -p $(SDC_WORK) $(HANDOFF)/sdc
 	@for mode in $(MODES); do for corner in $(CORNERS); do \
 		echo "stand-alone constraints, $$mode at $$corner"; \
-		SIGNOFF_MODE=$$mode CORNER=$$corner RELEASE=$(RELEASE) IN_DB=$(TOP_DIR)/final.odb \
+		SIGNOFF_MODE=$$mode CORNER=$$corner RELEASE='$(RELEASE_LABEL)' IN_DB=$(TOP_DIR)/final.odb \
 		SPEF=$(HANDOFF)/spef/rxdsp.spef TILE_LIB=$(TILE_VIEWS)/rxdsp_tile_$$corner.lib \
 		OUT_SDC=$(HANDOFF)/sdc/rxdsp_$${mode}_$$corner.sdc OUT_SLACK=$(SDC_WORK)/rxdsp_$${mode}_$$corner.slack \
 		$(call layout,scripts/handoff_sdc.tcl,$(SDC_WORK)/write_$${mode}_$$corner.log) || exit 1; \
@@ -109,7 +112,7 @@ handoff-cases: handoff-files scripts/handoff_consumer.tcl
 	@rm -rf $(CASES)
 	@mkdir -p $(CASES)
 	@cp -rl $(HANDOFF) $(CASES)/altered
-	@sed 's/-period 941.0000/-period 940.0000/' $(HANDOFF)/sdc/rxdsp_func_SS.sdc > $(CASES)/altered.sdc
+	@sed 's/-period $(PERIOD_PS).0000/-period $(shell expr $(PERIOD_PS) - 1).0000/' $(HANDOFF)/sdc/rxdsp_func_SS.sdc > $(CASES)/altered.sdc
 	@rm $(CASES)/altered/sdc/rxdsp_func_SS.sdc
 	@mv $(CASES)/altered.sdc $(CASES)/altered/sdc/rxdsp_func_SS.sdc
 	@if $(PYTHON) scripts/manifest.py $(CASES)/altered $(HANDOFF)/MANIFEST --check > $(CASES)/altered.txt; then \

@@ -12,11 +12,13 @@ if {[info exists ::env(PORT_DRIVERS)]} {
 }
 
 # Clocks
+# The grade's compute period (constraints/grade.tcl) sets every figure that follows it below.
+source constraints/grade.tcl
 if {$mode eq "shift"} {
     set clk_period 10000
     set hclk_period 10000
 } else {
-    set clk_period 941
+    set clk_period $clk_period_func
     set hclk_period 4000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -51,14 +53,16 @@ if {$port_drivers} {
 
 source /opt/signoff/sdc.tcl
 
-# ADC interface
-set_input_delay {*}[at_mean_arrival clk] -max 612 [get_ports {adc_data* adc_valid}]
+# ADC interface: 65% of the compute period outside, rounded up to the ps (612 ps at 941 ps)
+set adc_outside [expr {int(ceil(0.65 * $clk_period_func))}]
+set_input_delay {*}[at_mean_arrival clk] -max $adc_outside [get_ports {adc_data* adc_valid}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {adc_data* adc_valid}]
-set_output_delay {*}[at_mean_arrival clk] -max 612 [get_ports adc_phase*]
+set_output_delay {*}[at_mean_arrival clk] -max $adc_outside [get_ports adc_phase*]
 set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports adc_phase*]
 
-# Host stream
-set_output_delay {*}[at_mean_arrival clk] -max 425 [get_ports {fec_data* fec_valid}]
+# Host stream: 45% of the compute period outside, rounded up to 5 ps (425 ps at 941 ps)
+set host_outside [expr {5 * int(ceil(0.45 * $clk_period_func / 5.0))}]
+set_output_delay {*}[at_mean_arrival clk] -max $host_outside [get_ports {fec_data* fec_valid}]
 set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports {fec_data* fec_valid}]
 
 # AHB-Lite slave
@@ -98,7 +102,7 @@ set_output_delay {*}[at_mean_arrival hclk] -min 0 [get_ports {scan_out[35]}]
 if {$mode eq "shift"} {
     set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n hresetn}]
 } else {
-    set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_n hresetn}] \
+    set_max_delay -ignore_clock_latency $clk_period_func -from [get_ports {rst_n hresetn}] \
         -to [get_pins {u_reset_sync_*.stage1*/D}]
 }
 set_false_path -hold -from [get_ports {rst_n hresetn}]
@@ -107,7 +111,7 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # The handshakes between clk and hclk carry held data qualified by synchronized request and
 # acknowledge levels. A bound of one compute period keeps every crossing path shorter than the
 # first synchronizer stage's cycle, and hold does not apply across asynchronous clocks.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period_func -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $clk_period_func -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

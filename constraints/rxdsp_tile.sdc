@@ -12,10 +12,12 @@ if {[info exists ::env(PORT_DRIVERS)]} {
 }
 
 # Compute clock
+# The grade's compute period and minimum input budgets come from constraints/grade.tcl.
+source constraints/grade.tcl
 if {$mode eq "shift"} {
     set period 10000
 } else {
-    set period 941
+    set period $clk_period_func
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -55,12 +57,13 @@ set data_inputs [get_ports {rst wr_* seg_start seg_half coef_* rd_en rd_addr* co
 set data_outputs [all_outputs]
 set_input_delay {*}[at_mean_arrival clk] -max $outside $data_inputs
 # Minimum input budgets: what the top guarantees at the tile's pins, measured on the top's layout
-# with the eight tiles inside it (specification, Timing budgets): the least over every tile, corner
-# and mode, less 10 ps. The top's registers launch the functional inputs; the scan inputs come
+# with the eight tiles inside it (specification, Timing budgets): the budget in use may not exceed
+# the least guarantee over every tile, corner and mode, and make tile-budget checks it on the
+# grade's final layouts. The top's registers launch the functional inputs; the scan inputs come
 # from the top's scan ports, whose own minimum budget is 0 at the top's mean arrival.
 set functional_inputs [get_ports {rst wr_* seg_start seg_half coef_* rd_en rd_addr* corr_snap corr_sel*}]
 set scan_inputs [get_ports {scan_in*}]
-set_input_delay {*}[at_mean_arrival clk] -min 20 $functional_inputs
-set_input_delay {*}[at_mean_arrival clk] -min -11 $scan_inputs
+set_input_delay {*}[at_mean_arrival clk] -min $tile_min_functional $functional_inputs
+set_input_delay {*}[at_mean_arrival clk] -min $tile_min_scan_in $scan_inputs
 set_output_delay {*}[at_mean_arrival clk] -max $outside $data_outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0 $data_outputs

@@ -227,8 +227,16 @@ if {$stage eq "floorplan"} {
         }
         set reserve [expr {$inputs * $hold_cells_per_pin * double([$hold getWidth]) * [$hold getHeight]}]
         set used [expr {($area + $reserve) / $core_area}]
-        expect {[near $used $utilization 0.01]} [format "starting utilization %.3f with room for %d hold cells" \
-            $used [expr {$inputs * $hold_cells_per_pin}]]
+        if {[info exists core_rows]} {
+            # A grade on the released outline: the outline is checked, and the utilization reported.
+            expect {[um [$die dx]] == 120.096 && [um [$die dy]] == 100.44} \
+                [format "die is the released 120.096 x 100.44 um (%.3f x %.3f)" [um [$die dx]] [um [$die dy]]]
+            puts [format "check: note  starting utilization %.3f with room for %d hold cells" \
+                $used [expr {$inputs * $hold_cells_per_pin}]]
+        } else {
+            expect {[near $used $utilization 0.01]} [format "starting utilization %.3f with room for %d hold cells" \
+                $used [expr {$inputs * $hold_cells_per_pin}]]
+        }
     } else {
         puts [format "check: note  top utilization %.3f" [expr {$area / $core_area}]]
     }

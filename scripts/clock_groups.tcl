@@ -84,7 +84,7 @@ if {$flat} {
         dict set tile_arrival $tile [lindex [stats [dict get $groups "tiles,$tile (clk)"]] 2]
     }
 } else {
-    set liberty $build/rxdsp_tile/views/rxdsp_tile_$corner.lib
+    set liberty $build/rxdsp_tile$suffix/views/rxdsp_tile_$corner.lib
     set tree_min [tree_path $liberty min_clock_tree_path]
     set tree_max [tree_path $liberty max_clock_tree_path]
     foreach tile $tiles {

@@ -19,6 +19,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", default="build/rxdsp/flat/flat_timing.txt")
     parser.add_argument("--out", default="build/analysis/dfe_loop.txt")
+    parser.add_argument("--netlists", nargs=2, default=["build/rxdsp/final.v", "build/rxdsp_tile/final.v"])
     args = parser.parse_args()
 
     try:
@@ -27,7 +28,7 @@ def main():
     except OSError as error:
         fail(str(error))
     # A netlist written again after the report may still be the same, so this is only a note.
-    for netlist in ("build/rxdsp/final.v", "build/rxdsp_tile/final.v"):
+    for netlist in args.netlists:
         if os.path.exists(netlist) and os.path.getmtime(netlist) > os.path.getmtime(args.report):
             print(f"dfe loop: note that {args.report} is older than {netlist}", file=sys.stderr)
 

@@ -48,9 +48,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="build/analysis/ir_drop.txt")
+    parser.add_argument("--levels", nargs=2, default=["rxdsp", "rxdsp_tile"], help="the top and tile levels")
     args = parser.parse_args()
     lines = [f"{'level':<11} {'net':<4} {'drop %':>7} {'limit %':>8} {'mV':>6}  {'status':<6} {'DEF':<13} worst point"]
-    for level in ("rxdsp", "rxdsp_tile"):
+    for level in args.levels:
         for level_name, net, drop, limit, millivolts, where, status, current in level_rows(args.build, level):
             lines.append(f"{level_name:<11} {net:<4} {drop:>7.3f} {limit:>8.1f} {millivolts:>6.2f}  {status:<6} "
                          f"{current:<13} {where}")

@@ -2,7 +2,8 @@
 #
 # LEVEL is rxdsp (the default) or rxdsp_tile, CORNER is SS (the default) or FF. With FLAT=1 the
 # top is read as netlists with its eight tiles inside, as flat timing reads it. BUILD names the
-# build folder (build by default); the reports go to build/analysis.
+# build folder (build by default) and RXDSP_GRADE the grade; the reports go to build/analysis,
+# with the grade's suffix.
 
 proc needed {path} {
     if {![file isfile $path]} { error "analysis: $path is missing" }
@@ -52,36 +53,37 @@ set build [setting BUILD build]
 set level [setting LEVEL rxdsp]
 set corner [setting CORNER SS]
 set flat [setting FLAT 0]
+set suffix [expr {[setting RXDSP_GRADE ""] eq "" ? "" : "_$::env(RXDSP_GRADE)"}]
 if {$level ni {rxdsp rxdsp_tile}} { error "analysis: LEVEL must be rxdsp or rxdsp_tile, not $level" }
 if {$flat && $level ne "rxdsp"} { error "analysis: FLAT=1 is for the top alone" }
 if {$corner ni {SS FF}} { error "analysis: CORNER must be SS or FF, not $corner" }
 set ::env(CORNER) $corner
-set analysis build/analysis
+set analysis build/analysis$suffix
 file mkdir $analysis
 
 source flow/top/settings.tcl
 set tiles [concat {*}$tile_rows]
 if {$level eq "rxdsp_tile"} {
     source flow/common/kit.tcl
-    read_db [needed $build/rxdsp_tile/final.odb]
+    read_db [needed $build/rxdsp_tile$suffix/final.odb]
     set sdc [needed constraints/rxdsp_tile.sdc]
-    set spef [routed_spef rxdsp_tile $corner $build/rxdsp/flat/rxdsp_tile.spef]
+    set spef [routed_spef rxdsp_tile$suffix $corner $build/rxdsp$suffix/flat/rxdsp_tile.spef]
 } elseif {$flat} {
     # Tiles as netlists, their wires read once for each instance
     source flow/common/lef.tcl
     source flow/common/kit.tcl
-    read_verilog [needed $build/rxdsp_tile/final.v]
-    read_verilog [needed $build/rxdsp/final.v]
+    read_verilog [needed $build/rxdsp_tile$suffix/final.v]
+    read_verilog [needed $build/rxdsp$suffix/final.v]
     link_design -hier rxdsp
     set sdc [needed constraints/rxdsp.sdc]
-    set spef [routed_spef rxdsp $corner $build/rxdsp/final_rcx.spef]
-    set tile_spef [routed_spef rxdsp_tile $corner $build/rxdsp/flat/rxdsp_tile.spef]
+    set spef [routed_spef rxdsp$suffix $corner $build/rxdsp$suffix/final_rcx.spef]
+    set tile_spef [routed_spef rxdsp_tile$suffix $corner $build/rxdsp$suffix/flat/rxdsp_tile.spef]
 } else {
     source flow/common/kit.tcl
-    read_liberty [needed $build/rxdsp_tile/views/rxdsp_tile_$corner.lib]
-    read_db [needed $build/rxdsp/final.odb]
+    read_liberty [needed $build/rxdsp_tile$suffix/views/rxdsp_tile_$corner.lib]
+    read_db [needed $build/rxdsp$suffix/final.odb]
     set sdc [needed constraints/rxdsp.sdc]
-    set spef [routed_spef rxdsp $corner $build/rxdsp/final_rcx.spef]
+    set spef [routed_spef rxdsp$suffix $corner $build/rxdsp$suffix/final_rcx.spef]
 }
 
 # The wires go in ahead of the constraints, which find the mean clock arrival from them, and again

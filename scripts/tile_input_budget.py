@@ -6,12 +6,13 @@ guarantees is the minimum input delay d (at the tile's mean clock arrival, as th
 constraints count it) at which the tile alone would read the same hold slack as the flat design:
 slack_tile(d) = slack_tile(0) + d, so d*(P, k) = slack_flat(P, k) - slack_tile(P), with the tile
 timed under its own constraints, whose minimum input delay is 0. One budget serves all eight
-tiles, so the least d* over every pin, tile, corner and mode is the guarantee; the margin given
-on the command line is taken off it.
+tiles, so the least d* over every pin, tile, corner and mode is the guarantee, and the budget in
+use may not exceed it. What it leaves below the guarantee is reported as the margin.
 
-Usage: tile_input_budget.py REPORT MARGIN_PS [--use GROUP=PS]... MODE:CORNER:TILE_FILE:FLAT_FILE...
+Usage: tile_input_budget.py REPORT [--use GROUP=PS]... MODE:CORNER:TILE_FILE:FLAT_FILE...
 Pins are grouped as scan_in and functional (all others). --use names a budget in use for a group;
-the script then fails if the group's least d* on this layout lies below it. It also fails if a
+the script then fails if the group's least d* on this layout lies below it, or if a group has no
+budget in use. It also fails if a
 pin that the tile alone times has no hold path in the flat design, or if nothing was read.
 """
 import sys
@@ -27,8 +28,8 @@ def read_pairs(path):
 
 
 def main():
-    report, margin = sys.argv[1], float(sys.argv[2])
-    rest = sys.argv[3:]
+    report = sys.argv[1]
+    rest = sys.argv[2:]
     used = {}
     while rest and rest[0] == "--use":
         group, value = rest[1].split("=")
@@ -51,7 +52,6 @@ def main():
         sys.exit("tile_input_budget: no pin was read")
     rows.sort()
     least = rows[0]
-    budget = least[0] - margin
     by_group = {}
     for row in rows:
         group = "scan_in" if row[4].startswith("scan_in") else "functional"
@@ -68,16 +68,16 @@ def main():
         out.write("# tile input budget: d* = flat hold slack - the tile's own hold slack (ps), per pin\n")
         out.write("least d* %.2f ps at %s %s %s/%s (flat %.2f, tile alone %.2f)\n" % (
             least[0], least[1], least[2], least[3], least[4], least[5], least[6]))
-        out.write("margin %.2f ps\n" % margin)
         for group, row in sorted(by_group.items()):
-            derived = int(row[0] - margin) if row[0] - margin >= 0 else -int(-(row[0] - margin) + 0.999)
-            line = "group %-10s least %8.2f ps at %s %s %s/%s, budget %d ps" % (
-                group, row[0], row[1], row[2], row[3], row[4], derived)
+            line = "group %-10s least %8.2f ps at %s %s %s/%s" % (group, row[0], row[1], row[2], row[3], row[4])
             if group in used:
                 ok = row[0] >= used[group]
-                line += ", in use %g ps: %s" % (used[group], "ok" if ok else "FAIL")
-                if not ok:
-                    failed.append(group)
+                line += ", in use %g ps, margin %.2f ps: %s" % (used[group], row[0] - used[group], "ok" if ok else "FAIL")
+            else:
+                ok = False
+                line += ", no budget in use: FAIL"
+            if not ok:
+                failed.append(group)
             out.write(line + "\n")
         out.write("pins read %d, pins without a flat path %d\n" % (len(rows), len(missing)))
         for m in missing:

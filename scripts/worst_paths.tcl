@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set count [setting PATHS 5]
 set out_name $analysis/worst_paths_${level}_$corner.txt
 if {$level eq "rxdsp"} {
-    set tree_max [tree_path $build/rxdsp_tile/views/rxdsp_tile_$corner.lib max_clock_tree_path]
+    set tree_max [tree_path $build/rxdsp_tile$suffix/views/rxdsp_tile_$corner.lib max_clock_tree_path]
 }
 
 proc arrival {pin side} {

@@ -1,5 +1,5 @@
 # rxdsp: the receiver top with eight hardened tiles
-include = "signoff/rxdsp.limits.toml"
+include = ["signoff/rxdsp.limits.toml", "signoff/rxdsp_shared.toml"]
 design = "design.json"
 
 [files]
@@ -14,10 +14,6 @@ sdc = ["constraints/rxdsp.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rxdsp.sdc"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "rxdsp_tile"
@@ -64,50 +60,6 @@ name = "ahb_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
-
-# Scan ports
-[[timing.port]]
-name = "scan_*"
-modes = ["func", "shift"]
-input_pct = [0, 10]
-output_pct = [0, 10]
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "hresetn"]
-modes = ["func"]
-reason = "each reset input enters a two-flop synchronizer in every domain that it resets"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "test_mode takes the resets straight from the pins, past their synchronizers"
-
-# Handshakes
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_coef_link.request", "u_coef_link.acknowledge", "u_coef_link.set_loaded",
-        "u_snap_link.request", "u_snap_link.acknowledge", "u_reset_sync_clk.stage2"]
-reason = "four-phase request and acknowledge levels, the set-loaded level and the compute reset seen by the fabric"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_coef_link.link_ffe", "u_coef_link.link_dfe", "u_coef_link.link_ctrl",
-        "u_snap_link.u_corr_sum.corr_sum", "u_snap_link.u_corr_sum.loop_state"]
-reason = "held words, loaded under a clock gate that the synchronized request or acknowledge opens"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_burst", "ahb_prot", "ahb_trans[0]", "ahb_wdata[12]", "ahb_wdata[13]", "ahb_wdata[14]", "ahb_wdata[15]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
-reason = "the slave ignores HBURST and HPROT, tells transfers apart by HTRANS[1] alone, and its registers are 12 bits wide at most"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the top's own chains stitched after global placement"
 
 # Power feed
 # Bumps of 16 um stand on the M9 straps in rows 27 um apart, VDD and VSS in turn, on every

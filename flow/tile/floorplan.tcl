@@ -89,10 +89,15 @@ if {$input eq "" || $output eq ""} {
 # The core is sized twice, the second time with the taps that the first outline needed.
 set tap_area 0.0
 foreach pass {1 2} {
-    set need [expr {($cell_area + $hold_reserve + $macro_area + $tap_area) / $utilization}]
-    set height [expr {sqrt($need / $aspect_ratio)}]
-    set rows [expr {2 * round($height / $row_height / 2.0)}]
-    set sites [expr {round($aspect_ratio * $rows * $row_height / $site_width)}]
+    if {[info exists core_rows]} {
+        set rows $core_rows
+        set sites $core_sites
+    } else {
+        set need [expr {($cell_area + $hold_reserve + $macro_area + $tap_area) / $utilization}]
+        set height [expr {sqrt($need / $aspect_ratio)}]
+        set rows [expr {2 * round($height / $row_height / 2.0)}]
+        set sites [expr {round($aspect_ratio * $rows * $row_height / $site_width)}]
+    }
     set core_llx $core_margin
     set core_lly $core_margin
     set core_urx [expr {$core_margin + $sites * $site_width}]

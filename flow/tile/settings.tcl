@@ -68,3 +68,8 @@ set route_least_slack -20
 # Detailed route and fill
 set route_iterations 64
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Speed grade
+if {[info exists ::env(RXDSP_GRADE)] && $::env(RXDSP_GRADE) ne ""} {
+    source flow/tile/grade_$::env(RXDSP_GRADE).tcl
+}
