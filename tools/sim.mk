@@ -12,7 +12,7 @@ SIM_XCHECK := tb/rxdsp_xcheck_tb.sv
 
 # One run a word, test:seed; the same runs as the design's bench list
 SIM_RUNS ?= workload:1 rates:2 impulse:3 formats:4 commits:5 resets:6 crossings:7 scan:8 registers:9
-SIM_PERIOD ?= 0.941
+SIM_PERIOD ?= $(shell $(PYTHON) -c 'print($(PERIOD_PS) / 1000)')
 
 # A run passes on exit 0 with BENCH PASS as its last line and no BENCH FAIL
 sim_verdict = awk '/BENCH FAIL/ {failed = 1} !/^- / && !/^FIGURE / && NF {last = $$0} \
@@ -90,13 +90,13 @@ xcheck: $(SIM_DIR)/sim.f
 	else echo "FAIL xcheck (exit $$code): $$(grep -m1 'XCHECK FAIL' $$log || tail -n 1 $$log)"; exit 1; fi
 
 # Scan shift through the routed netlists, from X, with the kit's cell models
-SCAN_DIR ?= $(SIM_DIR)/scan
+SCAN_DIR ?= $(SIM_DIR)/scan$(SUFFIX)
 SCAN_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELLS = $(sort $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*.v)) $(SCAN_CELL_DIR)/empty.v
 SCAN_MODELS := models/fakeram7_64x256.sv models/ICGx2_ASAP7_75t_R.sv
 SCAN_BENCH := tests/scan/scan_shift_tb.sv
-SCAN_TILE_NETLIST ?= build/rxdsp_tile/final.v
-SCAN_TOP_NETLIST ?= build/rxdsp/final.v
+SCAN_TILE_NETLIST ?= $(TILE_DIR)/final.v
+SCAN_TOP_NETLIST ?= $(TOP_DIR)/final.v
 
 # $(1) folder, $(2) module, $(3) netlist, $(4) netlists of the blocks inside, $(5) testbench top.
 # The kit's models come in as libraries, so that the project's own models of the
