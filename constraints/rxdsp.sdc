@@ -53,25 +53,34 @@ if {$port_drivers} {
 
 source /opt/signoff/sdc.tcl
 
+# Port budgets count from the mean clock arrival at the top's own registers. Flat timing reads the
+# tiles as netlists, whose registers would move that mean, so it names the register to count from.
+proc port_reference {clock} {
+    if {[info exists ::port_reference($clock)]} {
+        return [list -clock $clock -reference_pin $::port_reference($clock)]
+    }
+    return [at_mean_arrival $clock]
+}
+
 # ADC interface: 65% of the compute period outside, rounded up to the ps (612 ps at 941 ps)
 set adc_outside [expr {int(ceil(0.65 * $clk_period_func))}]
-set_input_delay {*}[at_mean_arrival clk] -max $adc_outside [get_ports {adc_data* adc_valid}]
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {adc_data* adc_valid}]
-set_output_delay {*}[at_mean_arrival clk] -max $adc_outside [get_ports adc_phase*]
-set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports adc_phase*]
+set_input_delay {*}[port_reference clk] -max $adc_outside [get_ports {adc_data* adc_valid}]
+set_input_delay {*}[port_reference clk] -min 0 [get_ports {adc_data* adc_valid}]
+set_output_delay {*}[port_reference clk] -max $adc_outside [get_ports adc_phase*]
+set_output_delay {*}[port_reference clk] -min 0 [get_ports adc_phase*]
 
 # Host stream: 45% of the compute period outside, rounded up to 5 ps (425 ps at 941 ps)
 set host_outside [expr {5 * int(ceil(0.45 * $clk_period_func / 5.0))}]
-set_output_delay {*}[at_mean_arrival clk] -max $host_outside [get_ports {fec_data* fec_valid}]
-set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports {fec_data* fec_valid}]
+set_output_delay {*}[port_reference clk] -max $host_outside [get_ports {fec_data* fec_valid}]
+set_output_delay {*}[port_reference clk] -min 0 [get_ports {fec_data* fec_valid}]
 
 # AHB-Lite slave
 set ahb_inputs [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_burst* ahb_prot* ahb_wdata* ahb_ready}]
 set ahb_outputs [get_ports {ahb_readyout ahb_rdata* ahb_resp}]
-set_input_delay {*}[at_mean_arrival hclk] -max 2000 $ahb_inputs
-set_input_delay {*}[at_mean_arrival hclk] -min 0 $ahb_inputs
-set_output_delay {*}[at_mean_arrival hclk] -max 2000 $ahb_outputs
-set_output_delay {*}[at_mean_arrival hclk] -min 0 $ahb_outputs
+set_input_delay {*}[port_reference hclk] -max 2000 $ahb_inputs
+set_input_delay {*}[port_reference hclk] -min 0 $ahb_inputs
+set_output_delay {*}[port_reference hclk] -max 2000 $ahb_outputs
+set_output_delay {*}[port_reference hclk] -min 0 $ahb_outputs
 
 # Scan ports
 # Chain 35 holds the top's fabric flops and is timed on hclk, every other chain on clk. Each
@@ -84,14 +93,14 @@ for {set chain 0} {$chain < 35} {incr chain} {
 }
 set clk_scan [expr {0.1 * $clk_period}]
 set hclk_scan [expr {0.1 * $hclk_period}]
-set_input_delay {*}[at_mean_arrival clk] -max $clk_scan [get_ports $clk_scan_in]
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $clk_scan_in]
-set_output_delay {*}[at_mean_arrival clk] -max $clk_scan [get_ports $clk_scan_out]
-set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports $clk_scan_out]
-set_input_delay {*}[at_mean_arrival hclk] -max $hclk_scan [get_ports {scan_in[35]}]
-set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports {scan_in[35]}]
-set_output_delay {*}[at_mean_arrival hclk] -max $hclk_scan [get_ports {scan_out[35]}]
-set_output_delay {*}[at_mean_arrival hclk] -min 0 [get_ports {scan_out[35]}]
+set_input_delay {*}[port_reference clk] -max $clk_scan [get_ports $clk_scan_in]
+set_input_delay {*}[port_reference clk] -min 0 [get_ports $clk_scan_in]
+set_output_delay {*}[port_reference clk] -max $clk_scan [get_ports $clk_scan_out]
+set_output_delay {*}[port_reference clk] -min 0 [get_ports $clk_scan_out]
+set_input_delay {*}[port_reference hclk] -max $hclk_scan [get_ports {scan_in[35]}]
+set_input_delay {*}[port_reference hclk] -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}[port_reference hclk] -max $hclk_scan [get_ports {scan_out[35]}]
+set_output_delay {*}[port_reference hclk] -min 0 [get_ports {scan_out[35]}]
 
 # Resets
 # Both reset inputs are asynchronous. In func mode test_mode is held at 0, so each reaches only the

@@ -12,10 +12,12 @@ set out [open $::env(OUT) w]
 puts $out "mode $mode"
 
 # Whole design
+set missed {}
 foreach corner $corners {
     foreach side {max min} {
         set slack [worst [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]]
         if {$slack eq ""} { error "flat timing: no $side path at $corner" }
+        if {$slack < 0} { lappend missed [format "%s %s at %s %.1f ps" $mode [expr {$side eq "max" ? "setup" : "hold"}] $corner $slack] }
         puts $out [format "%-5s %-3s %s worst slack %8.1f ps" $mode $corner [expr {$side eq "max" ? "setup" : "hold "}] $slack]
     }
 }
@@ -27,6 +29,7 @@ foreach corner $corners {
         if {![llength $pins]} { error "flat timing: no loop registers in $tile" }
         set slack [worst [find_timing_paths -to $pins -path_delay max -scenes $corner -group_path_count 1 -sort_by_slack]]
         if {$slack eq ""} { error "flat timing: no setup path to the loop registers of $tile at $corner" }
+        if {$slack < 0} { lappend missed [format "%s DFE loop of %s at %s %.1f ps" $mode $tile $corner $slack] }
         puts $out [format "%-5s %-3s %-8s DFE loop setup slack %8.1f ps" $mode $corner $tile $slack]
     }
 }
@@ -47,3 +50,4 @@ foreach corner $corners {
     }
 }
 close $out
+if {[llength $missed]} { error "flat timing: missed [join $missed {, }]" }
