@@ -530,13 +530,14 @@ signoff-grades:
 # from the final layouts.
 ANALYSIS := $(BUILD)/analysis$(SUFFIX)
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
-.PHONY: layout-reports images
+.PHONY: layout-reports sram-paths images
 layout-reports:
 	@mkdir -p $(ANALYSIS)
 	@for corner in SS FF; do \
 		CORNER=$$corner $(call layout,scripts/clock_groups.tcl,$(ANALYSIS)/clock_groups_$$corner.log) || exit 1; \
 	done
 	@CORNER=SS $(call layout,scripts/test_trees.tcl,$(ANALYSIS)/test_trees_SS.log)
+	@$(MAKE) --no-print-directory sram-paths
 	@for level in rxdsp rxdsp_tile; do \
 		LEVEL=$$level $(call layout,scripts/hold_buffers.tcl,$(ANALYSIS)/hold_buffers_$$level.log) || exit 1; \
 		LEVEL=$$level $(call layout,scripts/worst_paths.tcl,$(ANALYSIS)/worst_paths_$$level.log) || exit 1; \
@@ -546,6 +547,17 @@ layout-reports:
 	$(PYTHON) scripts/dfe_loop.py --report $(FLAT_DIR)/flat_timing.txt --netlists $(TOP_DIR)/final.v $(TILE_DIR)/final.v \
 		--out $(ANALYSIS)/dfe_loop.txt
 	@ls $(ANALYSIS)/*.txt
+
+# The tile's SRAM paths: clock offset of each SRAM against the registers' mean, and the worst
+# write and read paths, both modes, SS and FF
+sram-paths:
+	@mkdir -p $(ANALYSIS)
+	@rm -f $(ANALYSIS)/sram_paths.txt
+	@for mode in func shift; do for corner in SS FF; do \
+		SIGNOFF_MODE=$$mode CORNER=$$corner \
+		$(call layout,scripts/sram_paths.tcl,$(ANALYSIS)/sram_paths_$${mode}_$$corner.log) || exit 1; \
+	done; done
+	@cat $(ANALYSIS)/sram_paths.txt
 
 images:
 	$(PYTHON_KLAYOUT) scripts/floorplan_image.py --top-def $(TOP_DIR)/final.def --tile-def $(TILE_DIR)/final.def \
