@@ -36,6 +36,7 @@ set eco_slew_margin 20
 set eco_cap_margin 10
 set eco_setup_margin 5
 set eco_hold_floor 0
+set eco_output_hold_floor 0
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 set eco_hold_rounds 4
 
@@ -47,6 +48,19 @@ set block [ord::get_db_block]
 # test controls free, as sign-off reads them.
 proc failing_endpoints {side {floor 0}} {
     llength [find_timing_paths -path_delay $side -slack_max $floor -group_path_count 1000000 -endpoint_path_count 1]
+}
+# Endpoints under the hold floor, and output ports under the output floor where that is higher
+proc hold_endpoints {} {
+    set floor $::eco_hold_floor
+    set port_floor [expr {max($floor, $::eco_output_hold_floor)}]
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max $port_floor -group_path_count 1000000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $path slack] <= $floor || ([$pin is_top_level_port] && [get_property $pin direction] eq "output")} {
+            lappend pins $pin
+        }
+    }
+    return $pins
 }
 proc electrical_misses {} {
     global test_ports
@@ -62,7 +76,7 @@ proc worst {side} {
     format %.1f [get_property [lindex $paths 0] slack]
 }
 proc counts {} {
-    list setup [failing_endpoints max] hold [failing_endpoints min $::eco_hold_floor] electrical [electrical_misses] \
+    list setup [failing_endpoints max] hold [llength [hold_endpoints]] electrical [electrical_misses] \
         worst_setup [worst max] worst_hold [worst min]
 }
 
@@ -120,12 +134,12 @@ if {[dict get $before hold]} {
     # One delay cell goes ahead of each endpoint under the floor, round by round. Hold repair by
     # the tool padded 1,747 paths here to mend four.
     for {set round 0} {$round < $eco_hold_rounds} {incr round} {
-        set paths [find_timing_paths -path_delay min -slack_max $eco_hold_floor -group_path_count 1000000 \
-            -endpoint_path_count 1]
-        if {![llength $paths]} break
-        foreach path $paths {
-            set pin [get_property $path endpoint]
-            if {[$pin is_top_level_port]} { error "eco: hold miss at the port [get_full_name $pin]" }
+        set pins [hold_endpoints]
+        if {![llength $pins]} break
+        foreach pin $pins {
+            if {[$pin is_top_level_port] && [get_property $pin direction] ne "output"} {
+                error "eco: hold miss at the port [get_full_name $pin]"
+            }
             insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
         }
     }

@@ -4,3 +4,8 @@
 # is nearest the mean clock arrival at FF alone; with SS and FF in one session the first pass
 # counts from the register nearest the mean at both.
 set eco_hold_floor 5
+
+# A grade may give its output ports a higher floor (output_hold_floor in its settings).
+if {[info exists output_hold_floor]} {
+    set eco_output_hold_floor $output_hold_floor
+}

@@ -109,3 +109,8 @@ foreach vt {R L SL} {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
 }
+
+# Speed grade
+if {[info exists ::env(RXDSP_GRADE)] && $::env(RXDSP_GRADE) ne ""} {
+    source flow/top/grade_$::env(RXDSP_GRADE).tcl
+}
