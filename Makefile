@@ -15,6 +15,8 @@ TILE_LEVEL := rxdsp_tile$(SUFFIX)
 TOP_LEVEL := rxdsp$(SUFFIX)
 TILE_DIR := $(BUILD)/$(TILE_LEVEL)
 TOP_DIR := $(BUILD)/$(TOP_LEVEL)
+TILE_SETTINGS := flow/tile/settings.tcl $(wildcard flow/tile/grade$(SUFFIX).tcl)
+TOP_SETTINGS := flow/top/settings.tcl $(wildcard flow/top/grade$(SUFFIX).tcl)
 PYTHON ?= python3
 STAMP = @$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^)
 
@@ -129,19 +131,19 @@ floorplan-tile: $(TILE_DIR)/floorplan.odb $(TILE_DIR)/pdn.odb
 global-place-tile: $(TILE_DIR)/global_place.odb
 place-tile: $(TILE_DIR)/place.odb
 
-$(TILE_DIR)/floorplan.stamp: $(TILE_DIR)/synth.v flow/tile/floorplan.tcl flow/tile/settings.tcl $(COMMON) \
+$(TILE_DIR)/floorplan.stamp: $(TILE_DIR)/synth.v flow/tile/floorplan.tcl $(TILE_SETTINGS) $(COMMON) \
 		constraints/rxdsp_tile.sdc FORCE
 	$(STAMP)
 $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.stamp
 	@mkdir -p $(TILE_DIR)/reports
 	$(TILE_ENV) NETLIST=$(TILE_DIR)/synth.v OUT_DB=$@ $(call layout,flow/tile/floorplan.tcl,$(TILE_DIR)/floorplan.log)
 
-$(TILE_DIR)/pdn.stamp: $(TILE_DIR)/floorplan.odb flow/tile/pdn.tcl flow/tile/settings.tcl FORCE
+$(TILE_DIR)/pdn.stamp: $(TILE_DIR)/floorplan.odb flow/tile/pdn.tcl $(TILE_SETTINGS) FORCE
 	$(STAMP)
 $(TILE_DIR)/pdn.odb: $(TILE_DIR)/pdn.stamp
 	$(TILE_ENV) IN_DB=$(TILE_DIR)/floorplan.odb OUT_DB=$@ $(call layout,flow/tile/pdn.tcl,$(TILE_DIR)/pdn.log)
 
-$(TILE_DIR)/global_place.stamp: $(TILE_DIR)/pdn.odb flow/tile/global_place.tcl flow/tile/settings.tcl $(COMMON) \
+$(TILE_DIR)/global_place.stamp: $(TILE_DIR)/pdn.odb flow/tile/global_place.tcl $(TILE_SETTINGS) $(COMMON) \
 		constraints/rxdsp_tile.sdc FORCE
 	$(STAMP)
 $(TILE_DIR)/global_place.odb: $(TILE_DIR)/global_place.stamp
@@ -149,7 +151,7 @@ $(TILE_DIR)/global_place.odb: $(TILE_DIR)/global_place.stamp
 
 $(TILE_DIR)/global_place.v $(TILE_DIR)/global_place.def: $(TILE_DIR)/global_place.odb ;
 
-$(TILE_DIR)/place.stamp: $(TILE_DIR)/global_place.odb flow/tile/place.tcl flow/tile/settings.tcl $(COMMON) \
+$(TILE_DIR)/place.stamp: $(TILE_DIR)/global_place.odb flow/tile/place.tcl $(TILE_SETTINGS) $(COMMON) \
 		constraints/rxdsp_tile.sdc FORCE
 	$(STAMP)
 $(TILE_DIR)/place.odb: $(TILE_DIR)/place.stamp
@@ -163,28 +165,28 @@ global-route-tile: $(TILE_DIR)/global_route.odb
 route-tile: $(TILE_DIR)/detail_route.odb
 final-tile: $(TILE_DIR)/final.gds
 
-$(TILE_DIR)/cts.stamp: $(TILE_DIR)/place.odb flow/tile/cts.tcl flow/tile/settings.tcl $(COMMON) $(LAYOUT_OPTIONS) \
+$(TILE_DIR)/cts.stamp: $(TILE_DIR)/place.odb flow/tile/cts.tcl $(TILE_SETTINGS) $(COMMON) $(LAYOUT_OPTIONS) \
 		constraints/rxdsp_tile.sdc FORCE
 	$(STAMP)
 $(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.stamp
 	$(TILE_ENV) IN_DB=$(TILE_DIR)/place.odb OUT_DB=$@ $(call layout,flow/tile/cts.tcl,$(TILE_DIR)/cts.log)
 	@cat $(TILE_DIR)/reports/cts_timing.txt
 
-$(TILE_DIR)/hold.stamp: $(TILE_DIR)/cts.odb flow/tile/hold.tcl flow/tile/settings.tcl $(COMMON) constraints/rxdsp_tile.sdc \
+$(TILE_DIR)/hold.stamp: $(TILE_DIR)/cts.odb flow/tile/hold.tcl $(TILE_SETTINGS) $(COMMON) constraints/rxdsp_tile.sdc \
 		FORCE
 	$(STAMP)
 $(TILE_DIR)/hold.odb: $(TILE_DIR)/hold.stamp
 	$(TILE_ENV) IN_DB=$(TILE_DIR)/cts.odb OUT_DB=$@ $(call layout,flow/tile/hold.tcl,$(TILE_DIR)/hold.log)
 	@cat $(TILE_DIR)/reports/hold_timing.txt
 
-$(TILE_DIR)/global_route.stamp: $(TILE_DIR)/hold.odb flow/tile/global_route.tcl flow/tile/settings.tcl $(COMMON) \
+$(TILE_DIR)/global_route.stamp: $(TILE_DIR)/hold.odb flow/tile/global_route.tcl $(TILE_SETTINGS) $(COMMON) \
 		constraints/rxdsp_tile.sdc FORCE
 	$(STAMP)
 $(TILE_DIR)/global_route.odb: $(TILE_DIR)/global_route.stamp
 	$(TILE_ENV) IN_DB=$(TILE_DIR)/hold.odb OUT_DB=$@ $(call layout,flow/tile/global_route.tcl,$(TILE_DIR)/global_route.log)
 	@cat $(TILE_DIR)/reports/global_route_timing.txt
 
-$(TILE_DIR)/detail_route.stamp: $(TILE_DIR)/global_route.odb flow/tile/detail_route.tcl flow/tile/settings.tcl $(COMMON) \
+$(TILE_DIR)/detail_route.stamp: $(TILE_DIR)/global_route.odb flow/tile/detail_route.tcl $(TILE_SETTINGS) $(COMMON) \
 		constraints/rxdsp_tile.sdc FORCE
 	$(STAMP)
 $(TILE_DIR)/detail_route.odb: $(TILE_DIR)/detail_route.stamp
@@ -195,7 +197,7 @@ $(TILE_DIR)/detail_route.odb: $(TILE_DIR)/detail_route.stamp
 # them; a second count on the result must find nothing left.
 eco-tile: $(TILE_DIR)/eco.odb
 
-$(TILE_DIR)/eco.stamp: $(TILE_DIR)/detail_route.odb flow/eco.tcl flow/tile/corners.tcl flow/tile/settings.tcl $(COMMON) \
+$(TILE_DIR)/eco.stamp: $(TILE_DIR)/detail_route.odb flow/eco.tcl flow/tile/corners.tcl $(TILE_SETTINGS) $(COMMON) \
 		scripts/write_def.tcl scripts/extract_def.tcl constraints/rxdsp_tile.sdc FORCE
 	$(STAMP)
 $(TILE_DIR)/eco.odb: $(TILE_DIR)/eco.stamp
@@ -208,7 +210,7 @@ $(TILE_DIR)/eco.odb: $(TILE_DIR)/eco.stamp
 		IN_SPEF=$(TILE_DIR)/eco_rcx.spef $(call layout,flow/eco.tcl,$(TILE_DIR)/eco_check.log)
 	@head -n 1 $(TILE_DIR)/reports/eco_check.txt
 
-$(TILE_DIR)/final.stamp: $(TILE_DIR)/eco.odb flow/tile/finish.tcl flow/tile/settings.tcl $(COMMON) \
+$(TILE_DIR)/final.stamp: $(TILE_DIR)/eco.odb flow/tile/finish.tcl $(TILE_SETTINGS) $(COMMON) \
 		constraints/rxdsp_tile.sdc FORCE
 	$(STAMP)
 $(TILE_DIR)/final.odb: $(TILE_DIR)/final.stamp
@@ -270,7 +272,7 @@ correct_view = for mode in $(VIEW_MODES); do \
 		--model $(foreach m,$(VIEW_MODES),$(5)/model_$(m)_$(2).txt) --tolerance $(VIEW_TOLERANCE) \
 		--report $(5)/check_$(2).txt
 
-$(TILE_DIR)/abstract.stamp: $(TILE_VIEW_DB) flow/tile/abstract.tcl flow/tile/settings.tcl constraints/rxdsp_tile.sdc \
+$(TILE_DIR)/abstract.stamp: $(TILE_VIEW_DB) flow/tile/abstract.tcl $(TILE_SETTINGS) constraints/rxdsp_tile.sdc \
 		scripts/view_arcs.tcl scripts/view_margin.py $(COMMON) FORCE
 	$(STAMP)
 ifeq ($(TILE_VIEW_DB),$(TILE_DIR)/final.odb)
@@ -299,25 +301,25 @@ floorplan-top: $(TOP_DIR)/floorplan.odb $(TOP_DIR)/pdn.odb
 global-place-top: $(TOP_DIR)/global_place.odb
 place-top: $(TOP_DIR)/place.odb
 
-$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(TILE_VIEWS)/rxdsp_tile.lef flow/top/floorplan.tcl flow/top/settings.tcl \
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(TILE_VIEWS)/rxdsp_tile.lef flow/top/floorplan.tcl $(TOP_SETTINGS) \
 		flow/top/channels.tcl $(COMMON) constraints/rxdsp.sdc FORCE
 	$(STAMP)
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	@mkdir -p $(TOP_DIR)/reports
 	$(TOP_ENV) NETLIST=$(TOP_DIR)/synth.v OUT_DB=$@ $(call layout,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log)
 
-$(TOP_DIR)/pdn.stamp: $(TOP_DIR)/floorplan.odb flow/top/pdn.tcl flow/top/settings.tcl FORCE
+$(TOP_DIR)/pdn.stamp: $(TOP_DIR)/floorplan.odb flow/top/pdn.tcl $(TOP_SETTINGS) FORCE
 	$(STAMP)
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.stamp
 	$(TOP_ENV) IN_DB=$(TOP_DIR)/floorplan.odb OUT_DB=$@ $(call layout,flow/top/pdn.tcl,$(TOP_DIR)/pdn.log)
 
-$(TOP_DIR)/global_place.stamp: $(TOP_DIR)/pdn.odb flow/top/global_place.tcl flow/top/settings.tcl $(COMMON) \
+$(TOP_DIR)/global_place.stamp: $(TOP_DIR)/pdn.odb flow/top/global_place.tcl $(TOP_SETTINGS) $(COMMON) \
 		constraints/rxdsp.sdc $(TILE_VIEWS)/rxdsp_tile_SS.lib FORCE
 	$(STAMP)
 $(TOP_DIR)/global_place.odb: $(TOP_DIR)/global_place.stamp
 	$(TOP_ENV) IN_DB=$(TOP_DIR)/pdn.odb OUT_DB=$@ $(call layout,flow/top/global_place.tcl,$(TOP_DIR)/global_place.log)
 
-$(TOP_DIR)/place.stamp: $(TOP_DIR)/global_place.odb flow/top/place.tcl flow/top/settings.tcl $(COMMON) \
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/global_place.odb flow/top/place.tcl $(TOP_SETTINGS) $(COMMON) \
 		constraints/rxdsp.sdc $(TILE_VIEWS)/rxdsp_tile_SS.lib FORCE
 	$(STAMP)
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
@@ -326,7 +328,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 
 # Top back end: clock trees, repair, routes, fill and streaming. Each stage also reads the
 # tiles' timing views, so a new routed tile redoes them.
-TOP_HELPERS := flow/top/settings.tcl flow/top/corners.tcl flow/top/clock.tcl flow/top/reports.tcl flow/top/tile_paths.tcl $(COMMON) \
+TOP_HELPERS := $(TOP_SETTINGS) flow/top/corners.tcl flow/top/clock.tcl flow/top/reports.tcl flow/top/tile_paths.tcl $(COMMON) \
 	$(TOP_LAYOUT_OPTIONS) \
 	constraints/rxdsp.sdc $(TILE_VIEWS)/rxdsp_tile_SS.lib $(TILE_VIEWS)/rxdsp_tile_FF.lib
 $(TILE_VIEWS)/rxdsp_tile_SS.lib $(TILE_VIEWS)/rxdsp_tile_TT.lib $(TILE_VIEWS)/rxdsp_tile_FF.lib: $(TILE_VIEWS)/rxdsp_tile.lef ;
@@ -459,7 +461,7 @@ $(TOP_DIR)/final_rcx.spef: $(TOP_DIR)/final_rcx.stamp
 	$(call extract_wires,$(TOP_DIR)/final.def,$@,$(KIT_LEF) $(SRAM_LEF) $(TILE_VIEWS)/rxdsp_tile.lef)
 
 $(FLAT_DIR)/flat.stamp: scripts/flat_timing.tcl $(TOP_DIR)/final.v $(TOP_DIR)/final_rcx.spef $(TILE_DIR)/final.v \
-		$(FLAT_DIR)/rxdsp_tile.spef constraints/rxdsp.sdc flow/top/settings.tcl $(COMMON) FORCE
+		$(FLAT_DIR)/rxdsp_tile.spef constraints/rxdsp.sdc $(TOP_SETTINGS) $(COMMON) FORCE
 	$(STAMP)
 $(FLAT_DIR)/flat_timing.txt: $(FLAT_DIR)/flat.stamp
 	@mkdir -p $(FLAT_DIR)

@@ -39,6 +39,11 @@ set eco_hold_floor 0
 set eco_output_hold_floor 0
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 set eco_hold_rounds 4
+# With eco_hold_setup_room set, an endpoint with less setup slack than that (at any loaded corner)
+# is left as it is if its hold slack is eco_hold_keep or more, and takes eco_hold_fast_cell if not.
+set eco_hold_setup_room ""
+set eco_hold_keep 0
+set eco_hold_fast_cell BUFx2_ASAP7_75t_R
 
 set test_ports [get_ports -quiet {scan_en test_mode}]
 set block [ord::get_db_block]
@@ -140,7 +145,16 @@ if {[dict get $before hold]} {
             if {[$pin is_top_level_port] && [get_property $pin direction] ne "output"} {
                 error "eco: hold miss at the port [get_full_name $pin]"
             }
-            insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+            set cell $eco_hold_cell
+            if {$eco_hold_setup_room ne ""} {
+                set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+                set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
+                if {$setup < $eco_hold_setup_room} {
+                    if {$hold >= $eco_hold_keep} continue
+                    set cell $eco_hold_fast_cell
+                }
+            }
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
         }
     }
 }

@@ -4,6 +4,11 @@
 # Flat timing reads the read-back paths from the tiles about 1 ps worse at FF than the top
 # alone with the tiles' views, so the top's ECO repairs hold slack below 5 ps.
 set eco_hold_floor 5
+# A grade may keep that padding off endpoints short of setup (hold_setup_room in its settings).
+if {[info exists hold_setup_room]} {
+    set eco_hold_setup_room $hold_setup_room
+    set eco_hold_keep $hold_keep
+}
 
 # Trunk balance
 # The tree stage balances the trunk at SS on estimated wires. Routed, the trunk's long nets come
@@ -63,3 +68,47 @@ foreach inst [$block getInsts] {
 puts $balance_out "after: [dict map {corner gap} $gaps { format %.1f $gap }]"
 close $balance_out
 
+
+# Padding on input paths short of setup
+# Hold repair before routing pads input paths at FF on estimated wires, and some come out routed
+# with more hold slack at FF than they need and little setup slack at SS. A grade may set
+# port_setup_room: on each input path with less setup slack than that, the delay cells that hold
+# repair put there are swapped one by one to SLVT, whose delay falls about three times as much at
+# SS as at FF, as long as hold keeps the floor. Only the master changes, so no cell moves.
+proc slvt_master {master} {
+    set name [regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL}]
+    if {$name eq [$master getName]} { return "" }
+    set found [[ord::get_db] findMaster $name]
+    expr {$found eq "NULL" ? "" : $found}
+}
+proc endpoint_slack {pin side} {
+    get_property [lindex [find_timing_paths -to $pin -path_delay $side] 0] slack
+}
+if {[info exists port_setup_room]} {
+    set swapped 0
+    set port_paths [find_timing_paths -from [all_inputs] -path_delay max -slack_max $port_setup_room \
+        -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $port_paths {
+        set endpoint [get_property $path endpoint]
+        set cells {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            set inst [$block findInst [get_full_name [$pin instance]]]
+            if {$inst ne "NULL" && [regexp {^(eco_)?hold} [$inst getName]]} { lappend cells $inst }
+        }
+        foreach inst $cells {
+            if {[endpoint_slack $endpoint max] >= $port_setup_room} break
+            set master [$inst getMaster]
+            set faster [slvt_master $master]
+            if {$faster eq ""} continue
+            $inst swapMaster $faster
+            if {[endpoint_slack $endpoint min] < $eco_hold_floor} {
+                $inst swapMaster $master
+                break
+            }
+            incr swapped
+        }
+    }
+    puts "eco: $swapped delay cells on [llength $port_paths] input paths swapped to SLVT"
+}

@@ -5,7 +5,15 @@
 # counts from the register nearest the mean at both.
 set eco_hold_floor 5
 
-# A grade may give its output ports a higher floor (output_hold_floor in its settings).
+# A grade may give this pass a floor of its own (fast_hold_floor in its settings), and its output
+# ports a higher one (output_hold_floor).
+if {[info exists fast_hold_floor]} {
+    set eco_hold_floor $fast_hold_floor
+}
 if {[info exists output_hold_floor]} {
     set eco_output_hold_floor $output_hold_floor
+}
+if {[info exists hold_setup_room]} {
+    set eco_hold_setup_room $hold_setup_room
+    set eco_hold_keep $hold_keep
 }
