@@ -32,3 +32,19 @@ rxdsp_tile,setup_slack_ns,0.038726
 rxdsp_tile,synth_cells,22821
 rxdsp_tile,timed_endpoints,20986
 rxdsp_tile,wire_length_um,124525
+rxdsp_tile_1125,bench_cycles,3332
+rxdsp_tile_1125,bench_symbols_per_cycle,30
+rxdsp_tile_1125,bench_workload_end_ns,1584.5
+rxdsp_tile_1125,bench_workload_start_ns,675.2
+rxdsp_tile_1125,cell_area_um2,3871.76
+rxdsp_tile_1125,core_area_um2,8109.28
+rxdsp_tile_1125,die_area_um2,12062.4
+rxdsp_tile_1125,excepted_endpoints,0
+rxdsp_tile_1125,exceptions,4
+rxdsp_tile_1125,hold_slack_ns,0.00103
+rxdsp_tile_1125,period_ns,0.888
+rxdsp_tile_1125,power_mw,22.1392
+rxdsp_tile_1125,setup_slack_ns,0.030523
+rxdsp_tile_1125,synth_cells,22588
+rxdsp_tile_1125,timed_endpoints,20986
+rxdsp_tile_1125,wire_length_um,123201
