@@ -16,6 +16,23 @@ rxdsp,setup_slack_ns,0.016863
 rxdsp,synth_cells,9621
 rxdsp,timed_endpoints,23014
 rxdsp,wire_length_um,917204
+rxdsp_1125,bench_cycles,3332
+rxdsp_1125,bench_symbols_per_cycle,30
+rxdsp_1125,bench_workload_end_ns,1584.5
+rxdsp_1125,bench_workload_start_ns,675.2
+rxdsp_1125,cell_area_um2,3617.49
+rxdsp_1125,core_area_um2,142898
+rxdsp_1125,die_area_um2,144636
+rxdsp_1125,excepted_endpoints,2716
+rxdsp_1125,exceptions,11
+rxdsp_1125,hold_slack_ns,0.002959
+rxdsp_1125,max_delays_ns,10.888
+rxdsp_1125,period_ns,0.888
+rxdsp_1125,power_mw,193.052
+rxdsp_1125,setup_slack_ns,0.006473
+rxdsp_1125,synth_cells,9660
+rxdsp_1125,timed_endpoints,23014
+rxdsp_1125,wire_length_um,896973
 rxdsp_tile,bench_cycles,3281
 rxdsp_tile,bench_symbols_per_cycle,30
 rxdsp_tile,bench_workload_end_ns,1645.2
