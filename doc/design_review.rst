@@ -213,3 +213,85 @@ across the tile and top boundary.
        value, about twice, is charged to the write paths' setup.
      - The tile's hold at FF and setup at SS on the SRAM paths (sign-off
        ``slack``, the SRAM path report).
+
+Review of the 1.125 GHz grade (release 1.3)
+-------------------------------------------
+
+The plan of the 1.125 GHz grade and its two limits files were reviewed against
+the requirements and release 1.2's measured figures, for budget faults and for
+ways in which the two grades could share or overwrite each other's results.
+888 ps is 1.125 GHz rounded to the stricter side, the ADC budget of 578 ps
+(577.2 rounded up) leaves 310 ps inside, and the host budget of 400 ps is
+399.6 rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The testbench takes its period from the design description, whose
+       clock is 0.941 ns. Sign-off wants the power workload within 1% of the
+       constraints' period, 6.0% away at 888 ps, so power fails at both
+       levels, or rests on activity at the old clock.
+     - serious
+     - Each level of the grade has its own design description with ``clk``
+       at 0.888 ns (``designs/rxdsp_1125.json``,
+       ``designs/rxdsp_tile_1125.json``, written by
+       ``scripts/grade_designs.py``, which CI compares), so the testbench and
+       the workload run at the grade's period.
+     - ``bench``, ``power`` and ``ir`` in the grade's whole sign-off runs,
+       T10 (tile) and U13 (top).
+   * - G2
+     - The top counts each tile at 21.7 mW. At 888 ps a tile draws about
+       22.8 mW and the top about 198 mW, so the drop is about 2.07% against
+       the 2% limit, while the copied figure gives 1.98%.
+     - serious
+     - The grade's top counts each tile with the grade's own tile sign-off
+       power (22.14 mW, run T10), and its bumps are derived again for that
+       current.
+     - ``ir`` of the grade's top sign-off (U13), with the tile figure stated
+       in the configuration and the record.
+   * - G3
+     - The delivery has one release number for its folder and banner. Raised
+       to 1.3, the 1.0625 GHz files change bytes and no longer match
+       ``views/MANIFEST``; kept at 1.2, the new grade overwrites them under the
+       old label. Both grades deliver cells named ``rxdsp`` and
+       ``rxdsp_tile``.
+     - serious
+     - Each grade has its own delivery folder, banner, manifest and committed
+       views (``views/`` and ``views_1125/``), and the 1.0625 GHz delivery
+       keeps release 1.2's bytes. The integration notes say which views
+       belong to which grade and that a chip takes one grade.
+     - ``rebuilt`` at both grades' tops (U13, R9, R10), and the 1.0625 GHz
+       grade's clean release run reproducing ``views/MANIFEST``.
+   * - G4
+     - The specification gives ``rst_n`` 16 ns as 17 ``clk`` periods. At
+       888 ps 17 periods are 15.1 ns, under four ``hclk`` periods.
+     - minor
+     - ``rst_n`` stays 16 ns, which is 19 ``clk`` periods at 888 ps. The
+       specification gives the length for each grade.
+     - The testbench's ``resets`` run in the grade's sign-off (T10, U13).
+   * - G5
+     - The plan's list of shortfalls left out flat timing (+22.5 ps at 941 ps,
+       about 30.5 ps short at 888 ps) and put the top's drop at 2.05% by
+       leaving out the top's own logic.
+     - minor
+     - Both figures are in the plan, and the paths between the top and the
+       tiles were closed on the grade's layouts.
+     - Flat timing at SS and FF in both modes on the grade's final layouts (F10).
+   * - G6
+     - The tile input budget rule was stated two ways (less the 8 ps hold
+       uncertainty, and less 10 ps), which give 17.8 and 15.8 ps on 1.2's
+       layouts while 20 ps is in use.
+     - minor
+     - One rule: the flat hold slack less the tile's own, per pin, is what
+       the top guarantees, and the budget in use may not exceed its least over
+       every tile, corner and mode. ``make tile-budget`` reports the margin
+       and is a step of ``make signoff`` for each grade.
+     - ``make tile-budget`` on each grade's final layouts, in ``make signoff``
+       (R9, R10).

@@ -7,6 +7,29 @@ know to place, supply, clock and time the block. The figures are those of
 release 1.2: the whole sign-off runs U12 of the top and T8 of the tile
 (``runs/README.rst``), on the layouts of commit 49c20fe.
 
+Speed grades
+------------
+
+The block comes in two speed grades from the same RTL: release 1.2 at
+1.0625 GHz (941 ps) and release 1.3 at 1.125 GHz (888 ps, levels
+``rxdsp_1125`` and ``rxdsp_tile_1125``). Each grade has its own delivery,
+built by ``make handoff`` with ``GRADE`` empty or ``GRADE=1125``:
+
+==========  =================================  ============================  ==============================
+grade       delivery folder                    committed views               banner of LEF and Liberty
+==========  =================================  ============================  ==============================
+1.0625 GHz  ``build/handoff/rxdsp-1.2/``       ``views/``                    release 1.2
+1.125 GHz   ``build/handoff/rxdsp_1125-1.3/``  ``views_1125/``               release 1.3 (1.125 GHz grade)
+==========  =================================  ============================  ==============================
+
+Each folder holds its own ``MANIFEST``. Both grades deliver cells named
+``rxdsp`` and ``rxdsp_tile``, with the same outline, pins and supply, but
+different contents and timing. A chip takes one
+grade, and its views must all come from that grade's folder. The port budgets
+in each grade's stand-alone constraints follow its period (ADC 612 or 578 ps,
+``fec_data`` 425 or 400 ps). The rest of this page gives the figures of
+release 1.2; those of release 1.3 are in the release notes.
+
 Views
 -----
 

@@ -667,6 +667,115 @@ need. The top's hold buffers fell from 2,732 to 878; the ECO added 39.
 
 The verdicts of each run, and what failed, are in ``runs/README.rst``.
 
+The 1.125 GHz grade
+-------------------
+
+The grade (levels ``rxdsp_tile_1125`` and ``rxdsp_1125``, ``GRADE=1125``)
+runs the same flow on the same floorplan at 888 ps. Its settings are those
+above plus ``flow/tile/grade_1125.tcl`` and ``flow/top/grade_1125.tcl``, and
+its constraints take the period and the tile's input budgets from
+``constraints/grade.tcl``.
+
+Tile
+~~~~
+
+Synthesis at 888 ps gives 22,590 cells (4,888 registers, 6,387 um2 of area),
+against 22,823 at 941 ps, and meets the clock by 1 ps on its own estimate.
+The floorplan keeps the released outline of 120.096 x 100.44 um: the core is
+given as 2,184 sites by 364 rows rather than sized from the netlist, and the
+floorplan check then holds the die to that outline and reports the starting
+utilization (60% again, since the cell area is 3,709 um2 against 3,721).
+Pins, SRAM places, grid and the four scan chains are those of the 1.0625 GHz
+tile. Placed with scan flops, clock gates, OCV and uncertainty, before the
+tree, the worst setup slack at SS is +10.0 ps (+8.4 ps at 941 ps). Routed and
+signed off (T10), the tile reads +30.5 ps of setup at SS and +1.0 ps of hold
+at FF, on ``scan_in[0]`` at its budget of -11 ps, and 22.14 mW at TT.
+
+The SRAMs' clock offset, measured on the routed tile (``make sram-paths``):
+
+=======  ===============  ==============  ==============  ===============  ==============
+corner   SRAMs ahead of   write setup     write hold      read setup       read hold
+         the registers
+=======  ===============  ==============  ==============  ===============  ==============
+SS       60.2 ps          +274.8 ps       +94.8 ps        +590.3 ps        +108.9 ps
+FF       35.1 ps          +544.5 ps       +21.1 ps        +609.2 ps        +141.5 ps
+=======  ===============  ==============  ==============  ===============  ==============
+
+The SRAM model asks 50 ps of hold at every corner, so the 35.1 ps offset at
+FF is what keeps the write paths at +21.1 ps of hold, and its 60.2 ps at SS
+costs the write paths setup that they can spare.
+
+Top
+~~~
+
+The top's outline, strips, channels and tile places are unchanged. Placed,
+it reads +15.8 ps of setup at SS before the tree, and +27.2 ps once the grid
+below was in place.
+
+Power feed. At 888 ps a tile draws 22.14 mW (T10) and the top 193.1 mW in all
+(U13). On release 1.2's layout, with every tile at 22.8 mW, the 1.0625 GHz
+grid and bumps read 2.01% (VDD) and 2.07% (VSS), over the 2% limit. The worst
+node is a tile's load point, which sign-off puts on the tile's centre line.
+About 60% of that drop lies between the bumps and the M9 and M8 straps over
+the centre line, and the rest along M7 and M6 to the load. VSS fares worse
+because its M7 strap runs 0.8 um beside the centre line. Bumps alone could not
+hold the drop well below the limit: the best pattern tried read 1.95% and
+1.93%, and even a feed at every M9 strap every 5.4 um left 1.21% and 1.58%.
+M8 and M9 carry no signals, so the grade widens them (M8 to 2.0 um, its
+widest, and M9 to 4.0 um) and stands the bumps in columns over the tiles'
+centre lines, on every second pair of M9 straps, VDD and VSS in turn every
+27 um down each column, with each VSS row midway between two VSS M8 straps,
+since a bump reaches M8 only through the V8 arrays. That gives 60 bumps a
+rail (``scripts/bump_sources.py --pattern columns``). U13 reads 1.20% (VDD,
+at ``u_tile0``) and 1.57% (VSS, at ``u_tile3``), estimates that rest on the
+specification's 2 mW for each SRAM.
+
+ECO. Three settings of the grade's ECO came from the first runs:
+
+* The delivered views read the output ports' hold up to 26 ps below the
+  top's own timing at FF, since a consumer has no common-path credit with
+  the register that the budgets count from and derates the views' arcs
+  again. ``fec_data`` read -0.9 ps in the consumer check, so the pass at FF
+  pads output ports below 30 ps.
+* The first pass padded ``adc_data`` inputs at 4.9 ps of hold with a delay
+  cell of 56 ps at SS and broke their setup (-8.6 ps on 19 inputs). An
+  endpoint with less than 70 ps of setup slack now keeps hold slack from 3 ps
+  up and otherwise takes a faster buffer, and the pass at FF alone repairs
+  below 2 ps.
+* Hold repair before routing had left some ``adc_data`` inputs with 23 to
+  27 ps of hold at FF and under 10 ps of setup at SS. The ECO swaps their
+  delay cells to SLVT, whose delay falls about three times as much at SS as
+  at FF, until they have 20 ps of setup or hold would drop below 5 ps (51
+  cells).
+
+The ``adc_data`` capture window stays the tightest place: U13 reads +6.5 ps
+of setup at SS there, and the consumer check +2.4 ps.
+
+Results
+~~~~~~~
+
+=====================================  =====================  =====================
+figure                                 1.0625 GHz (1.2)       1.125 GHz (1.3)
+=====================================  =====================  =====================
+tile setup at SS, hold at FF           +38.7, +11.2 ps (T8)   +30.5, +1.0 ps (T10)
+top setup at SS, hold at FF            +16.9, +5.1 ps (U12)   +6.5, +3.0 ps (U13)
+flat timing, setup SS / hold FF        +16.9 / +5.1 ps (R9)   +6.4 / +3.1 ps (F10)
+DFE loop, each tile, SS                +411.6 ps (R9)         +311.1 ps (F10)
+static drop, tile                      0.46% (T8)             0.48% (T10)
+static drop, top                       1.92% / 1.97% (U12)    1.20% / 1.57% (U13)
+power at TT, tile and in all           21.70, 188.8 mW        22.14, 193.1 mW
+SLVT share, tile and top               15.2%, 9.0%            8.0%, 11.4%
+placed cells, tile, top, in all        24,413, 23,130,        24,078, 23,014,
+                                       218,434                215,638
+hold buffers, tile and top             629, 878               199, 887
+tiles' registers less the top's mean   -14.9 to -2.4 (SS),    -9.5 to +6.2 (SS),
+                                       +3.3 to +13.1 (FF)     -3.4 to +10.5 (FF)
+=====================================  =====================  =====================
+
+The 1.0625 GHz figures of flat timing come from R9, whose flat timing counts
+the top's port budgets from the top's own registers; release 1.2's F7 read
++22.5 ps of setup from a mean that took in the tiles' registers.
+
 Checks
 ------
 
@@ -732,12 +841,18 @@ target                   does
                          measured and corrected against the tile's timing
 ``abstract-tile``        the same views from the placed tile
 ``layout-reports``       reports of the final layouts (``build/analysis/``)
+``sram-paths``           the SRAMs' clock offset and worst write and read paths
 ``images``               the floorplan pictures (``build/images/``)
 ``handoff``              the delivery for chip integration (integration notes)
-``signoff``              every level from an empty build, sign-off and checks
+``signoff``              every level of one grade from an empty build,
+                         sign-off and checks
+``signoff-grades``       ``signoff`` for both grades
 =======================  ====================================================
 
 ``make`` alone builds both levels to GDS, the top's views and flat timing.
+Every target works on the 1.0625 GHz grade, or on the 1.125 GHz grade with
+``GRADE=1125``, whose build folders, reports and pictures carry the suffix
+``_1125``.
 
 A stage is redone only when the content of its inputs changes, since each
 stage depends on a hash stamp of its inputs (``scripts/stamp.py``).

@@ -4,6 +4,139 @@ Woodruff-RXDSP release notes
 Each release is named by the commit that it was built and signed off from;
 the repository holds no tags.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 6438d20: a second speed grade of the block at
+1.125 GHz (888 ps), levels ``rxdsp_1125`` and ``rxdsp_tile_1125``, with its
+layouts, views and delivery and the records of T10 and U13. The RTL, the
+testbench, the outlines and the layers are those of release 1.2, and the
+1.0625 GHz grade stays as release 1.2 delivered it. The commits after it
+change only documents and records.
+
+Verdict
+~~~~~~~
+
+Both levels of the grade are signed off: the tile in T10 (SIGNOFF PASS,
+28 checks) and the top in U13 (SIGNOFF PASS, 30 checks, ``levels`` through
+T10), both recorded.
+
+=====  ==========  ====================================  ==========================================
+run    grade       kind                                  verdict
+=====  ==========  ====================================  ==========================================
+T10    1.125 GHz   tile, whole sign-off, recorded        PASS: 28 passed
+U13    1.125 GHz   top, whole sign-off, recorded         PASS: 30 passed
+R10    1.125 GHz   clean ``make signoff GRADE=1125``,    PASS at both levels (28 and 30), ``record``
+                   ``--release``                         and ``rebuilt`` among them
+R9     1.0625 GHz  clean ``make signoff``,               PASS at both levels (28 and 30), ``record``
+                   ``--release``, commit cd0de45         and ``rebuilt`` among them
+R11    1.0625 GHz  the same on commit 6438d20            see ``runs/README.rst``
+=====  ==========  ====================================  ==========================================
+
+R10 rebuilt both levels of the grade from a clean clone of commit 6438d20 with
+an empty build folder, and a delivery equal to ``views_1125/MANIFEST`` byte for
+byte. Flat timing (F10's figures), ``make tile-budget``, scan shift through all
+4 tile and 36 top chains, the four-state reset check and the layout, SLVT and
+register-name checks passed. R9 did the same for the 1.0625 GHz grade and
+reproduced ``views/MANIFEST`` byte for byte. Excerpts are in
+``runs/excerpts/``.
+
+What changed since 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+* ``constraints/grade.tcl`` gives each grade's period and tile input budgets,
+  and the constraints derive every figure that follows the period from it
+  (the ADC budget of 65% rounded up to the ps, the host budget of 45% rounded
+  up to 5 ps, the reset and crossing bounds and the scan ports' tenth). The
+  1.0625 GHz grade's stand-alone constraints are byte for byte those of 1.2.
+* Each grade has its own design descriptions, configurations, build folders,
+  delivery, banner, committed views and run records (``GRADE=1125``).
+* The grade's tile keeps the released outline, and its top widens M8 and M9
+  and stands the bumps in columns over the tiles (layout notes, The 1.125 GHz
+  grade).
+* The ECO can give output ports a floor of their own, keep setup-short
+  endpoints out of hold padding and swap the padding on setup-short input
+  paths to SLVT; only the grade uses these.
+* Flat timing fails on a miss, and counts the top's port budgets from the
+  top's own registers, as sign-off does.
+* ``make tile-budget`` reports each grade's margin below the guarantee and is
+  a step of ``make signoff``; ``make sram-paths`` reports the SRAMs' clock
+  offset and paths; one script streams both levels' GDS.
+* ``doc/design_review.rst`` holds the review of the grade (G1 to G6).
+
+Results
+~~~~~~~
+
+==================================  ===============================================
+figure                              value (run)
+==================================  ===============================================
+first synthesis of the tile         22,590 cells at 888 ps (22,823 at 941 ps)
+tile placed, before the tree        +10.0 ps of setup at SS
+setup at SS, tile and top           +30.5 ps, +6.5 ps (T10, U13)
+hold at FF, tile and top            +1.0 ps, +3.0 ps (T10, U13)
+flat timing, both modes             +6.4 ps setup at SS, +3.1 ps hold at FF (F10)
+DFE loop setup slack, each tile     +311.1 ps at SS (F10)
+``adc_data`` port slacks            +6.5 ps setup at SS, +3.0 ps hold at FF (U13's layout)
+``fec_data`` port slacks            +220.0 ps setup at SS, +44.6 ps hold at FF
+throughput                          30.00 symbols per cycle (bench in U13)
+static IR drop, tile and top        0.48%, 1.20% / 1.57% (T10, U13; estimates)
+power at TT                         22.14 mW a tile, 193.1 mW in all (estimates)
+SLVT share, tile and top            8.0%, 11.4%
+placed cells                        24,078 a tile, 23,014 top, 215,638 in all (+5.2%)
+hold buffers                        199 a tile, 887 at the top
+tile input budgets                  least +33.5 / -2.4 ps against 20 / -11 ps in use
+tiles' registers less top's mean    -9.5 to +6.2 ps (SS), -3.4 to +10.5 ps (FF)
+==================================  ===============================================
+
+The power figures count each SRAM twice, by its Liberty and by the
+specification's 2 mW, so they are estimates. ``runs/Y-release-1.3.rst`` has
+the figures beside release 1.2's and the hold buffers by class.
+
+Hand-off
+~~~~~~~~
+
+``make handoff GRADE=1125`` builds ``build/handoff/rxdsp_1125-1.3/`` and
+checks it against ``views_1125/MANIFEST``; its banner reads release 1.3
+(1.125 GHz grade). ``make handoff`` still builds release 1.2's delivery and
+checks it against ``views/MANIFEST``. A chip takes one grade.
+
+==========================  ===========  ==================
+file                        bytes        SHA-256 (first 16)
+==========================  ===========  ==================
+``gds/rxdsp.gds``           110,379,290  6b03fe7b96916986
+``lef/rxdsp.lef``           102,969      70909bc5f104fcbb
+``lib/rxdsp_FF.lib``        1,720,809    8c22660e2d4e6622
+``lib/rxdsp_SS.lib``        1,667,899    c0e28087725e2258
+``lib/rxdsp_TT.lib``        1,739,282    d38a032d78bae8b0
+``netlist/rxdsp.v``         2,717,467    461293fbec88685b
+``netlist/rxdsp_tile.v``    3,063,555    9382a5c47a18ea42
+``sdc/rxdsp_func_FF.sdc``   187,725      f6e97411df76e8ff
+``sdc/rxdsp_func_SS.sdc``   187,769      5cf6b66baf98af05
+``sdc/rxdsp_func_TT.sdc``   187,785      4fa014a95ada8175
+``sdc/rxdsp_shift_FF.sdc``  187,609      f970a89b405d360b
+``sdc/rxdsp_shift_SS.sdc``  187,653      afb4c0c259dc7e27
+``sdc/rxdsp_shift_TT.sdc``  187,669      a4f211955882bfab
+``spef/rxdsp.spef``         79,954,453   504d551e081633de
+``spef/rxdsp_tile.spef``    40,457,518   34df44fb18add22c
+==========================  ===========  ==================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The grade's margins are thin: the tile's hold is +1.0 ps at FF on
+  ``scan_in[0]``, the top's setup +6.5 ps at SS on ``adc_data``, its hold
+  +3.0 ps at FF, and the consumer check reads +2.4 ps of ``adc_data`` setup
+  and +1.8 ps of ``fec_data`` hold. The ``adc_data`` capture registers sit on
+  a branch whose wires weigh more than the mean's, so they are clocked early
+  at SS and late at FF, which narrows the window from both sides.
+* The ECO's setup guard uses 70 ps of setup slack as the cost of its delay
+  cell, which a routed cell with its wires exceeded on two inputs
+  (``adc_data[162]`` and ``[165]``, 6.5 ps left).
+* The drop figures rest on 22.14 mW a tile from the grade's own sign-off and
+  on the specification's SRAM estimate; the grid widths were chosen on the
+  drop alone.
+* Everything listed for release 1.2 below still holds for both grades.
+
 Release 1.2
 -----------
 

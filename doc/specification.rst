@@ -4,7 +4,8 @@ Woodruff-RXDSP specification
 Woodruff-RXDSP is the receive equalizer and joint pair demapper for one lane
 of a short-reach PAM6 optical link. It takes 32 seven-bit ADC samples per
 valid beat and returns 16 decoded symbol pairs per valid beat, each pair as
-five soft bits, to the host-side FEC decoder. It runs at 1.0625 GHz on ASAP7.
+five soft bits, to the host-side FEC decoder. It runs at 1.0625 GHz on ASAP7,
+and a second speed grade of the same RTL runs at 1.125 GHz (see Speed grades).
 The block is one top level, ``rxdsp``, which holds eight copies of one
 hardened tile, ``rxdsp_tile``. Each tile equalizes and demaps two pairs per
 cycle and owns two ``fakeram7_64x256`` SRAMs.
@@ -270,8 +271,9 @@ The internal reset asserts at the second rising edge after the reset input
 falls and releases at the second rising edge after it rises. Both clocks must
 run during a reset. The minimum lengths are:
 
-* ``rst_n``: 16 ns (17 ``clk`` periods, 4 ``hclk`` periods), so that the
-  fabric's synchronizer sees it.
+* ``rst_n``: 16 ns (4 ``hclk`` periods), so that the fabric's synchronizer
+  sees it. That is 17 ``clk`` periods at 941 ps and 19 at 888 ps in the
+  1.125 GHz grade, where 17 periods would be only 15.1 ns.
 * ``hresetn``: 4 ``hclk`` periods (16 ns).
 
 A compute reset alone:
@@ -416,8 +418,9 @@ Timing budgets
 Setup is timed at SS (0.63 V, 100 C) and hold at FF too, with 30 ps of setup
 and 8 ps of hold uncertainty and 5% OCV. Port delays count from the mean clock
 arrival at the level's own registers, so the insertion delay cancels. ADC
-inputs and outputs have 612 ps of outside delay, ``fec_data`` 425 ps, and
-AHB-Lite 2.0 ns on ``hclk``. The SRAM Liberty is one typical view, so it takes
+inputs and outputs have 65% of the compute period outside, rounded up to the
+ps (612 ps), ``fec_data`` 45%, rounded up to 5 ps (425 ps), and AHB-Lite
+2.0 ns on ``hclk``. The SRAM Liberty is one typical view, so it takes
 a 10% derate, and every figure that rests on it is an estimate.
 
 The tile's minimum input budgets are what the top guarantees at the tile's
@@ -428,8 +431,10 @@ register's own clock arrival, its clock-to-output and its shortest wire. The
 tile alone, under its own constraints with a minimum input delay of 0 at its
 mean clock arrival, gives the hold slack of the same path. Their difference
 is the input delay at the tile's mean arrival that the top guarantees. One
-budget serves all eight tiles, so the least difference over every tile,
-corner and mode counts, less 10 ps for the next layout:
+budget serves all eight tiles, so the budget in use may not exceed the least
+difference over every tile, corner and mode, and ``make tile-budget`` checks
+that on each grade's final layouts. For release 1.2 the least on 1.1's
+layouts was taken less 10 ps:
 
 =====================  ============================  ==========  =======
 inputs                 launched by                   least       budget
@@ -448,6 +453,49 @@ arrival, and so guarantee nothing more. The tile's views keep every hold
 requirement at its pins, so the top's own sign-off still sees what a tile
 needs at each input and repairs any remainder on its side.
 
+Both grades use this one rule, and both keep the budgets of 20 ps and -11 ps.
+Their margins below the least guarantee on their own final layouts are:
+
+=========  ================================  ================================
+grade      functional inputs                 ``scan_in``
+=========  ================================  ================================
+1.0625     +25.8 ps, margin 5.8 ps (R9)      -2.9 ps, margin 8.1 ps (R9)
+1.125      +33.5 ps, margin 13.5 ps (U13)    -2.4 ps, margin 8.6 ps (U13)
+=========  ================================  ================================
+
+The least functional figure is ``seg_start`` of ``u_tile1`` at FF in both,
+and the least ``scan_in`` figure ``scan_in[1]`` of ``u_tile3``. Flat timing
+counts the top's port budgets from the top's own registers, as sign-off does,
+and not from a mean that takes in the tiles' registers.
+
 Static IR drop is held to 3% per rail, 1% in the tile and 2% at the top, with
 2 mW for each SRAM (an estimate). SLVT cells are at most 35% of the cells at
 each level.
+
+Speed grades
+------------
+
+The same RTL (``N_TAPS = 9``) is hardened at two compute clocks. Function,
+testbench and model are the same at both grades, and only the implementation
+differs.
+
+================================  =========================  ===================================
+figure                            1.0625 GHz grade           1.125 GHz grade
+================================  =========================  ===================================
+levels                            ``rxdsp``, ``rxdsp_tile``  ``rxdsp_1125``, ``rxdsp_tile_1125``
+``clk`` period at SS, hold at FF  941 ps                     888 ps
+ADC in and out, outside           612 ps                     578 ps
+``fec_data`` outside              425 ps                     400 ps
+reset and crossing bound          941 ps                     888 ps
+scan ports, outside in func       94.1 ps                    88.8 ps
+``rst_n`` minimum                 16 ns, 17 periods          16 ns, 19 periods
+tile input budgets                20 ps, -11 ps              20 ps, -11 ps
+================================  =========================  ===================================
+
+The grades share the outlines, pins, macro places, layers and scan chains.
+``hclk``, the shift clock, the uncertainty, OCV, the AHB-Lite budget, the SLVT
+cap and the IR drop limits do not change. Both grades deliver cells named
+``rxdsp`` and ``rxdsp_tile`` with different contents, so one chip takes one
+grade. ``constraints/grade.tcl`` holds the period and the tile's input budgets
+of each grade, and the constraints derive every other figure of the table from
+the period.

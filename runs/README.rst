@@ -58,6 +58,14 @@ F7   top        49c20fe  flat timing       +22.5  0    +5.1   --        --      
 V11  both       49c20fe  tile budget       --     --   --     --        --      --                  ``X-release-1.2.rst``
 R7   tile       49c20fe  clean release     +38.7  0    +11.2  0         0       120.1 x 100.4       ``X-release-1.2.rst``
 R8   top        49c20fe  clean release     +16.9  0    +5.1   0         0       537.8 x 268.9       ``X-release-1.2.rst``
+T9   tile 1125  154a3cf  whole sign-off    +30.5  0    +1.0   0         0       120.1 x 100.4       ``Y-release-1.3.rst``
+T10  tile 1125  154a3cf  whole sign-off    +30.5  0    +1.0   0         0       120.1 x 100.4       ``Y-release-1.3.rst``
+F8   top 1125   154a3cf  flat timing       +14.3  0    -2.1   --        --      537.8 x 268.9       ``Y-release-1.3.rst``
+F9   top 1125   f53a1c2  flat timing       +11.6  0    +5.1   --        --      537.8 x 268.9       ``Y-release-1.3.rst``
+R9   both       cd0de45  clean release     +16.9  0    +5.1   0         0       537.8 x 268.9       ``Y-release-1.3.rst``
+U13  top 1125   0c5a9f2  whole sign-off    +6.5   0    +3.0   0         0       537.8 x 268.9       ``Y-release-1.3.rst``
+F10  top 1125   0c5a9f2  flat timing       +6.4   0    +3.1   --        --      537.8 x 268.9       ``Y-release-1.3.rst``
+R10  both 1125  6438d20  clean release     +6.5   0    +3.0   0         0       537.8 x 268.9       ``Y-release-1.3.rst``
 ===  =========  =======  ================  =====  ===  =====  ========  ======  ==================  ==========================
 
 P2's WNS column gives the top's worst slack at placement; the tile's was
@@ -91,3 +99,16 @@ both pass. V8 to V10 are trials on
 the working tree of the commit named; V9 and V10 give the ECO's own counts.
 T8 and U12 ran on the files of the commit named before their records were
 committed.
+
+T9 to R10 belong to release 1.3, the 1.125 GHz grade (levels ``rxdsp_tile_1125``
+and ``rxdsp_1125``, marked 1125). T9 and T10 ran on the working tree just
+before commit 154a3cf, with its files; T9 failed only ``record``, since the
+new level had no recorded row. F8 failed hold on ``adc_data[181]``, counted
+from a mean that took in the tiles' registers; F9 is the same layout counted
+from the top's own registers. U13 and F10 ran on the final layouts with the
+files of commit 0c5a9f2. R9 is ``make signoff SIGNOFF_FLAGS=--release`` of the
+1.0625 GHz grade on a clean clone (top figures given), and R10 ``make signoff
+GRADE=1125 SIGNOFF_FLAGS=--release``; both pass at both levels and reproduce
+their manifests. A trial top sign-off between them (U13a, ``rebuilt`` failing
+on views not yet renewed) is described in the record and not listed.
+
