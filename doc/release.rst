@@ -30,15 +30,16 @@ R10    1.125 GHz   clean ``make signoff GRADE=1125``,    PASS at both levels (28
                    ``--release``                         and ``rebuilt`` among them
 R9     1.0625 GHz  clean ``make signoff``,               PASS at both levels (28 and 30), ``record``
                    ``--release``, commit cd0de45         and ``rebuilt`` among them
-R11    1.0625 GHz  the same on commit 6438d20            see ``runs/README.rst``
+R11    1.0625 GHz  the same on commit 6438d20            PASS at both levels (28 and 30), ``record``
+                                                         and ``rebuilt`` among them
 =====  ==========  ====================================  ==========================================
 
 R10 rebuilt both levels of the grade from a clean clone of commit 6438d20 with
 an empty build folder, and a delivery equal to ``views_1125/MANIFEST`` byte for
 byte. Flat timing (F10's figures), ``make tile-budget``, scan shift through all
 4 tile and 36 top chains, the four-state reset check and the layout, SLVT and
-register-name checks passed. R9 did the same for the 1.0625 GHz grade and
-reproduced ``views/MANIFEST`` byte for byte. Excerpts are in
+register-name checks passed. R9 and R11 did the same for the 1.0625 GHz grade
+and reproduced ``views/MANIFEST`` byte for byte. Excerpts are in
 ``runs/excerpts/``.
 
 What changed since 1.2

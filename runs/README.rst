@@ -66,6 +66,7 @@ R9   both       cd0de45  clean release     +16.9  0    +5.1   0         0       
 U13  top 1125   0c5a9f2  whole sign-off    +6.5   0    +3.0   0         0       537.8 x 268.9       ``Y-release-1.3.rst``
 F10  top 1125   0c5a9f2  flat timing       +6.4   0    +3.1   --        --      537.8 x 268.9       ``Y-release-1.3.rst``
 R10  both 1125  6438d20  clean release     +6.5   0    +3.0   0         0       537.8 x 268.9       ``Y-release-1.3.rst``
+R11  both       6438d20  clean release     +16.9  0    +5.1   0         0       537.8 x 268.9       ``Y-release-1.3.rst``
 ===  =========  =======  ================  =====  ===  =====  ========  ======  ==================  ==========================
 
 P2's WNS column gives the top's worst slack at placement; the tile's was
@@ -100,7 +101,7 @@ the working tree of the commit named; V9 and V10 give the ECO's own counts.
 T8 and U12 ran on the files of the commit named before their records were
 committed.
 
-T9 to R10 belong to release 1.3, the 1.125 GHz grade (levels ``rxdsp_tile_1125``
+T9 to R11 belong to release 1.3, the 1.125 GHz grade (levels ``rxdsp_tile_1125``
 and ``rxdsp_1125``, marked 1125). T9 and T10 ran on the working tree just
 before commit 154a3cf, with its files; T9 failed only ``record``, since the
 new level had no recorded row. F8 failed hold on ``adc_data[181]``, counted
@@ -108,7 +109,7 @@ from a mean that took in the tiles' registers; F9 is the same layout counted
 from the top's own registers. U13 and F10 ran on the final layouts with the
 files of commit 0c5a9f2. R9 is ``make signoff SIGNOFF_FLAGS=--release`` of the
 1.0625 GHz grade on a clean clone (top figures given), and R10 ``make signoff
-GRADE=1125 SIGNOFF_FLAGS=--release``; both pass at both levels and reproduce
-their manifests. A trial top sign-off between them (U13a, ``rebuilt`` failing
+GRADE=1125 SIGNOFF_FLAGS=--release``, and R11 repeats R9 on the release
+commit; all three pass at both levels and reproduce their manifests. A trial top sign-off between them (U13a, ``rebuilt`` failing
 on views not yet renewed) is described in the record and not listed.
 

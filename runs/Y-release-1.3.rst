@@ -70,6 +70,24 @@ worst slew 0.254 ns, IR drop 1.20% and 1.57% with each tile at 22.14 mW,
 +311.1 ps in every tile. ``make tile-budget`` on them: least +33.5 ps for the
 functional inputs and -2.4 ps for ``scan_in``, against 20 and -11 ps in use.
 
+In shift mode the tile reads +3,752.9 ps of setup at SS and +1.0 ps of hold
+at FF (T10), the top +656.5 and +3.0 ps (U13), and flat timing +656.4 and
++3.1 ps (F10). The DFE loop in flat timing (``make layout-reports``,
+``dfe_loop.txt``; ps):
+
+=========  ========  ========  ========  ========
+tile       func SS   func FF   shift SS  shift FF
+=========  ========  ========  ========  ========
+u_tile0    +311.1    +596.6    +9,423.1  +9,708.6
+u_tile1    +311.1    +596.6    +9,423.1  +9,708.6
+u_tile2    +311.1    +596.6    +9,423.1  +9,708.6
+u_tile3    +311.1    +596.6    +9,423.1  +9,708.6
+u_tile4    +311.1    +596.6    +9,423.1  +9,708.6
+u_tile5    +311.1    +596.6    +9,423.1  +9,708.6
+u_tile6    +311.1    +596.6    +9,423.1  +9,708.6
+u_tile7    +311.1    +596.6    +9,423.1  +9,708.6
+=========  ========  ========  ========  ========
+
 Release runs
 ------------
 
@@ -82,7 +100,8 @@ SIGNOFF_FLAGS=--release`` on a clean clone of commit 6438d20: both levels
 rebuilt, the delivery equal to ``views_1125/MANIFEST`` byte for byte, SIGNOFF
 PASS at both levels with ``record`` and ``rebuilt``, flat timing, tile
 budgets, scan shift, the four-state check and the layout checks passing. R11
-repeats R9 on commit 6438d20.
+repeats R9 on commit 6438d20, with the same verdicts and figures and
+``views/MANIFEST`` reproduced byte for byte (``excerpts/R11-...``).
 
 Figures before and after
 ------------------------
