@@ -6,8 +6,10 @@ include tools/flow.mk
 BUILD := build
 
 # Speed grade (constraints/grade.tcl): empty for the 1.0625 GHz grade, whose levels are rxdsp and
-# rxdsp_tile, or 1125 for the 1.125 GHz grade, whose levels are rxdsp_1125 and rxdsp_tile_1125.
-# Each level has its own build folder and sign-off configuration; the modules keep their names.
+# rxdsp_tile, 1125 for the 1.125 GHz grade, whose levels are rxdsp_1125 and rxdsp_tile_1125, or
+# compact for the compact derivative of the 1.0625 GHz design, whose levels are rxdsp_compact and
+# rxdsp_tile_compact. Each level has its own build folder and sign-off configuration; the modules
+# keep their names.
 GRADE ?=
 export RXDSP_GRADE := $(GRADE)
 SUFFIX := $(if $(GRADE),_$(GRADE))
@@ -499,7 +501,7 @@ tile-budget: $(FLAT_DIR)/rxdsp_tile.spef $(TOP_DIR)/final_rcx.spef
 signoff-top-quick: $(TOP_DIR)/final.gds
 	signoff run signoff/$(TOP_LEVEL).toml --only slack,electrical,clocks --out $(TOP_DIR)/signoff_quick
 
-# Whole sign-off of the grade that GRADE names
+# Whole sign-off of the grade (or the derivative) that GRADE names
 # Both levels are rebuilt from empty build folders, then judged by the sign-off command and by
 # the project's own checks; every step runs, and the target fails at the end if any failed.
 # SIGNOFF_FLAGS=--release gives the release run. signoff-grades runs it for both grades.
@@ -595,11 +597,22 @@ check-cases: $(TILE_DIR)/floorplan.odb
 	@if $(call layout_check,$(CHECK),$(BUILD)/flow-scratch/check_bad_settings.log,CHECK_LEVEL=tile \
 		CHECK_STAGE=floorplan CHECK_SETTINGS=tests/cases/tile_bad_settings.tcl CHECK_DB=$(TILE_DIR)/floorplan.odb); \
 		then echo "check-cases: the check passed wrong settings"; exit 1; fi
-	@grep -q "FAIL  starting utilization is 60%" $(BUILD)/flow-scratch/check_bad_settings.log
+	@grep -q "FAIL  $(if $(filter compact,$(GRADE)),standard-cell rows sized for 65%,starting utilization is 60%)" \
+		$(BUILD)/flow-scratch/check_bad_settings.log
 	@grep -q "FAIL  tile signals route up to M6" $(BUILD)/flow-scratch/check_bad_settings.log
 	@if $(call layout_check,$(CHECK),$(BUILD)/flow-scratch/check_missing.log,CHECK_LEVEL=tile \
 		CHECK_STAGE=placed CHECK_SETTINGS=flow/tile/settings.tcl CHECK_DB=$(BUILD)/flow-scratch/missing.odb); \
 		then echo "check-cases: the check passed without a database"; exit 1; fi
+ifeq ($(GRADE),compact)
+	@$(TILE_ENV) FLOW_SETTINGS=tests/cases/tile_compact_bad_outline.tcl NETLIST=$(TILE_DIR)/synth.v \
+		OUT_DB=$(BUILD)/flow-scratch/compact_bad_outline.odb \
+		$(call layout,flow/tile/floorplan.tcl,$(BUILD)/flow-scratch/compact_bad_outline_floorplan.log)
+	@if $(call layout_check,$(CHECK),$(BUILD)/flow-scratch/check_compact_bad_outline.log,CHECK_LEVEL=tile \
+		CHECK_STAGE=floorplan CHECK_SETTINGS=flow/tile/settings.tcl CHECK_DB=$(BUILD)/flow-scratch/compact_bad_outline.odb); \
+		then echo "check-cases: the check passed the compact tile on the released outline"; exit 1; fi
+	@grep -q "FAIL  starting utilization 0.4[0-9]* of the standard-cell rows" $(BUILD)/flow-scratch/check_compact_bad_outline.log
+	@echo "check-cases: the check fails the compact tile on an outline that breaks its rule, as it must"
+endif
 	@echo "check-cases: the check fails on wrong settings and on a missing database, as it must"
 
 # Continuous integration: synthesis of both levels, the tile through global placement, and the checks

@@ -1,9 +1,9 @@
 # rxdsp delivery for chip integration, built from the final layout of both levels
 
-# Each grade has its own release, folder, banner and committed views. Both deliver cells named
-# rxdsp and rxdsp_tile, so a chip takes one grade.
-RELEASE := $(if $(GRADE),1.3,1.2)
-RELEASE_LABEL := $(RELEASE)$(if $(GRADE), (1.125 GHz grade))
+# Each grade and the compact derivative have their own release, folder, banner and committed
+# views. All three deliver cells named rxdsp and rxdsp_tile, so a chip takes one of them.
+RELEASE := $(if $(filter compact,$(GRADE)),1.4,$(if $(GRADE),1.3,1.2))
+RELEASE_LABEL := $(RELEASE)$(if $(filter 1125,$(GRADE)), (1.125 GHz grade))$(if $(filter compact,$(GRADE)), (compact derivative))
 HANDOFF := $(BUILD)/handoff/$(TOP_LEVEL)-$(RELEASE)
 HANDOFF_WORK := $(BUILD)/handoff-work$(SUFFIX)
 COMMITTED_VIEWS := views$(SUFFIX)

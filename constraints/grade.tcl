@@ -1,7 +1,9 @@
 # Figures of the block's speed grades (ps), read by both levels' constraints.
 #
 # RXDSP_GRADE names the grade: unset or empty for the 1.0625 GHz grade (levels rxdsp and
-# rxdsp_tile), 1125 for the 1.125 GHz grade (levels rxdsp_1125 and rxdsp_tile_1125). Sign-off
+# rxdsp_tile), 1125 for the 1.125 GHz grade (levels rxdsp_1125 and rxdsp_tile_1125), compact for
+# the compact derivative of the 1.0625 GHz design (levels rxdsp_compact and rxdsp_tile_compact),
+# which keeps that grade's period and budgets in smaller outlines. Sign-off
 # gives it as a Tcl variable ([[mode]] vars in the grade's configurations), the flow in the
 # environment. Every figure that follows the period is derived from clk_period in the
 # constraints; the tile's minimum input budgets are what the grade's own top layout guarantees at
@@ -24,7 +26,12 @@ switch -- $grade {
         set tile_min_functional 20
         set tile_min_scan_in -11
     }
+    compact {
+        set clk_period_func 941
+        set tile_min_functional 20
+        set tile_min_scan_in -11
+    }
     default {
-        error "constraints: RXDSP_GRADE is '$grade'; the grades are '' (1.0625 GHz) and 1125"
+        error "constraints: RXDSP_GRADE is '$grade'; the grades are '' (1.0625 GHz), 1125 and compact"
     }
 }

@@ -25,7 +25,12 @@ set core [$block getCoreArea]
 
 # Targets of the settings
 if {$level eq "tile"} {
-    expect {$utilization == 0.60} "starting utilization is 60% ($utilization)"
+    if {[info exists row_utilization]} {
+        # The compact derivative sizes its standard-cell rows, not its core (layout notes).
+        expect {$row_utilization == 0.65} "standard-cell rows sized for 65% starting utilization ($row_utilization)"
+    } else {
+        expect {$utilization == 0.60} "starting utilization is 60% ($utilization)"
+    }
     expect {$aspect_ratio == 1.2} "core aspect ratio is 1.2:1 ($aspect_ratio)"
     expect {$east_corner_below == 96.0} "output SRAM moves east below a 96 um core ($east_corner_below)"
     expect {$scan_chains == 4} "tile has 4 scan chains ($scan_chains)"
@@ -227,7 +232,25 @@ if {$stage eq "floorplan"} {
         }
         set reserve [expr {$inputs * $hold_cells_per_pin * double([$hold getWidth]) * [$hold getHeight]}]
         set used [expr {($area + $reserve) / $core_area}]
-        if {[info exists core_rows]} {
+        # Both readings of the starting utilization: cells, taps, macros and hold reserve over the
+        # core (the released designs' rule), and cells, taps and hold reserve over the standard-cell
+        # rows (the compact derivative's rule).
+        set macro_area 0.0
+        foreach inst $macros {
+            set macro_area [expr {$macro_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+        }
+        set row_area 0.0
+        foreach row [$block getRows] {
+            set row_area [expr {$row_area + double([[$row getBBox] dx]) * [[$row getBBox] dy]}]
+        }
+        set row_used [expr {($area - $macro_area + $reserve) / $row_area}]
+        puts [format "check: note  starting utilization %.3f of the core, %.3f of %.1f um2 of standard-cell rows" \
+            $used $row_used [expr {$row_area / $dbu / $dbu}]]
+        if {[info exists row_utilization]} {
+            expect {[near $row_used $row_utilization 0.01]} [format \
+                "starting utilization %.3f of the standard-cell rows with room for %d hold cells (rule %.2f)" \
+                $row_used [expr {$inputs * $hold_cells_per_pin}] $row_utilization]
+        } elseif {[info exists core_rows]} {
             # A grade on the released outline: the outline is checked, and the utilization reported.
             expect {[um [$die dx]] == 120.096 && [um [$die dy]] == 100.44} \
                 [format "die is the released 120.096 x 100.44 um (%.3f x %.3f)" [um [$die dx]] [um [$die dy]]]

@@ -140,6 +140,18 @@ foreach pass {1 2} {
     puts [format "pass %d: core %.3f x %.3f um, %d taps" $pass [expr {$core_urx - $core_llx}] $core_height $taps]
 }
 
+# Starting utilization read both ways: cells, taps and macros over the core (with the hold
+# reserve), and cells, taps and hold reserve over the standard-cell rows.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * double([$box dy]) / ($dbu * $dbu)}]
+}
+set core_area [expr {($core_urx - $core_llx) * $core_height}]
+puts [format "starting utilization %.3f of the core, %.3f of the standard-cell rows (%.1f um2 of rows)" \
+    [expr {($cell_area + $tap_area + $hold_reserve + $macro_area) / $core_area}] \
+    [expr {($cell_area + $tap_area + $hold_reserve) / $row_area}] $row_area]
+
 # Pins
 set south [lmap port [get_ports $south_pins] {get_name $port}]
 set north [lmap port [get_ports $north_pins] {get_name $port}]
