@@ -40,7 +40,7 @@ routed_wires = IN_DB=$(1).odb OUT_DEF=$(1).def $(call layout,scripts/write_def.t
 
 .PHONY: all synth synth-tile synth-top floorplan floorplan-tile floorplan-top global-place-tile global-place-top test-tree-top \
 	place place-tile \
-	place-top cts-top post-cts-top global-route-top route-top eco-top final-top flat-timing signoff-top-quick signoff-grades cts-tile hold-tile global-route-tile route-tile eco-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases check-register-names equiv-released-tile check-names-cases tile-budget ci-flow clean-flow FORCE
+	place-top cts-top post-cts-top global-route-top route-top eco-top final-top flat-timing signoff-top-quick signoff-grades cts-tile hold-tile global-route-tile route-tile eco-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases check-register-names equiv-released-tile check-names-cases tile-budget ci-flow clean-flow check-guard-case FORCE
 
 all: place final-tile final-top views-top flat-timing
 
@@ -519,6 +519,7 @@ signoff:
 	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) checks SLVT_NETLISTS="$(TILE_DIR)/final.def $(TOP_DIR)/final.def" || failed="$$failed checks"; \
+	$(if $(filter compact,$(GRADE)),$(MAKE) check-guard-case || failed="$$failed check-guard-case";) \
 	if [ -n "$$failed" ]; then echo "make signoff$(SUFFIX): failed:$$failed"; exit 1; fi; \
 	echo "make signoff$(SUFFIX): every step passed"
 
@@ -534,7 +535,7 @@ signoff-grades:
 # from the final layouts.
 ANALYSIS := $(BUILD)/analysis$(SUFFIX)
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
-.PHONY: layout-reports sram-paths images
+.PHONY: layout-reports sram-paths images congestion-tile
 layout-reports:
 	@mkdir -p $(ANALYSIS)
 	@for corner in SS FF; do \
@@ -562,6 +563,18 @@ sram-paths:
 		$(call layout,scripts/sram_paths.tcl,$(ANALYSIS)/sram_paths_$${mode}_$$corner.log) || exit 1; \
 	done; done
 	@cat $(ANALYSIS)/sram_paths.txt
+
+# The tile's routing congestion at global route, as a map and a picture
+OPENROAD_GUI ?= openroad
+congestion-tile: $(TILE_DIR)/global_route.odb
+	@mkdir -p $(BUILD)/images$(SUFFIX)
+	IN_DB=$< OUT_DEF=$(TILE_DIR)/global_route.def $(call layout,scripts/write_def.tcl,$(TILE_DIR)/global_route_def.log)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg LEFS='$(KIT_LEF) $(SRAM_LEF)' \
+		IN_DEF=$(TILE_DIR)/global_route.def FLOW_SETTINGS=flow/tile/settings.tcl OUT_CSV=$(TILE_DIR)/reports/congestion_map.csv \
+		$(OPENROAD_GUI) -gui -no_splash scripts/congestion_map.tcl > $(TILE_DIR)/congestion_map.log 2>&1 \
+		|| { tail -n 20 $(TILE_DIR)/congestion_map.log; exit 1; }
+	$(PYTHON) scripts/congestion_image.py $(TILE_DIR)/reports/congestion_map.csv $(TILE_DIR)/global_route.def \
+		$(BUILD)/images$(SUFFIX)/$(TILE_LEVEL)_congestion.png --lef $(SRAM_LEF)
 
 images:
 	$(PYTHON_KLAYOUT) scripts/floorplan_image.py --top-def $(TOP_DIR)/final.def --tile-def $(TILE_DIR)/final.def \
@@ -614,6 +627,17 @@ ifeq ($(GRADE),compact)
 	@echo "check-cases: the check fails the compact tile on an outline that breaks its rule, as it must"
 endif
 	@echo "check-cases: the check fails on wrong settings and on a missing database, as it must"
+
+# The ECO's count must fail when an endpoint behind one of its delay cells keeps less setup
+# than the guard asks (a level whose settings set hold_guard to measured).
+check-guard-case: $(TOP_DIR)/eco_hold.odb
+	@mkdir -p $(BUILD)/flow-scratch
+	@if $(call layout_check,flow/eco.tcl,$(BUILD)/flow-scratch/guard_case.log,$(TOP_ENV) \
+		FLOW_SETTINGS=tests/cases/top_guard_out_of_reach.tcl LEVEL_CORNERS=flow/top/corners_ss.tcl \
+		LEVEL_SDC=constraints/rxdsp.sdc ECO_EDITS=flow/top/eco_count.tcl ECO_NAME=guard_case IN_DB=$< ECO_CHECK=1 \
+		IN_SPEF=$(TOP_DIR)/eco_hold_rcx.spef) > /dev/null; then echo "check-guard-case: the count passed"; exit 1; fi
+	@grep -q "endpoints behind delay cells below 1000 ps of setup" $(BUILD)/flow-scratch/guard_case.log
+	@echo "check-guard-case: the ECO's count fails when the guard's setup is out of reach, as it must"
 
 # Continuous integration: synthesis of both levels, the tile through global placement, and the checks
 ci-flow:

@@ -295,3 +295,78 @@ ways in which the two grades could share or overwrite each other's results.
        and is a step of ``make signoff`` for each grade.
      - ``make tile-budget`` on each grade's final layouts, in ``make signoff``
        (R9, R10).
+
+Review of the compact derivative (release 1.4)
+----------------------------------------------
+
+The plan of the compact derivative was read against the requirements, the
+platform's LEF and release 1.2's measured figures: the outline arithmetic, the
+SRAM fit and pin faces, pins against edge length and tracks, routing density,
+IR drop at each level, timing across the tile boundary and at the ports, and
+the locked ceilings. The outlines, rows, sites, the 0.432 um step, the
+channels, the SRAM fit (pin faces 39.77 um apart, 5.04 um of overlap in
+height), the pin spacing (about 0.22 um a pin on the south edge, 0.30 um on
+the north), the ceilings and the boundary timing were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The plan kept every limit of the 1.0625 GHz design while sizing the
+       tile at 65% of its standard-cell rows. Counted as 1.2 counts
+       utilization (cells, taps and macros over the core), the derivative
+       starts at 73.6%, and a floorplan check held to 60% fails. At 60% by
+       that count the core is 11,547 um2 again, so the rule and the
+       10,000 um2 ceiling cannot both hold.
+     - serious
+     - The derivative's rule is 65% of the standard-cell rows (about 74% by
+       1.2's count), and the released designs keep 60%. The floorplan check
+       holds the derivative to its own rule (``row_utilization`` in
+       ``flow/tile/grade_compact.tcl``) and reports both readings for every
+       tile.
+     - ``make check-tile`` on the derivative's floorplan, in CI
+       (``flow_compact``) and in ``make signoff GRADE=compact``;
+       ``make check-cases GRADE=compact`` sees it fail on the released outline
+       (0.473 of the rows).
+   * - C2
+     - The plan gave about 1.6% of room under each ceiling. The top's is 1.2%
+       (126,000 against 124,481 um2).
+     - minor
+     - The plan gives 1.7% and 1.2%, and names the largest legal tile under
+       its ceiling (253 steps by 330 rows, 9,974 um2), whose top (125,561 um2)
+       is still under the top's ceiling.
+     - ``goals`` in the derivative's sign-off at both levels (T13, U14).
+   * - C3
+     - The plan said cells grew 1.5% from floorplan to sign-off in 1.2. They
+       grew 2.5% (3,911.4 against 3,815.8 um2).
+     - minor
+     - Corrected. On the rows as rounded the tile still ends at about 66%.
+     - Standard-cell density of the rows at sign-off, from the derivative's
+       tile run (T13).
+   * - C4
+     - The plan scaled IR drop by die area. The tile's logic sits in 1.37
+       times denser rows, so its drop is about 0.63%, not 0.56%. The top's
+       bumps stand over the tiles, which shrink by 1.226, so the 1.125 GHz
+       pattern gives about 1.89%, only 0.11% inside the 2% limit.
+     - minor
+     - The top's grid and bumps are derived again for this die and current
+       with margin, within the same layers (layout notes, The compact
+       derivative), and the top counts each tile at the derivative tile's
+       own sign-off power.
+     - ``ir`` in the derivative's sign-off at both levels (T13, U14), with
+       the tile power used stated in the configuration and the record; the
+       grid study I1.
+   * - C5
+     - The plan said the clock trunk is 39 um narrower, which is the die's
+       width. The outermost tile clock pins are 360.29 um apart against
+       395.28 um.
+     - minor
+     - Corrected.
+     - The tile-to-top clock gap at SS and FF on the derivative's top
+       (``make layout-reports GRADE=compact``, run U14).

@@ -44,6 +44,11 @@ set eco_hold_rounds 4
 set eco_hold_setup_room ""
 set eco_hold_keep 0
 set eco_hold_fast_cell BUFx2_ASAP7_75t_R
+# With hold_guard set to measured in a level's settings, each delay cell's setup cost is measured
+# where legalization puts it instead (see below), and every endpoint behind one must keep
+# eco_guard_setup of setup slack.
+set eco_hold_guard [expr {[info exists hold_guard] ? $hold_guard : ""}]
+set eco_guard_setup [expr {[info exists hold_guard_setup] ? $hold_guard_setup : 10}]
 
 set test_ports [get_ports -quiet {scan_en test_mode}]
 set block [ord::get_db_block]
@@ -108,10 +113,49 @@ set out [open $reports/[expr {[info exists ::env(ECO_CHECK)] ? "${eco_name}_chec
 set before [counts]
 puts $out "before: $before"
 set misses [expr {[dict get $before setup] + [dict get $before hold] + [dict get $before electrical]}]
+# Endpoints behind the ECO's delay cells, with their setup slack on the extracted wires
+proc guarded_endpoints {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match eco_hold* [$inst getName]]} continue
+        set net [[$inst findITerm [output_name $inst]] getNet]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins [$iterm getName]]
+            lappend found [list [$inst getName] [get_full_name $pin] [endpoint_setup $pin]]
+        }
+        foreach port [$net getBTerms] {
+            lappend found [list [$inst getName] [$port getName] [endpoint_setup [get_ports [$port getName]]]]
+        }
+    }
+    return $found
+}
+proc output_name {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getMTerm] getName] }
+    }
+}
+proc endpoint_setup {pin} {
+    set paths [find_timing_paths -to $pin -path_delay max]
+    if {![llength $paths]} { return none }
+    get_property [lindex $paths 0] slack
+}
+
 if {[info exists ::env(ECO_CHECK)]} {
     puts $out "edits: $edited"
+    set short 0
+    if {$eco_hold_guard eq "measured"} {
+        foreach entry [guarded_endpoints] {
+            lassign $entry cell pin slack
+            set low [expr {$slack eq "none" || $slack < $eco_guard_setup}]
+            puts $out [format "guarded %s %s setup %s%s" $cell $pin $slack [expr {$low ? " BELOW $eco_guard_setup" : ""}]]
+            incr short $low
+        }
+        puts $out "guarded endpoints below $eco_guard_setup ps of setup: $short"
+    }
     close $out
     if {$misses || $edited} { error "eco check: $misses misses and $edited edits left, see $reports/${eco_name}_check.txt" }
+    if {$short} { error "eco check: $short endpoints behind delay cells below $eco_guard_setup ps of setup" }
     puts "eco check: nothing left"
     exit
 }
@@ -135,12 +179,100 @@ if {[dict get $before electrical]} {
 if {[dict get $before setup]} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
+# Legalize what the repair added or resized, with every other cell where it stands
+proc legalize {} {
+    global masters
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Measured setup guard
+# A delay cell that legalization puts 10 um from its load costs twice its own delay in setup: it
+# drives the longer wire slower, loads its driver, and its slew raises the register's setup time
+# (two adc_data inputs of the 1.125 GHz top lost 64 ps where 70 were allowed). Its cost is
+# therefore measured on estimated wires, before the cell and after it is legalized, and taken
+# from the endpoint's setup slack on the extracted wires. A cell whose endpoint would keep less
+# than eco_guard_setup becomes the fast cell, and is taken out again where that is still too
+# slow and hold can stand without it. The extracted wires are read again afterwards. Only the
+# new cells move, so the estimate before them and after them differ by their cost alone.
+proc estimated_setup {pins} {
+    estimate_parasitics -placement
+    set slacks {}
+    foreach pin $pins { dict set slacks [get_full_name $pin] [endpoint_setup $pin] }
+    return $slacks
+}
+proc remove_delay_cell {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm [output_name $inst]] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+proc guard_cells {pins cells real before} {
+    global eco_guard_setup eco_hold_fast_cell eco_hold_keep guard_log
+    legalize
+    set after [estimated_setup $pins]
+    set fast {}
+    dict for {pin inst} $cells {
+        lassign [dict get $real $pin] setup hold
+        set cost [expr {[dict get $before $pin] - [dict get $after $pin]}]
+        set left [expr {$setup - $cost}]
+        lappend guard_log [format "%s %s: setup %.1f, cell cost %.1f, left %.1f" $inst $pin $setup $cost $left]
+        if {$left < $eco_guard_setup} { lappend fast $pin }
+    }
+    foreach pin $fast {
+        set cell [[ord::get_db_block] findInst [dict get $cells $pin]]
+        $cell swapMaster [[ord::get_db] findMaster $eco_hold_fast_cell]
+    }
+    if {![llength $fast]} return
+    legalize
+    set after [estimated_setup $pins]
+    foreach pin $fast {
+        lassign [dict get $real $pin] setup hold
+        set left [expr {$setup - ([dict get $before $pin] - [dict get $after $pin])}]
+        set name [dict get $cells $pin]
+        if {$left >= $eco_guard_setup} {
+            lappend guard_log [format "%s %s: fast cell, left %.1f" $name $pin $left]
+        } elseif {$hold >= $eco_hold_keep} {
+            remove_delay_cell [[ord::get_db_block] findInst $name]
+            lappend guard_log [format "%s %s: taken out, left %.1f with the fast cell, hold %.1f kept" $name $pin $left $hold]
+        } else {
+            lappend guard_log [format "%s %s: fast cell kept, left %.1f, hold %.1f" $name $pin $left $hold]
+        }
+    }
+}
+set guard_log {}
+
 if {[dict get $before hold]} {
     # One delay cell goes ahead of each endpoint under the floor, round by round. Hold repair by
     # the tool padded 1,747 paths here to mend four.
     for {set round 0} {$round < $eco_hold_rounds} {incr round} {
         set pins [hold_endpoints]
         if {![llength $pins]} break
+        if {$eco_hold_guard eq "measured"} {
+            foreach pin $pins {
+                dict set guard_pins [get_full_name $pin] $pin
+                dict set guard_real [get_full_name $pin] [list [endpoint_setup $pin] \
+                    [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]]
+            }
+            set guard_before [estimated_setup $pins]
+        }
         foreach pin $pins {
             if {[$pin is_top_level_port] && [get_property $pin direction] ne "output"} {
                 error "eco: hold miss at the port [get_full_name $pin]"
@@ -154,23 +286,29 @@ if {[dict get $before hold]} {
                     set cell $eco_hold_fast_cell
                 }
             }
+            if {$eco_hold_guard eq "measured"} {
+                set guard_known [lmap inst [$block getInsts] {$inst getName}]
+            }
             insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+            if {$eco_hold_guard eq "measured"} {
+                foreach inst [$block getInsts] {
+                    if {[string match eco_hold* [$inst getName]] && [$inst getName] ni $guard_known} {
+                        dict set guard_new [get_full_name $pin] [$inst getName]
+                    }
+                }
+            }
+        }
+        if {$eco_hold_guard eq "measured"} {
+            if {[info exists guard_new]} {
+                guard_cells [lmap name [dict keys $guard_new] {dict get $guard_pins $name}] $guard_new $guard_real $guard_before
+                unset guard_new
+            }
+            unset guard_real guard_pins guard_before
+            read_wires
         }
     }
 }
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize
 
 # Changes, and the wires of every net that they touch
 set added {}
@@ -215,6 +353,7 @@ puts $out "changes: [expr {[llength $added] + [llength $resized] + [llength $mov
 puts $out "added [llength $added], resized [llength $resized], moved [llength $moved], removed $removed,\
     nets rerouted [dict size $touched]"
 puts $out "router violations: $violations"
+foreach line $guard_log { puts $out "guard: $line" }
 foreach name [lsort $added] { puts $out "added $name [[[$block findInst $name] getMaster] getName]" }
 foreach name [lsort $resized] { puts $out "resized $name [dict get $masters $name] -> [[[$block findInst $name] getMaster] getName]" }
 close $out

@@ -8,3 +8,13 @@
 set row_utilization 0.65
 set core_sites 1968
 set core_rows 328
+
+# ECO
+set hold_guard measured
+set hold_guard_setup 10
+
+# Hold
+# Scan flops that setup repair made SLVT go back to LVT where they keep 30 ps of setup, so that
+# fewer scan links need hold buffers (flow/tile/hold.tcl).
+set scan_flop_vt L
+set scan_flop_vt_setup 30

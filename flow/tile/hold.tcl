@@ -11,6 +11,33 @@ source flow/common/parasitics.tcl
 estimate_parasitics -placement
 report_worst_slack -min -digits 1 > $::env(REPORTS)/hold_before.txt
 
+# Scan flops back from SLVT
+# A level may set scan_flop_vt. Setup repair at placement turns several hundred scan flops SLVT,
+# and their fast clock-to-output breaks hold at FF on scan links within one clock branch (most of
+# the 163 shift-link hold buffers of release 1.2's tile). Each goes back to that Vt where every
+# path into and out of it keeps scan_flop_vt_setup of setup slack.
+if {[info exists scan_flop_vt]} {
+    set block [ord::get_db_block]
+    set swapped 0
+    set kept 0
+    foreach inst [$block getInsts] {
+        set fast [$inst getMaster]
+        if {![regexp {^(SDFH\w+)_ASAP7_75t_SL$} [$fast getName] -> base]} continue
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_$scan_flop_vt]
+        set name [$inst getName]
+        set paths [concat [find_timing_paths -from [get_pins $name/CLK] -path_delay max] \
+            [find_timing_paths -to [get_pins $name/D] -path_delay max]]
+        set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+        if {$worst < $scan_flop_vt_setup} {
+            $inst swapMaster $fast
+            incr kept
+        } else {
+            incr swapped
+        }
+    }
+    puts "scan flops from SLVT to $scan_flop_vt: $swapped, kept SLVT: $kept"
+}
+
 # Hold repair
 # The SRAM Liberty asks 50 ps of hold at every corner, so each SRAM input needs a delay cell at
 # FF. The HB delay cells are freed for this step alone. The floorplan counted their area, and

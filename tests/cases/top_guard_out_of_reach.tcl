@@ -1,0 +1,5 @@
+# The compact top's settings with a setup guard that no endpoint can keep: the ECO's count must
+# fail on every endpoint behind one of its delay cells.
+
+source flow/top/settings.tcl
+set hold_guard_setup 1000
