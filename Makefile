@@ -40,7 +40,7 @@ routed_wires = IN_DB=$(1).odb OUT_DEF=$(1).def $(call layout,scripts/write_def.t
 
 .PHONY: all synth synth-tile synth-top floorplan floorplan-tile floorplan-top global-place-tile global-place-top test-tree-top \
 	place place-tile \
-	place-top cts-top post-cts-top global-route-top route-top eco-top final-top flat-timing signoff-top-quick signoff-grades cts-tile hold-tile global-route-tile route-tile eco-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases check-register-names equiv-released-tile check-names-cases tile-budget ci-flow clean-flow check-guard-case FORCE
+	place-top cts-top post-cts-top global-route-top route-top eco-top final-top flat-timing signoff-top-quick signoff-grades cts-tile hold-tile global-route-tile route-tile eco-tile final-tile views-tile abstract-tile equiv equiv-tile equiv-top ci-equiv equiv-final-tile views-top signoff checks check-tile check-top check-slvt check-cases check-register-names equiv-released-tile check-names-cases tile-budget ci-flow clean-flow check-guard-case grid-study FORCE
 
 all: place final-tile final-top views-top flat-timing
 
@@ -220,7 +220,11 @@ $(TILE_DIR)/final.odb: $(TILE_DIR)/final.stamp
 	@cat $(TILE_DIR)/reports/final_timing.txt
 $(TILE_DIR)/final.def $(TILE_DIR)/final.v: $(TILE_DIR)/final.odb ;
 
-# The kit has no layout of the SRAM, so the stream gets one drawn from its LEF pins.
+# The kit has no layout of the SRAM, so the stream gets one drawn from its LEF pins. Its pins are
+# 36 nm long, and M4 asks 44 nm of a shape, so an unused pin drawn as it is breaks the width rule
+# (seen by the compact top's sign-off). The compact derivative draws them 44 nm long, into the
+# SRAM; the released grades' streams stay as they were delivered.
+SRAM_PIN_LENGTH := $(if $(filter compact,$(GRADE)),--pin-length 0.044)
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 # The kit's layouts are read in name order and the tree is copied, as the tile's released stream
 # was made, because either choice changes the bytes.
@@ -228,7 +232,7 @@ $(TILE_DIR)/gds.stamp: $(TILE_DIR)/final.def scripts/merge_gds.py $(SRAM_LEF) FO
 	$(STAMP)
 $(TILE_DIR)/final.gds: $(TILE_DIR)/gds.stamp
 	$(PYTHON) scripts/merge_gds.py $(TILE_DIR)/final.def $@ --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--lef $(KIT_LEF) $(SRAM_LEF) --cells $(sort $(KIT_GDS)) --draw fakeram7_64x256 --copy-tree \
+		--lef $(KIT_LEF) $(SRAM_LEF) --cells $(sort $(KIT_GDS)) --draw fakeram7_64x256 --copy-tree $(SRAM_PIN_LENGTH) \
 		> $(TILE_DIR)/gds.log 2>&1 || { tail -n 20 $(TILE_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(TILE_DIR)/gds.log
 
@@ -627,6 +631,26 @@ ifeq ($(GRADE),compact)
 	@echo "check-cases: the check fails the compact tile on an outline that breaks its rule, as it must"
 endif
 	@echo "check-cases: the check fails on wrong settings and on a missing database, as it must"
+
+# Grid study of the compact top (run I1): each variant in runs/grid-study/ builds its grid on the
+# routed top, takes its bumps, and is judged by sign-off's power and IR drop alone.
+GRID_VARIANTS ?= v1 v2 v3 v4
+GRID_TILE_MW ?= 21.61
+GRID_STUDY := $(BUILD)/grid-study
+grid-study: $(TOP_DIR)/route.odb
+	@mkdir -p $(GRID_STUDY)
+	IN_DB=$< OUT_DB=$(GRID_STUDY)/stripped.odb $(call layout,scripts/strip_grid.tcl,$(GRID_STUDY)/strip.log)
+	@for v in $(GRID_VARIANTS); do \
+		FLOW_SETTINGS=runs/grid-study/$$v.tcl IN_DB=$(GRID_STUDY)/stripped.odb OUT_DB=$(GRID_STUDY)/$$v.odb \
+			$(call layout,flow/top/pdn.tcl,$(GRID_STUDY)/$${v}_pdn.log) || exit 1; \
+		IN_DB=$(GRID_STUDY)/$$v.odb OUT_DEF=$(GRID_STUDY)/$$v.def \
+			$(call layout,scripts/write_def.tcl,$(GRID_STUDY)/$${v}_def.log) || exit 1; \
+		$(PYTHON) scripts/bump_sources.py $(GRID_STUDY)/$$v.def --pattern columns > $(GRID_STUDY)/$$v.sources || exit 1; \
+		$(PYTHON) scripts/grid_study.py $(GRID_STUDY)/$$v.def $(GRID_STUDY)/$$v.sources $(GRID_STUDY)/$$v.toml \
+			--tile-mw $(GRID_TILE_MW) || exit 1; \
+		signoff run $(GRID_STUDY)/$$v.toml --only power,ir -j 4 --out $(GRID_STUDY)/$$v > $(GRID_STUDY)/$$v.log || exit 1; \
+		$(PYTHON) -c "import json, sys; f = json.load(open(sys.argv[1]))['figures']; print(sys.argv[2], f['ir_drop_pct'])" $(GRID_STUDY)/$$v/report.json $$v; \
+	done
 
 # The ECO's count must fail when an endpoint behind one of its delay cells keeps less setup
 # than the guard asks (a level whose settings set hold_guard to measured).

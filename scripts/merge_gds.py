@@ -43,6 +43,23 @@ def copy_cell(source_layout, source, target_layout, made):
     return target
 
 
+def pin_metal(box, outline, length):
+    """A pin's metal grown into the macro, away from the edge that it lies on, to the given length.
+
+    The kit's SRAM pins are 36 nm long, under the 44 nm that M4 asks of a shape, so an unused pin
+    drawn as it is breaks the width rule."""
+    grown = pya.Box(box.left, box.bottom, box.right, box.top)
+    if box.left == outline.left and box.width() < length:
+        grown.right = box.left + length
+    elif box.right == outline.right and box.width() < length:
+        grown.left = box.right - length
+    elif box.bottom == outline.bottom and box.height() < length:
+        grown.top = box.bottom + length
+    elif box.top == outline.top and box.height() < length:
+        grown.bottom = box.top - length
+    return grown
+
+
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("design", help="routed DEF")
 parser.add_argument("out", help="GDS to write")
@@ -53,6 +70,8 @@ parser.add_argument("--cells", nargs="+", default=[], help="GDS files of the kit
 parser.add_argument("--blocks", nargs="*", default=[], help="GDS files of hardened blocks")
 parser.add_argument("--draw", nargs="*", default=[],
                     help="macros that get a layout drawn from their LEF pins")
+parser.add_argument("--pin-length", type=float, default=0.0,
+                    help="least length (um) of a drawn macro's pin metal along its edge's normal")
 parser.add_argument("--empty", nargs="*", default=[], help="cells that may stay without a layout")
 parser.add_argument("--copy-tree", action="store_true",
                     help="write the top cell's tree from a copy in a new layout")
@@ -108,11 +127,19 @@ for name in args.draw:
         fail(f"no macro {name} in the LEF files")
     if target is None:
         fail(f"{args.design} places no {name}")
+    outline = source.bbox()
     for layer in list(abstracts.layer_indexes()):
         info = abstracts.get_info(layer)
         if info.name.endswith(config.pins_suffix):
             metal = pya.LayerInfo(info.layer, config.routing_datatype, info.name[:-len(config.pins_suffix)])
-            source.shapes(abstracts.layer(metal)).insert(source.shapes(layer))
+            shapes = source.shapes(layer)
+            if args.pin_length > 0:
+                shapes = [pin_metal(shape.bbox(), outline, round(args.pin_length / abstracts.dbu))
+                          for shape in shapes.each() if shape.is_box() or shape.is_polygon()]
+                for box in shapes:
+                    source.shapes(abstracts.layer(metal)).insert(box)
+            else:
+                source.shapes(abstracts.layer(metal)).insert(shapes)
     target.clear()
     copy_cell(abstracts, source, layout, {})
 
