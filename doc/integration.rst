@@ -7,28 +7,36 @@ know to place, supply, clock and time the block. The figures are those of
 release 1.2: the whole sign-off runs U12 of the top and T8 of the tile
 (``runs/README.rst``), on the layouts of commit 49c20fe.
 
-Speed grades
-------------
+Grades and the compact derivative
+---------------------------------
 
-The block comes in two speed grades from the same RTL: release 1.2 at
+The block comes in two speed grades from the same RTL, release 1.2 at
 1.0625 GHz (941 ps) and release 1.3 at 1.125 GHz (888 ps, levels
-``rxdsp_1125`` and ``rxdsp_tile_1125``). Each grade has its own delivery,
-built by ``make handoff`` with ``GRADE`` empty or ``GRADE=1125``:
+``rxdsp_1125`` and ``rxdsp_tile_1125``), and in a compact derivative of the
+1.0625 GHz design, release 1.4 (levels ``rxdsp_compact`` and
+``rxdsp_tile_compact``). The derivative keeps the 941 ps clock and every port
+budget of release 1.2 in a smaller outline: the tile is 108.432 x 90.72 um and
+the top 498.96 x 249.48 um, against 120.096 x 100.44 and 537.84 x 268.92 um.
+Each has its own delivery, built by ``make handoff`` with ``GRADE`` empty,
+``GRADE=1125`` or ``GRADE=compact``:
 
-==========  =================================  ============================  ==============================
-grade       delivery folder                    committed views               banner of LEF and Liberty
-==========  =================================  ============================  ==============================
-1.0625 GHz  ``build/handoff/rxdsp-1.2/``       ``views/``                    release 1.2
-1.125 GHz   ``build/handoff/rxdsp_1125-1.3/``  ``views_1125/``               release 1.3 (1.125 GHz grade)
-==========  =================================  ============================  ==============================
+====================  ====================================  ============================  ======================================
+design                delivery folder                       committed views               banner of LEF and Liberty
+====================  ====================================  ============================  ======================================
+1.0625 GHz            ``build/handoff/rxdsp-1.2/``          ``views/``                    release 1.2
+1.125 GHz             ``build/handoff/rxdsp_1125-1.3/``     ``views_1125/``               release 1.3 (1.125 GHz grade)
+compact derivative    ``build/handoff/rxdsp_compact-1.4/``  ``views_compact/``            release 1.4 (compact derivative)
+====================  ====================================  ============================  ======================================
 
-Each folder holds its own ``MANIFEST``. Both grades deliver cells named
-``rxdsp`` and ``rxdsp_tile``, with the same outline, pins and supply, but
-different contents and timing. A chip takes one
-grade, and its views must all come from that grade's folder. The port budgets
-in each grade's stand-alone constraints follow its period (ADC 612 or 578 ps,
-``fec_data`` 425 or 400 ps). The rest of this page gives the figures of
-release 1.2; those of release 1.3 are in the release notes.
+Each folder holds its own ``MANIFEST``. All three deliver cells named
+``rxdsp`` and ``rxdsp_tile`` with different contents and timing. The two
+grades share their outline, pins and supply. The derivative's outline, pin
+places and bumps differ (its pins keep their edges and layers). A chip takes
+one of the three, and its views must all come from that one's folder. The
+port budgets in each delivery's stand-alone constraints follow its period
+(ADC 612 ps for 1.2 and 1.4, 578 ps for 1.3; ``fec_data`` 425 or 400 ps).
+The rest of this page gives the figures of release 1.2; those of releases 1.3
+and 1.4 are in the release notes.
 
 Views
 -----

@@ -776,14 +776,204 @@ The 1.0625 GHz figures of flat timing come from R9, whose flat timing counts
 the top's port budgets from the top's own registers; release 1.2's F7 read
 +22.5 ps of setup from a mean that took in the tiles' registers.
 
+The compact derivative
+----------------------
+
+The derivative (levels ``rxdsp_tile_compact`` and ``rxdsp_compact``,
+``GRADE=compact``) is the 1.0625 GHz design at 941 ps with the released RTL
+and every budget of release 1.2, in smaller outlines. Its settings are those
+above plus ``flow/tile/grade_compact.tcl`` and ``flow/top/grade_compact.tcl``.
+What is not named here (scan, clock trees, hold repair before routing, views,
+delivery) runs as in the sections above.
+
+Tile outline
+~~~~~~~~~~~~
+
+The released outline counted the SRAMs with the cells at 60%, and its rows
+ended 48% full. The derivative sizes the standard-cell rows (the core less the
+SRAMs and the rows cut 2.16 um around them) for 65% starting utilization of
+the frozen netlist's cells, taps and hold reserve. This departs on purpose from
+the rule that fixed the released outline, which keeps it. Measured on the
+frozen netlist at the floorplan:
+
+======================================  ===============
+item                                    area (um2)
+======================================  ===============
+cells, with scan flops                  3,720.5
+hold reserve (1,056 x 0.0729)           77.0
+taps (965 x 0.0292)                     28.1
+cells, taps and hold reserve            3,825.6
+rows at 65%                             5,885.6
+two ``fakeram7_64x256``                 3,112.2
+rows cut around the SRAMs               about 465
+core                                    about 9,463
+======================================  ===============
+
+The height at 1.2:1 is 88.80 um, which rounds to an even 328 rows
+(88.56 um), and the width is 1,968 sites (106.272 um). With the 1.08 um margins
+the die is 108.432 x 90.72 um (9,837 um2, 18.5% under 1.2's 12,063 um2), 251
+steps of 0.432 um wide. The rows as built hold 5,834.3 um2. The floorplan check
+reads both figures for every tile:
+
+=====================================  ==================  ==================
+starting utilization                   1.2 (``rxdsp_tile``)  compact
+=====================================  ==================  ==================
+cells, taps, macros over the core      0.599               0.737
+cells, taps, hold over the rows        0.473               0.656
+=====================================  ==================  ==================
+
+It holds the derivative to 0.65 of the rows within one point and fails on the
+released outline with the derivative's settings (``make check-cases
+GRADE=compact``, 0.473). The die ceiling of 10,000 um2 leaves room for
+253 steps by 330 rows at most.
+
+Tile floorplan
+~~~~~~~~~~~~~~
+
+The core (88.56 um) is lower than the two stacked SRAMs (93.6 um), so the
+floorplan's rule for cores under 96 um applies. The input SRAM stays in the
+south-west corner in ``MY``, pins facing east, and the output SRAM takes the
+north-east corner in ``R0``, pins facing west (at 74.088, 41.04 um). The data
+then flows from the south-west, where the write word enters, to the
+north-east, where the read word leaves. The inputs stay on the south edge
+east of the input SRAM and ``rd_en``, ``rd_addr`` and ``rd_data`` on the north
+edge west of the output SRAM, about 71 um of each edge, a pin every 0.22 um
+(south) and 0.30 um (north). Pins, grid, chains and tree settings are the
+released tile's.
+
+Placed with scan flops, clock gates, OCV and uncertainty, before the tree,
+the tile reads +25.7 ps of setup at SS (the released tile +8.4 ps), worst in
+the demapper (``u_demap.u_pair_a.r_d2[50]`` to ``da_d3[18]``). Global route
+starts with 732 tracks of overflow on 311 gcell edges (1.2's tile: 110) and
+ends with none, at 24.4% of the routing resources (17.6%). The congestion map
+(``make congestion-tile``, ``runs/images/rxdsp_tile_compact_congestion.png``)
+reads 58.9% on average outside the SRAMs, 82.9% at the 95th percentile and
+one gcell at 100% (1.2's tile: 52.4%, 77.8%, two), and its hot spots are the
+two SRAM pin faces. The floorplan therefore went to detailed routing as it is,
+which ended with no violation.
+
+Setup repair at placement makes 487 scan flops SLVT, and their fast
+clock-to-output breaks hold on scan links within one clock branch at FF. That
+was most of release 1.2's 163 shift-link hold buffers (run record of release
+1.4). The derivative's hold stage puts each one back to LVT where every path
+through it keeps 30 ps of setup at SS (``scan_flop_vt`` in the settings): 469
+went back and 18 stayed. The tile's hold buffers fell from 373 to 301, those
+on scan shift from 113 to 40.
+
+Signed off (T13), the tile reads +34.2 ps of setup at SS and +10.6 ps of hold
+at FF, 21.49 mW at TT and 0.61% of static drop. Its cells fill 66.9% of the
+rows (3,900.5 um2). ``make sram-paths`` puts the input SRAM's clock 33.9 ps and
+the output SRAM's 27.8 ps ahead of the registers' mean at FF, the write hold
+at +20.7 ps at FF (with the SRAMs' 50 ps) and the write setup at +206.9 ps at
+SS.
+
+Top
+~~~
+
+The top keeps release 1.2's rules: two rows of four tiles in ``R0`` on the
+0.432 um step, a south strip of 29.97 um, a row channel of 11.88 um, a north
+strip of 24.03 um, column channels of 11.664 um and 1.08 um margins, at 2:1.
+The die is 498.96 x 249.48 um (124,481 um2, 13.9% under 1.2's), the tiles
+start at x = 15.12 um and step by 120.096 um, and the outermost tile clock
+pins are 360.29 um apart (395.28 um in 1.2).
+
+Power feed. Sign-off loads each tile at its centre, and the drop there depends
+mostly on the straps nearest that point. The grid study I1 (sign-off's
+``power`` and ``ir`` on the routed top with the tiles at 21.61 mW, changing
+only the straps and bumps) read:
+
+=============================================================  ============  ============
+grid and bumps                                                 VDD           VSS
+=============================================================  ============  ============
+1.3's grid (M8 2 um, M9 4 um at 21.6 um) and bump columns      1.57%         1.79%
+the same, M7 VDD and VSS straps 0.4 um either side of the      1.69%         1.67%
+tiles' centre lines
+the same, M7 at half the pitch (2.502 um)                      1.37%         1.52%
+M7 either side of the centre lines, M9 at 20.016 um with a     1.23%         1.21%
+pair astride each centre line
+=============================================================  ============  ============
+
+With 1.3's grid the drop is 1.79%, near the plan's estimate of 1.89%. The tile
+with a bump column right over it read 9.2 mV and the one 23 um from a column
+12.5 mV, and VSS was worse where its M7 strap ran 0.8 um from the centre line.
+The last row is kept: M7 keeps its pitch (5.004 um, 24 in the tile step) with
+both straps 0.4 um either side of each centre line, and M9 repeats six times in
+the tile step (20.016 um) with a VDD and VSS pair astride each centre line.
+The bumps stand on every second pair (``scripts/bump_sources.py --pattern
+columns``), so every third column stands over a tile and the twelve columns
+sit symmetrically from 26.8 to 472.2 um, 48 VDD and 60 VSS bumps. Halving the
+M7 pitch would have taken twice the M7 tracks from signals, for less gain.
+
+Closure. Placed before the tree, the top read +31.6 ps of setup at SS. The
+back end ran as for release 1.2, with the ECO's measured setup guard
+(``hold_guard`` in the settings, below). The ECO put 62 delay cells on
+read-back and snapshot endpoints, each with over 640 ps of setup. Signed off
+(U15), the top reads +16.0 ps of setup at SS, on the reset synchronizer's
+path to a read-back clock gate in the row channel, and +5.0 ps of hold at FF,
+the ECO's floor. Its drop is 1.23% (VDD) and 1.20% (VSS) at ``u_tile1``, with
+each tile at 21.49 mW (T14) and 186.6 mW in all.
+
+ECO guard. Release 1.3's ECO let a delay cell onto an endpoint with 70 ps of
+setup, and on two ``adc_data`` inputs the routed cell cost 64 ps. Legalization
+had put it 10 um from its load, which doubled its cost, and the extracted
+wires read again afterwards gave its driver's net its old short value. The
+guard now times every endpoint on estimated wires before the cells and after
+they are legalized, takes the difference from the endpoint's setup on the
+extracted wires, and makes a cell the fast one, or takes it out where hold can
+stand without it, if less than 10 ps would be left. The ECO's counts list every
+endpoint behind a delay cell and fail under 10 ps (``make check-guard-case``
+shows that failure). On 1.3's routed top the guard reads 63.9 and 71.1 ps for
+the two cells. Only the derivative turns it on.
+
+SRAM pins in the stream. The kit's SRAM LEF has pins 36 nm long, under M4's
+44 nm. A pin that no route reaches, such as the 32 read bits that the tile
+leaves open, stays a stub in the stream drawn from the LEF, and U14 failed
+``drc`` on it (M4.W.5). The derivative draws each pin 44 nm long, into the
+SRAM. The released grades' streams have the same stubs and are left as
+delivered.
+
+Results
+~~~~~~~
+
+=====================================  ======================  ======================
+figure                                 1.0625 GHz (1.2)        compact derivative
+=====================================  ======================  ======================
+tile die                               120.096 x 100.44 um,    108.432 x 90.72 um,
+                                       12,063 um2              9,837 um2 (-18.5%)
+top die                                537.84 x 268.92 um,     498.96 x 249.48 um,
+                                       144,637 um2             124,481 um2 (-13.9%)
+tile placed, before the tree           +8.4 ps                 +25.7 ps
+tile setup at SS, hold at FF           +38.7, +11.2 ps (T8)    +34.2, +10.6 ps (T14)
+top setup at SS, hold at FF            +16.9, +5.1 ps (U12)    +16.0, +5.0 ps (U15)
+flat timing, setup SS / hold FF        +16.9 / +5.1 ps (R9)    +16.4 / +5.1 ps (F11)
+DFE loop, each tile, SS                +411.6 ps (R9)          +439.2 ps (F11)
+standard-cell density of the rows      48.2% (T8)              66.9% (T14)
+static drop, tile                      0.46% (T8)              0.61% (T14)
+static drop, top                       1.92% / 1.97% (U12)     1.23% / 1.20% (U15)
+power at TT, tile and in all           21.70, 188.8 mW         21.49, 186.6 mW
+SLVT share, tile and top               15.2%, 9.0%             13.6%, 10.7%
+placed cells, tile, top, in all        24,413, 23,130,         24,316, 25,078,
+                                       218,434                 219,606
+hold buffers, tile and top             629, 878                301, 818
+tiles' registers less the top's mean   -14.9 to -2.4 (SS),     -13.5 to +1.6 (SS),
+                                       +3.3 to +13.1 (FF)      -4.0 to +9.3 (FF)
+tile input budgets, least guarantee    +25.8 / -2.9 ps (R9)    +21.6 / -1.0 ps
+=====================================  ======================  ======================
+
+Figures of the derivative come from the final layouts of commit db08e49 (T14,
+U15, F11 and ``make layout-reports GRADE=compact``). The top holds 2,067
+more repair buffers than release 1.2's (11,943), which is most of its growth
+in placed cells; the cause was not traced.
+
 Checks
 ------
 
 ``scripts/check_layout.tcl`` holds the settings and a database to the
 targets, and fails on any miss:
 
-* utilization 60% at the floorplan (hold reserve included), aspect ratios,
-  strips and channels
+* utilization 60% at the floorplan (hold reserve included), or for the
+  compact derivative 65% of the standard-cell rows, with both readings
+  reported, aspect ratios, strips and channels
 * SRAM corners, orientations, grid and keep-outs
 * pin edges and the clock pin at the south centre
 * a tap within 30 um along both wells of every placed cell
@@ -843,6 +1033,10 @@ target                   does
 ``layout-reports``       reports of the final layouts (``build/analysis/``)
 ``sram-paths``           the SRAMs' clock offset and worst write and read paths
 ``images``               the floorplan pictures (``build/images/``)
+``congestion-tile``      the tile's congestion map at global route, as a
+                         picture
+``check-guard-case``     the ECO's count failing on a setup guard out of
+                         reach (the compact derivative)
 ``handoff``              the delivery for chip integration (integration notes)
 ``signoff``              every level of one grade from an empty build,
                          sign-off and checks
@@ -850,9 +1044,10 @@ target                   does
 =======================  ====================================================
 
 ``make`` alone builds both levels to GDS, the top's views and flat timing.
-Every target works on the 1.0625 GHz grade, or on the 1.125 GHz grade with
-``GRADE=1125``, whose build folders, reports and pictures carry the suffix
-``_1125``.
+Every target works on the 1.0625 GHz grade, on the 1.125 GHz grade with
+``GRADE=1125`` or on the compact derivative with ``GRADE=compact``, whose
+build folders, reports and pictures carry the suffix ``_1125`` or
+``_compact``.
 
 A stage is redone only when the content of its inputs changes, since each
 stage depends on a hash stamp of its inputs (``scripts/stamp.py``).

@@ -67,6 +67,14 @@ U13  top 1125   0c5a9f2  whole sign-off    +6.5   0    +3.0   0         0       
 F10  top 1125   0c5a9f2  flat timing       +6.4   0    +3.1   --        --      537.8 x 268.9       ``Y-release-1.3.rst``
 R10  both 1125  6438d20  clean release     +6.5   0    +3.0   0         0       537.8 x 268.9       ``Y-release-1.3.rst``
 R11  both       6438d20  clean release     +16.9  0    +5.1   0         0       537.8 x 268.9       ``Y-release-1.3.rst``
+T11  tile cmp   d7cffc1  whole sign-off    +23.0  0    +8.7   0         0       108.4 x 90.7        ``Z-release-1.4.rst``
+T12  tile cmp   9121e5e  whole sign-off    +34.2  0    +10.6  0         0       108.4 x 90.7        ``Z-release-1.4.rst``
+I1   top cmp    9121e5e  grid study (IR)   --     --   --     --        --      499.0 x 249.5       ``Z-release-1.4.rst``
+T13  tile cmp   9121e5e  whole sign-off    +34.2  0    +10.6  0         0       108.4 x 90.7        ``Z-release-1.4.rst``
+U14  top cmp    9121e5e  whole sign-off    +16.0  0    +5.0   0         128     499.0 x 249.5       ``Z-release-1.4.rst``
+T14  tile cmp   db08e49  whole sign-off    +34.2  0    +10.6  0         0       108.4 x 90.7        ``Z-release-1.4.rst``
+U15  top cmp    db08e49  whole sign-off    +16.0  0    +5.0   0         0       499.0 x 249.5       ``Z-release-1.4.rst``
+F11  top cmp    db08e49  flat timing       +16.4  0    +5.1   --        --      499.0 x 249.5       ``Z-release-1.4.rst``
 ===  =========  =======  ================  =====  ===  =====  ========  ======  ==================  ==========================
 
 P2's WNS column gives the top's worst slack at placement; the tile's was
@@ -113,3 +121,11 @@ GRADE=1125 SIGNOFF_FLAGS=--release``, and R11 repeats R9 on the release
 commit; all three pass at both levels and reproduce their manifests. A trial top sign-off between them (U13a, ``rebuilt`` failing
 on views not yet renewed) is described in the record and not listed.
 
+T11 to R14 belong to release 1.4, the compact derivative (levels
+``rxdsp_tile_compact`` and ``rxdsp_compact``, marked cmp). T11 and T12 ran on
+the working tree just before the commit named, with its files. T12 shared its
+folder with a second sign-off of the same tile started by mistake, so T13
+repeated it alone on the same layout. I1 gives sign-off's ``power`` and
+``ir`` alone for four grids on the first compact top's routes. U14 failed
+``drc`` on 128 markers of M4.W.5 at unused SRAM pins. T14 and U15 ran on the
+final layouts with the files of commit db08e49.

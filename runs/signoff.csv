@@ -33,6 +33,23 @@ rxdsp_1125,setup_slack_ns,0.006473
 rxdsp_1125,synth_cells,9660
 rxdsp_1125,timed_endpoints,23014
 rxdsp_1125,wire_length_um,896973
+rxdsp_compact,bench_cycles,3281
+rxdsp_compact,bench_symbols_per_cycle,30
+rxdsp_compact,bench_workload_end_ns,1645.2
+rxdsp_compact,bench_workload_start_ns,681.6
+rxdsp_compact,cell_area_um2,3733.97
+rxdsp_compact,core_area_um2,122869
+rxdsp_compact,die_area_um2,124481
+rxdsp_compact,excepted_endpoints,2716
+rxdsp_compact,exceptions,11
+rxdsp_compact,hold_slack_ns,0.005032
+rxdsp_compact,max_delays_ns,10.941
+rxdsp_compact,period_ns,0.941
+rxdsp_compact,power_mw,186.564
+rxdsp_compact,setup_slack_ns,0.015953
+rxdsp_compact,synth_cells,9621
+rxdsp_compact,timed_endpoints,23014
+rxdsp_compact,wire_length_um,852827
 rxdsp_tile,bench_cycles,3281
 rxdsp_tile,bench_symbols_per_cycle,30
 rxdsp_tile,bench_workload_end_ns,1645.2
@@ -65,3 +82,19 @@ rxdsp_tile_1125,setup_slack_ns,0.030523
 rxdsp_tile_1125,synth_cells,22588
 rxdsp_tile_1125,timed_endpoints,20986
 rxdsp_tile_1125,wire_length_um,123201
+rxdsp_tile_compact,bench_cycles,3281
+rxdsp_tile_compact,bench_symbols_per_cycle,30
+rxdsp_tile_compact,bench_workload_end_ns,1645.2
+rxdsp_tile_compact,bench_workload_start_ns,681.6
+rxdsp_tile_compact,cell_area_um2,3900.51
+rxdsp_tile_compact,core_area_um2,9411.45
+rxdsp_tile_compact,die_area_um2,9836.95
+rxdsp_tile_compact,excepted_endpoints,0
+rxdsp_tile_compact,exceptions,4
+rxdsp_tile_compact,hold_slack_ns,0.010577
+rxdsp_tile_compact,period_ns,0.941
+rxdsp_tile_compact,power_mw,21.4886
+rxdsp_tile_compact,setup_slack_ns,0.034246
+rxdsp_tile_compact,synth_cells,22821
+rxdsp_tile_compact,timed_endpoints,20986
+rxdsp_tile_compact,wire_length_um,132425
