@@ -815,12 +815,12 @@ the die is 108.432 x 90.72 um (9,837 um2, 18.5% under 1.2's 12,063 um2), 251
 steps of 0.432 um wide. The rows as built hold 5,834.3 um2. The floorplan check
 reads both figures for every tile:
 
-=====================================  ==================  ==================
-starting utilization                   1.2 (``rxdsp_tile``)  compact
-=====================================  ==================  ==================
-cells, taps, macros over the core      0.599               0.737
-cells, taps, hold over the rows        0.473               0.656
-=====================================  ==================  ==================
+=====================================  ======================  ==================
+starting utilization                   1.2 (``rxdsp_tile``)    compact
+=====================================  ======================  ==================
+cells, taps, macros over the core      0.599                   0.737
+cells, taps, hold over the rows        0.473                   0.656
+=====================================  ======================  ==================
 
 It holds the derivative to 0.65 of the rows within one point and fails on the
 released outline with the derivative's settings (``make check-cases
@@ -904,7 +904,8 @@ columns``), so every third column stands over a tile and the twelve columns
 sit symmetrically from 26.8 to 472.2 um, 48 VDD and 60 VSS bumps. Halving the
 M7 pitch would have taken twice the M7 tracks from signals, for less gain.
 
-Closure. Placed before the tree, the top read +31.6 ps of setup at SS. The
+Closure. Placed before the tree, the final top read +79.0 ps of setup at SS
+(+31.6 ps in a first build with the 1.125 GHz grade's grid). The
 back end ran as for release 1.2, with the ECO's measured setup guard
 (``hold_guard`` in the settings, below). The ECO put 62 delay cells on
 read-back and snapshot endpoints, each with over 640 ps of setup. Signed off

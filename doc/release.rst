@@ -4,6 +4,148 @@ Woodruff-RXDSP release notes
 Each release is named by the commit that it was built and signed off from;
 the repository holds no tags.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 9d2ee27: the compact derivative of the 1.0625 GHz
+design, levels ``rxdsp_compact`` and ``rxdsp_tile_compact`` (``GRADE=compact``),
+with its layouts, views and delivery and the records of T14 and U15. The RTL,
+testbench, period, budgets and layers are release 1.2's. The tile's rows are
+sized for 65% starting utilization of its cells, taps and hold reserve
+instead of the released 60% of the core, which gives a tile of 108.432 x
+90.72 um and a top of 498.96 x 249.48 um. Releases 1.2 and 1.3 stay as
+delivered. The commits after it change only documents and records.
+
+Verdict
+~~~~~~~
+
+Both levels of the derivative are signed off: the tile in T14 (SIGNOFF PASS,
+28 checks) and the top in U15 (SIGNOFF PASS, 30 checks, ``levels`` through
+T14), both recorded.
+
+=====  ===========  ======================================  ============================================
+run    design       kind                                    verdict
+=====  ===========  ======================================  ============================================
+T14    compact      tile, whole sign-off, recorded          PASS: 28 passed
+U15    compact      top, whole sign-off, recorded           PASS: 30 passed
+R12    compact      clean ``make signoff GRADE=compact``,   PASS at both levels (28 and 30), ``record``
+                    ``--release``                           and ``rebuilt`` among them
+R13    1.0625 GHz   clean rebuild and ``make handoff``      ``views/MANIFEST`` reproduced byte for byte
+R14    1.125 GHz    the same with ``GRADE=1125``            ``views_1125/MANIFEST`` reproduced byte for
+                                                            byte
+=====  ===========  ======================================  ============================================
+
+R12 rebuilt both levels of the derivative from a clean clone of commit 9d2ee27
+with an empty build folder, and a delivery equal to ``views_compact/MANIFEST``
+byte for byte. Flat timing (F11's figures), ``make tile-budget``, scan shift
+through all 4 tile and 36 top chains, the four-state reset check, the layout,
+SLVT and register-name checks and ``make check-guard-case`` passed. R13 and R14 rebuilt the released grades from clean clones of the same
+commit with empty build folders (flow and delivery, no sign-off), since the
+flow scripts that all three share changed. Excerpts are in ``runs/excerpts/``.
+
+CI on a clean clone of commit 9d2ee27 with an empty HOME passed its 18 steps
+in about 11 minutes.
+
+Manifests: ``views/MANIFEST`` (1.2), ``views_1125/MANIFEST`` (1.3) and
+``views_compact/MANIFEST`` (1.4), each checked by ``make handoff`` of its own
+``GRADE``.
+
+What changed since 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+* ``GRADE=compact`` builds the derivative in its own folders, with its own
+  configurations, design descriptions, delivery (``rxdsp_compact-1.4``),
+  banner, views and records.
+* The tile's outline is given in sites and rows by the derivative's rule, and
+  the floorplan check holds it to 65% of the standard-cell rows and reports
+  both readings of the starting utilization for every tile.
+* The tile's hold stage can put setup repair's SLVT scan flops back to LVT
+  (469 of 487 in the derivative), which cut its scan-shift hold buffers from
+  113 to 40.
+* The top's M7 straps stand either side of the tiles' centre lines and M9 in
+  pairs astride them, with bump columns over the tiles (grid study I1).
+* The ECO's setup guard measures each delay cell's cost where it is
+  legalized, and its counts fail on an endpoint behind a delay cell with
+  less than 10 ps of setup (``make check-guard-case``).
+* The derivative's stream draws the SRAM pins 44 nm long, since unused
+  36 nm pins broke M4.W.5 in U14.
+* ``make congestion-tile`` draws the router's congestion map, and ``make
+  grid-study`` repeats I1.
+* ``doc/design_review.rst`` holds the review of the derivative (C1 to C5).
+
+Results
+~~~~~~~
+
+==================================  ===============================================
+figure                              value (run)
+==================================  ===============================================
+tile outline, starting utilization  108.432 x 90.72 um; 0.656 of the rows, 0.737 of
+                                    the core
+top outline                         498.96 x 249.48 um (124,481 um2)
+tile placed, before the tree        +25.7 ps of setup at SS
+tile global route                   no overflow at the end (753 tracks at first)
+setup at SS, tile and top           +34.2 ps, +16.0 ps (T14, U15)
+hold at FF, tile and top            +10.6 ps, +5.0 ps (T14, U15)
+flat timing, both modes             +16.4 ps setup at SS, +5.1 ps hold at FF (F11)
+DFE loop setup slack, each tile     +439.2 ps at SS (F11)
+``adc_data`` in the consumer check  +46.1 ps setup at SS, +20.6 ps hold at FF
+``fec_data`` in the consumer check  +195.8 ps setup at SS, +9.9 ps hold at FF
+throughput                          30.00 symbols per cycle (bench in U15)
+static IR drop, tile and top        0.61%, 1.23% / 1.20% (T14, U15; estimates)
+power at TT                         21.49 mW a tile, 186.6 mW in all (estimates)
+standard-cell density of the rows   66.9% (T14)
+SLVT share, tile and top            13.6%, 10.7%
+placed cells                        24,316 a tile, 25,078 top, 219,606 in all (+7.1%)
+hold buffers                        301 a tile, 818 at the top
+tile input budgets                  least +21.6 / -1.0 ps against 20 / -11 ps in use
+tiles' registers less top's mean    -13.5 to +1.6 ps (SS), -4.0 to +9.3 ps (FF)
+==================================  ===============================================
+
+``runs/Z-release-1.4.rst`` puts these beside release 1.2's, with the hold
+buffers by class and the trace of their fall from 1.2 to 1.3.
+
+Hand-off
+~~~~~~~~
+
+``make handoff GRADE=compact`` builds ``build/handoff/rxdsp_compact-1.4/`` and
+checks it against ``views_compact/MANIFEST``; its banner reads release 1.4
+(compact derivative). The cells are named ``rxdsp`` and ``rxdsp_tile`` as in
+releases 1.2 and 1.3, with other contents and outlines, so a chip takes one of
+the three deliveries.
+
+==========================  ===========  ==================
+file                        bytes        SHA-256 (first 16)
+==========================  ===========  ==================
+``gds/rxdsp.gds``           105,547,444  c7248b89736d461e
+``lef/rxdsp.lef``           103,089      f52fb20af2558bf9
+``lib/rxdsp_FF.lib``        1,744,907    ab5006f574f2b951
+``lib/rxdsp_SS.lib``        1,705,533    3df585a1cd038ef9
+``lib/rxdsp_TT.lib``        1,742,149    513961194728301a
+``netlist/rxdsp.v``         2,883,591    480f1e916f343683
+``netlist/rxdsp_tile.v``    3,064,857    18d554cb9fc5cd6a
+``sdc/rxdsp_func_FF.sdc``   187,728      a64d12583209a625
+``sdc/rxdsp_func_SS.sdc``   187,772      8720bf2fda44b265
+``sdc/rxdsp_func_TT.sdc``   187,788      4d7947bfd81931d7
+``sdc/rxdsp_shift_FF.sdc``  187,612      2a8defd63dd1f4ab
+``sdc/rxdsp_shift_SS.sdc``  187,656      88e1de5008bc2aea
+``sdc/rxdsp_shift_TT.sdc``  187,672      ec86911e5562b760
+``spef/rxdsp.spef``         80,404,162   b0a3763d9edd3f8c
+``spef/rxdsp_tile.spef``    39,059,266   9fa2ceb102af23f7
+==========================  ===========  ==================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The released tiles (1.2, 1.3) keep 36 nm SRAM pin stubs that break M4.W.5
+  where sign-off's sampled windows did not look. Their deliveries are not
+  changed.
+* The derivative's functional tile inputs keep 1.6 ps over their 20 ps budget;
+  its top holds 2,067 more repair buffers than 1.2's, not traced.
+* Sign-off samples a fifth of the ``drc`` windows; the compact tile ran three
+  more draws, the top none.
+* Power counts each SRAM twice, so power and drop are estimates, and every
+  weakness listed for 1.2 still holds.
+
 Release 1.3
 -----------
 

@@ -75,6 +75,9 @@ U14  top cmp    9121e5e  whole sign-off    +16.0  0    +5.0   0         128     
 T14  tile cmp   db08e49  whole sign-off    +34.2  0    +10.6  0         0       108.4 x 90.7        ``Z-release-1.4.rst``
 U15  top cmp    db08e49  whole sign-off    +16.0  0    +5.0   0         0       499.0 x 249.5       ``Z-release-1.4.rst``
 F11  top cmp    db08e49  flat timing       +16.4  0    +5.1   --        --      499.0 x 249.5       ``Z-release-1.4.rst``
+R12  both cmp   9d2ee27  clean release     +16.0  0    +5.0   0         0       499.0 x 249.5       ``Z-release-1.4.rst``
+R13  both       9d2ee27  clean rebuild     --     --   --     --        --      537.8 x 268.9       ``Z-release-1.4.rst``
+R14  both 1125  9d2ee27  clean rebuild     --     --   --     --        --      537.8 x 268.9       ``Z-release-1.4.rst``
 ===  =========  =======  ================  =====  ===  =====  ========  ======  ==================  ==========================
 
 P2's WNS column gives the top's worst slack at placement; the tile's was
@@ -128,4 +131,9 @@ folder with a second sign-off of the same tile started by mistake, so T13
 repeated it alone on the same layout. I1 gives sign-off's ``power`` and
 ``ir`` alone for four grids on the first compact top's routes. U14 failed
 ``drc`` on 128 markers of M4.W.5 at unused SRAM pins. T14 and U15 ran on the
-final layouts with the files of commit db08e49.
+final layouts with the files of commit db08e49. R12 is ``make signoff
+GRADE=compact SIGNOFF_FLAGS=--release`` on a clean clone of the release commit
+(top figures given), and passes at both levels. R13 and R14 rebuilt the 1.0625
+and 1.125 GHz grades' layouts and deliveries on clean clones of the same
+commit, without sign-off, and reproduced ``views/MANIFEST`` and
+``views_1125/MANIFEST`` byte for byte.

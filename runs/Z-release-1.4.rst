@@ -34,18 +34,18 @@ place them in the hold stage and again in the hold repair at global route, at
 FF with a 12 ps margin, and about half are port buffers resized into HB cells.
 Replayed from the hold stage's databases, the two give exactly 629 and 199.
 
-=============  ===============  ==============  ==========================================
+=============  ===============  ===============  ==========================================
 class          1.2 (hold + GR)  1.3 (hold + GR)  cause
-=============  ===============  ==============  ==========================================
-tile inputs    411 (149 + 262)  175 (95 + 80)   port registers clocked 2.1 ps later in 1.2
-                                                against the budget's reference, on slacks
-                                                bunched at the 12 ps margin
-scan shift     163 (103 + 60)   23 (13 + 10)    1.2's placement repair made 443 more scan
-                                                flops SLVT (510), whose clock-to-output
-                                                breaks links within one clock branch
-SRAM inputs    38 (8 + 30)      0               the SRAMs clocked 7.9 ps earlier in 1.3
-other          17 (3 + 14)      1               padding at global route on 12 to 21 ps
-=============  ===============  ==============  ==========================================
+=============  ===============  ===============  ==========================================
+tile inputs    411 (149 + 262)  175 (95 + 80)    port registers clocked 2.1 ps later in 1.2
+                                                 against the budget's reference, on slacks
+                                                 bunched at the 12 ps margin
+scan shift     163 (103 + 60)   23 (13 + 10)     1.2's placement repair made 443 more scan
+                                                 flops SLVT (510), whose clock-to-output
+                                                 breaks links within one clock branch
+SRAM inputs    38 (8 + 30)      0                the SRAMs clocked 7.9 ps earlier in 1.3
+other          17 (3 + 14)      1                padding at global route on 12 to 21 ps
+=============  ===============  ===============  ==========================================
 
 The 1.2 netlist started placement 9.4 ps short of setup, so placement's repair
 resized 8,594 cells (6,957 to a faster Vt). The 1.3 netlist, synthesized at
@@ -96,7 +96,8 @@ takes no M7 track from signals, where v3 would take twice as many. A fifth
 variant with M8 astride the centre lines was not run: its bump rows broke the
 27 um clearance.
 
-The top with v4's grid and the measured ECO guard routed with no violation.
+The top with v4's grid and the measured ECO guard placed at +79.0 ps of setup
+before the tree and routed with no violation.
 Its ECO put 62 delay cells on read-back and snapshot endpoints from the tiles,
 each with over 640 ps of setup, and the guard read their cost as 28.5 to
 39.9 ps. (A first build of this top timed the estimate after the cells were
@@ -181,10 +182,51 @@ SRAM clocks ahead at FF, write hold    35 ps, --               33.9 and 27.8 ps,
                                                                +20.7 ps
 =====================================  ======================  ======================
 
+DFE loop (``u_dfe_loop.last_level``) setup slack in each tile, flat timing F11
+(``make layout-reports GRADE=compact``, ``dfe_loop.txt``), in ps:
+
+=======  =======  =======  ========  ========
+tile     func SS  func FF  shift SS  shift FF
+=======  =======  =======  ========  ========
+u_tile0  439.2    679.6    9498.2    9738.6
+u_tile1  439.2    679.6    9498.2    9738.6
+u_tile2  439.2    679.5    9498.2    9738.5
+u_tile3  439.2    679.6    9498.2    9738.6
+u_tile4  439.2    679.5    9498.2    9738.5
+u_tile5  439.2    679.5    9498.2    9738.5
+u_tile6  439.2    679.5    9498.2    9738.5
+u_tile7  439.2    679.5    9498.2    9738.5
+=======  =======  =======  ========  ========
+
 Power counts each SRAM twice (its Liberty's power and the specification's
 2 mW), so the power and drop figures are estimates. The top holds 2,067 more
 repair buffers than 1.2's, which is most of its growth in placed cells; the
 cause was not traced.
+
+Release runs
+------------
+
+R12 (``make signoff GRADE=compact SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 9d2ee27, empty HOME and build folder, 6 threads, 25 minutes): both
+levels rebuilt to the same figures as T14 and U15, and both passed ``signoff
+run --release`` (tile 28 checks, top 30, ``record`` and ``rebuilt`` among
+them; ``lock`` is not applicable without the locked set beside the clone). The
+delivery equalled ``views_compact/MANIFEST`` byte for byte. Flat timing,
+``make tile-budget`` (+21.61 / -0.96 ps against 20 / -11 ps), scan shift, the
+four-state check, the layout checks and ``make check-guard-case`` passed
+(``excerpts/R12-...``).
+
+R13 and R14 (``make final-tile views-tile final-top views-top handoff`` with
+``GRADE`` empty and ``GRADE=1125`` on clean clones of the same commit, 3
+threads each): both rebuilt their layouts and deliveries to ``views/MANIFEST``
+and ``views_1125/MANIFEST`` byte for byte, so the changes to the shared flow
+(ECO, hold stage, floorplan report, stream script) left the released grades'
+results unchanged (``excerpts/R13-...``, ``excerpts/R14-...``). Neither ran
+sign-off.
+
+CI (``.ci/run``) on a clean clone of commit 9d2ee27 with an empty HOME: 18
+passed, 0 failed, in 652 s, the derivative's sources, flow through global
+placement with its floorplan checks and early sign-off among them.
 
 Not run or not checked: sign-off samples a fifth of the ``drc`` windows; the
 compact tile ran three more draws (seeds 2 to 4) besides T14's, and the top
