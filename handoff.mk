@@ -98,9 +98,10 @@ handoff-files: $(HANDOFF_FILES)
 handoff: handoff-files handoff-sdc-check handoff-consumer handoff-view-check
 	$(PYTHON) scripts/manifest.py $(HANDOFF) $(COMMITTED_VIEWS)/MANIFEST --check
 
-# Renew the committed views and manifest from the delivery, for a new layout
+# Renew the committed views and manifest from the delivery, for a new layout. The netlists, like
+# the GDS and SPEF files, are kept in the manifest by hash alone.
 handoff-views: handoff-files handoff-sdc-check handoff-consumer handoff-view-check
-	@for file in $(HANDOFF_SMALL:$(HANDOFF)/%=%); do \
+	@for file in $(filter-out netlist/%,$(HANDOFF_SMALL:$(HANDOFF)/%=%)); do \
 		mkdir -p $(COMMITTED_VIEWS)/$$(dirname $$file) && cp $(HANDOFF)/$$file $(COMMITTED_VIEWS)/$$file || exit 1; \
 	done
 	cp $(HANDOFF)/MANIFEST $(COMMITTED_VIEWS)/MANIFEST

@@ -40,10 +40,6 @@ committed = "views_compact/sdc/*.sdc"
 built = "build/handoff/rxdsp_compact-1.4/sdc/*.sdc"
 
 [[rebuilt]]
-committed = "views_compact/netlist/*.v"
-built = "build/handoff/rxdsp_compact-1.4/netlist/*.v"
-
-[[rebuilt]]
 committed = "views_compact/MANIFEST"
 built = "build/handoff/rxdsp_compact-1.4/MANIFEST"
 
