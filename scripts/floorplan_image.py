@@ -210,6 +210,9 @@ class Picture:
         text.valign = 1
         self.top.shapes(self.layers[layer]).insert(text)
 
+    def boxes(self, layer):
+        return [shape.dbox for shape in self.top.shapes(self.layers[layer]).each() if shape.is_box()]
+
     def legend(self, items, origin, height):
         """Swatches with their names in one line, left to right."""
         x = origin.x
@@ -293,6 +296,27 @@ def mark_port(picture, design, port, size, label_offset):
     picture.text("label", port, centre + label_offset, 1.5 * size)
 
 
+def legend_length(items):
+    """Length of a legend line, in units of its text height."""
+    return sum(2.1 + 0.8 * len(string) + 1.8 for _, string in items)
+
+
+def label_place(box, keep_out, text, height):
+    """Centre for a label inside a box, clear of the boxes to keep out and nearest the box's centre."""
+    half_width, half_height = 0.4 * len(text) * height, 0.6 * height
+    places = []
+    for i in range(1, 12):
+        for j in range(1, 12):
+            centre = db.DPoint(box.left + box.width() * i / 12, box.bottom + box.height() * j / 12)
+            label = db.DBox(centre.x - half_width, centre.y - half_height, centre.x + half_width, centre.y + half_height)
+            if box.contains(label.p1) and box.contains(label.p2) and not any(label.overlaps(other) for other in keep_out):
+                places.append(((centre - box.center()).length(), centre.x, centre.y))
+    if not places:
+        return box.center()
+    _, x, y = min(places)
+    return db.DPoint(x, y)
+
+
 def top_picture(top, tile, sizes, path, width):
     dbu = top["dbu"]
     picture = Picture()
@@ -336,8 +360,8 @@ def top_picture(top, tile, sizes, path, width):
             sram_box = db.DBox(box.left + left, box.bottom + low, box.left + right, box.bottom + high)
             picture.box("sram", sram_box)
             placed += sram_box
-        free = (placed.right, box.right) if placed.center().x < box.center().x else (box.left, placed.left)
-        picture.text("label", name, db.DPoint(sum(free) / 2, box.center().y + 8), 8.0)
+        sram_boxes = [sram_box for sram_box in picture.boxes("sram") if sram_box.overlaps(box)]
+        picture.text("label", name, label_place(box, sram_boxes, name, 8.0), 8.0)
 
     # top cells and clocks
     draw_cells(picture, top, sizes)
@@ -355,10 +379,12 @@ def top_picture(top, tile, sizes, path, width):
     picture.text("label", "north strip", db.DPoint(core.left + 60, north.center().y), 6.5)
     picture.text("label", "row channel", db.DPoint(core.left + 3, row_channel.center().y), 5.0, align=0)
 
-    picture.legend([("tile", "tile"), ("sram", "SRAM"), ("cells", "top cells"),
-                    ("trunk", "clk trunk to the tiles"), ("tree", "clk tree"), ("leaf", "clk leaf nets"),
-                    ("hclk", "hclk tree"), ("buffer", "clock buffers")],
-                   db.DPoint(die.left, die.bottom - 12), 5.5)
+    # The legend is made smaller where the die is too narrow for it, so that none of it is cut off.
+    items = [("tile", "tile"), ("sram", "SRAM"), ("cells", "top cells"),
+             ("trunk", "clk trunk to the tiles"), ("tree", "clk tree"), ("leaf", "clk leaf nets"),
+             ("hclk", "hclk tree"), ("buffer", "clock buffers")]
+    height = min(5.5, (die.width() + 2) / legend_length(items))
+    picture.legend(items, db.DPoint(die.left, die.bottom - 12), height)
     return picture.save(path, db.DBox(die.left - 26, die.bottom - 20, die.right + 4, die.top + 4), width)
 
 
