@@ -508,16 +508,24 @@ signoff-top-quick: $(TOP_DIR)/final.gds
 # Whole sign-off of the grade (or the derivative) that GRADE names
 # Both levels are rebuilt from empty build folders, then judged by the sign-off command and by
 # the project's own checks; every step runs, and the target fails at the end if any failed.
-# SIGNOFF_FLAGS=--release gives the release run. signoff-grades runs it for both grades.
+# SIGNOFF_FLAGS=--release gives the release run. signoff-grades runs it for both grades. For the
+# two released grades, whose current levels are the ECO levels of release 1.5, make signoff is
+# signoff-eco (eco/eco.mk); signoff-levels still signs off their frozen levels.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
+# SIGNOFF_JOBS pins sign-off's cores; it takes all of them otherwise.
+SIGNOFF_JOBS ?=
+SIGNOFF_JOBS_FLAG := $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 GRADES := "" 1125
-signoff:
+.PHONY: signoff signoff-levels signoff-grades
+signoff: $(if $(filter compact,$(GRADE)),signoff-levels,signoff-eco)
+
+signoff-levels:
 	rm -rf $(TILE_DIR) $(TOP_DIR)
 	$(MAKE) final-tile views-tile final-top views-top handoff
 	@failed=""; \
-	signoff run signoff/$(TILE_LEVEL).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TILE_LEVEL) || failed="$$failed $(TILE_LEVEL)"; \
-	signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP_LEVEL) || failed="$$failed $(TOP_LEVEL)"; \
+	signoff run signoff/$(TILE_LEVEL).toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_FLAG) --out $(SIGNOFF_DIR)/$(TILE_LEVEL) || failed="$$failed $(TILE_LEVEL)"; \
+	signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_FLAG) --out $(SIGNOFF_DIR)/$(TOP_LEVEL) || failed="$$failed $(TOP_LEVEL)"; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	$(MAKE) tile-budget || failed="$$failed tile-budget"; \
 	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
@@ -652,6 +660,42 @@ grid-study: $(TOP_DIR)/route.odb
 		$(PYTHON) -c "import json, sys; f = json.load(open(sys.argv[1]))['figures']; print(sys.argv[2], f['ir_drop_pct'])" $(GRID_STUDY)/$$v/report.json $$v; \
 	done
 
+# DRC coverage: further draws of sign-off's drc check on a delivered stream. Each draw has its
+# own folder, since a run empties its folder, and a fixed thread count. DRAW_LEVEL names the
+# level and DRAW_SEEDS the seeds; DRAW_JOBS draws run side by side. drc-coverage joins a level's
+# draws, and the windows of its whole run, into build/drc-draws/LEVEL/coverage.txt.
+DRAWS_DIR := $(BUILD)/drc-draws
+DRAW_LEVEL ?= $(TILE_LEVEL)
+DRAW_SEEDS ?= 1 2 3 4
+DRAW_THREADS ?= 3
+DRAW_JOBS ?= 4
+DRAW_LEFS = $(SRAM_LEF) $(wildcard $(BUILD)/$(patsubst rxdsp%,rxdsp_tile%,$(DRAW_LEVEL))/final.def)
+.PHONY: drc-draw drc-draws drc-coverage drc-whole-run
+drc-draws:
+	@mkdir -p $(DRAWS_DIR)/$(DRAW_LEVEL)
+	@printf '%s\n' $(DRAW_SEEDS) | xargs -P $(DRAW_JOBS) -I{} $(MAKE) --no-print-directory drc-draw DRAW_SEED={}
+
+drc-draw:
+	@mkdir -p $(DRAWS_DIR)/$(DRAW_LEVEL)
+	@start=$$(date +%s); \
+	signoff run signoff/$(DRAW_LEVEL).toml --only drc --seed $(DRAW_SEED) -j $(DRAW_THREADS) \
+		--out $(DRAWS_DIR)/$(DRAW_LEVEL)/seed$(DRAW_SEED) > $(DRAWS_DIR)/$(DRAW_LEVEL)/seed$(DRAW_SEED).log 2>&1; \
+	status=$$?; wall=$$(( $$(date +%s) - start )); \
+	$(PYTHON_KLAYOUT) scripts/drc_coverage.py draw $(DRAWS_DIR)/$(DRAW_LEVEL)/seed$(DRAW_SEED) --level $(DRAW_LEVEL) \
+		--seed $(DRAW_SEED) --threads $(DRAW_THREADS) --wall $$wall --def $(BUILD)/$(DRAW_LEVEL)/final.def || exit 1; \
+	exit $$status
+
+# The windows of a level's whole run, taken before its folder is emptied again
+drc-whole-run:
+	@mkdir -p $(DRAWS_DIR)/$(DRAW_LEVEL)
+	$(PYTHON_KLAYOUT) scripts/drc_coverage.py draw $(SIGNOFF_DIR)/$(DRAW_LEVEL) --level $(DRAW_LEVEL) --seed 0 \
+		--threads 0 --def $(BUILD)/$(DRAW_LEVEL)/final.def --keep
+	cp $(SIGNOFF_DIR)/$(DRAW_LEVEL).json $(DRAWS_DIR)/$(DRAW_LEVEL)/seed0.json
+
+drc-coverage:
+	$(PYTHON_KLAYOUT) scripts/drc_coverage.py table $(wildcard $(DRAWS_DIR)/$(DRAW_LEVEL)/seed*.json) --level $(DRAW_LEVEL) \
+		--def $(BUILD)/$(DRAW_LEVEL)/final.def --lef $(DRAW_LEFS) --out $(DRAWS_DIR)/$(DRAW_LEVEL)/coverage.txt
+
 # The ECO's count must fail when an endpoint behind one of its delay cells keeps less setup
 # than the guard asks (a level whose settings set hold_guard to measured).
 check-guard-case: $(TOP_DIR)/eco_hold.odb
@@ -675,3 +719,4 @@ clean-flow:
 
 FORCE:
 include handoff.mk
+include eco/eco.mk

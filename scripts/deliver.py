@@ -3,7 +3,8 @@
 
 A text view whose first line is its writer's own "generated-by:" comment gets a line naming the
 release instead, so that the delivery names no tool. A netlist, which has no such line, can get
-a comment line ahead of its first. Other files are copied unchanged.
+a comment line ahead of its first. A view delivered before can be delivered again for a later
+release, which its first line then names. Other files are copied unchanged.
 """
 import argparse
 import re
@@ -12,8 +13,16 @@ import sys
 from pathlib import Path
 
 
-def copy_text(source, target, banner, comment):
+def copy_text(source, target, banner, comment, release=None):
     with source.open("rb") as reader, target.open("wb") as writer:
+        if release:
+            first = reader.readline()
+            old, new = (text.encode() for text in release)
+            if old not in first:
+                sys.exit(f"deliver: the first line of {source} does not name release {release[0]}")
+            writer.write(first.replace(old, new, 1))
+            shutil.copyfileobj(reader, writer, 1 << 22)
+            return
         if comment:
             writer.write(b"// " + comment.encode() + b"\n")
         first = reader.readline()
@@ -30,14 +39,16 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--banner", default="", help="first line for a text view that names its writer")
     parser.add_argument("--comment", default="", help="a comment line to put ahead of a netlist")
+    parser.add_argument("--release", nargs=2, metavar=("OLD", "NEW"),
+                        help="a delivered text view of release OLD, whose first line is to name NEW")
     args = parser.parse_args()
 
     source, target = Path(args.source), Path(args.target)
     if not source.is_file():
         sys.exit(f"deliver: {source} is missing")
     target.parent.mkdir(parents=True, exist_ok=True)
-    if args.banner or args.comment:
-        copy_text(source, target, args.banner, args.comment)
+    if args.banner or args.comment or args.release:
+        copy_text(source, target, args.banner, args.comment, args.release)
     else:
         shutil.copyfile(source, target)
 

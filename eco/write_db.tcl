@@ -1,0 +1,9 @@
+# Release 1.5 ECO: the released final database, written again as the ECO level's own
+
+read_db $::env(IN_DB)
+
+# Nothing is edited: the ECO changes the stream alone.
+puts "eco1: [llength [[ord::get_db_block] getInsts]] instances, [llength [[ord::get_db_block] getNets]] nets, unchanged"
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
