@@ -156,12 +156,12 @@ signoff-eco:
 # as for its released level at the same seed, and the whole runs' draws hold no stub. These seeds
 # draw a window that holds the input SRAM's unused read pins: in the tile at (34.33, 12.96 to
 # 14.45) um, and in the top in each tile's copy of that window (found by trial draws).
-STUB_SEED_TILE := $(if $(filter 1125,$(GRADE)),$(STUB_SEED_TILE_1125),149)
-STUB_SEED_TOP := $(if $(filter 1125,$(GRADE)),401,$(STUB_SEED_TOP_1062))
+STUB_SEED_TILE := $(if $(filter 1125,$(GRADE)),282,149)
+STUB_SEED_TOP := $(if $(filter 1125,$(GRADE)),401,304)
 STUB_WINDOWS_TILE := 3,1
 STUB_WINDOWS_TOP := 4,4 17,4 31,4 44,4 4,15 17,15 31,15 44,15
 STUB_DIR := $(DRAWS_DIR)/stub
-.PHONY: stub-windows stub-windows-tile stub-windows-top
+.PHONY: stub-windows stub-windows-tile stub-windows-top stub-windows-case
 stub-windows: stub-windows-tile stub-windows-top
 
 # $(call stub_draw,LEVEL,SEED)
@@ -184,3 +184,11 @@ stub-windows-top: $(ECO_TOP_DIR)/final.gds
 	@$(PYTHON) scripts/drc_coverage.py stub --released $(STUB_DIR)/$(TOP_LEVEL).json --eco $(STUB_DIR)/$(ECO_TOP_LEVEL).json \
 		--windows $(STUB_WINDOWS_TOP) > $(STUB_DIR)/$(ECO_TOP_LEVEL).txt; status=$$?; cat $(STUB_DIR)/$(ECO_TOP_LEVEL).txt; \
 		exit $$status
+
+# The stub comparison must fail where the stream called released shows no marker on the window.
+stub-windows-case:
+	@if $(PYTHON) scripts/drc_coverage.py stub --released $(STUB_DIR)/$(ECO_TILE_LEVEL).json \
+		--eco $(STUB_DIR)/$(ECO_TILE_LEVEL).json --windows $(STUB_WINDOWS_TILE) > $(STUB_DIR)/stub_case.txt; then \
+		echo "stub-windows-case: the comparison passed two clean draws"; exit 1; fi
+	@grep -q "FAIL  the released stream shows no M4.W.5 marker in the windows" $(STUB_DIR)/stub_case.txt
+	@echo "stub-windows-case: the comparison fails where the released stream shows no marker, as it must"

@@ -50,6 +50,23 @@ rxdsp_compact,setup_slack_ns,0.015953
 rxdsp_compact,synth_cells,9621
 rxdsp_compact,timed_endpoints,23014
 rxdsp_compact,wire_length_um,852827
+rxdsp_eco1,bench_cycles,3281
+rxdsp_eco1,bench_symbols_per_cycle,30
+rxdsp_eco1,bench_workload_end_ns,1645.2
+rxdsp_eco1,bench_workload_start_ns,681.6
+rxdsp_eco1,cell_area_um2,3645.95
+rxdsp_eco1,core_area_um2,142898
+rxdsp_eco1,die_area_um2,144636
+rxdsp_eco1,excepted_endpoints,2716
+rxdsp_eco1,exceptions,11
+rxdsp_eco1,hold_slack_ns,0.005155
+rxdsp_eco1,max_delays_ns,10.941
+rxdsp_eco1,period_ns,0.941
+rxdsp_eco1,power_mw,188.756
+rxdsp_eco1,setup_slack_ns,0.016863
+rxdsp_eco1,synth_cells,9621
+rxdsp_eco1,timed_endpoints,23014
+rxdsp_eco1,wire_length_um,917204
 rxdsp_tile,bench_cycles,3281
 rxdsp_tile,bench_symbols_per_cycle,30
 rxdsp_tile,bench_workload_end_ns,1645.2
@@ -82,6 +99,22 @@ rxdsp_tile_1125,setup_slack_ns,0.030523
 rxdsp_tile_1125,synth_cells,22588
 rxdsp_tile_1125,timed_endpoints,20986
 rxdsp_tile_1125,wire_length_um,123201
+rxdsp_tile_1125_eco1,bench_cycles,3332
+rxdsp_tile_1125_eco1,bench_symbols_per_cycle,30
+rxdsp_tile_1125_eco1,bench_workload_end_ns,1584.5
+rxdsp_tile_1125_eco1,bench_workload_start_ns,675.2
+rxdsp_tile_1125_eco1,cell_area_um2,3871.76
+rxdsp_tile_1125_eco1,core_area_um2,8109.28
+rxdsp_tile_1125_eco1,die_area_um2,12062.4
+rxdsp_tile_1125_eco1,excepted_endpoints,0
+rxdsp_tile_1125_eco1,exceptions,4
+rxdsp_tile_1125_eco1,hold_slack_ns,0.00103
+rxdsp_tile_1125_eco1,period_ns,0.888
+rxdsp_tile_1125_eco1,power_mw,22.1392
+rxdsp_tile_1125_eco1,setup_slack_ns,0.030523
+rxdsp_tile_1125_eco1,synth_cells,22588
+rxdsp_tile_1125_eco1,timed_endpoints,20986
+rxdsp_tile_1125_eco1,wire_length_um,123201
 rxdsp_tile_compact,bench_cycles,3281
 rxdsp_tile_compact,bench_symbols_per_cycle,30
 rxdsp_tile_compact,bench_workload_end_ns,1645.2
@@ -98,3 +131,19 @@ rxdsp_tile_compact,setup_slack_ns,0.034246
 rxdsp_tile_compact,synth_cells,22821
 rxdsp_tile_compact,timed_endpoints,20986
 rxdsp_tile_compact,wire_length_um,132425
+rxdsp_tile_eco1,bench_cycles,3281
+rxdsp_tile_eco1,bench_symbols_per_cycle,30
+rxdsp_tile_eco1,bench_workload_end_ns,1645.2
+rxdsp_tile_eco1,bench_workload_start_ns,681.6
+rxdsp_tile_eco1,cell_area_um2,3911.38
+rxdsp_tile_eco1,core_area_um2,8109.28
+rxdsp_tile_eco1,die_area_um2,12062.4
+rxdsp_tile_eco1,excepted_endpoints,0
+rxdsp_tile_eco1,exceptions,4
+rxdsp_tile_eco1,hold_slack_ns,0.011184
+rxdsp_tile_eco1,period_ns,0.941
+rxdsp_tile_eco1,power_mw,21.6946
+rxdsp_tile_eco1,setup_slack_ns,0.038726
+rxdsp_tile_eco1,synth_cells,22821
+rxdsp_tile_eco1,timed_endpoints,20986
+rxdsp_tile_eco1,wire_length_um,124525
