@@ -33,6 +33,23 @@ rxdsp_1125,setup_slack_ns,0.006473
 rxdsp_1125,synth_cells,9660
 rxdsp_1125,timed_endpoints,23014
 rxdsp_1125,wire_length_um,896973
+rxdsp_1125_eco1,bench_cycles,3332
+rxdsp_1125_eco1,bench_symbols_per_cycle,30
+rxdsp_1125_eco1,bench_workload_end_ns,1584.5
+rxdsp_1125_eco1,bench_workload_start_ns,675.2
+rxdsp_1125_eco1,cell_area_um2,3617.49
+rxdsp_1125_eco1,core_area_um2,142898
+rxdsp_1125_eco1,die_area_um2,144636
+rxdsp_1125_eco1,excepted_endpoints,2716
+rxdsp_1125_eco1,exceptions,11
+rxdsp_1125_eco1,hold_slack_ns,0.002959
+rxdsp_1125_eco1,max_delays_ns,10.888
+rxdsp_1125_eco1,period_ns,0.888
+rxdsp_1125_eco1,power_mw,193.052
+rxdsp_1125_eco1,setup_slack_ns,0.006473
+rxdsp_1125_eco1,synth_cells,9660
+rxdsp_1125_eco1,timed_endpoints,23014
+rxdsp_1125_eco1,wire_length_um,896973
 rxdsp_compact,bench_cycles,3281
 rxdsp_compact,bench_symbols_per_cycle,30
 rxdsp_compact,bench_workload_end_ns,1645.2
