@@ -370,3 +370,97 @@ the north), the ceilings and the boundary timing were found sound.
      - Corrected.
      - The tile-to-top clock gap at SS and FF on the derivative's top
        (``make layout-reports GRADE=compact``, run U14).
+
+Review of the SRAM pin ECO (release 1.5)
+----------------------------------------
+
+The plan of release 1.5 was read against the requirements' description of an
+ECO, the sign-off command's ``frozen``, ``drc`` and ``levels`` checks, the
+delivery scripts and the times of the earlier runs. The metal-only scope, the
+four level names and their limits were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A stream-only ECO leaves the database as released. ``[frozen]`` with
+       the released database as both start and final layout refuses to run,
+       and on two copies of one design it never reads the stream, the only
+       thing that changes.
+     - serious
+     - ``[frozen]`` compares the released database with the ECO's DEF, held
+       in another file. The released database is read from its DEF in the
+       schema that sign-off's OpenROAD reads, since it reads no database of
+       the router's schema, and a DEF equal to the final one is refused. A
+       script of our own compares each ECO stream with the released stream
+       shape by shape and passes only where every difference is M4 of
+       ``fakeram7_64x256`` at a pin.
+     - ``frozen`` in T15, T16, U16 and U17. ``make compare-streams`` in
+       ``make signoff`` of each grade, and ``make compare-streams-case``,
+       which fails on one more M4 shape.
+   * - E2
+     - The text views name their release in their first line, so 12 of the
+       15 delivered files differ from 1.2's and a byte comparison fails.
+     - serious
+     - A check compares each delivered file with the release's with the
+       first line of each text view left out, and passes only where the GDS
+       alone differs.
+     - ``make handoff-eco`` in ``make signoff`` of each grade, and
+       ``make compare-delivery-case``, which fails on a Liberty file changed
+       in its second line.
+   * - E3
+     - ``drc`` draws its windows from the design's name, the seed and the
+       wires in each window, so at the same seed the ECO levels draw exactly
+       the windows that passed in T8, U12, T10 and U13 with the stubs in. A
+       plain PASS shows nothing about the stubs, and the draw reaches the
+       windows over the SRAMs late.
+     - serious
+     - The fix is shown on a stub window at each ECO tile and top, with a
+       seed whose draw holds it: the released stream breaks M4.W.5 there and
+       the ECO stream does not. Coverage is set by count and taken from the
+       windows that each draw wrote, with what stays unchecked recorded.
+     - ``make stub-windows`` (runs W1 to W4), and the coverage draws of run
+       D1 (``make drc-draws``, ``make drc-coverage``).
+   * - E4
+     - A seeded draw on a configuration's default folder empties it, so the
+       ECO top's ``levels`` check would read a partial tile run, and four
+       draws on one folder stop with an error.
+     - serious
+     - Every draw has its own folder under ``build/drc-draws``, and the ECO
+       top reads the ECO tile's whole run by its report.
+     - ``levels`` in U16 and U17 and in the release runs.
+   * - E5
+     - If a draw finds a rule that only a route change can fix, the
+       stream-only goals fail, the tile's SPEF and Liberty change, and the
+       ECO top, still on the released tile views, passes on stale timing.
+     - serious
+     - The plan separates a stream-only ECO from a route fix. No draw found
+       such a rule, so the ECO stays stream-only, with its goals at 0.
+     - ``frozen`` figures and ``goals`` in T15, T16, U16 and U17.
+   * - E6
+     - A new configuration needs its row in ``runs/signoff.csv`` from an
+       ordinary run before a ``--release`` run passes ``record``.
+     - minor
+     - The rows were recorded by the first whole runs.
+     - ``record`` in the release runs.
+   * - E7
+     - Four draws at once do not divide the time by four if each takes
+       every core.
+     - minor
+     - Draws run at 3 threads each, at most four at once, and each draw's
+       time and thread count is recorded.
+     - The coverage table of run D1.
+   * - E8
+     - Every delivery holds a GDS cell named ``fakeram7_64x256``. A chip that
+       draws the SRAM from the same LEF elsewhere, or merges first-wins, can
+       keep the 36 nm pins.
+     - minor
+     - The integration notes tell integration to keep the block's copy of
+       that cell.
+     - The integration notes, section Release 1.5 and the SRAM pins.

@@ -20,13 +20,18 @@ the top 498.96 x 249.48 um, against 120.096 x 100.44 and 537.84 x 268.92 um.
 Each has its own delivery, built by ``make handoff`` with ``GRADE`` empty,
 ``GRADE=1125`` or ``GRADE=compact``:
 
-====================  ====================================  ============================  ======================================
-design                delivery folder                       committed views               banner of LEF and Liberty
-====================  ====================================  ============================  ======================================
-1.0625 GHz            ``build/handoff/rxdsp-1.2/``          ``views/``                    release 1.2
-1.125 GHz             ``build/handoff/rxdsp_1125-1.3/``     ``views_1125/``               release 1.3 (1.125 GHz grade)
-compact derivative    ``build/handoff/rxdsp_compact-1.4/``  ``views_compact/``            release 1.4 (compact derivative)
-====================  ====================================  ============================  ======================================
+====================  =========================================  ============================  ======================================
+design                delivery folder                            committed views               banner of LEF and Liberty
+====================  =========================================  ============================  ======================================
+1.0625 GHz            ``build/handoff/rxdsp_eco1-1.5/``          ``views_eco1/``               release 1.5
+1.125 GHz             ``build/handoff/rxdsp_1125_eco1-1.5/``     ``views_1125_eco1/``          release 1.5 (1.125 GHz grade)
+compact derivative    ``build/handoff/rxdsp_compact-1.4/``       ``views_compact/``            release 1.4 (compact derivative)
+====================  =========================================  ============================  ======================================
+
+The two grades' deliveries of release 1.5 (``make handoff-eco``, with ``GRADE``
+empty or ``GRADE=1125``) supersede those of releases 1.2 and 1.3
+(``build/handoff/rxdsp-1.2/`` and ``build/handoff/rxdsp_1125-1.3/``, views in
+``views/`` and ``views_1125/``), which ``make handoff`` still rebuilds.
 
 Each folder holds its own ``MANIFEST``. All three deliver cells named
 ``rxdsp`` and ``rxdsp_tile`` with different contents and timing. The two
@@ -37,6 +42,28 @@ port budgets in each delivery's stand-alone constraints follow its period
 (ADC 612 ps for 1.2 and 1.4, 578 ps for 1.3; ``fec_data`` 425 or 400 ps).
 The rest of this page gives the figures of release 1.2; those of releases 1.3
 and 1.4 are in the release notes.
+
+Release 1.5 and the SRAM pins
+-----------------------------
+
+The kit has no layout of ``fakeram7_64x256``, so each stream draws the SRAM
+from its LEF, with the pin shapes copied onto M4. The LEF's pins are 36 nm
+long and M4 asks 44 nm of a shape. The input SRAM's 32 read bits that the tile
+leaves open are not covered by a route, so in the GDS of releases 1.2 and 1.3
+they stay 36 nm stubs that break M4.W.5 in every tile. Release 1.5 is a
+metal-only ECO of both grades that draws every SRAM pin 44 nm long, into the
+SRAM (``eco/README.rst``). Nothing else changed: the databases are the
+releases' and sign-off's ``frozen`` check finds no change in them. In each
+delivery only ``gds/rxdsp.gds`` differs from the release's, and the text views
+differ in their first line alone, which names release 1.5. The LEF, Liberty,
+netlists, constraints and SPEF files of release 1.2 or 1.3 therefore serve
+with the 1.5 GDS unchanged, but the GDS of 1.2 and 1.3 must not be used.
+
+Every delivery holds a GDS cell named ``fakeram7_64x256``, drawn as above. A
+chip that draws the SRAM from the same LEF elsewhere, or that merges streams
+so that the first cell of a name wins, can bring the 36 nm pins back into the
+block. Integration must keep the block's copy of that cell, or draw its own
+with pins of at least 44 nm.
 
 Views
 -----
@@ -78,12 +105,11 @@ final DEF files in OpenROAD by ``scripts/extract_def.tcl``, as sign-off and
 flat timing extract them, and the tile's is read once for each of the eight
 tiles under its instance path (``read_spef -path u_tile3``).
 
-The small views (LEF, Liberty, netlists and constraints) are committed under
-``views/`` in the same layout, and the manifest as ``views/MANIFEST``. The GDS
-and the SPEF files (some 230 MB together) are not committed, but the manifest
-holds their hashes. The netlists are committed although each has some 3 MB,
-because they compress to 0.4 MB, no more than a Liberty file, and a change to
-them between releases should show in the history.
+The small views (LEF, Liberty and constraints) are committed under ``views/``
+in the same layout, and the manifest as ``views/MANIFEST``. The GDS, SPEF and
+netlist files (some 236 MB together) are not committed, since the requirements
+keep netlists, GDS and SPEF out of the repository, but the manifest holds
+their hashes.
 
 Constraints
 ~~~~~~~~~~~

@@ -4,6 +4,116 @@ Woodruff-RXDSP release notes
 Each release is named by the commit that it was built and signed off from;
 the repository holds no tags.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 8d3bb55: a metal-only ECO of both released grades,
+levels ``rxdsp_tile_eco1`` and ``rxdsp_eco1`` on release 1.2's final databases
+and ``rxdsp_tile_1125_eco1`` and ``rxdsp_1125_eco1`` on release 1.3's. The
+streams of 1.2 and 1.3 draw the SRAM's unused pins as 36 nm stubs of M4 in
+every tile, which break M4.W.5 (44 nm). The ECO writes the released databases
+again unchanged and streams them with every SRAM pin 44 nm long. The RTL,
+scripts and databases of 1.2 and 1.3 are unchanged, and ``make`` still
+rebuilds their deliveries to ``views/MANIFEST`` and ``views_1125/MANIFEST``.
+The compact derivative stays as release 1.4 delivered it. The commits after
+it make CI's step for the ECO levels judge their design too, and add
+documents and records.
+
+Verdict
+~~~~~~~
+
+All four ECO levels are signed off: the tiles in T15 and T16 (SIGNOFF PASS,
+29 checks) and the tops in U16 and U17 (SIGNOFF PASS, 31 checks, ``levels``
+through T15 and T16), all recorded, with ``frozen`` finding no change.
+
+=====  ===========  ======================================  ============================================
+run    grade        kind                                    verdict
+=====  ===========  ======================================  ============================================
+T15    1.0625 GHz   ECO tile, whole sign-off, recorded      PASS: 29 passed
+U16    1.0625 GHz   ECO top, whole sign-off, recorded       PASS: 31 passed
+T16    1.125 GHz    ECO tile, whole sign-off, recorded      PASS: 29 passed
+U17    1.125 GHz    ECO top, whole sign-off, recorded       PASS: 31 passed
+W1-W4  both         ``drc`` on a stub window, released and  released: M4.W.5 in the stub windows; ECO:
+                    ECO stream at one seed                  PASS
+D1     all three    further ``drc`` draws                   no judged marker
+R15    1.0625 GHz   clean ``make signoff``, ``--release``   PASS at both ECO levels (29 and 31), every
+                                                            project check passed
+R16    1.125 GHz    the same with ``GRADE=1125``            PASS at both ECO levels (29 and 31), every
+                                                            project check passed
+=====  ===========  ======================================  ============================================
+
+R15 and R16 ran ``make signoff SIGNOFF_FLAGS=--release`` (``GRADE=1125`` for
+R16) on clean clones of commits 647f75a and 8d3bb55, which differ only in U17's
+record, with empty HOME and build folders, 68 and 69 minutes at 6 threads.
+Each rebuilt its grade's released levels from synthesis to a delivery equal
+to ``views/MANIFEST`` or ``views_1125/MANIFEST`` byte for byte, then the ECO,
+whose delivery equalled ``views_eco1/MANIFEST`` or ``views_1125_eco1/MANIFEST``
+and differed from the release's in the GDS alone. Both ECO levels passed
+``signoff run --release`` with ``record``, ``rebuilt``, ``levels`` and
+``frozen`` (``lock`` is not applicable without the locked set beside the
+clone), and the stream and delivery comparisons with their failing cases,
+flat timing, ``make tile-budget``, scan shift, the four-state check and the
+layout checks passed. CI on a clean clone of commit ac9efcd with an empty HOME
+passed its 19 steps in 948 s.
+
+Manifests: ``views_eco1/MANIFEST`` and ``views_1125_eco1/MANIFEST`` (1.5),
+checked by ``make handoff-eco``; ``views/MANIFEST`` (1.2),
+``views_1125/MANIFEST`` (1.3) and ``views_compact/MANIFEST`` (1.4), checked by
+``make handoff``.
+
+What changed since 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+* ``eco/`` holds the ECO stage (``make eco``), its four configurations and
+  its delivery (``make handoff-eco``, ``build/handoff/rxdsp_eco1-1.5`` and
+  ``rxdsp_1125_eco1-1.5``).
+* ``make signoff`` of a released grade rebuilds its frozen levels and their
+  delivery, then the ECO, and signs off the ECO levels with the project's own
+  checks, the stream and delivery comparisons among them.
+* In each 1.5 delivery only ``gds/rxdsp.gds`` differs from the release's; the
+  LEF, Liberty, netlists and constraints differ in their first line alone,
+  which names release 1.5, and the SPEF files are equal.
+* The delivered netlists are no longer committed under ``views*/netlist/``;
+  the manifests keep their hashes, and ``[[rebuilt]]`` compares the LEF,
+  Liberty, constraints and manifest.
+* Each released configuration's modes, budgets and power feed moved into
+  ``signoff/LEVEL_layout.toml``, which its ECO level includes too.
+* ``make drc-draws``, ``drc-coverage`` and ``stub-windows`` run further
+  ``drc`` draws, each in its own folder, and tabulate the windows checked.
+* The top pictures keep their legend whole and their tile names clear of the
+  SRAMs.
+
+Results
+~~~~~~~
+
+The ECO levels' figures equal the releases' (runs/Z-release-1.5.rst): setup
++38.7 / +16.9 ps and hold +11.2 / +5.2 ps for the 1.0625 GHz tile and top
+(T15, U16), +30.5 / +6.5 ps and +1.0 / +3.0 ps for the 1.125 GHz grade (T16,
+U17), power 21.69 and 188.76 mW, 22.14 and 193.05 mW at TT, IR drop 0.46% and
+1.97%, 0.48% and 1.57% (estimates). The stream comparison finds 521 SRAM pin
+shapes of M4 replaced at each level and nothing else.
+
+DRC coverage (D1, ``make drc-draws``): the 1.0625 GHz ECO tile's stream was
+checked on 101 of its 143 windows in 22 draws and the 1.125 GHz one's on 104
+in 22, the compact tile's on 88 of 110 in 21, and the three tops' on 511, 510
+of 1,458 and 439 of 1,250 windows in 3 draws each. No draw found a judged
+marker. The windows left over lie over the SRAMs in the tiles and over the
+tiles at the tops.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* ``drc`` samples its windows, and the coverage draws of D1 fall short of
+  the planned 20 tile and 8 top draws for each delivered stream: the three tile streams got 22, 22 and 21 draws against 20 (each level's whole run and stub draw among them), but the three top streams only 3 each against 8.
+  The windows that no draw reached lie over the SRAMs in the tiles and over
+  the tiles, in the channels or among the top's cells at the top
+  (runs/Z-release-1.5.rst).
+* The 1.2 and 1.3 GDS files keep the 36 nm pins and must not be used. A chip
+  that draws ``fakeram7_64x256`` from its LEF elsewhere, or merges first-wins,
+  can bring them back (integration notes).
+* The released levels' other weaknesses hold unchanged, since the databases
+  are theirs (release notes of 1.2 and 1.3).
+
 Release 1.4
 -----------
 

@@ -78,6 +78,17 @@ F11  top cmp    db08e49  flat timing       +16.4  0    +5.1   --        --      
 R12  both cmp   9d2ee27  clean release     +16.0  0    +5.0   0         0       499.0 x 249.5       ``Z-release-1.4.rst``
 R13  both       9d2ee27  clean rebuild     --     --   --     --        --      537.8 x 268.9       ``Z-release-1.4.rst``
 R14  both 1125  9d2ee27  clean rebuild     --     --   --     --        --      537.8 x 268.9       ``Z-release-1.4.rst``
+T15  tile eco   3e0a253  whole sign-off    +38.7  0    +11.2  0         0       120.1 x 100.4       ``Z-release-1.5.rst``
+T16  tile eco2  3e0a253  whole sign-off    +30.5  0    +1.0   0         0       120.1 x 100.4       ``Z-release-1.5.rst``
+U16  top eco    3e0a253  whole sign-off    +16.9  0    +5.2   0         0       537.8 x 268.9       ``Z-release-1.5.rst``
+U17  top eco2   3e0a253  whole sign-off    +6.5   0    +3.0   0         0       537.8 x 268.9       ``Z-release-1.5.rst``
+W1   tile eco   647f75a  drc, seed 149     --     --   --     --        64/0    120.1 x 100.4       ``Z-release-1.5.rst``
+W2   top eco    647f75a  drc, seed 304     --     --   --     --        128/0   537.8 x 268.9       ``Z-release-1.5.rst``
+W3   tile eco2  647f75a  drc, seed 282     --     --   --     --        64/0    120.1 x 100.4       ``Z-release-1.5.rst``
+W4   top eco2   647f75a  drc, seed 401     --     --   --     --        96/0    537.8 x 268.9       ``Z-release-1.5.rst``
+D1   all six    --       drc draws         --     --   --     --        0       all                 ``Z-release-1.5.rst``
+R15  both eco   647f75a  clean release     +16.9  0    +5.2   0         0       537.8 x 268.9       ``Z-release-1.5.rst``
+R16  both eco2  8d3bb55  clean release     +6.5   0    +3.0   0         0       537.8 x 268.9       ``Z-release-1.5.rst``
 ===  =========  =======  ================  =====  ===  =====  ========  ======  ==================  ==========================
 
 P2's WNS column gives the top's worst slack at placement; the tile's was
@@ -137,3 +148,16 @@ GRADE=compact SIGNOFF_FLAGS=--release`` on a clean clone of the release commit
 and 1.125 GHz grades' layouts and deliveries on clean clones of the same
 commit, without sign-off, and reproduced ``views/MANIFEST`` and
 ``views_1125/MANIFEST`` byte for byte.
+
+T15 to R16 belong to release 1.5, the metal-only ECO of both released grades
+(levels ``rxdsp_tile_eco1`` and ``rxdsp_eco1``, marked eco, and
+``rxdsp_tile_1125_eco1`` and ``rxdsp_1125_eco1``, marked eco2). T15 to U17
+ran on the working tree between commits 3e0a253 and 647f75a, with the flow,
+ECO and configuration files of commit 3e0a253, and are the levels' first
+whole runs; their figures equal T8, U12, T10 and U13. W1 to W4 run ``drc``
+alone at one seed on the released and the ECO stream of a level; their DRC
+column gives the M4.W.5 markers on each. D1 is the set of further ``drc``
+draws of the ECO levels and the compact derivative (``make drc-draws``), of
+which the record gives each level's table. R15 and R16 are ``make signoff
+SIGNOFF_FLAGS=--release`` (with ``GRADE=1125`` for R16) on clean clones, top
+figures given.
