@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Design descriptions of the 1.125 GHz grade and of the compact derivative, written from those of
-the 1.0625 GHz grade."""
+"""Design descriptions of the 1.125 GHz grade, the compact derivative and the low-power layout,
+written from those of the 1.0625 GHz grade."""
 import argparse
 import json
 import sys
@@ -10,8 +10,9 @@ GRADES = {
     "1125": [("design.json", "designs/rxdsp_1125.json"), ("designs/rxdsp_tile.json", "designs/rxdsp_tile_1125.json")],
     "compact": [("design.json", "designs/rxdsp_compact.json"),
                 ("designs/rxdsp_tile.json", "designs/rxdsp_tile_compact.json")],
+    "lp": [("design.json", "designs/rxdsp_lp.json"), ("designs/rxdsp_tile.json", "designs/rxdsp_tile_lp.json")],
 }
-PERIODS_NS = {"1125": 0.888, "compact": 0.941}
+PERIODS_NS = {"1125": 0.888, "compact": 0.941, "lp": 0.941}
 
 
 def grade_description(source, period_ns):

@@ -26,10 +26,10 @@ write_slack $::env(OUT_SLACK) $mode $corner original
 # the register at the other end of a port path.
 proc pin_arrival {pin} {
     with_output_to_variable text {report_arrival -digits 4 [get_pins $pin]}
-    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
         error "handoff sdc: no rising clock arrival at $pin"
     }
-    return [list $early $late]
+    return [list $early $late $clock]
 }
 
 set raw $::env(OUT_SDC).raw
@@ -65,6 +65,7 @@ close $out
 if {!$resolved} { error "handoff sdc: no port delay counts from the mean arrival" }
 
 dict for {pin times} $arrivals {
-    puts [format "handoff sdc: %s %s reference %s early %.1f late %.1f ps" $mode $corner $pin {*}$times]
+    lassign $times early late clock
+    puts [format "handoff sdc: %s %s reference %s clock %s early %.1f late %.1f ps" $mode $corner $pin $clock $early $late]
 }
 puts "handoff sdc: $resolved port delays resolved into $::env(OUT_SDC)"

@@ -30,3 +30,8 @@ built = "build/handoff/rxdsp-1.2/sdc/*.sdc"
 [[rebuilt]]
 committed = "views/MANIFEST"
 built = "build/handoff/rxdsp-1.2/MANIFEST"
+
+[power]
+# Each tile adds the power of its own sign-off run (21.7 mW at TT), so that its current enters
+# the top's grid at the tile's M6 pins.
+macro_mw.rxdsp_tile = 21.7

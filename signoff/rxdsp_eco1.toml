@@ -60,3 +60,8 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 0
+
+[power]
+# Each tile adds the power of its own sign-off run (21.7 mW at TT), so that its current enters
+# the top's grid at the tile's M6 pins.
+macro_mw.rxdsp_tile = 21.7

@@ -31,9 +31,7 @@ output_ns = [0.0, 2.0]
 # strap at three points under the pad. The drop rests on the tiles' power, whose SRAM part is
 # the specification's estimate of 2 mW for each SRAM, so it is an estimate too.
 [power]
-# Each tile adds the power of its own sign-off run (21.7 mW at TT), so that its current enters
-# the top's grid at the tile's M6 pins.
-macro_mw.rxdsp_tile = 21.7
+# Each level adds its tiles' power (power.macro_mw) in its own configuration.
 # written by scripts/bump_sources.py from build/rxdsp/final.def
 sources.VDD = [
     ["M9", 7.680, 7.50], ["M9", 7.680, 13.50], ["M9", 7.680, 19.50], ["M9", 50.880, 7.50],
