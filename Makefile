@@ -199,13 +199,13 @@ $(TILE_DIR)/detail_route.odb: $(TILE_DIR)/detail_route.stamp
 # them; a second count on the result must find nothing left.
 eco-tile: $(TILE_DIR)/eco.odb
 
-$(TILE_DIR)/eco.stamp: $(TILE_DIR)/detail_route.odb flow/eco.tcl flow/tile/corners.tcl $(TILE_SETTINGS) $(COMMON) \
+$(TILE_DIR)/eco.stamp: $(TILE_DIR)/detail_route.odb flow/eco.tcl flow/tile/eco.tcl flow/tile/corners.tcl $(TILE_SETTINGS) $(COMMON) \
 		scripts/write_def.tcl scripts/extract_def.tcl constraints/rxdsp_tile.sdc FORCE
 	$(STAMP)
 $(TILE_DIR)/eco.odb: $(TILE_DIR)/eco.stamp
 	$(call routed_wires,$(TILE_DIR)/detail_route,$(KIT_LEF) $(SRAM_LEF))
 	$(TILE_ENV) LEVEL_CORNERS=flow/tile/corners.tcl LEVEL_SDC=constraints/rxdsp_tile.sdc IN_DB=$(TILE_DIR)/detail_route.odb \
-		IN_SPEF=$(TILE_DIR)/detail_route_rcx.spef OUT_DB=$@ $(call layout,flow/eco.tcl,$(TILE_DIR)/eco.log)
+		ECO_EDITS=flow/tile/eco.tcl IN_SPEF=$(TILE_DIR)/detail_route_rcx.spef OUT_DB=$@ $(call layout,flow/eco.tcl,$(TILE_DIR)/eco.log)
 	@head -n 4 $(TILE_DIR)/reports/eco.txt
 	$(call routed_wires,$(TILE_DIR)/eco,$(KIT_LEF) $(SRAM_LEF))
 	$(TILE_ENV) LEVEL_CORNERS=flow/tile/corners.tcl LEVEL_SDC=constraints/rxdsp_tile.sdc IN_DB=$@ ECO_CHECK=1 \
@@ -222,9 +222,9 @@ $(TILE_DIR)/final.def $(TILE_DIR)/final.v: $(TILE_DIR)/final.odb ;
 
 # The kit has no layout of the SRAM, so the stream gets one drawn from its LEF pins. Its pins are
 # 36 nm long, and M4 asks 44 nm of a shape, so an unused pin drawn as it is breaks the width rule
-# (seen by the compact top's sign-off). The compact derivative draws them 44 nm long, into the
-# SRAM; the released grades' streams stay as they were delivered.
-SRAM_PIN_LENGTH := $(if $(filter compact,$(GRADE)),--pin-length 0.044)
+# (seen by the compact top's sign-off). The compact derivative and the low-power layout draw them
+# 44 nm long, into the SRAM; the released grades' streams stay as they were delivered.
+SRAM_PIN_LENGTH := $(if $(filter compact lp,$(GRADE)),--pin-length 0.044)
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 # The kit's layouts are read in name order and the tree is copied, as the tile's released stream
 # was made, because either choice changes the bytes.
@@ -482,24 +482,50 @@ $(FLAT_DIR)/flat_timing.txt: $(FLAT_DIR)/flat.stamp
 # The tile's minimum input budgets against what the top guarantees on the final layouts
 # (specification, Timing budgets): the tile alone and the flat design, both modes, SS and FF. It
 # fails if a budget in use exceeds its group's least guarantee. The budgets in use are the grade's
-# own, from constraints/grade.tcl.
+# own, from constraints/grade.tcl. The maximum input and output budgets are compared at SS in both
+# modes: pins where the top's side of a path takes more than the tile's budget are listed, since
+# the tile's own run sees slack there that flat timing lacks, and it fails on a negative flat slack.
 PERIOD_PS := $(shell printf '%s\n' 'source constraints/grade.tcl' 'puts $$clk_period_func' | tclsh)
 TILE_BUDGETS ?= $(shell printf '%s\n' 'source constraints/grade.tcl' \
 	'puts "functional=$$tile_min_functional scan_in=$$tile_min_scan_in"' | tclsh)
-BUDGET_DIR := $(FLAT_DIR)/budget
+BUDGET_DIR ?= $(FLAT_DIR)/budget
 tile-budget: $(FLAT_DIR)/rxdsp_tile.spef $(TOP_DIR)/final_rcx.spef
 	@mkdir -p $(BUDGET_DIR)
 	@for mode in func shift; do for corner in SS FF; do \
 		ROLE=tile CORNER=$$corner SIGNOFF_MODE=$$mode IN_DB=$(TILE_DIR)/final.odb SPEF=$(FLAT_DIR)/rxdsp_tile.spef \
-		OUT=$(BUDGET_DIR)/tile_$${mode}_$$corner.txt \
+		OUT=$(BUDGET_DIR)/tile_$${mode}_$$corner.txt OUT_SETUP=$(BUDGET_DIR)/tile_setup_$$mode.txt \
 		$(call layout,scripts/tile_input_budget.tcl,$(BUDGET_DIR)/tile_$${mode}_$$corner.log) || exit 1; \
 	done; \
 		ROLE=flat SIGNOFF_MODE=$$mode PORTS=$(BUDGET_DIR)/tile_$${mode}_FF.txt TOP_NETLIST=$(TOP_DIR)/final.v \
 		TOP_SPEF=$(TOP_DIR)/final_rcx.spef TILE_NETLIST=$(TILE_DIR)/final.v TILE_SPEF=$(FLAT_DIR)/rxdsp_tile.spef \
-		OUT=$(BUDGET_DIR)/flat_$$mode.txt $(call layout,scripts/tile_input_budget.tcl,$(BUDGET_DIR)/flat_$$mode.log) || exit 1; \
+		OUT=$(BUDGET_DIR)/flat_$$mode.txt PORTS_SETUP=$(BUDGET_DIR)/tile_setup_$$mode.txt \
+		OUT_SETUP=$(BUDGET_DIR)/flat_setup_$$mode.txt \
+		$(call layout,scripts/tile_input_budget.tcl,$(BUDGET_DIR)/flat_$$mode.log) || exit 1; \
 	done
 	$(PYTHON) scripts/tile_input_budget.py $(BUDGET_DIR)/budget.txt $(addprefix --use ,$(TILE_BUDGETS)) \
+		$(foreach mode,func shift,--setup $(mode):SS:$(BUDGET_DIR)/tile_setup_$(mode).txt:$(BUDGET_DIR)/flat_setup_$(mode).txt) \
 		$(foreach mode,func shift,$(foreach corner,SS FF,$(mode):$(corner):$(BUDGET_DIR)/tile_$(mode)_$(corner).txt:$(BUDGET_DIR)/flat_$(mode).txt))
+
+# The setup part must fail on a pin whose flat setup slack is negative, and name it. It reads the
+# files of the last tile-budget run, with one pin of the func mode set to -1 ps.
+CASE_TILE ?= u_tile5
+CASE_PORT ?= rd_data[7]
+.PHONY: tile-budget-case
+tile-budget-case:
+	@mkdir -p $(BUDGET_DIR)/case
+	@awk -v tile=$(CASE_TILE) -v port='$(CASE_PORT)' 'FNR == NR { if ($$1 == port) alone = $$2; next } \
+		$$1 == "SS" && $$2 == tile && $$3 == port { if (alone == "") exit 1; $$4 = "-1.00"; found = 1 } \
+		{ print } END { if (!found) exit 1 }' $(BUDGET_DIR)/tile_setup_func.txt $(BUDGET_DIR)/flat_setup_func.txt \
+		> $(BUDGET_DIR)/case/flat_setup_func.txt || { echo "tile-budget-case: $(CASE_TILE)/$(CASE_PORT) is not in the setup files"; exit 1; }
+	@$(PYTHON) scripts/tile_input_budget.py $(BUDGET_DIR)/case/budget.txt $(addprefix --use ,$(TILE_BUDGETS)) \
+		--setup func:SS:$(BUDGET_DIR)/tile_setup_func.txt:$(BUDGET_DIR)/case/flat_setup_func.txt \
+		--setup shift:SS:$(BUDGET_DIR)/tile_setup_shift.txt:$(BUDGET_DIR)/flat_setup_shift.txt \
+		$(foreach mode,func shift,$(foreach corner,SS FF,$(mode):$(corner):$(BUDGET_DIR)/tile_$(mode)_$(corner).txt:$(BUDGET_DIR)/flat_$(mode).txt)) \
+		> $(BUDGET_DIR)/case/budget.log 2>&1; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "tile-budget-case: the script ended with status $$status"; exit 1; fi
+	@grep -qF "FAIL negative flat slack: func SS $(CASE_TILE)/$(CASE_PORT) flat -1.00 ps" $(BUDGET_DIR)/case/budget.txt \
+		|| { echo "tile-budget-case: the script did not name $(CASE_TILE)/$(CASE_PORT)"; exit 1; }
+	@echo "tile-budget-case: the setup part fails on $(CASE_TILE)/$(CASE_PORT) at -1 ps of flat setup slack and names it, as it must"
 
 # Sign-off of the slack, limits and clocks alone, between layouts
 signoff-top-quick: $(TOP_DIR)/final.gds
@@ -518,7 +544,7 @@ SIGNOFF_JOBS ?=
 SIGNOFF_JOBS_FLAG := $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 GRADES := "" 1125
 .PHONY: signoff signoff-levels signoff-grades
-signoff: $(if $(filter compact,$(GRADE)),signoff-levels,signoff-eco)
+signoff: $(if $(filter compact lp,$(GRADE)),signoff-levels,signoff-eco)
 
 signoff-levels:
 	rm -rf $(TILE_DIR) $(TOP_DIR)
@@ -531,7 +557,12 @@ signoff-levels:
 	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) checks SLVT_NETLISTS="$(TILE_DIR)/final.def $(TOP_DIR)/final.def" || failed="$$failed checks"; \
-	$(if $(filter compact,$(GRADE)),$(MAKE) check-guard-case || failed="$$failed check-guard-case";) \
+	$(if $(filter compact lp,$(GRADE)),$(MAKE) check-guard-case || failed="$$failed check-guard-case";) \
+	$(if $(filter lp,$(GRADE)),$(MAKE) tile-budget-case || failed="$$failed tile-budget-case"; \
+	$(MAKE) power-classes || failed="$$failed power-classes"; \
+	$(MAKE) power-classes-case || failed="$$failed power-classes-case"; \
+	$(MAKE) compare-dropin || failed="$$failed compare-dropin"; \
+	$(MAKE) compare-dropin-case || failed="$$failed compare-dropin-case";) \
 	if [ -n "$$failed" ]; then echo "make signoff$(SUFFIX): failed:$$failed"; exit 1; fi; \
 	echo "make signoff$(SUFFIX): every step passed"
 
@@ -591,6 +622,36 @@ congestion-tile: $(TILE_DIR)/global_route.odb
 images:
 	$(PYTHON_KLAYOUT) scripts/floorplan_image.py --top-def $(TOP_DIR)/final.def --tile-def $(TILE_DIR)/final.def \
 		--tile-lef $(TILE_VIEWS)/rxdsp_tile.lef --out $(BUILD)/images$(SUFFIX)
+
+# Power by cell class at both levels, from the instance table of sign-off's power check and the
+# final layout's connectivity. A breakdown run gives its own sign-off folder in TILE_POWER_DIR or
+# TOP_POWER_DIR. The released layouts are the ECO levels of release 1.5, so for them TILE_DEF and
+# TOP_DEF name build/rxdsp_tile_eco1/final.def and build/rxdsp_eco1/final.def (or TILE_LEVEL and
+# TOP_LEVEL name the ECO levels, which also names the reports after them).
+TILE_POWER_DIR ?= $(SIGNOFF_DIR)/$(TILE_LEVEL)/power
+TOP_POWER_DIR ?= $(SIGNOFF_DIR)/$(TOP_LEVEL)/power
+TILE_DEF ?= $(TILE_DIR)/final.def
+TOP_DEF ?= $(TOP_DIR)/final.def
+POWER_CASE_DIR ?= $(BUILD)/flow-scratch
+.PHONY: power-classes power-classes-case
+power-classes:
+	@mkdir -p $(ANALYSIS)
+	$(PYTHON) scripts/power_classes.py --instances $(TILE_POWER_DIR)/instances.tsv --def $(TILE_DEF) --level tile \
+		--out $(ANALYSIS)/power_classes_$(TILE_LEVEL).txt --json $(ANALYSIS)/power_classes_$(TILE_LEVEL).json
+	$(PYTHON) scripts/power_classes.py --instances $(TOP_POWER_DIR)/instances.tsv --def $(TOP_DEF) --level top \
+		--out $(ANALYSIS)/power_classes_$(TOP_LEVEL).txt --json $(ANALYSIS)/power_classes_$(TOP_LEVEL).json
+
+# The class script must stop on a cell that belongs to no class, and name its instance.
+power-classes-case:
+	@mkdir -p $(POWER_CASE_DIR)
+	@awk -v OFS='\t' '{ print } NR == 2 { print "u_mystery", "MYSTERY_CELL", 1e-6, 1e-6, 1e-9, 2.001e-6 }' \
+		$(TILE_POWER_DIR)/instances.tsv > $(POWER_CASE_DIR)/unknown_cell.tsv
+	@$(PYTHON) scripts/power_classes.py --instances $(POWER_CASE_DIR)/unknown_cell.tsv --def $(TILE_DEF) --level tile \
+		--out $(POWER_CASE_DIR)/unknown_cell.txt > $(POWER_CASE_DIR)/unknown_cell.log 2>&1; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "power-classes-case: the script ended with status $$status"; exit 1; fi
+	@grep -q "u_mystery is a MYSTERY_CELL" $(POWER_CASE_DIR)/unknown_cell.log \
+		|| { echo "power-classes-case: the script did not name u_mystery"; exit 1; }
+	@echo "power-classes-case: the script stops on a cell of no class and names it, as it must"
 
 # Checks
 # TILE_CHECK_DB and TOP_CHECK_DB name the placed database that the checks read.

@@ -321,6 +321,12 @@ foreach inst [$block getInsts] {
         lappend added $name
     } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
         lappend resized $name
+        # A level may keep the wires of cells that only changed Vt (vt_swaps_keep_wires): the
+        # footprint and pins are the same.
+        if {[info exists vt_swaps_keep_wires] && [regsub {_(R|L|SL)$} [dict get $masters $name] {}] eq \
+                [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]} {
+            continue
+        }
     } elseif {[dict get $locations $name] ne [$inst getLocation]} {
         lappend moved $name
     } else {

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Derive the tile's minimum input budget from the top's layout.
+"""Check the tile's port budgets against what the top's layout guarantees.
 
 For each tile input pin P of each tile k, at each corner and mode, the budget that the top
 guarantees is the minimum input delay d (at the tile's mean clock arrival, as the tile's
@@ -9,11 +9,24 @@ timed under its own constraints, whose minimum input delay is 0. One budget serv
 tiles, so the least d* over every pin, tile, corner and mode is the guarantee, and the budget in
 use may not exceed it. What it leaves below the guarantee is reported as the margin.
 
-Usage: tile_input_budget.py REPORT [--use GROUP=PS]... MODE:CORNER:TILE_FILE:FLAT_FILE...
+The maximum input and output budgets D count from the same mean arrival and are checked at SS.
+The tile alone, timed with the D in use, reads slack_tile = s0 - D, with s0 its slack at D = 0,
+and the flat design reads slack_flat = s0 - A, with A the delay that the top really takes on its
+side of the pin. So margin = slack_flat - slack_tile = D - A. A negative margin means that the top
+takes more than the tile's budget on its side, and that the tile's own run sees slack on that
+path which flat timing does not have. Such pins are listed, and the check fails where the flat
+setup slack itself is negative.
+
+Usage: tile_input_budget.py REPORT [--use GROUP=PS]... [--setup MODE:CORNER:TILE_FILE:FLAT_FILE]...
+       MODE:CORNER:TILE_FILE:FLAT_FILE...
 Pins are grouped as scan_in and functional (all others). --use names a budget in use for a group;
 the script then fails if the group's least d* on this layout lies below it, or if a group has no
 budget in use. It also fails if a
 pin that the tile alone times has no hold path in the flat design, or if nothing was read.
+--setup gives the setup slacks of one mode, whose margins are grouped by mode, direction and
+scan_in, scan_out or functional. The script fails if a flat setup slack through a tile pin is
+negative, if a pin that the tile alone times has no setup path in the flat design, or if no
+--setup was read.
 """
 import sys
 
@@ -31,9 +44,13 @@ def main():
     report = sys.argv[1]
     rest = sys.argv[2:]
     used = {}
-    while rest and rest[0] == "--use":
-        group, value = rest[1].split("=")
-        used[group] = float(value)
+    setup_specs = []
+    while rest and rest[0] in ("--use", "--setup"):
+        if rest[0] == "--setup":
+            setup_specs.append(rest[1])
+        else:
+            group, value = rest[1].split("=")
+            used[group] = float(value)
         rest = rest[2:]
     rows = []
     missing = []
@@ -90,10 +107,104 @@ def main():
             out.write("%8.2f  %-5s %-2s %s/%s (flat %.2f, tile alone %.2f)\n" % (
                 d, mode, corner, tile, port, flat, alone))
     print(open(report).read().split("\n\n")[0])
+    errors = []
     if missing:
-        sys.exit("tile_input_budget: %d pins have no hold path in the flat design" % len(missing))
+        errors.append("tile_input_budget: %d pins have no hold path in the flat design" % len(missing))
     if failed:
-        sys.exit("tile_input_budget: the budget in use exceeds the guarantee for %s" % ", ".join(failed))
+        errors.append("tile_input_budget: the budget in use exceeds the guarantee for %s" % ", ".join(failed))
+
+    errors += check_setup(report, setup_specs)
+    if errors:
+        sys.exit("\n".join(errors))
+
+
+def read_setup(path):
+    values = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) == 3:
+            values[fields[0]] = (float(fields[1]), fields[2])
+    return values
+
+
+def setup_group(port, direction):
+    for scan in ("scan_in", "scan_out"):
+        if port.startswith(scan):
+            return (direction, scan)
+    return (direction, "functional")
+
+
+def check_setup(report, specs):
+    rows = []
+    missing = []
+    errors = []
+    for spec in specs:
+        mode, corner, tile_file, flat_file = spec.split(":")
+        alone = read_setup(tile_file)
+        seen = {}
+        for line in open(flat_file):
+            c, tile, port, slack = line.split()
+            if c != corner or port not in alone:
+                continue
+            seen.setdefault(tile, set()).add(port)
+            if slack == "none":
+                missing.append("%s %s %s/%s" % (mode, corner, tile, port))
+                continue
+            tile_slack, direction = alone[port]
+            rows.append((float(slack) - tile_slack, mode, corner, tile, port, direction, float(slack), tile_slack))
+        if not seen:
+            errors.append("tile_input_budget: no setup pin of %s at %s in %s" % (flat_file, corner, mode))
+        for tile, ports in sorted(seen.items()):
+            for port in sorted(set(alone) - ports):
+                missing.append("%s %s %s/%s" % (mode, corner, tile, port))
+    if not rows:
+        return errors + ["tile_input_budget: no setup pin was read"]
+
+    # Least margin by mode, direction and group
+    rows.sort()
+    least = {}
+    for row in rows:
+        key = (row[1],) + setup_group(row[4], row[5])
+        if key not in least:
+            least[key] = row
+    below = [row for row in rows if row[0] < 0]
+    negative = [row for row in rows if row[6] < 0]
+
+    first = rows[0]
+    summary = [
+        "# tile setup budget: margin = flat setup slack - the tile's own setup slack with its maximum budgets (ps), per pin",
+        "least margin %.2f ps at %s %s %s/%s (flat %.2f, tile alone %.2f)" % (
+            first[0], first[1], first[2], first[3], first[4], first[6], first[7])]
+    for (mode, direction, group), row in sorted(least.items()):
+        summary.append("%-5s %-6s %-10s least margin %8.2f ps at %s %s/%s: %s" % (
+            mode, direction, group, row[0], row[2], row[3], row[4], "ok" if row[0] >= 0 else "over budget"))
+    summary.append("pins read %d, pins over their budget %d, pins with negative flat slack %d, pins without a flat path %d" % (
+        len(rows), len(below), len(negative), len(missing)))
+    below_lines = ["over budget: %s %s %s/%s margin %.2f ps (flat %.2f, tile alone %.2f)" % (
+        row[1], row[2], row[3], row[4], row[0], row[6], row[7]) for row in below]
+    below_lines += ["FAIL negative flat slack: %s %s %s/%s flat %.2f ps" % (
+        row[1], row[2], row[3], row[4], row[6]) for row in negative]
+    missing_lines = ["no flat setup path: %s" % m for m in missing]
+    table = ["the 20 least pins at setup"]
+    for margin, mode, corner, tile, port, direction, flat, alone in rows[:20]:
+        table.append("%8.2f  %-5s %-2s %-6s %s/%s (flat %.2f, tile alone %.2f)" % (
+            margin, mode, corner, direction, tile, port, flat, alone))
+    with open(report, "a") as out:
+        out.write("\n" + "\n".join(summary + below_lines + missing_lines + [""] + table) + "\n")
+
+    # The report keeps every pin below its budget, the console the 20 least.
+    print("\n".join(summary + below_lines[:20]))
+    if len(below_lines) > 20:
+        print("and %d more lines in %s" % (len(below_lines) - 20, report))
+    if missing_lines:
+        print("\n".join(missing_lines))
+
+    if missing:
+        errors.append("tile_input_budget: %d pins have no setup path in the flat design" % len(missing))
+    if negative:
+        errors.append("tile_input_budget: flat setup slack is negative through %d tile pins, the least at %s %s %s/%s" % (
+            len(negative), negative[0][1], negative[0][2], negative[0][3], negative[0][4]))
+    return errors
 
 
 if __name__ == "__main__":

@@ -1,11 +1,14 @@
-# Hold slack of the tile's input paths, alone and inside the top, for deriving the tile's minimum
-# input budget (scripts/tile_input_budget.py)
+# Slack of the tile's port paths, alone and inside the top, for checking the tile's port budgets
+# against what the top guarantees (scripts/tile_input_budget.py)
 #
 # ROLE=tile: the final tile alone at CORNER with its own constraints in mode SIGNOFF_MODE (port
 # drivers included, as sign-off reads them), but with every timed input's minimum delay at 0 at
-# the mean arrival; one line a timed input port: "port slack".
+# the mean arrival; one line a timed input port: "port slack". At SS it also writes the setup
+# slack of every timed input and output under the maximum budgets in use to OUT_SETUP:
+# "port slack input|output".
 # ROLE=flat: the top with its eight tiles as netlists (scripts/flat_load.tcl), SS and FF in one
-# session; one line a tile input pin that a hold path crosses: "corner tile port slack".
+# session; one line a tile input pin that a hold path crosses: "corner tile port slack". The
+# setup slack through every pin that PORTS_SETUP lists goes to OUT_SETUP at SS, in the same form.
 # Slacks in ps. A path that the tile alone times and the flat design does not is written "none".
 
 proc needed {path} {
@@ -24,6 +27,24 @@ if {$role eq "tile"} {
     read_sdc constraints/rxdsp_tile.sdc
     set_propagated_clock [all_clocks]
     read_spef $::env(SPEF)
+
+    # Maximum budgets in use
+    if {$::env(CORNER) eq "SS"} {
+        set out [open $::env(OUT_SETUP) w]
+        set count 0
+        foreach direction {input output} option {-from -to} {
+            foreach port [get_ports -filter "direction == $direction"] {
+                set paths [find_timing_paths $option $port -path_delay max -group_path_count 1]
+                if {![llength $paths]} continue
+                puts $out [format "%s %.2f %s" [get_full_name $port] [get_property [lindex $paths 0] slack] $direction]
+                incr count
+            }
+        }
+        close $out
+        if {!$count} { error "tile input budget: no port of the tile is timed for setup" }
+        puts "tile input budget: $count ports of the tile alone timed for setup at SS in $::env(SIGNOFF_MODE)"
+    }
+
     # Every input's minimum delay at 0 at the mean arrival, whatever budget the constraints use
     set inputs [get_ports -filter "direction == input"]
     set timed {}
@@ -62,6 +83,24 @@ if {$role eq "tile"} {
     }
     close $out
     puts "tile input budget: [llength $ports] pins of [llength $tiles] tiles in the flat design in $mode"
+
+    # Setup through every pin at SS
+    set ports {}
+    set in [open [needed $::env(PORTS_SETUP)]]
+    foreach line [split [string trim [read $in]] \n] { lappend ports [lindex $line 0] }
+    close $in
+    set out [open $::env(OUT_SETUP) w]
+    foreach tile $tiles {
+        foreach port $ports {
+            set pin [get_pins -quiet $tile/$port]
+            if {![llength $pin]} { error "tile input budget: $tile has no pin $port" }
+            set paths [find_timing_paths -through $pin -path_delay max -scenes SS -group_path_count 1]
+            set slack [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]
+            puts $out "SS $tile $port $slack"
+        }
+    }
+    close $out
+    puts "tile input budget: [llength $ports] pins of [llength $tiles] tiles timed for setup at SS in $mode"
 } else {
     error "tile input budget: ROLE must be tile or flat, not $role"
 }

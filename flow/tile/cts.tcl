@@ -18,8 +18,12 @@ foreach inst [$block getInsts] {
 }
 set detached [detach_macro_clocks $srams clk]
 estimate_parasitics -placement
+set sink_options {}
+if {[info exists clock_sink_buffer]} {
+    set sink_options [list -sink_clustering_buffer $clock_sink_buffer]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
-    {*}[clock_tree_options]
+    {*}$sink_options {*}[clock_tree_options]
 attach_macro_clocks $detached clk $clock_macro_buffer $clock_macro_levels
 detailed_placement
 

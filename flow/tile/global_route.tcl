@@ -19,12 +19,26 @@ report_worst_slack -min -digits 1 >> $::env(REPORTS)/global_route_before.txt
 # Repair on the routes
 global_route -start_incremental
 repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
-repair_timing -setup
+# A level that recovers Vt repairs setup here only where it misses: the repair aims past 0 for the
+# wires to come, and on the low-power tile it turned 4,048 cells SLVT again on routes that met by
+# 4.1 ps (run L5).
+if {![info exists vt_recovery_margin] || [worst_slack -max] < 0} {
+    repair_timing -setup
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS)/congestion_after.rpt
+
+# Vt recovery again on the routes; a Vt keeps the cell's footprint and pins, so no route changes.
+if {[info exists vt_recovery_margin]} {
+    source flow/common/vt_recovery.tcl
+    estimate_parasitics -global_routing
+    set boundary [boundary_cells]
+    recover_vt SL L $vt_recovery_margin $boundary
+    recover_vt L R $vt_recovery_margin $boundary
+}
 global_connect
 check_placement
 

@@ -51,6 +51,22 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# Vt recovery
+# A level may set vt_recovery_margin: cells off the clock tree move from SLVT to LVT and from LVT
+# to RVT where every path through them keeps that much setup slack, and registers that setup
+# repair sized up go back to SDFHx1. Paths through the tile's pins are left as they are: flat
+# timing has up to 172 ps less slack on them than the tile alone (make tile-budget).
+if {[info exists vt_recovery_margin]} {
+    source flow/common/vt_recovery.tcl
+    set boundary [boundary_cells]
+    puts "Vt recovery leaves [dict size $boundary] cells on paths through the tile's pins"
+    recover_vt SL L $vt_recovery_margin $boundary
+    recover_vt L R $vt_recovery_margin $boundary
+    recover_register_size $vt_recovery_margin $boundary $hold_margin
+    detailed_placement
+}
+
 global_connect
 check_placement
 

@@ -39,6 +39,19 @@ puts "hold repair leaves [llength $kept_nets] nets from the tiles to the top's r
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_touch $kept_nets
 detailed_placement
+
+# Vt recovery, where a level sets vt_recovery_margin (flow/common/vt_recovery.tcl). Paths through
+# the top's ports keep their cells: the adc_data inputs need both their setup and the ECO's hold
+# padding, and with their cells slowed the guard found one 0.7 ps short of setup (run L7).
+if {[info exists vt_recovery_margin]} {
+    source flow/common/vt_recovery.tcl
+    set boundary [boundary_cells]
+    puts "Vt recovery leaves [dict size $boundary] cells on paths through the top's ports"
+    recover_vt SL L $vt_recovery_margin $boundary
+    recover_vt L R $vt_recovery_margin $boundary
+    recover_register_size $vt_recovery_margin $boundary $hold_margin
+    detailed_placement
+}
 global_connect
 check_placement
 estimate_parasitics -placement
