@@ -121,6 +121,8 @@ proc guarded_endpoints {} {
         set net [[$inst findITerm [output_name $inst]] getNet]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
+            # A second delay cell stacked ahead of this one reports the endpoint of the chain.
+            if {[string match eco_hold* [[$iterm getInst] getName]]} continue
             set pin [get_pins [$iterm getName]]
             lappend found [list [$inst getName] [get_full_name $pin] [endpoint_setup $pin]]
         }

@@ -21,7 +21,7 @@ global_route -start_incremental
 repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
 # A level that recovers Vt repairs setup here only where it misses: the repair aims past 0 for the
 # wires to come, and on the low-power tile it turned 4,048 cells SLVT again on routes that met by
-# 4.1 ps (run L5).
+# 4.1 ps (run L4).
 if {![info exists vt_recovery_margin] || [worst_slack -max] < 0} {
     repair_timing -setup
 }

@@ -1,4 +1,4 @@
-# rxdsp ECO edits: the tile trunk balanced against the top's registers, and a hold floor
+# rxdsp ECO edits: the tile trunk balanced against the top's registers, a hold floor and Vt recovery
 
 # Hold floor
 # Flat timing reads the read-back paths from the tiles about 1 ps worse at FF than the top
@@ -113,42 +113,15 @@ if {[info exists port_setup_room]} {
     puts "eco: $swapped delay cells on [llength $port_paths] input paths swapped to SLVT"
 }
 
-# Power recovery on the routed top
-# A grade may set eco_power_margin: repair buffers off the clock tree and off the paths through
-# the top's ports step down in size, and then cells move to a slower Vt, wherever every path
-# through them keeps that much setup slack on sign-off's extraction. The ECO's electrical repair
-# that follows puts back any buffer that a slew or load limit needs.
-proc smaller_buffer {master} {
-    set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-    if {![regexp {^(BUFx\w+?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> size vt]} { return "" }
-    set index [lsearch -exact $sizes $size]
-    if {$index < 1} { return "" }
-    set found [[ord::get_db] findMaster [lindex $sizes [expr {$index - 1}]]_ASAP7_75t_$vt]
-    expr {$found eq "NULL" ? "" : $found}
-}
-if {[info exists eco_power_margin] && ![info exists ::env(ECO_CHECK)]} {
+# Vt recovery on the extracted wires
+# A grade may set eco_vt_recovery_margin: cells off the clock tree and off the paths through the
+# top's ports move to a slower Vt where every path through them keeps that much setup slack on
+# sign-off's extraction. Global routes read setup up to 100 ps worse than the extracted wires
+# here, so recovery on them kept back 2,096 SLVT cells (run L11). Vt swaps keep their wires
+# (vt_swaps_keep_wires).
+if {[info exists eco_vt_recovery_margin]} {
     source flow/common/vt_recovery.tcl
     set boundary [boundary_cells]
-    set downsized 0
-    foreach inst [$block getInsts] {
-        if {[$inst isDoNotTouch] || [dict exists $boundary [$inst getName]]} continue
-        if {[string match clk* [$inst getName]] || [string match *hold* [$inst getName]]} continue
-        set cell [get_cells [$inst getName]]
-        if {[clock_network_cell $cell]} continue
-        set original [$inst getMaster]
-        set smaller [smaller_buffer $original]
-        while {$smaller ne ""} {
-            $inst swapMaster $smaller
-            if {[instance_setup_slack $cell 0] < $eco_power_margin} {
-                $inst swapMaster $original
-                break
-            }
-            incr downsized
-            set original $smaller
-            set smaller [smaller_buffer $original]
-        }
-    }
-    puts "eco: $downsized buffer size steps down at $eco_power_margin ps of setup"
-    recover_vt SL L $eco_power_margin $boundary
-    recover_vt L R $eco_power_margin $boundary
+    recover_vt SL L $eco_vt_recovery_margin $boundary
+    recover_vt L R $eco_vt_recovery_margin $boundary
 }

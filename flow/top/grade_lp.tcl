@@ -4,7 +4,7 @@
 # The register tree keeps the released cells. Built of the lp tile's own cells (BUFx12f above,
 # BUFx6f at the leaves), the top's registers tracked the tiles' within 2.1 ps at FF against 18.2,
 # but their mean arrival at FF moved 8.1 ps late, past the 5 ps that a chip planned for release 1.5
-# allows (run L7).
+# allows (run L8).
 
 # Vt recovery after hold repair, above the setup margin that the later repairs keep
 set vt_recovery_margin 25
@@ -21,9 +21,15 @@ set hold_guard_setup 10
 # 55% of its slew limit; the low-power top repairs to 80%.
 set slew_margin 20
 
-# ECO power recovery: repair buffers step down in size, and cells to a slower Vt, down to 25 ps of
-# setup on sign-off's extraction (flow/top/eco.tcl). Cells that only change Vt keep their wires.
-# At 15 ps, 12,179 nets were routed again and two paths came out 0.9 ps short of setup at SS
-# (run L10).
-set eco_power_margin 25
+# Power recovery on the global routes: repair buffers step down in size, and cells move to a
+# slower Vt, down to 25 ps of setup (flow/top/global_route.tcl). The ECO moves cells to a slower
+# Vt again on the extracted wires, down to its own setup margin of 5 ps (10 ps in run L12), and
+# keeps their wires.
+set route_power_margin 25
+set eco_vt_recovery_margin 5
 set vt_swaps_keep_wires 1
+
+# The delivered views read the hold of the output ports below the top's own timing at FF (see the
+# 1.125 GHz grade's settings), and the consumer check read fec_data at -2.6 ps with the floor of
+# 5 ps (run L11). The ECO's hold pass at FF pads output ports below 30 ps.
+set output_hold_floor 30

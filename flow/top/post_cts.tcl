@@ -42,7 +42,7 @@ detailed_placement
 
 # Vt recovery, where a level sets vt_recovery_margin (flow/common/vt_recovery.tcl). Paths through
 # the top's ports keep their cells: the adc_data inputs need both their setup and the ECO's hold
-# padding, and with their cells slowed the guard found one 0.7 ps short of setup (run L7).
+# padding, and with their cells slowed the guard found one 0.7 ps short of setup (run L8).
 if {[info exists vt_recovery_margin]} {
     source flow/common/vt_recovery.tcl
     set boundary [boundary_cells]
