@@ -164,3 +164,20 @@ rxdsp_tile_eco1,setup_slack_ns,0.038726
 rxdsp_tile_eco1,synth_cells,22821
 rxdsp_tile_eco1,timed_endpoints,20986
 rxdsp_tile_eco1,wire_length_um,124525
+rxdsp_tile_lp,bench_cycles,3281
+rxdsp_tile_lp,bench_symbols_per_cycle,30
+rxdsp_tile_lp,bench_workload_end_ns,1645.2
+rxdsp_tile_lp,bench_workload_start_ns,681.6
+rxdsp_tile_lp,cell_area_um2,3865.39
+rxdsp_tile_lp,core_area_um2,8109.28
+rxdsp_tile_lp,die_area_um2,12062.4
+rxdsp_tile_lp,excepted_endpoints,0
+rxdsp_tile_lp,exceptions,4
+rxdsp_tile_lp,hold_slack_ns,0.010215
+rxdsp_tile_lp,period_ns,0.941
+rxdsp_tile_lp,power_mw,20.5098
+rxdsp_tile_lp,setup_slack_ns,0.003567
+rxdsp_tile_lp,standard_cell_power_mw,10.5078
+rxdsp_tile_lp,synth_cells,22821
+rxdsp_tile_lp,timed_endpoints,20986
+rxdsp_tile_lp,wire_length_um,121482

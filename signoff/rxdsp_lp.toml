@@ -33,13 +33,15 @@ committed = "views_lp/MANIFEST"
 built = "build/handoff/rxdsp_lp-1.6/MANIFEST"
 
 [power]
-# Each tile adds the power of the lp tile's own sign-off run.
-macro_mw.rxdsp_tile = 21.0
+# Each tile adds the power of the lp tile's own sign-off run (20.510 mW at TT in run T18), so that
+# its current enters the top's grid at the tile's M6 pins.
+macro_mw.rxdsp_tile = 20.51
 
 # Release 1.6 goals, from run B2 (sign-off's power check on rxdsp_eco1, whose layout is 1.2's):
 # the receiver's standard-cell power is the top's power less eight times the tile's SRAM power
 # (10.002 mW, run B1), 188.756 - 80.020 = 108.736 mW, and 90% of it is 97.862 mW. Placed cells of
-# the receiver are the top's and eight tiles', 23,130 + 8 x 24,413 = 218,434 in release 1.2.
+# the receiver are the top's and eight tiles', 23,130 + 8 x 24,413 = 218,434 in release 1.2; the
+# lp tile places 24,538 (run T18).
 [[goal]]
 figure = "receiver_standard_cell_power_mw"
 value = "power_mw - 8 * 10.002"
@@ -47,5 +49,5 @@ max = 97.86
 
 [[goal]]
 figure = "receiver_placed_cells"
-value = "placed_cells + 8 * 24413"
+value = "placed_cells + 8 * 24538"
 max = 218434
