@@ -15,16 +15,12 @@ set vt_recovery_margin 25
 set hold_guard measured
 set hold_guard_setup 10
 
-# Electrical repair
-# Repair buffers were 57.5% of the released top's own power (run B2), most of them on the long
-# nets between the ports, the channels and the tiles. The released margins buffer each net to
-# 55% of its slew limit; the low-power top repairs to 80%.
-set slew_margin 20
-
 # Power recovery on the global routes: repair buffers step down in size, and cells move to a
 # slower Vt, down to 25 ps of setup (flow/top/global_route.tcl). The ECO moves cells to a slower
 # Vt again on the extracted wires, down to its own setup margin of 5 ps (10 ps in run L12), and
-# keeps their wires.
+# keeps their wires. Repair buffers were 57.5% of the released top's own power (run B2), but
+# electrical repair keeps the released margins: repaired to 80% of the slew limits instead of
+# 55%, the top needed 5,500 more cells and 0.6 mW more power for setup (runs L13 and L14).
 set route_power_margin 25
 set eco_vt_recovery_margin 5
 set vt_swaps_keep_wires 1
