@@ -464,3 +464,91 @@ four level names and their limits were found sound.
      - The integration notes tell integration to keep the block's copy of
        that cell.
      - The integration notes, section Release 1.5 and the SRAM pins.
+
+Review of the low-power layout (release 1.6)
+--------------------------------------------
+
+The plan of release 1.6 was read against the requirements and the sign-off
+command's help on ``power``, ``levels``, timing and closing. The power figures
+at both levels, the boundary slack, the clock arrival at the top's ports, a
+pending goal in a release run, clock tracking over corners and the cost of
+the DRC draws were worked through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A cell beside a tile pin shows the tile's whole boundary slack in the
+       tile's own run (+38.7 ps in T8), while the path through that pin has
+       less in flat timing. A Vt swap or downsize that leaves the tile at
+       +5 ps can slow that path by 33 ps and break flat setup, seen only
+       after both levels are routed.
+     - serious
+     - ``make tile-budget`` compares the tile's maximum input and output
+       budgets at SS with flat timing too, lists every pin where the top
+       takes more than the budget and fails on a negative flat slack. It
+       lists 241 pins on 1.2's layouts (up to 172 ps over, on ``coef_ffe``),
+       so the tile's Vt and size recovery leaves every cell on a path through
+       the tile's pins as it is. Flat timing ran after each tile lever that
+       went to a routed top.
+     - ``make tile-budget`` on the lp layouts and ``make tile-budget-case``
+       (a pin at -1 ps of flat slack fails); flat timing (F12 to F14) and in
+       the release run.
+   * - P2
+     - The port budgets count from the mean clock arrival at the top's port
+       registers, which the integration notes publish. A new tile tree moves
+       it, and the LEF comparison alone still passes.
+     - serious
+     - ``scripts/compare_dropin.py`` compares 1.6's abstract with 1.5's
+       (outline, pins, shapes and layers) and the delivered constraints'
+       clock arrivals at SS and FF with the published ones, within 5 ps.
+       Release 1.6 keeps the abstract but misses the arrivals (by up to
+       19.2 ps in L14, 7.9 ps in L13, 8.1 ps in L8), so it is not called a
+       drop-in and the integration notes publish its arrivals.
+     - ``make compare-dropin`` and ``make compare-dropin-case`` (a pin moved
+       0.1 um, a ``clk`` arrival 6 ps late) in ``make signoff GRADE=lp``.
+   * - P3
+     - A power goal kept pending leaves the tile's run OPEN, the top's
+       ``levels`` check then fails, and no ``--release`` run can pass, so no
+       delivery would be built.
+     - serious
+     - With a pending goal the delivery is built by the same target without
+       ``--release``, from the best routed databases, and the README and the
+       integration notes say which goal is open.
+     - The release run R17, recorded.
+   * - P4
+     - Trunk and register tree "of the same mix of cells and wire" do not
+       track: wire delay stays while cell delay halves from SS to FF.
+     - serious
+     - Built of the lp tile's own cells, the register tree tracked the tiles'
+       registers within 2.1 ps at FF (18.2 ps in 1.2's tree stage), but moved
+       the port registers' mean arrival 8.1 ps late at FF, past the drop-in's
+       5 ps (run L8). The release keeps 1.2's register tree and cells, the lp
+       tile keeps LVT leaves, and the arrival difference is measured at SS and
+       FF.
+     - The clock group reports (``make layout-reports GRADE=lp``) before and
+       after, in the release record.
+   * - P5
+     - A tile that takes a higher minimum input budget drops its input hold
+       buffers from its own figure while the top adds them at the tile pins,
+       so the tile's 10% improves and the receiver's does not.
+     - minor
+     - The tile's minimum budgets stay 20 ps and -11 ps, checked against the
+       guarantee on the lp layouts. The class script counts hold buffers at
+       the tile and at the top's side of the tile pins, and the receiver's
+       figure decides.
+     - ``make power-classes`` in ``make signoff GRADE=lp``; the hold counts
+       before and after in the release record.
+   * - P6
+     - 23 top draws at about 50 minutes and 20 tile draws take about 75
+       core-hours at 3 threads, most of a session's machine.
+     - minor
+     - The lp draws run first, on cores that the layouts and sign-off runs
+       leave, and what is not drawn is listed with its count.
+     - The coverage table of run D2.

@@ -12,13 +12,14 @@ Grades and the compact derivative
 
 The block comes in two speed grades from the same RTL, release 1.2 at
 1.0625 GHz (941 ps) and release 1.3 at 1.125 GHz (888 ps, levels
-``rxdsp_1125`` and ``rxdsp_tile_1125``), and in a compact derivative of the
+``rxdsp_1125`` and ``rxdsp_tile_1125``), in a compact derivative of the
 1.0625 GHz design, release 1.4 (levels ``rxdsp_compact`` and
-``rxdsp_tile_compact``). The derivative keeps the 941 ps clock and every port
+``rxdsp_tile_compact``), and in a low-power layout of the 1.0625 GHz design,
+release 1.6 (levels ``rxdsp_lp`` and ``rxdsp_tile_lp``). The derivative keeps the 941 ps clock and every port
 budget of release 1.2 in a smaller outline: the tile is 108.432 x 90.72 um and
 the top 498.96 x 249.48 um, against 120.096 x 100.44 and 537.84 x 268.92 um.
 Each has its own delivery, built by ``make handoff`` with ``GRADE`` empty,
-``GRADE=1125`` or ``GRADE=compact``:
+``GRADE=1125``, ``GRADE=compact`` or ``GRADE=lp``:
 
 ====================  =========================================  ============================  ======================================
 design                delivery folder                            committed views               banner of LEF and Liberty
@@ -26,6 +27,7 @@ design                delivery folder                            committed views
 1.0625 GHz            ``build/handoff/rxdsp_eco1-1.5/``          ``views_eco1/``               release 1.5
 1.125 GHz             ``build/handoff/rxdsp_1125_eco1-1.5/``     ``views_1125_eco1/``          release 1.5 (1.125 GHz grade)
 compact derivative    ``build/handoff/rxdsp_compact-1.4/``       ``views_compact/``            release 1.4 (compact derivative)
+low-power layout      ``build/handoff/rxdsp_lp-1.6/``            ``views_lp/``                 release 1.6 (low-power layout)
 ====================  =========================================  ============================  ======================================
 
 The two grades' deliveries of release 1.5 (``make handoff-eco``, with ``GRADE``
@@ -33,15 +35,20 @@ empty or ``GRADE=1125``) supersede those of releases 1.2 and 1.3
 (``build/handoff/rxdsp-1.2/`` and ``build/handoff/rxdsp_1125-1.3/``, views in
 ``views/`` and ``views_1125/``), which ``make handoff`` still rebuilds.
 
-Each folder holds its own ``MANIFEST``. All three deliver cells named
+Each folder holds its own ``MANIFEST``. All of them deliver cells named
 ``rxdsp`` and ``rxdsp_tile`` with different contents and timing. The two
-grades share their outline, pins and supply. The derivative's outline, pin
-places and bumps differ (its pins keep their edges and layers). A chip takes
-one of the three, and its views must all come from that one's folder. The
+grades share their outline, supply and pin names, edges and layers, but not
+every pin's place: 104 of the 647 pins of release 1.3's abstract stand where
+release 1.2's do (``scripts/compare_dropin.py`` on ``views_1125_eco1/`` and
+``views_eco1/``), so a chip planned for one grade must route its pins again
+for the other. Release 1.6 has release 1.5's abstract, pin for pin. The
+derivative's outline, pin places and bumps differ (its pins keep their edges
+and layers). A chip takes
+one of them, and its views must all come from that one's folder. The
 port budgets in each delivery's stand-alone constraints follow its period
 (ADC 612 ps for 1.2 and 1.4, 578 ps for 1.3; ``fec_data`` 425 or 400 ps).
-The rest of this page gives the figures of release 1.2; those of releases 1.3
-and 1.4 are in the release notes.
+The rest of this page gives the figures of release 1.2; those of releases
+1.3, 1.4 and 1.6 are in the release notes.
 
 Release 1.5 and the SRAM pins
 -----------------------------
@@ -64,6 +71,37 @@ chip that draws the SRAM from the same LEF elsewhere, or that merges streams
 so that the first cell of a name wins, can bring the 36 nm pins back into the
 block. Integration must keep the block's copy of that cell, or draw its own
 with pins of at least 44 nm.
+
+Release 1.6, the low-power layout
+---------------------------------
+
+Release 1.6 is the 1.0625 GHz design laid out again for power: the same RTL,
+clocks, port budgets, outline, pins, supply, bumps and scan chains as release
+1.5, with 6.1% less power in all and 10.5% less in the standard cells (177.31
+against 188.76 mW at TT on the sustained workload, 97.30 against 108.74 mW
+without the SRAMs; estimates, since the SRAM figures are). Its abstract is
+release 1.5's pin for pin (647 pins, the same shapes and layers), and its
+stream draws every SRAM pin 44 nm long, as 1.5's does.
+
+It is not a drop-in for 1.5. The clock trees of the top were built again, and
+the mean clock arrival at the port registers moved by up to 19 ps, further
+than the 5 ps that the budgets can absorb. A chip that takes 1.6 must balance
+its clocks to these arrivals (the midpoint of the early and late arrival that
+the delivered constraints count from):
+
+======  ==========  =================  =================  =================
+clock   release     SS                 TT                 FF
+======  ==========  =================  =================  =================
+clk     1.5         409.6 ps           308.4 ps           251.7 ps
+clk     1.6         390.4 ps (-19.2)   299.8 ps (-8.6)    248.4 ps (-3.3)
+hclk    1.5         188.4 ps           141.3 ps           115.0 ps
+hclk    1.6         205.0 ps (+16.6)   153.8 ps (+12.5)   124.1 ps (+9.1)
+======  ==========  =================  =================  =================
+
+The port budgets are unchanged and count from these arrivals. The block's own
+timing has less room than 1.5's: the tile keeps 3.6 ps of setup at SS, and in
+the consumer check of the delivered views ``fec_data`` keeps 6.3 ps of hold at
+FF. Its figures are in the release notes.
 
 Views
 -----

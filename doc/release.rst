@@ -4,6 +4,153 @@ Woodruff-RXDSP release notes
 Each release is named by the commit that it was built and signed off from;
 the repository holds no tags.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 5787190: the low-power layout of the 1.0625 GHz
+design, levels ``rxdsp_tile_lp`` and ``rxdsp_lp`` (``GRADE=lp``), with its
+layouts, views (``views_lp/``) and delivery (``build/handoff/rxdsp_lp-1.6/``).
+The RTL, bench, clocks, port budgets, outlines, tile placement, power grid,
+bumps and scan chains are release 1.2's. Releases 1.2 to 1.5 stay as
+delivered and still rebuild to their manifests.
+
+Verdict
+~~~~~~~
+
+Both levels meet their power goals: the tile's standard cells take 10.508 mW
+at TT (10.52 mW allowed, 11.692 mW in 1.2) and the receiver's 97.295 mW
+(97.86 mW allowed, 108.736 mW in 1.2), with 217,788 placed cells (218,434
+allowed). The tile ends in SIGNOFF PASS (T18, 28 checks) and the top in
+SIGNOFF PASS (U19). The top is not a drop-in for release 1.5: its abstract
+is 1.5's pin for pin, but the mean clock arrival at its port registers moved
+by up to 19.2 ps (5 ps allowed), and the integration notes publish the new
+arrivals.
+
+=====  ===========  ======================================  ============================================
+run    level        kind                                    verdict
+=====  ===========  ======================================  ============================================
+B1     tile         ``power`` on 1.2's tile                 21.695 mW, 11.692 mW of standard cells
+B2     top          ``power`` on 1.2's top                  188.756 mW, receiver 108.736 mW
+T18    tile lp      whole sign-off, recorded                PASS: 28 passed
+U19    top lp       whole sign-off, recorded                PASS: 30 passed, both power goals met
+R17    lp           clean ``make signoff GRADE=lp``,        PASS at both levels (28 and 30), delivery
+                                                            equal to ``views_lp/MANIFEST``; every step
+                                                            but ``compare-dropin`` passed
+                    ``--release``
+R18    1.0625 GHz   clean rebuild, ``make handoff`` and     ``views/MANIFEST`` and ``views_eco1/MANIFEST``
+                    ``make handoff-eco``                    reproduced byte for byte
+R19    1.125 GHz    the same with ``GRADE=1125``            ``views_1125/MANIFEST`` and
+                                                            ``views_1125_eco1/MANIFEST`` reproduced
+R20    compact      clean rebuild and ``make handoff``      ``views_compact/MANIFEST`` reproduced byte
+                                                            for byte
+D2     lp           further ``drc`` draws                   no judged marker: tile 98 of 143 windows in
+                                                            20 draws, top 607 of 1,458 in 4 of 8
+=====  ===========  ======================================  ============================================
+
+R17 ran ``make signoff GRADE=lp SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 5787190 with empty HOME and build folders, in 2,801 s at 6 threads
+(sign-off at 8 jobs). It rebuilt both levels from synthesis and a delivery
+equal to ``views_lp/MANIFEST`` byte for byte. Both levels passed ``signoff run
+--release`` (28 and 30 checks, ``record``, ``rebuilt``, ``levels`` and
+``goals`` among them; ``lock`` is not applicable without the locked set beside
+the clone). Flat timing (+3.6 ps setup at SS, +5.0 ps hold at FF, the DFE
+loop +410.7 ps in every tile), ``make tile-budget`` and its case, scan shift
+through all 4 tile and 36 top chains, the four-state check, the layout, SLVT
+and register-name checks, the ECO guard's case, the power classes and their
+case and the drop-in comparison's case passed. The drop-in comparison itself
+failed on the clock arrivals (``clk`` -19.25 ps at SS, ``hclk`` +16.60 and
++9.05 ps), so the target ended with ``failed: compare-dropin``
+(``runs/excerpts/R17-signoff-lp.txt``). R18 to R20 rebuilt the released grades and the derivative from clean
+clones of commit 3af5146, whose flow files for those levels equal the release
+commit's, with empty build folders (flow and delivery, no sign-off), in 508,
+513 and 449 s at 6 threads.
+
+What changed since 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+* ``GRADE=lp`` builds the low-power levels in their own folders, with their
+  own configurations (power and placed-cell goals among them), design
+  descriptions, delivery (``rxdsp_lp-1.6``), banner, views and records.
+* Tile: placement at 0.75 density (0.68 released), BUFx6f LVT clock leaves in
+  clusters of 30 sinks (BUFx12f in 24), Vt recovery after hold repair, on the
+  global routes and in the ECO on the extracted wires, registers back to
+  SDFHx1, and setup repair on the global routes only where it misses. Cells
+  on paths through the tile's pins keep their Vt and size.
+* Top: repair buffers stepped down in size and Vt recovered on the global
+  routes, Vt recovered again in the ECO, output ports padded to 30 ps of hold
+  at FF, and the ECO's measured setup guard. The register tree and the
+  electrical repair margins are the released ones.
+* ``scripts/power_classes.py`` (``make power-classes``) classes sign-off's
+  instance power; ``scripts/stage_power.tcl`` estimates a stage's power with
+  the bench's activity; ``scripts/held_registers.py`` counts registers that
+  the free-running clock holds; ``scripts/clock_wire.tcl`` measures the clock
+  network.
+* ``make tile-budget`` compares the tile's maximum input and output budgets
+  with what the top takes at SS, and fails on a negative flat slack
+  (``make tile-budget-case``).
+* ``scripts/compare_dropin.py`` (``make compare-dropin``) compares 1.6's top
+  with 1.5's abstract and published clock arrivals; the delivery's
+  constraint log names each reference register's clock.
+* The ECO's guard reads the endpoint behind delay cells stacked two deep.
+* CI adds the lp configurations' ``lock`` and ``design`` and the lp tile
+  through global placement with its early sign-off, and runs the compact
+  derivative's bench once, as the 1.0625 GHz grade's.
+* ``doc/design_review.rst`` holds the review of 1.6 (P1 to P6).
+
+Results
+~~~~~~~
+
+==================================  ==============================  ==============================
+figure                              1.2 (run)                       1.6 (run)
+==================================  ==============================  ==============================
+tile power at TT                    21.695 mW (B1)                  20.510 mW (T18)
+tile standard-cell power            11.692 mW (B1)                  10.508 mW, -10.1% (T18)
+top power at TT                     188.756 mW (B2)                 177.311 mW (U19)
+receiver standard-cell power        108.736 mW (B2)                 97.295 mW, -10.5% (U19)
+top's own cells                     15.156 mW (B2)                  13.231 mW, -12.7% (U19)
+tile clock network                  310 cells, 7,389 um, 2.237 mW   304 cells, 6,551 um, 1.629 mW
+top clock network                   515 cells, 19,102 um, 1.929 mW  587 cells, 19,468 um, 1.935 mW
+setup at SS, tile and top           +38.7 ps, +16.9 ps (T8, U12)    +3.6 ps, +4.8 ps (T18, U19)
+hold at FF, tile and top            +11.2 ps, +5.1 ps (T8, U12)     +10.2 ps, +5.0 ps (T18, U19)
+flat timing, both modes             +16.9 / +5.1 ps (R9)            +3.6 / +5.0 ps (F14)
+DFE loop, each tile, SS             +411.6 ps (F7)                  +410.7 ps (F14)
+SLVT share, tile and top            15.2%, 9.0%                     0.9%, 0.6%
+static IR drop, tile and top        0.46%, 1.97% (T8, U12)          0.41%, 1.86% (T18, U19)
+placed cells                        218,434 (U12)                   217,788
+hold buffers, tile and top          629 and 878                     663 and 1,183
+tile input budgets guaranteed       +25.8 / -2.9 ps (R9)            +38.6 / +8.5 ps (F14)
+tiles' registers less top's mean    -14.9 to -2.4 ps SS, +3.3 to    -25.5 to -8.0 ps SS, -14.1 to
+                                    +13.1 ps FF                     +1.3 ps FF
+clk arrival at the port registers   409.6 ps SS, 251.7 ps FF        390.4 ps SS, 248.4 ps FF
+``fec_data`` in the consumer check  --                              +6.3 ps hold at FF
+==================================  ==============================  ==============================
+
+``runs/Z-release-1.6.rst`` gives the breakdown by class before and after, the
+levers and the runs that judged them.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* 1.6 is not a drop-in for 1.5: ``clk`` arrives 19.2 ps earlier and ``hclk``
+  16.6 ps later at SS. The top's trees are built again on each placement and
+  no step aims them at published arrivals; ``make compare-dropin`` fails.
+* The margins are spent: the tile keeps 3.6 ps of setup at SS (38.7 ps in
+  1.2), flat timing 3.6 ps, the top +4.8 ps, and the top's worst slew is
+  0.307 ns at SS against 0.32 ns, since its repair buffers were stepped down.
+* The tile's maximum budgets are not what the top keeps: on 1,043 pin paths
+  the top takes more than 60% of the period on its side (241 in 1.2), up to
+  218 ps more on ``coef_ffe``, where flat timing leaves 6.2 ps. Flat timing,
+  not the tile's budget, holds these paths.
+* Hold moved between classes: 174 delay cells at the tile's SRAM inputs (38 in
+  1.2), since the SRAMs' clock is 46 ps ahead at SS instead of 57, and 230 at
+  the top on paths from the tiles (47 in 1.2); the receiver holds 6,487 hold
+  buffers against 5,910.
+* The DRC coverage draws are short: the lp top got 4 of its 8 draws (607 of
+  1,458 windows, 41.6%), and the 15 draws that the 1.5 and 1.4 top streams
+  still lack were not run.
+* 613 registers a tile hold their value on 98% of the clock edges (0.844 mW
+  a tile); gating them is a change of the RTL, left for a later release.
+
 Release 1.5
 -----------
 

@@ -89,6 +89,34 @@ W4   top eco2   647f75a  drc, seed 401     --     --   --     --        96/0    
 D1   all six    --       drc draws         --     --   --     --        0       all                 ``Z-release-1.5.rst``
 R15  both eco   647f75a  clean release     +16.9  0    +5.2   0         0       537.8 x 268.9       ``Z-release-1.5.rst``
 R16  both eco2  8d3bb55  clean release     +6.5   0    +3.0   0         0       537.8 x 268.9       ``Z-release-1.5.rst``
+B1   tile eco   29da9b4  power alone       --     --   --     --        --      120.1 x 100.4       ``Z-release-1.6.rst``
+B2   top eco    29da9b4  power alone       --     --   --     --        --      537.8 x 268.9       ``Z-release-1.6.rst``
+L1   tile lp    c866c59  tree, 8 ways      +23.3  0    -11.0  --        --      120.1 x 100.4       ``Z-release-1.6.rst``
+L2   tile lp    c866c59  hold stage        -2.7   --   +9.6   --        --      120.1 x 100.4       ``Z-release-1.6.rst``
+L3   tile lp    c866c59  tree, 3 ways      +24.1  0    -4.0   --        --      120.1 x 100.4       ``Z-release-1.6.rst``
+L4   tile lp    c866c59  power alone       +30.7  0    +10.4  --        --      120.1 x 100.4       ``Z-release-1.6.rst``
+L5   tile lp    dce53fe  power alone       +23.3  0    +3.3   --        --      120.1 x 100.4       ``Z-release-1.6.rst``
+L6   tile lp    dce53fe  power alone       +8.9   0    +3.3   --        --      120.1 x 100.4       ``Z-release-1.6.rst``
+L7   tile lp    dce53fe  power alone       +8.8   0    +9.7   --        --      120.1 x 100.4       ``Z-release-1.6.rst``
+T17  tile lp    dce53fe  whole sign-off    +10.0  0    +10.2  0         0       120.1 x 100.4       ``Z-release-1.6.rst``
+L8   top lp     dce53fe  ECO check         -0.7   --   --     --        --      537.8 x 268.9       ``Z-release-1.6.rst``
+L9   top lp     dce53fe  ECO check         -0.9   --   --     --        --      537.8 x 268.9       ``Z-release-1.6.rst``
+L10  top lp     dce53fe  ECO check         -11.2  --   --     --        --      537.8 x 268.9       ``Z-release-1.6.rst``
+L11  top lp     dce53fe  power alone       +11.2  0    +5.1   --        --      537.8 x 268.9       ``Z-release-1.6.rst``
+F12  both lp    dce53fe  flat timing       +8.8   0    +5.1   --        --      537.8 x 268.9       ``Z-release-1.6.rst``
+L12  top lp     dce53fe  power alone       +9.7   0    +5.1   --        --      537.8 x 268.9       ``Z-release-1.6.rst``
+T18  tile lp    2be700a  whole sign-off    +3.6   0    +10.2  0         0       120.1 x 100.4       ``Z-release-1.6.rst``
+L13  top lp     2be700a  power alone       +4.8   0    +5.1   --        --      537.8 x 268.9       ``Z-release-1.6.rst``
+F13  both lp    2be700a  flat timing       +3.6   0    +5.1   --        --      537.8 x 268.9       ``Z-release-1.6.rst``
+U18  top lp     3af5146  stopped           --     --   --     --        --      537.8 x 268.9       ``Z-release-1.6.rst``
+L14  top lp     5843d08  power alone       +4.8   0    +5.0   --        --      537.8 x 268.9       ``Z-release-1.6.rst``
+F14  both lp    5843d08  flat timing       +3.6   0    +5.0   --        --      537.8 x 268.9       ``Z-release-1.6.rst``
+U19  top lp     5843d08  whole sign-off    +4.8   0    +5.0   0         0       537.8 x 268.9       ``Z-release-1.6.rst``
+R18  grades     3af5146  clean rebuild     --     --   --     --        --      all                 ``Z-release-1.6.rst``
+R19  grades     3af5146  clean rebuild     --     --   --     --        --      all                 ``Z-release-1.6.rst``
+R20  compact    3af5146  clean rebuild     --     --   --     --        --      all                 ``Z-release-1.6.rst``
+D2   lp         --       drc draws         --     --   --     --        0       all                 ``Z-release-1.6.rst``
+R17  both lp    5787190  clean sign-off    +4.8   0    +5.0   0         0       537.8 x 268.9       ``Z-release-1.6.rst``
 ===  =========  =======  ================  =====  ===  =====  ========  ======  ==================  ==========================
 
 P2's WNS column gives the top's worst slack at placement; the tile's was
@@ -161,3 +189,21 @@ draws of the ECO levels and the compact derivative (``make drc-draws``), of
 which the record gives each level's table. R15 and R16 are ``make signoff
 SIGNOFF_FLAGS=--release`` (with ``GRADE=1125`` for R16) on clean clones, top
 figures given.
+
+B1 to R17 belong to release 1.6, the low-power layout of the 1.0625 GHz
+grade (levels ``rxdsp_tile_lp`` and ``rxdsp_lp``, marked lp). B1 and B2 run
+sign-off's ``power`` check alone on release 1.2's layouts (the ECO levels),
+each with its own folder. L1 to L14 are the levers' trials, on the working
+tree with the files of the commit named or the settings that the record
+gives: L1 to L3 judged after the clock tree or hold repair by the stage
+estimate (WNS and hold from the stage's report), L4 to L7, L11 to L14 by
+sign-off's ``power`` check alone on routed layouts (WNS and hold from the ECO's
+count on sign-off's extraction), and L8 to L10 stopped at the ECO's count.
+F12 to F14 are flat timing and ``make tile-budget`` on the routed pairs. T17
+and T18 are the lp tile's whole runs (T18's layout is the release's); U18 ran
+on L13's top and was stopped before ``drc`` ended once L14 replaced it. R18
+to R20 rebuilt the released grades and the derivative on clean clones,
+without sign-off, and reproduced their manifests. D2 is the set of further
+``drc`` draws of the lp streams. R17 is ``make signoff GRADE=lp`` on a clean
+clone of the release commit.
+
