@@ -334,9 +334,13 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 
 # Top back end: clock trees, repair, routes, fill and streaming. Each stage also reads the
 # tiles' timing views, so a new routed tile redoes them.
+# The low-power top aims its clock arrivals at the published table in the tree stage and trims
+# them on the routed database (flow/top/aim.tcl, flow/top/trim.tcl); the other grades do neither.
+TOP_AIM := $(if $(filter lp,$(GRADE)),constraints/clock_arrivals.txt flow/top/aim.tcl flow/top/aim_table.tcl)
+TOP_TRIM := $(if $(filter lp,$(GRADE)),trim)
 TOP_HELPERS := $(TOP_SETTINGS) flow/top/corners.tcl flow/top/clock.tcl flow/top/reports.tcl flow/top/tile_paths.tcl $(COMMON) \
 	$(TOP_LAYOUT_OPTIONS) \
-	constraints/rxdsp.sdc $(TILE_VIEWS)/rxdsp_tile_SS.lib $(TILE_VIEWS)/rxdsp_tile_FF.lib
+	constraints/rxdsp.sdc $(TILE_VIEWS)/rxdsp_tile_SS.lib $(TILE_VIEWS)/rxdsp_tile_FF.lib $(TOP_AIM)
 $(TILE_VIEWS)/rxdsp_tile_SS.lib $(TILE_VIEWS)/rxdsp_tile_TT.lib $(TILE_VIEWS)/rxdsp_tile_FF.lib: $(TILE_VIEWS)/rxdsp_tile.lef ;
 
 cts-top: $(TOP_DIR)/cts.odb
@@ -413,10 +417,19 @@ $(TOP_DIR)/eco_hold.odb: $(TOP_DIR)/eco_hold.stamp
 		$(call layout,flow/eco.tcl,$(TOP_DIR)/eco_hold_both_check.log)
 	@head -n 1 $(TOP_DIR)/reports/eco_hold_both_check.txt
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco_hold.odb flow/top/final.tcl $(TOP_HELPERS) FORCE
+# Trim of the clock arrivals by Vt on the last routed database (the low-power top alone)
+$(TOP_DIR)/trim.stamp: $(TOP_DIR)/eco_hold.odb flow/top/trim.tcl $(TOP_HELPERS) FORCE
+	$(STAMP)
+$(TOP_DIR)/trim.odb: $(TOP_DIR)/trim.stamp
+	$(TOP_ENV) IN_DB=$(TOP_DIR)/eco_hold.odb IN_SPEF=$(TOP_DIR)/eco_hold_rcx.spef OUT_DB=$@ \
+		$(call layout,flow/top/trim.tcl,$(TOP_DIR)/trim.log)
+	@cat $(TOP_DIR)/reports/trim.txt
+
+FINAL_INPUT := $(TOP_DIR)/$(or $(TOP_TRIM),eco_hold).odb
+$(TOP_DIR)/final.stamp: $(FINAL_INPUT) flow/top/final.tcl $(TOP_HELPERS) FORCE
 	$(STAMP)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
-	$(TOP_ENV) IN_DB=$(TOP_DIR)/eco_hold.odb OUT_DB=$@ $(call layout,flow/top/final.tcl,$(TOP_DIR)/final.log)
+	$(TOP_ENV) IN_DB=$(FINAL_INPUT) OUT_DB=$@ $(call layout,flow/top/final.tcl,$(TOP_DIR)/final.log)
 	@cat $(TOP_DIR)/reports/final_timing.txt
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
 
@@ -489,15 +502,17 @@ PERIOD_PS := $(shell printf '%s\n' 'source constraints/grade.tcl' 'puts $$clk_pe
 TILE_BUDGETS ?= $(shell printf '%s\n' 'source constraints/grade.tcl' \
 	'puts "functional=$$tile_min_functional scan_in=$$tile_min_scan_in"' | tclsh)
 BUDGET_DIR ?= $(FLAT_DIR)/budget
-tile-budget: $(FLAT_DIR)/rxdsp_tile.spef $(TOP_DIR)/final_rcx.spef
+BUDGET_TOP_NETLIST ?= $(TOP_DIR)/final.v
+BUDGET_TOP_SPEF ?= $(TOP_DIR)/final_rcx.spef
+tile-budget: $(FLAT_DIR)/rxdsp_tile.spef $(BUDGET_TOP_SPEF)
 	@mkdir -p $(BUDGET_DIR)
 	@for mode in func shift; do for corner in SS FF; do \
 		ROLE=tile CORNER=$$corner SIGNOFF_MODE=$$mode IN_DB=$(TILE_DIR)/final.odb SPEF=$(FLAT_DIR)/rxdsp_tile.spef \
 		OUT=$(BUDGET_DIR)/tile_$${mode}_$$corner.txt OUT_SETUP=$(BUDGET_DIR)/tile_setup_$$mode.txt \
 		$(call layout,scripts/tile_input_budget.tcl,$(BUDGET_DIR)/tile_$${mode}_$$corner.log) || exit 1; \
 	done; \
-		ROLE=flat SIGNOFF_MODE=$$mode PORTS=$(BUDGET_DIR)/tile_$${mode}_FF.txt TOP_NETLIST=$(TOP_DIR)/final.v \
-		TOP_SPEF=$(TOP_DIR)/final_rcx.spef TILE_NETLIST=$(TILE_DIR)/final.v TILE_SPEF=$(FLAT_DIR)/rxdsp_tile.spef \
+		ROLE=flat SIGNOFF_MODE=$$mode PORTS=$(BUDGET_DIR)/tile_$${mode}_FF.txt TOP_NETLIST=$(BUDGET_TOP_NETLIST) \
+		TOP_SPEF=$(BUDGET_TOP_SPEF) TILE_NETLIST=$(TILE_DIR)/final.v TILE_SPEF=$(FLAT_DIR)/rxdsp_tile.spef \
 		OUT=$(BUDGET_DIR)/flat_$$mode.txt PORTS_SETUP=$(BUDGET_DIR)/tile_setup_$$mode.txt \
 		OUT_SETUP=$(BUDGET_DIR)/flat_setup_$$mode.txt \
 		$(call layout,scripts/tile_input_budget.tcl,$(BUDGET_DIR)/flat_$$mode.log) || exit 1; \
@@ -527,6 +542,28 @@ tile-budget-case:
 		|| { echo "tile-budget-case: the script did not name $(CASE_TILE)/$(CASE_PORT)"; exit 1; }
 	@echo "tile-budget-case: the setup part fails on $(CASE_TILE)/$(CASE_PORT) at -1 ps of flat setup slack and names it, as it must"
 
+# The top-to-tile relationship before routing: flat timing and the tile budgets on the netlist and
+# the estimated wires of the stage after the tree (post_cts.v, post_cts_est_SS.spef, which a level
+# writes where it sets preroute_check), against the final tile. Wires estimated from placement
+# read setup within about 10 ps of the extracted ones on this top; global routes read up to 100 ps
+# worse, so the check stands after the tree stage's repairs and ahead of global routing.
+PREROUTE_DIR := $(FLAT_DIR)/preroute
+.PHONY: preroute-check
+preroute-check: $(TOP_DIR)/post_cts.odb $(FLAT_DIR)/rxdsp_tile.spef
+	@mkdir -p $(PREROUTE_DIR)
+	@test -f $(TOP_DIR)/post_cts.v -a -f $(TOP_DIR)/post_cts_est_SS.spef \
+		|| { echo "preroute-check: the tree stage wrote no netlist or estimated wires (preroute_check unset)"; exit 1; }
+	@status=0; for mode in func shift; do \
+		SIGNOFF_MODE=$$mode TOP_NETLIST=$(TOP_DIR)/post_cts.v TOP_SPEF=$(TOP_DIR)/post_cts_est_SS.spef \
+		TILE_NETLIST=$(TILE_DIR)/final.v TILE_SPEF=$(FLAT_DIR)/rxdsp_tile.spef OUT=$(PREROUTE_DIR)/flat_$$mode.txt \
+		$(call layout,scripts/flat_timing.tcl,$(PREROUTE_DIR)/flat_$$mode.log) || status=1; \
+	done; \
+	cat $(PREROUTE_DIR)/flat_func.txt $(PREROUTE_DIR)/flat_shift.txt 2>/dev/null | grep -v "DFE loop" > $(PREROUTE_DIR)/flat_timing.txt; \
+	cat $(PREROUTE_DIR)/flat_timing.txt; \
+	$(MAKE) --no-print-directory tile-budget BUDGET_DIR=$(PREROUTE_DIR)/budget BUDGET_TOP_NETLIST=$(TOP_DIR)/post_cts.v \
+		BUDGET_TOP_SPEF=$(TOP_DIR)/post_cts_est_SS.spef || status=1; \
+	exit $$status
+
 # Sign-off of the slack, limits and clocks alone, between layouts
 signoff-top-quick: $(TOP_DIR)/final.gds
 	signoff run signoff/$(TOP_LEVEL).toml --only slack,electrical,clocks --out $(TOP_DIR)/signoff_quick
@@ -549,22 +586,49 @@ signoff: $(if $(filter compact lp,$(GRADE)),signoff-levels,signoff-eco)
 signoff-levels:
 	rm -rf $(TILE_DIR) $(TOP_DIR)
 	$(MAKE) final-tile views-tile final-top views-top handoff
-	@failed=""; \
+	$(if $(filter lp,$(GRADE)),@$(MAKE) --no-print-directory compare-abstract \
+		|| { echo "make signoff$(SUFFIX): the abstract is not release 1.5's, which may never be listed: stopped"; exit 1; })
+	@failed=""; steps=""; \
 	signoff run signoff/$(TILE_LEVEL).toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_FLAG) --out $(SIGNOFF_DIR)/$(TILE_LEVEL) || failed="$$failed $(TILE_LEVEL)"; \
 	signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_FLAG) --out $(SIGNOFF_DIR)/$(TOP_LEVEL) || failed="$$failed $(TOP_LEVEL)"; \
-	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
-	$(MAKE) tile-budget || failed="$$failed tile-budget"; \
-	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
-	$(MAKE) xcheck || failed="$$failed xcheck"; \
-	$(MAKE) checks SLVT_NETLISTS="$(TILE_DIR)/final.def $(TOP_DIR)/final.def" || failed="$$failed checks"; \
-	$(if $(filter compact lp,$(GRADE)),$(MAKE) check-guard-case || failed="$$failed check-guard-case";) \
-	$(if $(filter lp,$(GRADE)),$(MAKE) tile-budget-case || failed="$$failed tile-budget-case"; \
-	$(MAKE) power-classes || failed="$$failed power-classes"; \
-	$(MAKE) power-classes-case || failed="$$failed power-classes-case"; \
-	$(MAKE) compare-dropin || failed="$$failed compare-dropin"; \
-	$(MAKE) compare-dropin-case || failed="$$failed compare-dropin-case";) \
-	if [ -n "$$failed" ]; then echo "make signoff$(SUFFIX): failed:$$failed"; exit 1; fi; \
-	echo "make signoff$(SUFFIX): every step passed"
+	for step in flat-timing tile-budget scan-shift xcheck checks $(if $(filter compact lp,$(GRADE)),check-guard-case) \
+		$(if $(filter lp,$(GRADE)),tile-budget-case power-classes power-classes-case compare-arrival compare-dropin-case \
+		signoff-verdict-case); do \
+		$(MAKE) $$step SLVT_NETLISTS="$(TILE_DIR)/final.def $(TOP_DIR)/final.def"; \
+		steps="$$steps $$step=$$?"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff$(SUFFIX): sign-off failed:$$failed"; fi; \
+	$(PYTHON) scripts/project_verdict.py --label "make signoff$(SUFFIX)" --level $(TOP_LEVEL) --pending signoff/pending \
+		--never compare-abstract $(if $(filter --release,$(SIGNOFF_FLAGS)),--release) $$steps || exit 1; \
+	if [ -n "$$failed" ]; then exit 1; fi
+
+# The verdict over the project's steps, on made-up results: a listed compare-arrival leaves the
+# target OPEN (exit 0, and 1 with --release), a listed compare-abstract, a row under a step that
+# passes and an unlisted failure each fail it.
+VERDICT_CASES := $(BUILD)/verdict_cases
+verdict = $(PYTHON) scripts/project_verdict.py --label case --level rxdsp_lp --pending $(VERDICT_CASES)/$(1) \
+	--never compare-abstract $(2) > $(VERDICT_CASES)/$(3).txt
+.PHONY: signoff-verdict-case
+signoff-verdict-case: scripts/project_verdict.py
+	@rm -rf $(VERDICT_CASES) && mkdir -p $(VERDICT_CASES)
+	@printf 'rxdsp_lp:compare-arrival  clk 6.1 ps late at SS (made-up row of the case)\n' > $(VERDICT_CASES)/arrival
+	@printf 'rxdsp_lp:compare-abstract  made-up row of the case\n' > $(VERDICT_CASES)/abstract
+	@$(call verdict,arrival,--release compare-abstract=0 compare-arrival=1 flat-timing=0,release) \
+		&& { echo "signoff-verdict-case: --release passed with a listed row"; exit 1; } || true
+	@grep -q "^case: OPEN" $(VERDICT_CASES)/release.txt
+	@$(call verdict,arrival,compare-abstract=0 compare-arrival=1 flat-timing=0,open) \
+		|| { echo "signoff-verdict-case: a listed row failed the target without --release"; exit 1; }
+	@grep -q "^case: OPEN" $(VERDICT_CASES)/open.txt
+	@$(call verdict,abstract,compare-abstract=1 compare-arrival=0,abstract) \
+		&& { echo "signoff-verdict-case: a listed compare-abstract passed"; exit 1; } || true
+	@grep -q "may never be listed" $(VERDICT_CASES)/abstract.txt
+	@$(call verdict,arrival,compare-abstract=0 compare-arrival=0,stale) \
+		&& { echo "signoff-verdict-case: a row under a passing step passed"; exit 1; } || true
+	@grep -q "passed: remove the row" $(VERDICT_CASES)/stale.txt
+	@$(call verdict,none,compare-abstract=0 compare-arrival=0 flat-timing=1,unlisted) \
+		&& { echo "signoff-verdict-case: an unlisted failure passed"; exit 1; } || true
+	@grep -q "^case: FAIL: failed: flat-timing" $(VERDICT_CASES)/unlisted.txt
+	@echo "signoff-verdict-case: OPEN with a listed row (exit 1 with --release, 0 without); FAIL on a listed compare-abstract, a stale row and an unlisted failure, as it must"
 
 signoff-grades:
 	@failed=""; for grade in $(GRADES); do \
@@ -595,6 +659,30 @@ layout-reports:
 	$(PYTHON) scripts/dfe_loop.py --report $(FLAT_DIR)/flat_timing.txt --netlists $(TOP_DIR)/final.v $(TILE_DIR)/final.v \
 		--out $(ANALYSIS)/dfe_loop.txt
 	@ls $(ANALYSIS)/*.txt
+
+# Clock paths of the top from each clock port to its own registers, stage by stage at SS and FF
+# (scripts/clock_paths.tcl), joined by scripts/clock_paths.py: release 1.5's top (the reference of
+# the arrival table) and this grade's top after the tree stage (estimated wires), after the last
+# route, before the trim, and in the final layout (extracted wires).
+CLOCK_PATHS := $(ANALYSIS)/clock_paths
+REFERENCE_TOP := $(BUILD)/rxdsp_eco1
+.PHONY: clock-paths
+$(REFERENCE_TOP)/final_rcx.spef: $(REFERENCE_TOP)/final.def
+	$(call extract_wires,$<,$@,$(KIT_LEF) $(SRAM_LEF) $(BUILD)/rxdsp_tile/views/rxdsp_tile.lef)
+clock-paths: $(REFERENCE_TOP)/final_rcx.spef $(TOP_DIR)/final_rcx.spef
+	@mkdir -p $(CLOCK_PATHS)
+	@for corner in SS FF; do \
+		for entry in "1.5 $(REFERENCE_TOP)/final.odb $(REFERENCE_TOP)/final_rcx.spef $(BUILD)/rxdsp_tile/views" \
+			"tree $(TOP_DIR)/cts.odb placement $(TILE_VIEWS)" \
+			"routed $(TOP_DIR)/eco_hold.odb $(TOP_DIR)/eco_hold_rcx.spef $(TILE_VIEWS)" \
+			"final $(TOP_DIR)/final.odb $(TOP_DIR)/final_rcx.spef $(TILE_VIEWS)"; do \
+			set -- $$entry; \
+			CORNER=$$corner IN_DB=$$2 SPEF=$$3 TILE_LIB=$$4/rxdsp_tile_$$corner.lib OUT=$(CLOCK_PATHS)/$$1_$$corner.tsv \
+			$(TOP_ENV) $(call layout,scripts/clock_paths.tcl,$(CLOCK_PATHS)/$$1_$$corner.log) || exit 1; \
+		done; \
+	done
+	$(PYTHON) scripts/clock_paths.py $(foreach stage,1.5 tree routed final,--layout $(stage) $(CLOCK_PATHS)/$(stage)_SS.tsv \
+		$(CLOCK_PATHS)/$(stage)_FF.tsv) --out $(CLOCK_PATHS)/clock_paths.txt
 
 # The tile's SRAM paths: clock offset of each SRAM against the registers' mean, and the worst
 # write and read paths, both modes, SS and FF

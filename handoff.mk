@@ -3,7 +3,7 @@
 # Each grade, the compact derivative and the low-power layout have their own release, folder,
 # banner and committed views. All of them deliver cells named rxdsp and rxdsp_tile, so a chip takes
 # one of them.
-RELEASE := $(if $(filter compact,$(GRADE)),1.4,$(if $(filter lp,$(GRADE)),1.6,$(if $(GRADE),1.3,1.2)))
+RELEASE := $(if $(filter compact,$(GRADE)),1.4,$(if $(filter lp,$(GRADE)),1.7,$(if $(GRADE),1.3,1.2)))
 RELEASE_LABEL := $(RELEASE)$(if $(filter 1125,$(GRADE)), (1.125 GHz grade))$(if $(filter compact,$(GRADE)), (compact derivative))$(if $(filter lp,$(GRADE)), (low-power layout))
 HANDOFF := $(BUILD)/handoff/$(TOP_LEVEL)-$(RELEASE)
 HANDOFF_WORK := $(BUILD)/handoff-work$(SUFFIX)
@@ -134,33 +134,49 @@ handoff-cases: handoff-files scripts/handoff_consumer.tcl
 	@grep -q "^FAIL input adc_data.* setup optimistic by" $(CASES)/views_optimistic/check_SS.txt
 	@echo "handoff-cases: the manifest fails on an altered file, the consumer check on a missing one and the view check on a model 10 ps optimistic, as they must"
 
-# Drop-in check of release 1.6: the low-power top must take release 1.5's place in a chip that was
-# planned with it, so its abstract must equal 1.5's and its clocks must arrive where 1.5's did.
+# Drop-in check of the low-power top: it must take release 1.5's place in a chip that was planned
+# with it, so its abstract must equal 1.5's (compare-abstract) and its clocks must arrive where
+# 1.5's did, within 5 ps at SS and FF (compare-arrival). make signoff GRADE=lp runs both as steps
+# of their own: compare-abstract may never be listed in signoff/pending, compare-arrival may.
 DROPIN_GRADE := lp
-DROPIN_RELEASE := 1.6
+DROPIN_RELEASE := 1.7
 DROPIN_REFERENCE_LEF ?= views_eco1/lef/rxdsp.lef
 DROPIN_LEF ?= $(BUILD)/handoff/rxdsp_$(DROPIN_GRADE)-$(DROPIN_RELEASE)/lef/rxdsp.lef
 DROPIN_LOGS ?= $(foreach corner,SS FF,$(BUILD)/handoff-work_$(DROPIN_GRADE)/sdc/write_func_$(corner).log)
 DROPIN_WORK ?= $(BUILD)/handoff-work_$(DROPIN_GRADE)
 DROPIN_TOLERANCE ?= 5
-# Mean clock arrivals (ps) at the reference registers, as the integration notes publish them in
-# Clocks and port timing, from run U12's layout. Release 1.5 has the same layout.
-DROPIN_ARRIVALS := clk:SS=409.6 clk:FF=251.7 hclk:SS=188.4 hclk:FF=115.0
+# Mean clock arrivals (ps) at the reference registers, from the one table that the layout's tree
+# and trim stages aim at (constraints/clock_arrivals.txt)
+DROPIN_TABLE := constraints/clock_arrivals.txt
+DROPIN_ARRIVALS := $(shell awk '!/^\#/ && NF == 3 { printf "%s:%s=%s ", $$1, $$2, $$3 }' $(DROPIN_TABLE))
 DROPIN_CASES := $(DROPIN_WORK)/dropin_cases
 DROPIN_CASE_PIN := adc_data[0]
-# $(call compare_dropin,LEF,LOGS,REPORT)
-compare_dropin = $(PYTHON) scripts/compare_dropin.py --reference-lef $(DROPIN_REFERENCE_LEF) --lef $(1) \
-	--reference-arrivals "$(DROPIN_ARRIVALS)" --logs $(2) --tolerance $(DROPIN_TOLERANCE) > $(3)
+# $(call compare_abstract,LEF,REPORT) and $(call compare_arrival,LOGS,REPORT)
+compare_abstract = $(PYTHON) scripts/compare_dropin.py --part abstract --reference-lef $(DROPIN_REFERENCE_LEF) --lef $(1) > $(2)
+compare_arrival = $(PYTHON) scripts/compare_dropin.py --part arrival --reference-arrivals "$(DROPIN_ARRIVALS)" \
+	--logs $(1) --tolerance $(DROPIN_TOLERANCE) > $(2)
 
-.PHONY: compare-dropin compare-dropin-case
+.PHONY: compare-dropin compare-abstract compare-arrival compare-dropin-case
 
-compare-dropin: scripts/compare_dropin.py
+compare-abstract: scripts/compare_dropin.py
 	@mkdir -p $(DROPIN_WORK)
-	@$(call compare_dropin,$(DROPIN_LEF),$(DROPIN_LOGS),$(DROPIN_WORK)/compare_dropin.txt); \
-		status=$$?; cat $(DROPIN_WORK)/compare_dropin.txt; exit $$status
+	@$(call compare_abstract,$(DROPIN_LEF),$(DROPIN_WORK)/compare_abstract.txt); \
+		status=$$?; cat $(DROPIN_WORK)/compare_abstract.txt; exit $$status
 
-# The comparison must fail on a LEF with one pin moved 0.1 um along its edge, and on logs with the
-# clk arrival at SS 6 ps late.
+compare-arrival: scripts/compare_dropin.py $(DROPIN_TABLE)
+	@mkdir -p $(DROPIN_WORK)
+	@$(call compare_arrival,$(DROPIN_LOGS),$(DROPIN_WORK)/compare_arrival.txt); \
+		status=$$?; cat $(DROPIN_WORK)/compare_arrival.txt; exit $$status
+
+# Both parts, each run whatever the other gives
+compare-dropin:
+	@failed=""; \
+	$(MAKE) --no-print-directory compare-abstract || failed="$$failed compare-abstract"; \
+	$(MAKE) --no-print-directory compare-arrival || failed="$$failed compare-arrival"; \
+	if [ -n "$$failed" ]; then echo "compare-dropin: failed:$$failed"; exit 1; fi; echo "compare-dropin: both parts passed"
+
+# The abstract comparison must fail on a LEF with one pin moved 0.1 um along its edge, and the
+# arrival comparison on logs with the clk arrival at SS 6 ps late.
 compare-dropin-case: scripts/compare_dropin.py
 	@rm -rf $(DROPIN_CASES)
 	@mkdir -p $(DROPIN_CASES)/moved $(DROPIN_CASES)/late
@@ -170,15 +186,15 @@ compare-dropin-case: scripts/compare_dropin.py
 		moved = f'RECT  {Decimal(rect[1]) + step} {rect[2]} {Decimal(rect[3]) + step} {rect[4]} ;'; \
 		open(sys.argv[2], 'w').write(text[:rect.start()] + moved + text[rect.end():])" \
 		$(DROPIN_LEF) $(DROPIN_CASES)/moved/rxdsp.lef '$(DROPIN_CASE_PIN)'
-	@if $(call compare_dropin,$(DROPIN_CASES)/moved/rxdsp.lef,$(DROPIN_LOGS),$(DROPIN_CASES)/moved.txt); then \
-		echo "compare-dropin-case: the comparison passed a LEF with $(DROPIN_CASE_PIN) moved"; exit 1; fi
+	@if $(call compare_abstract,$(DROPIN_CASES)/moved/rxdsp.lef,$(DROPIN_CASES)/moved.txt); then \
+		echo "compare-dropin-case: the abstract comparison passed a LEF with $(DROPIN_CASE_PIN) moved"; exit 1; fi
 	@grep -qF "FAIL  pin $(DROPIN_CASE_PIN) shape" $(DROPIN_CASES)/moved.txt
 	@cp $(filter-out %_SS.log,$(DROPIN_LOGS)) $(DROPIN_CASES)/late
 	@$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
 		late = lambda match: f'{match[1]}{float(match[2]) + 6:.1f} late {float(match[3]) + 6:.1f} ps'; \
 		open(sys.argv[2], 'w').write(re.sub(r'( clock clk early )([-0-9.]+) late ([-0-9.]+) ps', late, text))" \
 		$(filter %_SS.log,$(DROPIN_LOGS)) $(DROPIN_CASES)/late/$(notdir $(filter %_SS.log,$(DROPIN_LOGS)))
-	@if $(call compare_dropin,$(DROPIN_LEF),$(addprefix $(DROPIN_CASES)/late/,$(notdir $(DROPIN_LOGS))),$(DROPIN_CASES)/late.txt); then \
-		echo "compare-dropin-case: the comparison passed a clk arrival 6 ps late at SS"; exit 1; fi
+	@if $(call compare_arrival,$(addprefix $(DROPIN_CASES)/late/,$(notdir $(DROPIN_LOGS))),$(DROPIN_CASES)/late.txt); then \
+		echo "compare-dropin-case: the arrival comparison passed a clk arrival 6 ps late at SS"; exit 1; fi
 	@grep -q "^FAIL  clk at SS: mean arrival" $(DROPIN_CASES)/late.txt
-	@echo "compare-dropin-case: the comparison fails on a pin moved 0.1 um and on a clk arrival 6 ps late, as it must"
+	@echo "compare-dropin-case: the abstract comparison fails on a pin moved 0.1 um and the arrival comparison on a clk arrival 6 ps late, as they must"

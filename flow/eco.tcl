@@ -80,6 +80,68 @@ proc electrical_misses {} {
     set_case_analysis 0 $test_ports
     return $count
 }
+# Pins over their slew or capacitance limit, from the checker's report
+proc electrical_pins {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+# The driver of each such pin (or the pin itself, where it drives) steps up in size within its Vt,
+# or to a faster Vt where it has no larger size, until the pins it drives keep margin_percent
+# under their slew limit of 320 ps, three steps at most
+proc size_up_drivers {margin_percent} {
+    set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    set limit [expr {320.0 * (100 - $margin_percent) / 100.0}]
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set resized 0
+    foreach name [electrical_pins] {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            set driver_net [[$block findBTerm $name] getNet]
+        } else {
+            set driver_net [$iterm getNet]
+        }
+        set driver ""
+        foreach term [$driver_net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq "" || [$driver isDoNotTouch]} {
+            puts "eco: no driver to size up for $name"
+            continue
+        }
+        for {set step 0} {$step < 3} {incr step} {
+            set worst 0
+            foreach term [$driver_net getITerms] {
+                if {![$term isInputSignal]} continue
+                set slew [get_property [get_pins [$term getName]] slew_max]
+                if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+            }
+            if {$worst <= $limit} break
+            set master [[$driver getMaster] getName]
+            set next ""
+            if {[regexp {^(BUFx\w+?)_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
+                set index [lsearch -exact $sizes $size]
+                if {$index >= 0 && $index < [llength $sizes] - 1} {
+                    set next [$db findMaster [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt]
+                }
+            } elseif {[regexp {^(\w+)_ASAP7_75t_(R|L)$} $master -> base vt]} {
+                set next [$db findMaster ${base}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]]
+            }
+            if {$next eq "" || $next eq "NULL"} break
+            $driver swapMaster $next
+            incr resized
+        }
+        puts [format "eco: %s driven by %s (%s), worst slew %.1f ps" $name [$driver getName] \
+            [[$driver getMaster] getName] $worst]
+    }
+    puts "eco: $resized size steps on the drivers of electrical misses"
+}
 proc worst {side} {
     set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
     if {![llength $paths]} { return none }
@@ -173,7 +235,14 @@ if {$misses == 0 && $edited == 0} {
 # Repair
 # Every cell that the repair does not add or resize stays where it is.
 global_route -start_incremental
-if {[dict get $before electrical]} {
+if {[dict get $before electrical] && [info exists eco_electrical_by_size]} {
+    # A level may mend a few electrical misses by sizing their drivers up instead. On the extracted
+    # wires the whole repair also sharpens the edges of every net into or over the tiles, and for
+    # the two slew misses of a low-power top it buffered some 5,000 nets (run A1).
+    unset_case_analysis $test_ports
+    size_up_drivers $eco_slew_margin
+    set_case_analysis 0 $test_ports
+} elseif {[dict get $before electrical]} {
     unset_case_analysis $test_ports
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     set_case_analysis 0 $test_ports

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check that a top can replace an earlier release's in a chip: its LEF and its clock arrivals."""
+"""Check that a top can replace an earlier release's in a chip: its LEF (--part abstract), its clock
+arrivals (--part arrival), or both."""
 import argparse
 import re
 import sys
@@ -219,26 +220,36 @@ def compare_arrivals(published, logs, tolerance, faults):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--reference-lef", required=True)
-    parser.add_argument("--lef", required=True)
-    parser.add_argument("--reference-arrivals", required=True, nargs="+", metavar="CLOCK:CORNER=PS")
-    parser.add_argument("--logs", required=True, nargs="+")
+    parser.add_argument("--part", choices=("abstract", "arrival", "both"), default="both")
+    parser.add_argument("--reference-lef")
+    parser.add_argument("--lef")
+    parser.add_argument("--reference-arrivals", nargs="+", metavar="CLOCK:CORNER=PS")
+    parser.add_argument("--logs", nargs="+")
     parser.add_argument("--tolerance", type=float, default=5.0)
     args = parser.parse_args()
-    published = parse_arrivals(args.reference_arrivals)
+    needed = {"abstract": ("reference_lef", "lef"), "arrival": ("reference_arrivals", "logs")}
+    parts = ("abstract", "arrival") if args.part == "both" else (args.part,)
+    for part in parts:
+        for name in needed[part]:
+            if not getattr(args, name):
+                parser.error(f"--part {args.part} needs --{name.replace('_', '-')}")
 
     faults = []
-    print(f"LEF: {args.lef} against {args.reference_lef}")
-    compare_lefs(args.reference_lef, args.lef, faults)
-    print(f"mean clock arrivals at the reference registers, tolerance {args.tolerance} ps")
-    compare_arrivals(published, args.logs, args.tolerance, faults)
+    if "abstract" in parts:
+        print(f"LEF: {args.lef} against {args.reference_lef}")
+        compare_lefs(args.reference_lef, args.lef, faults)
+    if "arrival" in parts:
+        published = parse_arrivals(args.reference_arrivals)
+        print(f"mean clock arrivals at the reference registers, tolerance {args.tolerance} ps")
+        compare_arrivals(published, args.logs, args.tolerance, faults)
 
+    label = {"abstract": "abstract", "arrival": "arrival", "both": "drop-in"}[args.part]
     for text in faults:
         print(f"FAIL  {text}")
     if faults:
-        print(f"drop-in: FAIL ({len(faults)} difference{'s' if len(faults) > 1 else ''})")
+        print(f"{label}: FAIL ({len(faults)} difference{'s' if len(faults) > 1 else ''})")
         sys.exit(1)
-    print("drop-in: PASS")
+    print(f"{label}: PASS")
 
 
 if __name__ == "__main__":

@@ -36,6 +36,23 @@ proc boundary_cells {} {
     return $names
 }
 
+# Slew guard: where a level sets vt_recovery_max_slew (ps), a cell that a recovery slows or shrinks
+# must leave every pin that it drives at or under that slew, since a slower cell drives a slower
+# edge. Without it, the low-power top's recoveries left two data pins over sign-off's 320 ps
+# limit, and the ECO's electrical repair then buffered some 5,000 nets into the tiles.
+proc load_slew_ok {inst} {
+    if {![info exists ::vt_recovery_max_slew]} { return 1 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set slew [get_property [get_pins [$load getName]] slew_max]
+            if {[string is double -strict $slew] && $slew > $::vt_recovery_max_slew} { return 0 }
+        }
+    }
+    return 1
+}
+
 proc recover_vt {from to margin {kept_cells {}}} {
     set db [ord::get_db]
     set swapped 0
@@ -50,7 +67,7 @@ proc recover_vt {from to margin {kept_cells {}}} {
         set cell [get_cells [$inst getName]]
         if {[clock_network_cell $cell]} continue
         $inst swapMaster $slower
-        if {[instance_setup_slack $cell [regexp {^(SDF|DFF)} $base]] < $margin} {
+        if {[instance_setup_slack $cell [regexp {^(SDF|DFF)} $base]] < $margin || ![load_slew_ok $inst]} {
             $inst swapMaster $master
             incr kept
         } else {

@@ -97,6 +97,9 @@ foreach iterm [$root_net getITerms] {
 }
 if {[dict get $insertion SS] <= 0.0} {
     puts "balance: the tile views carry no clock tree, so the trunk is not balanced"
+} elseif {[info exists clock_aim_table]} {
+    # A level that aims its arrivals at a table splits the root instead (flow/top/aim.tcl)
+    source flow/top/aim.tcl
 } else {
     set location [list $root_x [expr {$trunk_root_y + 2 * $trunk_leaf_drop}]]
     set balance_buffers {}

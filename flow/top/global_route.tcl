@@ -50,7 +50,7 @@ if {[info exists route_power_margin]} {
         set smaller [smaller_buffer $original]
         while {$smaller ne ""} {
             $inst swapMaster $smaller
-            if {[instance_setup_slack $cell 0] < $route_power_margin} {
+            if {[instance_setup_slack $cell 0] < $route_power_margin || ![load_slew_ok $inst]} {
                 $inst swapMaster $original
                 break
             }

@@ -29,3 +29,40 @@ set vt_swaps_keep_wires 1
 # 1.125 GHz grade's settings), and the consumer check read fec_data at -2.6 ps with the floor of
 # 5 ps (run L11). The ECO's hold pass at FF pads output ports below 30 ps.
 set output_hold_floor 30
+
+# Clock arrival aim (release 1.7)
+# The top's trees are aimed at the mean arrivals that a chip planned with release 1.5 balanced
+# to (constraints/clock_arrivals.txt). The tree stage splits clk's root and picks the register
+# head, the register tree's first cell and the trunk head by estimated arrival at SS and FF
+# (flow/top/aim.tcl); the trim stage corrects the routed arrival by Vt on the same footprint
+# (flow/top/trim.tcl). The search weighs most the part of the error that the trim cannot take out
+# (aim_objective residual): aimed at the larger error alone, the routed clk arrival came out 3.0 ps
+# early at SS and 4.4 ps late at FF, and the trim could bring it to 4.3 ps at best (run A3); with
+# the residual, 1.9 ps and 2.0 ps (run A5).
+set clock_aim_table constraints/clock_arrivals.txt
+set aim_sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+set aim_vts {L R}
+set aim_tolerance 1.0
+set aim_objective residual
+set aim_error_weight 0.25
+set aim_root_cells 2
+set aim_hclk_levels 3
+set aim_hclk_sizes {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+set aim_hclk_vts {L SL}
+# Trim: every Vt combination of clk's root cells, then with the register head and two levels
+# below it, and of hclk's first two levels; a combination may not take a corner's worst setup or
+# hold slack below 4 ps (or further below, where it already is)
+set trim_vts {R L SL}
+set trim_tolerance 1.0
+set trim_slack_floor 4
+set trim_register_levels 2
+set trim_hclk_levels 2
+
+# Netlist and estimated wires after the tree stage's repairs, for make preroute-check
+set preroute_check 1
+
+# Slew guard of the power recoveries (flow/common/vt_recovery.tcl): 80% of sign-off's 320 ps.
+# The ECO mends its own few electrical misses by sizing their drivers up (flow/eco.tcl): its whole
+# repair buffered some 5,000 nets into the tiles for two slew misses (runs A1, A2).
+set vt_recovery_max_slew 256
+set eco_electrical_by_size 1

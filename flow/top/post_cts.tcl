@@ -58,3 +58,11 @@ estimate_parasitics -placement
 
 report_stage $::env(REPORTS) post_cts $corners
 write_db $::env(OUT_DB)
+
+# A level that sets preroute_check also writes the netlist and its estimated wires, so that flat
+# timing and the tile budgets can be read before routing (make preroute-check).
+if {[info exists preroute_check]} {
+    set stem [file rootname $::env(OUT_DB)]
+    write_verilog -remove_cells [list $tap_cell] $stem.v
+    estimate_parasitics -placement -spef_file ${stem}_est.spef
+}
