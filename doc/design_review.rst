@@ -552,3 +552,96 @@ the DRC draws were worked through.
      - The lp draws run first, on cores that the layouts and sign-off runs
        leave, and what is not drawn is listed with its count.
      - The coverage table of run D2.
+
+Review of release 1.7, the low-power layout as a drop-in for release 1.5
+------------------------------------------------------------------------
+
+The plan of release 1.7 was read against the requirements and the sign-off
+command's help on timing, levels, closing and block. The cell and wire split
+of the arrival differences at two ratios of FF to SS cell delay, the skew
+limits of both clocks in both modes, the power and cell goals and the cost of
+the coverage draws on a 15-core machine were worked through. No failing case
+was found in scan shift or at the ports' hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - Made in the register tree alone, the ``clk`` shift moves the port
+       registers +19.25 ps at SS and +3.3 ps at FF while the kept lp tile
+       stays put: every full-cycle top-to-tile path pays it in setup at SS
+       and the tile-to-top paths in hold at FF. Taking wire from the register
+       tree with cells at the root instead moves every tile input 16 ps in
+       hold at FF.
+     - serious
+     - The tree stage splits the root: a register head and a trunk head side
+       by side, so that the root's long net to the trunk leaves the
+       registers' path, and a root chain ahead of the split for what both
+       sides share. The trunk head is picked to keep the tiles' registers
+       where the tree builder put them against the top's, at both corners
+       (``flow/top/aim.tcl``). Aimed at a gap of 0 at SS instead, as the
+       released balance does, the tiles' registers came out 0.4 ps after the
+       top's at SS and 3.4 ps at FF, 17.8 and 10.3 ps later than in 1.6 (run
+       A4); kept, -18.8 and -3.9 ps (1.6: -17.4 and -6.9 ps, run A5). The
+       relationship is checked before routing by ``make preroute-check`` (flat
+       timing and the tile budgets on the tree stage's netlist and estimated
+       wires) and after by flat timing and ``make tile-budget``.
+     - ``make preroute-check`` and flat timing with ``make tile-budget`` on
+       the 1.7 layouts (E1, F15), the top-to-tile difference before and after
+       in the release record.
+   * - K2
+     - The trees are built on estimated wires while the comparison reads the
+       routed, extracted arrival, and routing, the repair after it and the
+       ECO's reroutes move the clock wires; an aim on the estimate alone lands
+       off by the estimate's error.
+     - serious
+     - The tree stage aims with the clock's own layers, as the trunks are
+       priced; a trim stage on the last routed database reads the arrival on
+       the extracted wires at SS and FF and corrects it at each clock's root
+       by Vt on the same footprint, with no new routing
+       (``flow/top/trim.tcl``). A Vt swap at the register head moves FF by
+       0.31 of SS (measured in the tree stage), so the trim takes out an
+       error of that shape and leaves about |e_FF - 0.31 e_SS| / 1.31 of the
+       rest; the tree stage therefore weighs that part most. Aimed at the
+       larger error alone, the trim could bring ``clk`` to 4.3 ps at best
+       (run A3); with the residual aimed at, routing left 1.9 and 2.0 ps
+       (A5).
+     - The arrival after the tree stage, after routing and after the trim at
+       SS and FF in the release record (``make clock-paths``); ``make
+       compare-arrival`` on the delivery.
+   * - K3
+     - With one key, listing ``compare-dropin`` also hides a later moved
+       pin, and the sign-off command does not judge the project's own rows,
+       so both levels would pass ``--release`` and the target could exit 0
+       while a project check fails.
+     - serious
+     - Two keys: ``compare-abstract`` may never be listed and stops ``make
+       signoff``; ``compare-arrival`` may be listed with its figures. ``make
+       signoff`` judges every project step against ``signoff/pending``
+       (``scripts/project_verdict.py``): it ends OPEN while a listed step
+       fails, exits non-zero with ``--release``, and fails on an unlisted
+       failure, a listed ``compare-abstract`` or a row under a step that
+       passes.
+     - ``make compare-dropin-case`` (a pin moved 0.1 um, a ``clk`` arrival
+       6 ps late) and ``make signoff-verdict-case`` (a listed row with and
+       without ``--release``, a listed ``compare-abstract``, a stale row, an
+       unlisted failure), both steps of ``make signoff GRADE=lp``; the
+       release run R21.
+   * - K4
+     - Superseding 1.6 moves the clocks of a chip that took 1.6 (balanced to
+       390.4 and 248.4 ps for ``clk``, 205.0 and 124.1 ps for ``hclk``) by up
+       to 17.4 ps. The plan also said that 1.6 passed sign-off while a
+       project check of its release failed unlisted, and gave ``hclk`` the
+       47 ps skew limit of ``clk`` (5% of its 4 ns period is 200 ps).
+     - minor
+     - The 1.7 notes give both sets of arrivals: 1.7 is a drop-in for 1.5
+       and a replacement for 1.6. They say that both lp levels of 1.6 passed
+       and its release missed the drop-in target, and give each clock its
+       own skew limit.
+     - The integration notes and release notes of 1.7.

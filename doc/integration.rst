@@ -27,7 +27,7 @@ design                delivery folder                            committed views
 1.0625 GHz            ``build/handoff/rxdsp_eco1-1.5/``          ``views_eco1/``               release 1.5
 1.125 GHz             ``build/handoff/rxdsp_1125_eco1-1.5/``     ``views_1125_eco1/``          release 1.5 (1.125 GHz grade)
 compact derivative    ``build/handoff/rxdsp_compact-1.4/``       ``views_compact/``            release 1.4 (compact derivative)
-low-power layout      ``build/handoff/rxdsp_lp-1.6/``            ``views_lp/``                 release 1.6 (low-power layout)
+low-power layout      ``build/handoff/rxdsp_lp-1.7/``            ``views_lp/``                 release 1.7 (low-power layout)
 ====================  =========================================  ============================  ======================================
 
 The two grades' deliveries of release 1.5 (``make handoff-eco``, with ``GRADE``
@@ -41,14 +41,14 @@ grades share their outline, supply and pin names, edges and layers, but not
 every pin's place: 104 of the 647 pins of release 1.3's abstract stand where
 release 1.2's do (``scripts/compare_dropin.py`` on ``views_1125_eco1/`` and
 ``views_eco1/``), so a chip planned for one grade must route its pins again
-for the other. Release 1.6 has release 1.5's abstract, pin for pin. The
+for the other. Releases 1.6 and 1.7 have release 1.5's abstract, pin for pin. The
 derivative's outline, pin places and bumps differ (its pins keep their edges
 and layers). A chip takes
 one of them, and its views must all come from that one's folder. The
 port budgets in each delivery's stand-alone constraints follow its period
 (ADC 612 ps for 1.2 and 1.4, 578 ps for 1.3; ``fec_data`` 425 or 400 ps).
 The rest of this page gives the figures of release 1.2; those of releases
-1.3, 1.4 and 1.6 are in the release notes.
+1.3, 1.4, 1.6 and 1.7 are in the release notes.
 
 Release 1.5 and the SRAM pins
 -----------------------------
@@ -102,6 +102,37 @@ The port budgets are unchanged and count from these arrivals. The block's own
 timing has less room than 1.5's: the tile keeps 3.6 ps of setup at SS, and in
 the consumer check of the delivered views ``fec_data`` keeps 6.3 ps of hold at
 FF. Its figures are in the release notes.
+
+Release 1.7, the low-power layout as a drop-in
+----------------------------------------------
+
+Release 1.7 is release 1.6's low-power layout with the top's clock trees
+aimed at release 1.5's arrivals, and supersedes 1.6 in ``views_lp/``. The
+tile is 1.6's byte for byte; the top's tree stage splits ``clk``'s root and
+picks its head cells against the published arrivals, and a trim stage
+corrects the routed arrival by Vt. Its abstract is release 1.5's pin for pin
+(647 pins), and the mean clock arrival at the registers that the delivered
+constraints count from lies within 5 ps of 1.5's at SS and FF:
+
+======  ==========  =================  =================  =================
+clock   release     SS                 TT                 FF
+======  ==========  =================  =================  =================
+clk     1.5         409.6 ps           308.4 ps           251.7 ps
+clk     1.6         390.4 ps (-19.2)   299.8 ps (-8.6)    248.4 ps (-3.3)
+clk     1.7         407.8 ps (-1.9)    309.2 ps (+0.8)    253.8 ps (+2.1)
+hclk    1.5         188.4 ps           141.3 ps           115.0 ps
+hclk    1.6         205.0 ps (+16.6)   153.8 ps (+12.5)   124.1 ps (+9.1)
+hclk    1.7         188.4 ps (+0.0)    141.3 ps (+0.0)    114.6 ps (-0.4)
+======  ==========  =================  =================  =================
+
+Differences are against 1.5. So 1.7 is a drop-in for 1.5: a chip planned
+with 1.5 takes it without balancing its clocks again. It is a replacement,
+not a drop-in, for 1.6: a chip that took 1.6 balanced its clocks to 1.6's
+arrivals, and moves to 1.7's by up to +17.4 ps (``clk`` at SS) and -16.6 ps
+(``hclk`` at SS). Every port register lies within 5% of its own clock's
+period of that clock's mean at every corner (47 ps for ``clk``, 200 ps for
+``hclk``). The port budgets are unchanged and count from these arrivals.
+The figures are in the release notes.
 
 Views
 -----
