@@ -586,8 +586,8 @@ signoff: $(if $(filter compact lp,$(GRADE)),signoff-levels,signoff-eco)
 signoff-levels:
 	rm -rf $(TILE_DIR) $(TOP_DIR)
 	$(MAKE) final-tile views-tile final-top views-top handoff
-	$(if $(filter lp,$(GRADE)),@$(MAKE) --no-print-directory compare-abstract \
-		|| { echo "make signoff$(SUFFIX): the abstract is not release 1.5's, which may never be listed: stopped"; exit 1; })
+	@if [ "$(GRADE)" = lp ]; then $(MAKE) --no-print-directory compare-abstract \
+		|| { echo "make signoff$(SUFFIX): the abstract is not release 1.5's and may never be listed: stopped"; exit 1; }; fi
 	@failed=""; steps=""; \
 	signoff run signoff/$(TILE_LEVEL).toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_FLAG) --out $(SIGNOFF_DIR)/$(TILE_LEVEL) || failed="$$failed $(TILE_LEVEL)"; \
 	signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_FLAG) --out $(SIGNOFF_DIR)/$(TOP_LEVEL) || failed="$$failed $(TOP_LEVEL)"; \
