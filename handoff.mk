@@ -176,7 +176,8 @@ compare-dropin:
 	if [ -n "$$failed" ]; then echo "compare-dropin: failed:$$failed"; exit 1; fi; echo "compare-dropin: both parts passed"
 
 # The abstract comparison must fail on a LEF with one pin moved 0.1 um along its edge, and the
-# arrival comparison on logs with the clk arrival at SS 6 ps late.
+# arrival comparison on logs whose clk arrival at SS stands 6 ps after the published one (set
+# there, not added to the layout's own, which may lie anywhere in the window).
 compare-dropin-case: scripts/compare_dropin.py
 	@rm -rf $(DROPIN_CASES)
 	@mkdir -p $(DROPIN_CASES)/moved $(DROPIN_CASES)/late
@@ -190,10 +191,11 @@ compare-dropin-case: scripts/compare_dropin.py
 		echo "compare-dropin-case: the abstract comparison passed a LEF with $(DROPIN_CASE_PIN) moved"; exit 1; fi
 	@grep -qF "FAIL  pin $(DROPIN_CASE_PIN) shape" $(DROPIN_CASES)/moved.txt
 	@cp $(filter-out %_SS.log,$(DROPIN_LOGS)) $(DROPIN_CASES)/late
-	@$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
-		late = lambda match: f'{match[1]}{float(match[2]) + 6:.1f} late {float(match[3]) + 6:.1f} ps'; \
-		open(sys.argv[2], 'w').write(re.sub(r'( clock clk early )([-0-9.]+) late ([-0-9.]+) ps', late, text))" \
-		$(filter %_SS.log,$(DROPIN_LOGS)) $(DROPIN_CASES)/late/$(notdir $(filter %_SS.log,$(DROPIN_LOGS)))
+	@$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); late = float(sys.argv[3]) + 6; \
+		open(sys.argv[2], 'w').write(re.sub(r'( clock clk early )([-0-9.]+) late ([-0-9.]+) ps', \
+		lambda match: f'{match[1]}{late:.1f} late {late:.1f} ps', text))" \
+		$(filter %_SS.log,$(DROPIN_LOGS)) $(DROPIN_CASES)/late/$(notdir $(filter %_SS.log,$(DROPIN_LOGS))) \
+		$(patsubst clk:SS=%,%,$(filter clk:SS=%,$(DROPIN_ARRIVALS)))
 	@if $(call compare_arrival,$(addprefix $(DROPIN_CASES)/late/,$(notdir $(DROPIN_LOGS))),$(DROPIN_CASES)/late.txt); then \
 		echo "compare-dropin-case: the arrival comparison passed a clk arrival 6 ps late at SS"; exit 1; fi
 	@grep -q "^FAIL  clk at SS: mean arrival" $(DROPIN_CASES)/late.txt
