@@ -607,7 +607,7 @@ was found in scan shift or at the ports' hold.
        by Vt on the same footprint, with no new routing
        (``flow/top/trim.tcl``). A Vt swap at the register head moves FF by
        0.31 of SS (measured in the tree stage), so the trim takes out an
-       error of that shape and leaves about |e_FF - 0.31 e_SS| / 1.31 of the
+       error of that shape and leaves about ``|e_FF - 0.31 e_SS| / 1.31`` of the
        rest; the tree stage therefore weighs that part most. Aimed at the
        larger error alone, the trim could bring ``clk`` to 4.3 ps at best
        (run A3); with the residual aimed at, routing left 1.9 and 2.0 ps
@@ -632,7 +632,7 @@ was found in scan shift or at the ports' hold.
        6 ps late) and ``make signoff-verdict-case`` (a listed row with and
        without ``--release``, a listed ``compare-abstract``, a stale row, an
        unlisted failure), both steps of ``make signoff GRADE=lp``; the
-       release run R21.
+       release run R26.
    * - K4
      - Superseding 1.6 moves the clocks of a chip that took 1.6 (balanced to
        390.4 and 248.4 ps for ``clk``, 205.0 and 124.1 ps for ``hclk``) by up

@@ -966,6 +966,40 @@ U15, F11 and ``make layout-reports GRADE=compact``). The top holds 2,067
 more repair buffers than release 1.2's (11,943), which is most of its growth
 in placed cells; the cause was not traced.
 
+The low-power top's clock aim and trim
+--------------------------------------
+
+The low-power top (``GRADE=lp``, ``flow/top/grade_lp.tcl``) aims the mean
+clock arrival at its own registers at the arrivals that release 1.5
+published (``constraints/clock_arrivals.txt``), so that a chip planned with
+1.5 takes it without balancing its clocks again. Two stages do it:
+
+* The tree stage builds the register trees and the trunk as before, then
+  (``flow/top/aim.tcl``, in place of the balance) puts a trunk head and a
+  register head side by side at the root, so that the register tree no
+  longer sits behind the trunk's long net. It measures how a Vt swap of the
+  register head moves the arrival at FF against SS (0.31 on release 1.7's
+  layout), picks the register head, the register tree's first cell and a
+  root chain by the estimated arrival at both corners, weighing most the part
+  of the error that such a swap cannot take out, and then the trunk head that
+  keeps the tiles' registers where the tree builder put them against the
+  top's. ``hclk``'s first three levels are sized the same way. The stage
+  reports to ``reports/cts_aim.txt``.
+* The trim stage (``flow/top/trim.tcl``, between the ECO's last route and
+  the final stage) reads the routed database with the wires as sign-off
+  extracts them and times every Vt combination of ``clk``'s root cells (then,
+  where more than 1 ps is left, the register head and two levels below) and
+  of ``hclk``'s first two levels, keeping the least error that leaves every
+  corner's worst setup and hold at 4 ps or more. Vt changes keep the
+  footprint, so nothing moves or is routed again (``reports/trim.txt``).
+
+``make preroute-check`` reads flat timing and the tile budgets on the tree
+stage's netlist with placement-estimated wires, before routing; ``make
+clock-paths`` splits each clock's arrival into cell and wire delay level by
+level for 1.5's top and for the lp top after the tree stage, routing and the
+trim; ``make compare-arrival`` compares the delivery's arrivals with the same
+table.
+
 Checks
 ------
 

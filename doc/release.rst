@@ -4,6 +4,179 @@ Woodruff-RXDSP release notes
 Each release is named by the commit that it was built and signed off from;
 the repository holds no tags.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit 95a61a2: the low-power layout of release 1.6 with the
+top's clock trees aimed at release 1.5's arrivals, so that it is a drop-in
+for 1.5. Its top supersedes 1.6's in ``views_lp/`` and is delivered as
+``build/handoff/rxdsp_lp-1.7/``; the lp tile, its views and stream are 1.6's
+byte for byte, and 1.6 stays rebuildable from its release commit (5787190).
+The RTL, bench, clocks, port budgets, outlines, pins, grid, bumps and scan
+chains do not change, nor do the released grades' files.
+
+Verdict
+~~~~~~~
+
+Release 1.7 is a drop-in for release 1.5: its abstract is 1.5's pin for pin
+and the mean clock arrival at the registers that its constraints count from
+lies within 5 ps of 1.5's published arrivals at SS and FF (``clk`` -1.85 and
++2.05 ps, ``hclk`` 0.00 and -0.40 ps). It is a replacement for 1.6, whose
+chips balanced their clocks to 1.6's own arrivals (integration notes, section
+Release 1.7). Both lp levels end in SIGNOFF PASS (T19, U20) with 1.6's power
+goals met: the receiver's standard cells take 97.213 mW at TT (97.86 mW
+allowed) with 217,810 placed cells (218,434 allowed). Release 1.6's levels
+also passed sign-off, but its release missed the drop-in target, and the
+failing comparison stood in no pending row; since 1.7 ``make signoff``
+judges the project's own steps against ``signoff/pending``.
+
+=====  ===========  ======================================  ============================================
+run    level        kind                                    verdict
+=====  ===========  ======================================  ============================================
+C1     top          clock paths of the 1.5 and 1.6 tops     cause named before any layout (see below)
+A1-A5  top lp       the aim's attempts                      A5 kept: ``clk`` -1.85 / +2.05 ps, ``hclk``
+                                                            0.00 / -0.40 ps at SS / FF
+E1     lp           ``make preroute-check``                 pass: flat and tile budgets before routing
+F15    lp           flat timing, ``make tile-budget``       +3.6 / +5.0 ps, budgets kept
+T19    tile lp      whole sign-off, recorded                PASS: 29 passed (T18's figures)
+U20    top lp       whole sign-off, recorded                PASS: 31 passed, goals met, arrivals as
+                                                            above
+R21    lp           clean ``make signoff GRADE=lp``,        stopped after the delivery (760 s): the
+                    ``--release``, commit 24069d4           recipe's abstract step held a comma in a
+                                                            make conditional (fixed in 419a1c7)
+R25    lp           the same on commit 419a1c7              PASS at both levels, every step but
+                                                            ``compare-dropin-case`` passed: its clk
+                                                            arrival 6 ps late stayed inside the window
+                                                            (fixed in 95a61a2)
+R26    lp           the same on the release commit          PASS at both levels (28 and 30), delivery
+                                                            equal to ``views_lp/MANIFEST``, every step
+                                                            passed, exit 0
+R22    1.0625 GHz   clean rebuild, ``make handoff`` and     ``views/MANIFEST`` and ``views_eco1/MANIFEST``
+                    ``make handoff-eco``                    reproduced byte for byte
+R23    1.125 GHz    the same with ``GRADE=1125``            ``views_1125/MANIFEST`` and
+                                                            ``views_1125_eco1/MANIFEST`` reproduced
+R24    compact      clean rebuild and ``make handoff``      ``views_compact/MANIFEST`` reproduced byte
+                                                            for byte
+D3     1.5, 1.4,    further ``drc`` draws                   no judged marker: 1.5 tops 755 and 710
+                                                            of 1,458, 1.4 top 590 of 1,250 (10
+                                                            of 15 owed draws); 1.7 top 513 of
+                                                            1,458 in 3 of 8
+       1.7 tops
+=====  ===========  ======================================  ============================================
+
+R26 ran ``make signoff GRADE=lp SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 95a61a2 with empty HOME and build folders, in 3,062 s at 6 threads
+(sign-off at 8 jobs). It rebuilt both levels from synthesis, the tile to
+1.6's hashes, and a delivery equal to ``views_lp/MANIFEST`` byte for byte;
+``compare-abstract`` passed (647 of 647 pins) ahead of sign-off. Both levels
+passed ``signoff run --release`` (28 and 30 checks, ``rebuilt``, ``levels``,
+``goals`` and ``record`` among them; ``lock`` is not applicable without the
+locked set beside the clone). Flat timing, ``make tile-budget`` and its case,
+scan shift through all 4 tile and 36 top chains, the four-state check, the
+layout, SLVT and register-name checks, the ECO guard's case, the power
+classes and their case, ``compare-arrival`` (``clk`` -1.85 / +2.05 ps,
+``hclk`` 0.00 / -0.40 ps), ``compare-dropin-case`` and
+``signoff-verdict-case`` passed, and the target ended ``make signoff_lp:
+PASS: every step passed`` (``runs/excerpts/R26-signoff-lp.txt``). R21 and
+R25 before it stopped on faults of the target (a comma in a make conditional,
+and a failing case whose late arrival fell inside the window), each fixed in
+a commit of its own. R22 to R24 rebuilt the released grades and the
+derivative from clean clones of commit 0da5283, whose flow files for those
+levels equal the release commit's, in 628, 722 and 524 s.
+
+What changed since 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The lp top's tree stage splits ``clk``'s root into a trunk head and a
+  register head and picks them, the register tree's first cell and a root
+  chain by the estimated arrival at SS and FF against one table
+  (``constraints/clock_arrivals.txt``, release 1.5's published arrivals),
+  weighing most the part of the error that a Vt trim cannot take out; the
+  trunk head keeps the tiles' registers where the tree builder put them;
+  ``hclk``'s first levels are sized likewise (``flow/top/aim.tcl``).
+* A trim stage on the last routed database corrects each clock's arrival by
+  Vt on the same footprint, with no new routing (``flow/top/trim.tcl``).
+* The power recoveries keep every pin that a slowed cell drives under 256 ps
+  of slew, and the ECO sizes up the drivers of its few electrical misses
+  instead of its whole repair, which buffered some 5,000 nets into the tiles
+  for two slew misses (runs A1, A2).
+* ``make preroute-check``: flat timing and the tile budgets on the tree
+  stage's netlist and estimated wires, before routing.
+* ``make clock-paths`` (``scripts/clock_paths.tcl`` and ``.py``): each
+  clock's path to the top's registers, level by level, cell and wire delay at
+  SS and FF, for 1.5's top and the lp top after the tree stage, routing and
+  the trim.
+* The drop-in comparison has two keys: ``make compare-abstract`` (never
+  listed; it stops ``make signoff``) and ``make compare-arrival`` (may be
+  listed in ``signoff/pending``); ``make compare-dropin`` runs both.
+* ``make signoff`` judges every project step against ``signoff/pending``
+  (``scripts/project_verdict.py``): OPEN while a listed step fails (exit 1
+  with ``--release``), FAIL on an unlisted failure, a listed
+  ``compare-abstract`` or a row under a step that passes; ``make
+  signoff-verdict-case`` shows each, and CI runs it.
+* ``scripts/slack_classes.tcl``: the top's worst setup and hold by path class.
+* ``doc/design_review.rst`` holds the review of 1.7 (K1 to K4).
+
+Results
+~~~~~~~
+
+==================================  ==============================  ==============================
+figure                              1.6 (run)                       1.7 (run)
+==================================  ==============================  ==============================
+``clk`` mean arrival, SS / FF       390.3 / 248.4 ps (U19)          407.8 / 253.8 ps (U20)
+``hclk`` mean arrival, SS / FF      205.0 / 124.0 ps (U19)          188.4 / 115.2 ps (U20)
+delivered, against 1.5: the         19.25 ps (R17)                  2.05 ps (A5, R26)
+larger of the four
+port registers from the mean        clk 9.8 ps (U19)                clk 9.0 of 47 ps, hclk 7.0 of
+                                                                    200 ps (U20)
+tiles' registers less top's mean    -25.5 to -8.0 ps SS, -14.1 to   -28.7 to -6.8 ps SS, -11.9 to
+                                    +1.3 ps FF                      +5.5 ps FF
+top power at TT                     177.311 mW (U19)                177.229 mW (U20)
+receiver standard-cell power        97.295 mW (U19)                 97.213 mW (U20)
+top's own cells                     13.231 mW (U19)                 13.149 mW (U20)
+top clock network                   587 cells, 1.935 mW (U19)       589 cells, 1.936 mW (U20)
+placed cells                        217,788 (U19)                   217,810 (U20)
+setup at SS, tile and top           +3.6 ps, +4.8 ps (T18, U19)     +3.6 ps, +4.3 ps (T19, U20)
+hold at FF, tile and top            +10.2 ps, +5.0 ps (T18, U19)    +10.2 ps, +5.0 ps (T19, U20)
+flat timing, both modes             +3.6 / +5.0 ps (F14)            +3.6 / +5.0 ps (F15)
+DFE loop, each tile, SS             +410.7 ps (F14)                 +410.7 ps (F15)
+tile input budgets guaranteed       +38.6 / +8.5 ps (F14)           +32.3 / +5.7 ps (F15)
+pins over the maximum budget        1,043 (F14)                     1,015 (F15)
+hold buffers, top; receiver         1,183; 6,487                    1,236; 6,540
+worst slew at the top               0.307 ns (U19)                  0.310 ns (U20)
+SLVT share, tile and top            0.9%, 0.6%                      0.9%, 0.7%
+static IR drop, tile and top        0.41%, 1.86% (T18, U19)         0.41%, 1.86% (T19, U20)
+==================================  ==============================  ==============================
+
+``runs/Z-release-1.7.rst`` gives the cause, each attempt, the arrivals after
+the tree stage, routing and the trim, and the slack by path class before and
+after.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The ``clk`` arrival keeps 3.15 ps of the 5 ps window at SS and 2.95 ps at
+  FF. The trim corrects by Vt, which moves FF by 0.31 of SS, so it takes out
+  little of an error that is alike at both corners; it found no ``clk``
+  combination that gained 0.5 ps on A5.
+* Margins stay thin: the tile keeps 3.6 ps of setup at SS, flat timing
+  3.6 ps, the top +4.3 ps (the top-to-tile paths, 1.1 ps less than in 1.6),
+  and the top's worst slew is 0.310 ns at SS against 0.32 ns.
+* The power recoveries took 19.4 ps of setup from an ``adc_data`` input path
+  and 162 ps from a read-back path against 1.6 (both keep 19.5 and 72.5 ps);
+  layouts from a new tree differ in what recovery leaves.
+* The lp top's ECO sizes up the drivers of its electrical misses; its whole
+  repair buffered some 5,000 nets into the tiles for two slew misses (A1).
+* A chip that took 1.6 moves its clocks by up to +17.4 ps (``clk`` at SS)
+  and -16.6 ps (``hclk`` at SS) to take 1.7.
+* The trim stage's block that reads the tiles' clock pins and views repeats
+  the released ECO's (``flow/top/eco.tcl``), which stays unchanged so that
+  the released grades rebuild as they are.
+* The DRC coverage draws are still short: 10 of the 15 owed to the 1.5
+  and 1.4 top streams ran (5 not drawn: rxdsp_eco1 6; rxdsp_1125_eco1 5, 6; rxdsp_compact 6, 7), and the 1.7 top
+  stream got 3 of its 8 (513 of 1,458 windows); no judged marker in
+  any.
+
 Release 1.6
 -----------
 

@@ -117,6 +117,23 @@ R19  grades     3af5146  clean rebuild     --     --   --     --        --      
 R20  compact    3af5146  clean rebuild     --     --   --     --        --      all                 ``Z-release-1.6.rst``
 D2   lp         --       drc draws         --     --   --     --        0       all                 ``Z-release-1.6.rst``
 R17  both lp    5787190  clean sign-off    +4.8   0    +5.0   0         0       537.8 x 268.9       ``Z-release-1.6.rst``
+C1   tops       23d95e5  clock paths       --     --   --     --        --      537.8 x 268.9       ``Z-release-1.7.rst``
+A1   top lp     e24a6c3  ECO check         -166   --   --     --        --      537.8 x 268.9       ``Z-release-1.7.rst``
+A2   top lp     e24a6c3  ECO check         -193   --   --     --        --      537.8 x 268.9       ``Z-release-1.7.rst``
+A3   top lp     e24a6c3  trim              +5.4   0    +3.5   --        --      537.8 x 268.9       ``Z-release-1.7.rst``
+A4   top lp     e24a6c3  trim              +5.0   0    +6.8   --        --      537.8 x 268.9       ``Z-release-1.7.rst``
+A5   top lp     fd8d1db  trim              +4.0   0    +5.0   --        --      537.8 x 268.9       ``Z-release-1.7.rst``
+E1   both lp    fd8d1db  pre-route check   +3.6   0    +2.4   --        --      537.8 x 268.9       ``Z-release-1.7.rst``
+F15  both lp    fd8d1db  flat timing       +3.6   0    +5.0   --        --      537.8 x 268.9       ``Z-release-1.7.rst``
+T19  tile lp    8a15d73  whole sign-off    +3.6   0    +10.2  0         0       120.1 x 100.4       ``Z-release-1.7.rst``
+U20  top lp     8a15d73  whole sign-off    +4.3   0    +5.0   0         0       537.8 x 268.9       ``Z-release-1.7.rst``
+R22  grades     0da5283  clean rebuild     --     --   --     --        --      all                 ``Z-release-1.7.rst``
+R23  grades     0da5283  clean rebuild     --     --   --     --        --      all                 ``Z-release-1.7.rst``
+R24  compact    0da5283  clean rebuild     --     --   --     --        --      all                 ``Z-release-1.7.rst``
+D3   tops       --       drc draws         --     --   --     --        0       all                 ``Z-release-1.7.rst``
+R21  both lp    24069d4  stopped           --     --   --     --        --      537.8 x 268.9       ``Z-release-1.7.rst``
+R25  both lp    419a1c7  clean sign-off    +4.3   0    +5.0   0         0       537.8 x 268.9       ``Z-release-1.7.rst``
+R26  both lp    95a61a2  clean sign-off    +4.3   0    +5.0   0         0       537.8 x 268.9       ``Z-release-1.7.rst``
 ===  =========  =======  ================  =====  ===  =====  ========  ======  ==================  ==========================
 
 P2's WNS column gives the top's worst slack at placement; the tile's was
@@ -207,3 +224,21 @@ without sign-off, and reproduced their manifests. D2 is the set of further
 ``drc`` draws of the lp streams. R17 is ``make signoff GRADE=lp`` on a clean
 clone of the release commit.
 
+C1 to R26 belong to release 1.7, the low-power layout as a drop-in for
+release 1.5. C1 ran ``scripts/clock_paths.tcl`` on release 1.5's and 1.6's
+final tops before any layout of the release. A1 to A5 are the tree stage's
+attempts, each a whole lp top in a build folder of its own on the working
+tree after the commit named (A5's files are those of fd8d1db): A1 and A2
+stopped at the ECO's count (worst setup given), A3 to A5 ran through the
+trim (slacks are the trim's own reading on sign-off's extraction). E1 is
+``make preroute-check`` (flat timing on the tree stage's netlist with
+estimated wires; hold at FF given), F15 flat timing and ``make tile-budget``
+on the final layouts. T19 and U20 are the lp levels' whole runs on the files
+of commit 8a15d73. R22 to R24 rebuilt the released grades and the derivative
+on clean clones, without sign-off, and reproduced their manifests. D3 is the
+set of further ``drc`` draws of the 1.5 and 1.4 top streams and the 1.7 top
+stream. R21, R25 and R26 are ``make signoff GRADE=lp
+SIGNOFF_FLAGS=--release`` on clean clones: R21 stopped after the delivery on
+a fault of the target's recipe (fixed in commit 419a1c7), R25 failed at the
+drop-in comparison's failing case alone, whose late arrival stayed inside the
+window (fixed in 95a61a2), and R26 ran on the release commit.

@@ -81,8 +81,8 @@ A1    tree stage splits ``clk``'s root into a trunk head   estimate ``clk`` -0.9
       (as the released balance); ``hclk``'s first levels   its count then found 224 setup misses (-166 ps on
       sized likewise                                       ``scan_out[3]``): stopped
 A2    slew guard on the power recoveries (256 ps)          one slew miss left (``u_tile5/wr_data[97]``, 348.9
-                                                           ps at the route): the same 5,000 buffers, the same
-                                                           failed count: stopped
+                                                           ps at the route): the ECO added 5,114 cells, and its
+                                                           count found 221 setup misses (-192.6 ps): stopped
 A3    the ECO sizes up the drivers of its few electrical   passed the ECO; routed ``clk`` -3.0 / +4.4, ``hclk``
       misses; ``hclk`` sizes from BUFx4 in LVT and SLVT;   -8.0 / -2.8; after the trim ``clk`` -4.3 / +4.2,
       trim stage                                           ``hclk`` -0.5 / +0.5; delivered -4.25 / +4.20 and
@@ -116,7 +116,7 @@ sits behind the trunk's long one. It measures the trim's lever: a Vt swap of
 the register head moves the mean at FF by 0.311 of what it moves it at SS
 (0.299 for ``hclk``'s first cell), lower than the kit's tables give for the
 swapped cell alone (0.41 to 0.47), since the next stage's input slew moves too.
-An error e_SS, e_FF can then be trimmed to |e_FF - 0.311 e_SS| / 1.311 and no
+An error e_SS, e_FF can then be trimmed to ``|e_FF - 0.311 e_SS| / 1.311`` and no
 further, so the search over the register head and the register tree's first
 cell (sizes BUFx2 to BUFx24, LVT and RVT), and a root chain, weighs that
 part with a quarter of the larger error. The trunk head then keeps the tiles'
@@ -244,3 +244,157 @@ the same place against the top's as in 1.6 but 3 ps later at FF, and 92 more
 port paths, where the port registers moved with the arrival and the output
 ports keep their 30 ps floor at FF. Placed cells: 21,506 at the top and
 24,538 in each tile, 217,810 in all (218,434 allowed; 1.6: 217,788).
+
+Sign-off (T19, U20)
+-------------------
+
+T19 and U20 are the lp levels' whole runs on the main build, with the files
+of commit 8a15d73 (``runs/excerpts/T19-rxdsp_tile_lp-signoff.txt``,
+``U20-rxdsp_lp-signoff.txt``). T19: SIGNOFF PASS, 29 passed, with T18's
+figures to the last digit (setup +3.567 ps at SS, hold +10.215 ps at FF,
+20.51 mW, 10.508 mW of standard cells), as the tile is the same. U20: SIGNOFF
+PASS, 31 passed (``rebuilt`` on the 1.7 views, ``levels`` through T19,
+``goals`` and ``record`` among them):
+
+====================================  ==================  ==================
+figure                                1.6 (U19)           1.7 (U20)
+====================================  ==================  ==================
+setup at SS, hold at FF               +4.8, +5.0 ps       +4.3, +5.0 ps
+setup and hold, shift mode            --                  +677.4, +5.0 ps
+mean arrival ``clk`` SS / TT / FF     390.3 / 299.7 /     407.8 / 309.2 /
+                                      248.4 ps            253.8 ps
+mean arrival ``hclk`` SS / TT / FF    205.0 / 153.7 /     188.4 / 141.5 /
+                                      124.0 ps            115.2 ps
+port skew ``clk`` (47 ps allowed)     9.8 ps              9.0 ps (FF)
+port skew ``hclk`` (200 ps allowed)   --                  7.0 ps (SS)
+clock slew at the registers, TT       --                  27.1 ps (60 allowed)
+worst slew, SS                        0.307 ns            0.310 ns
+power at TT                           177.311 mW          177.229 mW
+receiver standard-cell power          97.295 mW           97.213 mW (97.86)
+placed cells, receiver                217,788             217,810 (218,434)
+top's own cells by class (mW)         13.231              13.149
+static IR drop                        1.86%               1.86%
+SLVT share                            0.6%                0.7%
+DRC                                   pass, 292 windows   pass, 292 windows
+====================================  ==================  ==================
+
+The top's own power by class (``make power-classes``,
+``runs/excerpts/U20-power-classes-rxdsp_lp.txt``): clock 589 cells and
+1.936 mW, registers 3.069 mW, hold 1,236 cells and 0.457 mW, repair 9,982
+cells and 6.620 mW, logic 1.068 mW. The split root added two cells to the
+clock network and 0.001 mW; the receiver's figure fell 0.08 mW with the
+repair class. The ``record`` check compares U20's main figures with
+``runs/signoff.csv``, which holds U19's: they agree within its 2%.
+
+The drop-in comparison (K3)
+---------------------------
+
+``make compare-abstract`` compares the delivered LEF with release 1.5's
+(outline, pins, their shapes and layers): 647 of 647 pins equal, PASS. ``make
+compare-arrival`` reads the arrivals of the delivered constraints' reference
+registers at SS and FF against ``constraints/clock_arrivals.txt``:
+
+======  ======  =========  =======  ==========
+clock   corner  published  1.7      difference
+======  ======  =========  =======  ==========
+clk     SS      409.6      407.75   -1.85
+clk     FF      251.7      253.75   +2.05
+hclk    SS      188.4      188.40   +0.00
+hclk    FF      115.0      114.60   -0.40
+======  ======  =========  =======  ==========
+
+``make compare-dropin-case`` fails the abstract comparison on a LEF with
+``adc_data[0]`` moved 0.1 um and the arrival comparison on logs with ``clk``
+6 ps late at SS, as it must. ``make signoff-verdict-case`` runs the verdict
+of ``make signoff`` on made-up step results: with a listed
+``compare-arrival`` that fails it ends OPEN, exits 0 without ``--release``
+and 1 with it; a listed ``compare-abstract``, a row under a step that passes
+and an unlisted failure each end FAIL. No project row stands in release 1.7,
+so ``signoff/pending`` is absent and the release run below shows the PASS
+path; the case shows the OPEN path.
+
+Release runs (R21, R25, R26) and rebuilds (R22 to R24)
+------------------------------------------------------
+
+R21 ran ``make signoff GRADE=lp SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 24069d4 with empty HOME and build folders (``/var/cache`` scripts
+outside the repository set the environment; 6 threads, sign-off at 8 jobs).
+It rebuilt both levels and a delivery equal to ``views_lp/MANIFEST`` in
+760 s, then stopped: the target's first new line held its message inside a
+make conditional, whose comma cut the recipe and left the shell an
+unterminated quote. Commit 419a1c7 made it a shell test, and the recipe's
+verdict path was then run with its builds, sign-off runs and steps replaced
+by ``echo`` (once with every step passing: PASS, exit 0; with
+``compare-arrival`` failing and unlisted: FAIL, exit 1; listed in a pending
+file: OPEN, exit 1 with ``--release`` and 0 without).
+
+R25 ran the same on commit 419a1c7, in 3,265 s. Both levels passed
+``signoff run --release`` (28 and 30 checks; ``lock`` is not applicable
+without the locked set beside the clone), the delivery equalled
+``views_lp/MANIFEST``, and every project step passed but
+``compare-dropin-case``: it added 6 ps to the layout's own ``clk`` arrival at
+SS, which on 1.7's delivery (-1.85 ps) left it at +4.15 ps, inside the window,
+so the comparison passed the case and the case failed. The verdict line read
+``make signoff_lp: FAIL: failed: compare-dropin-case`` (exit 2). Commit 95a61a2
+sets the case's arrival to 6 ps after the published one. R26 is the release
+run on that commit.
+
+R26 ran the same on commit 95a61a2 in 3,062 s and exited 0
+(``runs/excerpts/R26-signoff-lp.txt``): the delivery equalled
+``views_lp/MANIFEST``, ``compare-abstract`` passed ahead of sign-off, both
+levels passed ``signoff run --release`` (28 and 30 checks, with U20's and
+T19's figures), and every project step passed, ``compare-arrival`` with the
+figures above and both failing cases as they must; the verdict line reads
+``make signoff_lp: PASS: every step passed``.
+
+R22 to R24 rebuilt the released grades and the compact derivative from clean
+clones of commit 0da5283, whose flow files equal the release commit's, with
+empty build folders and 6 threads (flow and delivery, no sign-off): R22
+(``make handoff handoff-eco``) reproduced ``views/MANIFEST`` and
+``views_eco1/MANIFEST`` byte for byte in 628 s, R23 (the same with
+``GRADE=1125``) ``views_1125/MANIFEST`` and ``views_1125_eco1/MANIFEST`` in
+722 s, and R24 (``make handoff GRADE=compact``) ``views_compact/MANIFEST`` in
+524 s. The lp tile rebuilt to 1.6's hashes of ``final.gds`` (fa9aaed1),
+``final.def`` (d868fe1f), the LEF and the three Liberty views in the main
+build, in the attempts' folder and in R26; in R21 and R25 its stream, netlist and
+wires are in the delivery, which matched ``views_lp/MANIFEST``.
+
+Coverage draws (D3)
+-------------------
+
+D3 ran ``make drc-draws`` two at a time at 3 threads from the start of the
+work on the 1.5 and 1.4 top streams (seeds 2 to 6 of ``rxdsp_eco1`` and
+``rxdsp_1125_eco1``, 3 to 7 of ``rxdsp_compact``), each in its own folder,
+and, once the 1.7 top was final, the 1.7 top stream at 3 threads beside
+them (U20's whole run counted as seed 0). Tables in
+``runs/excerpts/D3-coverage-*.txt`` (``make drc-coverage``):
+
+=====================  =================  ======================  ==================
+stream                 draws (new here)   windows checked         judged markers
+=====================  =================  ======================  ==================
+``rxdsp_eco1``         7  (4 of 5)         755 of 1,458 (51.8%)    none
+``rxdsp_1125_eco1``    6  (3 of 5)         710 of 1,458 (48.7%)    none
+``rxdsp_compact``      6  (3 of 5)         590 of 1,250 (47.2%)    none
+``rxdsp_lp`` (1.7)     3  (3 of 8)         513 of 1,458 (35.2%)    none
+=====================  =================  ======================  ==================
+
+Not drawn: rxdsp_eco1 6; rxdsp_1125_eco1 5, 6; rxdsp_compact 6, 7; the 1.7 top seeds 2, 4, 5, 6, 7, since a top draw takes
+45 to 52 minutes at 3 threads and the release runs took the other cores
+until the work landed. The lp tile's stream is 1.6's, and its D2 draws (98
+of 143 windows in 20) stand.
+
+Open
+----
+
+* The ``clk`` arrival keeps 3.15 ps of the window at SS and 2.95 ps at FF,
+  and the trim could not better it: a Vt trim moves FF by 0.31 of SS, so an
+  error alike at both corners stays with the tree stage.
+* The margins are 1.6's: setup +3.6 ps in the tile and in flat timing, +4.3 ps
+  at the top, and a worst slew of 0.310 ns against 0.32 ns.
+* The trim's setup of the tiles' clock pins repeats ten lines of the released
+  ECO (``flow/top/eco.tcl``), which was left unchanged so that the released
+  grades rebuild as they are (``duplicates`` lists the pair), as is the Vt
+  recovery pair from 1.6.
+* ``runs/signoff.csv`` keeps U19's figures for ``rxdsp_lp``; U20 and R26 ran
+  without ``--record`` and agree with them within the ``record`` check's 2%.
+* The coverage draws listed above as not drawn.
