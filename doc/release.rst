@@ -57,10 +57,10 @@ R23    1.125 GHz    the same with ``GRADE=1125``            ``views_1125/MANIFES
                                                             ``views_1125_eco1/MANIFEST`` reproduced
 R24    compact      clean rebuild and ``make handoff``      ``views_compact/MANIFEST`` reproduced byte
                                                             for byte
-D3     1.5, 1.4,    further ``drc`` draws                   no judged marker: 1.5 tops 755 and 710
-                                                            of 1,458, 1.4 top 590 of 1,250 (10
-                                                            of 15 owed draws); 1.7 top 513 of
-                                                            1,458 in 3 of 8
+D3     1.5, 1.4,    further ``drc`` draws                   no judged marker: 1.5 tops 755 and 768
+                                                            of 1,458, 1.4 top 632 of 1,250 (12
+                                                            of 15 owed draws); 1.7 top 662 of
+                                                            1,458 in 5 of 8
        1.7 tops
 =====  ===========  ======================================  ============================================
 
@@ -82,7 +82,9 @@ R25 before it stopped on faults of the target (a comma in a make conditional,
 and a failing case whose late arrival fell inside the window), each fixed in
 a commit of its own. R22 to R24 rebuilt the released grades and the
 derivative from clean clones of commit 0da5283, whose flow files for those
-levels equal the release commit's, in 628, 722 and 524 s.
+levels equal the release commit's, in 628, 722 and 524 s. CI (``.ci/run``)
+on a clean clone of commit 3836c2f with an empty HOME passed 23 steps and
+failed none in 1,093 s at 6 threads, beside four running coverage draws.
 
 What changed since 1.6
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -172,9 +174,9 @@ Known weaknesses
 * The trim stage's block that reads the tiles' clock pins and views repeats
   the released ECO's (``flow/top/eco.tcl``), which stays unchanged so that
   the released grades rebuild as they are.
-* The DRC coverage draws are still short: 10 of the 15 owed to the 1.5
-  and 1.4 top streams ran (5 not drawn: rxdsp_eco1 6; rxdsp_1125_eco1 5, 6; rxdsp_compact 6, 7), and the 1.7 top
-  stream got 3 of its 8 (513 of 1,458 windows); no judged marker in
+* The DRC coverage draws are still short: 12 of the 15 owed to the 1.5
+  and 1.4 top streams ran (3 not drawn: rxdsp_eco1 6; rxdsp_1125_eco1 6; rxdsp_compact 7), and the 1.7 top
+  stream got 5 of its 8 (662 of 1,458 windows); no judged marker in
   any.
 
 Release 1.6

@@ -373,14 +373,15 @@ them (U20's whole run counted as seed 0). Tables in
 stream                 draws (new here)   windows checked         judged markers
 =====================  =================  ======================  ==================
 ``rxdsp_eco1``         7  (4 of 5)         755 of 1,458 (51.8%)    none
-``rxdsp_1125_eco1``    6  (3 of 5)         710 of 1,458 (48.7%)    none
-``rxdsp_compact``      6  (3 of 5)         590 of 1,250 (47.2%)    none
-``rxdsp_lp`` (1.7)     3  (3 of 8)         513 of 1,458 (35.2%)    none
+``rxdsp_1125_eco1``    7  (4 of 5)         768 of 1,458 (52.7%)    none
+``rxdsp_compact``      7  (4 of 5)         632 of 1,250 (50.6%)    none
+``rxdsp_lp`` (1.7)     5  (5 of 8)         662 of 1,458 (45.4%)    none
 =====================  =================  ======================  ==================
 
-Not drawn: rxdsp_eco1 6; rxdsp_1125_eco1 5, 6; rxdsp_compact 6, 7; the 1.7 top seeds 2, 4, 5, 6, 7, since a top draw takes
-45 to 52 minutes at 3 threads and the release runs took the other cores
-until the work landed. The lp tile's stream is 1.6's, and its D2 draws (98
+Not drawn: ``rxdsp_eco1`` seed 6, ``rxdsp_1125_eco1`` seed 6, ``rxdsp_compact``
+seed 7 and the 1.7 top's seeds 4, 6 and 7, since a top draw takes 45 to 52
+minutes at 3 threads and the release runs took the other cores; those still
+running when the work landed are not counted. The lp tile's stream is 1.6's, and its D2 draws (98
 of 143 windows in 20) stand.
 
 Open
