@@ -1,7 +1,5 @@
 #!/bin/sh
 # equivalence.sh TOP NETLIST STAGES WORK "CLOCKS" "BLACKBOXES" SOURCES...
-# EQUIV_CONSTANTS ("scan_en=0") holds inputs, and EQUIV_REMOVED names outputs that only the netlist
-# drives, such as stitched scan outputs; both copies lose them.
 set -e
 top=$1 netlist=$2 stages=$3 work=$4 clocks=$5 boxes=$6
 shift 6
@@ -43,7 +41,7 @@ ${SYNTH_BIN:-gatesyn} ref --top "$top" $lib_flags $box_flags -o "$work/in/ref.v"
     printf "clock: "
     yaml_list $clocks
     if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
-        # With several clocks the control rule is off, so glitches and crossings go unchecked here.
+        # Several clocks turn the control rule off, so glitches and crossings are not checked here.
         echo "control_rule: off"
     fi
     if [ -n "$constants" ]; then

@@ -1,5 +1,4 @@
-# Shared by equivalence.sh and equivalence_paired.sh (sourced): the slow-corner libraries of the
-# three thresholds and the SRAM in $libs, and yaml_list, which prints a YAML list of quoted words.
+# Common equivalence settings, sourced
 platform=${PLATFORM_DIR:?}/lib/NLDM
 libs=""
 for vt in L R SL; do

@@ -1,9 +1,7 @@
 #!/bin/sh
 # equivalence_paired.sh TOP GOLDEN CANDIDATE WORK "CLOCKS"
-# Proves two synthesized netlists of TOP equal register by register: each register of one is paired
-# by name with one of the other, and all their pins agree from power-up on. A register may hold the
-# complement of its partner (both netlists keep registers behind inverted outputs). Exit 0 only on
-# a proof; the verdict line is printed.
+# A register may hold the complement of its partner, because both netlists keep registers behind
+# inverted outputs.
 set -e
 top=$1 golden=$2 candidate=$3 work=$4 clocks=$5
 

@@ -17,7 +17,7 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_REPORTS='$(3)' SYNTH_SDC='$
 # LAYOUT_OPTIONS holds the options of later stages that go beyond OpenROAD's.
 REPAIR_DESIGN_OPTIONS ?= -case_ports
 LAYOUT_OPTIONS ?= tools/layout_options.tcl
-# TOP_LAYOUT_OPTIONS holds the commands and options beyond OpenROAD's that the top's stages use.
+# Top stage options beyond OpenROAD's
 TOP_LAYOUT_OPTIONS ?= tools/top_layout_options.tcl
 layout = PLATFORM_DIR='$(PLATFORM_DIR)' REPAIR_DESIGN_OPTIONS='$(REPAIR_DESIGN_OPTIONS)' LAYOUT_OPTIONS='$(LAYOUT_OPTIONS)' $(PNR_BIN) -threads $(THREADS) -no_splash -exit \
 	-log $(2) $(1) > /dev/null 2>&1 \
@@ -28,7 +28,7 @@ equivalence = SYNTH_BIN=$(SYNTH_BIN) EQUIV_BIN=$(EQUIV_BIN) PLATFORM_DIR='$(PLAT
 	sh tools/equivalence.sh $(1) $(2) $(3) $(4) '$(5)' '$(6)' $(7)
 
 # $(call equivalence_held,TOP,NETLIST,STAGES,WORK,CLOCKS,CONSTANTS,REMOVED_OUTPUTS,SOURCES)
-# for a netlist with inserted test logic: the constants hold it off, and its extra outputs are dropped.
+# for a netlist with test logic held off by constants, extra outputs dropped.
 equivalence_held = EQUIV_CONSTANTS='$(6)' EQUIV_REMOVED='$(7)' EQUIV_THREADS=$(THREADS) SYNTH_BIN=$(SYNTH_BIN) EQUIV_BIN=$(EQUIV_BIN) \
 	PLATFORM_DIR='$(PLATFORM_DIR)' sh tools/equivalence.sh $(1) $(2) $(3) $(4) '$(5)' '' $(8)
 

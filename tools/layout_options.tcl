@@ -1,7 +1,6 @@
-# Options that the place-and-route tool takes beyond OpenROAD's, for the layout scripts.
-# The values come from the stage's settings.
+# Layout options beyond OpenROAD's
 
-# Skew and sink slew bounds of the clock tree
+# Clock tree bounds
 proc clock_tree_options {} {
     list -max_skew $::clock_max_skew -max_sink_slew $::clock_max_sink_slew
 }

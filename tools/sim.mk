@@ -1,4 +1,4 @@
-# Simulation: the testbench runs in Poppy and in Verilator, and the four-state reset check
+# Simulation in Poppy and Verilator
 
 SIM_DIR ?= build/bench
 SIM_THREADS ?= 3
@@ -10,15 +10,15 @@ SIM_RTL ?= rtl/rxdsp_pkg.sv $(filter-out rtl/rxdsp_pkg.sv,$(sort $(wildcard rtl/
 SIM_BENCH := tb/rxdsp_model_pkg.sv tb/rxdsp_tb.sv
 SIM_XCHECK := tb/rxdsp_xcheck_tb.sv
 
-# One run a word, test:seed; the same runs as the design's bench list
+# Runs as test:seed
 SIM_RUNS ?= workload:1 rates:2 impulse:3 formats:4 commits:5 resets:6 crossings:7 scan:8 registers:9
 SIM_PERIOD ?= $(shell $(PYTHON) -c 'print($(PERIOD_PS) / 1000)')
 
-# A run passes on exit 0 with BENCH PASS as its last line and no BENCH FAIL
+# Run verdict
 sim_verdict = awk '/BENCH FAIL/ {failed = 1} !/^- / && !/^FIGURE / && NF {last = $$0} \
 	END {exit !(failed == 0 && last == "BENCH PASS")}' $(1)
 
-# Reset runs again from random starts of the design's registers, and from all ones
+# Random register starts
 SIM_START_RUNS ?= resets:6 crossings:7 scan:8
 SIM_STARTS ?= random:1 random:2 random:3 1
 
@@ -48,7 +48,7 @@ $(SIM_DIR)/verilator/bench: $(SIM_RTL) $(SIM_BENCH) | $(SIM_DIR)
 	  $(SIM_RTL) $(SIM_BENCH) -CFLAGS -O1 > $(SIM_DIR)/verilator.build.log 2>&1 \
 	  || { grep -m5 '%Error' $(SIM_DIR)/verilator.build.log; exit 1; }
 
-# The tile's own bench, with the runs that the tile's sign-off configuration gives it (seed:first_half)
+# Tile bench
 SIM_TILE_BENCH := tb/rxdsp_model_pkg.sv tests/rxdsp_tile_tb.sv
 SIM_TILE_RUNS ?= 1:0 2:1
 
@@ -99,8 +99,7 @@ SCAN_TILE_NETLIST ?= $(TILE_DIR)/final.v
 SCAN_TOP_NETLIST ?= $(TOP_DIR)/final.v
 
 # $(1) folder, $(2) module, $(3) netlist, $(4) netlists of the blocks inside, $(5) testbench top.
-# The kit's models come in as libraries, so that the project's own models of the
-# SRAM and the clock gate stand where both define a cell.
+# The kit's models are read as libraries, so the project's SRAM and clock gate models win.
 scan_shift = ( mkdir -p $(1) && \
 	for file in $(3) $(4) $(SCAN_CELLS) $(SCAN_MODELS); do \
 	  test -f $$file || { echo "FAIL scan shift $(2): $$file not found"; exit 1; }; done && \
@@ -122,7 +121,7 @@ scan-shift-tile:
 scan-shift-top:
 	@$(call scan_shift,$(SCAN_DIR)/top,rxdsp,$(SCAN_TOP_NETLIST),$(SCAN_TILE_NETLIST),scan_shift_top_tb)
 
-# The check must fail on a tile with a flop cut off its chain, by wire and by scan enable
+# Cut chain must fail
 scan-shift-cut:
 	@for pin in SI SE; do \
 	  mkdir -p $(SCAN_DIR)/cut_$$pin && \

@@ -24,9 +24,8 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram7_64x256.lef
 
 # Cells kept out
-# Flops must have an SDFH twin for the scan swap in layout, so DFFHQx4 (Q only) and the
-# falling-edge, set-reset and scan flops are barred. The thin xp cells crowd pin access,
-# except the HB delay cells, which hold repair needs at the SRAM pins.
+# Flops without an SDFH twin for the scan swap are barred, and so are the thin xp cells, which
+# crowd pin access. The HB delay cells stay, because hold repair needs them at the SRAM pins.
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 unset_dont_use {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}
 
@@ -40,12 +39,12 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 read_rtl -top $top {*}$boxes {*}$::env(SYNTH_FILES)
 
 # Ties and port buffers
-# Each constant output gets its own tie cell, so that stitching a scan chain can replace it alone.
+# One tie cell per constant output, so scan stitching can replace each alone.
 set_tie_cells -per_port
 set_port_buffer BUFx2_ASAP7_75t_R
 
 # Registers
-# Registers keep their names and polarity so that the sign-off RTL check and the scan swap can follow them.
+# Names and polarity are kept for the RTL check and the scan swap.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -53,11 +52,8 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Layout estimate
-# Port budgets count from the mean clock arrival at the registers, so the tree's insertion
-# cancels. With the default tree depth the ports looked 130 ps short, which relaxed the whole
-# clock. At the default leak price about half of the cells came out SLVT, and a price of 0.1
-# leaves room under the 35% bar for the repairs in layout. Port buffers are plain buffers,
-# not the smallest cell, which is a delay cell.
+# Latency is 0 because the port budgets count from the mean register arrival, where the default
+# made the ports look 130 ps short. A leak price of 0.1 keeps SLVT cells well under the 35% bar.
 set_layout_estimate -figures {latency 0 leak_price 0.1 input_buffer BUFx2_ASAP7_75t_R output_buffer BUFx2_ASAP7_75t_R}
 
 synthesize -stages $reports/stages
