@@ -12,7 +12,6 @@ if {[info exists ::env(PORT_DRIVERS)]} {
 }
 
 # Clocks
-# The grade's compute period (constraints/grade.tcl) sets every figure that follows it below.
 source constraints/grade.tcl
 if {$mode eq "shift"} {
     set clk_period 10000
@@ -28,11 +27,10 @@ set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
 # Test controls
 if {$mode eq "shift"} {
-    # Scan shift holds the scan enable and the test mode high, which opens every clock gate.
+    # Shift opens every clock gate
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
-    # Functional mode holds the scan enable and the test mode low.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 }
@@ -53,8 +51,8 @@ if {$port_drivers} {
 
 source /opt/signoff/sdc.tcl
 
-# Port budgets count from the mean clock arrival at the top's own registers. Flat timing reads the
-# tiles as netlists, whose registers would move that mean, so it names the register to count from.
+# Port budget reference
+# Flat timing names its reference register, because the tiles' registers would move the mean.
 proc port_reference {clock} {
     if {[info exists ::port_reference($clock)]} {
         return [list -clock $clock -reference_pin $::port_reference($clock)]
@@ -62,14 +60,14 @@ proc port_reference {clock} {
     return [at_mean_arrival $clock]
 }
 
-# ADC interface: 65% of the compute period outside, rounded up to the ps (612 ps at 941 ps)
+# ADC interface
 set adc_outside [expr {int(ceil(0.65 * $clk_period_func))}]
 set_input_delay {*}[port_reference clk] -max $adc_outside [get_ports {adc_data* adc_valid}]
 set_input_delay {*}[port_reference clk] -min 0 [get_ports {adc_data* adc_valid}]
 set_output_delay {*}[port_reference clk] -max $adc_outside [get_ports adc_phase*]
 set_output_delay {*}[port_reference clk] -min 0 [get_ports adc_phase*]
 
-# Host stream: 45% of the compute period outside, rounded up to 5 ps (425 ps at 941 ps)
+# Host stream
 set host_outside [expr {5 * int(ceil(0.45 * $clk_period_func / 5.0))}]
 set_output_delay {*}[port_reference clk] -max $host_outside [get_ports {fec_data* fec_valid}]
 set_output_delay {*}[port_reference clk] -min 0 [get_ports {fec_data* fec_valid}]
@@ -83,8 +81,7 @@ set_output_delay {*}[port_reference hclk] -max 2000 $ahb_outputs
 set_output_delay {*}[port_reference hclk] -min 0 $ahb_outputs
 
 # Scan ports
-# Chain 35 holds the top's fabric flops and is timed on hclk, every other chain on clk. Each
-# keeps a tenth of its clock's period outside.
+# Chain 35 holds the top's fabric flops and is timed on hclk.
 set clk_scan_in {}
 set clk_scan_out {}
 for {set chain 0} {$chain < 35} {incr chain} {
@@ -103,11 +100,8 @@ set_output_delay {*}[port_reference hclk] -max $hclk_scan [get_ports {scan_out[3
 set_output_delay {*}[port_reference hclk] -min 0 [get_ports {scan_out[35]}]
 
 # Resets
-# Both reset inputs are asynchronous. In func mode test_mode is held at 0, so each reaches only the
-# first stage of its synchronizer, and a bound of one compute period to that stage keeps its wire
-# short. A bound to every reset flop would time the test-mode bypass, which func mode never uses.
-# In shift mode the bypass takes the pins to every reset flop, and one shift period bounds them.
-# Hold is meaningless for an asynchronous input in either mode.
+# The resets are asynchronous. In func mode they are bounded to the first synchronizer stage only,
+# because the test-mode bypass to every reset flop is used in shift mode alone.
 if {$mode eq "shift"} {
     set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n hresetn}]
 } else {
@@ -117,9 +111,8 @@ if {$mode eq "shift"} {
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Clock domain crossings
-# The handshakes between clk and hclk carry held data qualified by synchronized request and
-# acknowledge levels. A bound of one compute period keeps every crossing path shorter than the
-# first synchronizer stage's cycle, and hold does not apply across asynchronous clocks.
+# The handshakes carry held data, so a bound of one compute period replaces the timing of these
+# asynchronous paths and hold is not checked.
 set_max_delay -ignore_clock_latency $clk_period_func -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay -ignore_clock_latency $clk_period_func -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -12,7 +12,6 @@ if {[info exists ::env(PORT_DRIVERS)]} {
 }
 
 # Compute clock
-# The grade's compute period and minimum input budgets come from constraints/grade.tcl.
 source constraints/grade.tcl
 if {$mode eq "shift"} {
     set period 10000
@@ -25,11 +24,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test controls
 if {$mode eq "shift"} {
-    # Scan shift holds the scan enable and the test mode high, which opens every clock gate.
+    # Shift opens every clock gate
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
-    # Functional mode holds the scan enable and the test mode low.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 }
@@ -49,18 +47,14 @@ if {$port_drivers} {
 }
 
 # Port budgets
-# Every tile port is registered beside its pin, so the top takes 60% of the period on its side
-# of a flop-to-flop path and the tile keeps 40% for the pin buffer and the wire to the register.
+# Tile ports are registered beside their pins, so the top takes 60% of the period.
 source /opt/signoff/sdc.tcl
 set outside [expr {0.6 * $period}]
 set data_inputs [get_ports {rst wr_* seg_start seg_half coef_* rd_en rd_addr* corr_snap corr_sel* scan_in*}]
 set data_outputs [all_outputs]
 set_input_delay {*}[at_mean_arrival clk] -max $outside $data_inputs
-# Minimum input budgets: what the top guarantees at the tile's pins, measured on the top's layout
-# with the eight tiles inside it (specification, Timing budgets): the budget in use may not exceed
-# the least guarantee over every tile, corner and mode, and make tile-budget checks it on the
-# grade's final layouts. The top's registers launch the functional inputs; the scan inputs come
-# from the top's scan ports, whose own minimum budget is 0 at the top's mean arrival.
+# Minimum input budgets
+# These must not exceed what the top's layout guarantees at every tile pin (make tile-budget).
 set functional_inputs [get_ports {rst wr_* seg_start seg_half coef_* rd_en rd_addr* corr_snap corr_sel*}]
 set scan_inputs [get_ports {scan_in*}]
 set_input_delay {*}[at_mean_arrival clk] -min $tile_min_functional $functional_inputs

@@ -1,5 +1,5 @@
-# The released final database for [frozen]: read from its DEF and written in the database schema
-# of the OpenROAD that sign-off runs, which cannot read the router's newer databases
+# Released start database for sign-off
+# Written from the DEF, because sign-off's OpenROAD cannot read the router's newer databases.
 
 foreach name {LEFS IN_DEF OUT_DB} {
     if {![info exists ::env($name)]} { error "start_db: $name is not set" }

@@ -1,2 +1,2 @@
-# The ECO streams' SRAM pin metal: 44 nm, the least length of an M4 shape
+# SRAM pin metal at the least M4 shape length
 ECO_PIN_LENGTH := --pin-length 0.044

@@ -1,8 +1,8 @@
-# Release 1.5 ECO: the released final database, written again as the ECO level's own
+# Released database as the ECO level's own
 
 read_db $::env(IN_DB)
 
-# Nothing is edited: the ECO changes the stream alone.
+# No edits, because the ECO changes the stream alone.
 puts "eco1: [llength [[ord::get_db_block] getInsts]] instances, [llength [[ord::get_db_block] getNets]] nets, unchanged"
 
 write_db $::env(OUT_DB)

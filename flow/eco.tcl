@@ -1,7 +1,4 @@
-# ECO on the routed database: electrical, setup and hold repair with an incremental reroute
-#
-# IN_SPEF holds the routed database's wires as sign-off extracts them. With ECO_CHECK set, the
-# stage only counts, and fails if anything is left to repair.
+# Routed ECO
 
 source $::env(FLOW_SETTINGS)
 source $::env(LEVEL_CORNERS)
@@ -9,11 +6,9 @@ read_db $::env(IN_DB)
 set ::clock_tree_built 1
 source flow/common/parasitics.tcl
 
-# The wires go in ahead of the constraints, whose port budgets count from the register nearest
-# the mean clock arrival on those wires (as sign-off reads them), and again after, since a load
-# that the constraints set is timed wrongly until the wires are read once more. Read before the
-# wires, the budgets counted from another register, and the top's ECO passed two adc_data paths
-# that sign-off found 0.2 ps short of hold at FF (run U10).
+# Read the extracted wires before the constraints and again after them. The port budgets count
+# from the register nearest the mean clock arrival on these wires, and a load set by the
+# constraints is timed wrongly until the wires are read again.
 proc read_wires {} {
     global corners
     if {[llength $corners] > 1} {
@@ -31,7 +26,6 @@ read_wires
 set reports $::env(REPORTS)
 
 # Margins
-# A hold floor above 0 makes the ECO repair hold slack below it too.
 set eco_slew_margin 20
 set eco_cap_margin 10
 set eco_setup_margin 5
@@ -39,14 +33,11 @@ set eco_hold_floor 0
 set eco_output_hold_floor 0
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 set eco_hold_rounds 4
-# With eco_hold_setup_room set, an endpoint with less setup slack than that (at any loaded corner)
-# is left as it is if its hold slack is eco_hold_keep or more, and takes eco_hold_fast_cell if not.
+# Hold fixes near setup limit
 set eco_hold_setup_room ""
 set eco_hold_keep 0
 set eco_hold_fast_cell BUFx2_ASAP7_75t_R
-# With hold_guard set to measured in a level's settings, each delay cell's setup cost is measured
-# where legalization puts it instead (see below), and every endpoint behind one must keep
-# eco_guard_setup of setup slack.
+# Hold guard mode
 set eco_hold_guard [expr {[info exists hold_guard] ? $hold_guard : ""}]
 set eco_guard_setup [expr {[info exists hold_guard_setup] ? $hold_guard_setup : 10}]
 
@@ -54,12 +45,10 @@ set test_ports [get_ports -quiet {scan_en test_mode}]
 set block [ord::get_db_block]
 
 # Counts
-# Setup and hold count the failing endpoints over every loaded corner. Limits are read with the
-# test controls free, as sign-off reads them.
 proc failing_endpoints {side {floor 0}} {
     llength [find_timing_paths -path_delay $side -slack_max $floor -group_path_count 1000000 -endpoint_path_count 1]
 }
-# Endpoints under the hold floor, and output ports under the output floor where that is higher
+# Endpoints under the hold floor
 proc hold_endpoints {} {
     set floor $::eco_hold_floor
     set port_floor [expr {max($floor, $::eco_output_hold_floor)}]
@@ -80,7 +69,7 @@ proc electrical_misses {} {
     set_case_analysis 0 $test_ports
     return $count
 }
-# Pins over their slew or capacitance limit, from the checker's report
+# Slew and capacitance misses
 proc electrical_pins {} {
     with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
     set pins {}
@@ -91,9 +80,7 @@ proc electrical_pins {} {
     }
     return [lsort -unique $pins]
 }
-# The driver of each such pin (or the pin itself, where it drives) steps up in size within its Vt,
-# or to a faster Vt where it has no larger size, until the pins it drives keep margin_percent
-# under their slew limit of 320 ps, three steps at most
+# Upsize drivers of slew misses
 proc size_up_drivers {margin_percent} {
     set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
     set limit [expr {320.0 * (100 - $margin_percent) / 100.0}]
@@ -160,7 +147,7 @@ foreach inst [$block getInsts] {
     dict set locations [$inst getName] [$inst getLocation]
 }
 
-# Edits of the level's own, ahead of the repair
+# Level edits
 set edited 0
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
     source $::env(ECO_EDITS)
@@ -169,13 +156,13 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
     }
 }
 
-# ECO_NAME names the reports of a pass (eco by default)
+# Report name
 set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
 set out [open $reports/[expr {[info exists ::env(ECO_CHECK)] ? "${eco_name}_check" : $eco_name}].txt w]
 set before [counts]
 puts $out "before: $before"
 set misses [expr {[dict get $before setup] + [dict get $before hold] + [dict get $before electrical]}]
-# Endpoints behind the ECO's delay cells, with their setup slack on the extracted wires
+# Endpoints behind delay cells
 proc guarded_endpoints {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -183,7 +170,7 @@ proc guarded_endpoints {} {
         set net [[$inst findITerm [output_name $inst]] getNet]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            # A second delay cell stacked ahead of this one reports the endpoint of the chain.
+            # Stacked delay cells report the end of the chain
             if {[string match eco_hold* [[$iterm getInst] getName]]} continue
             set pin [get_pins [$iterm getName]]
             lappend found [list [$inst getName] [get_full_name $pin] [endpoint_setup $pin]]
@@ -233,12 +220,10 @@ if {$misses == 0 && $edited == 0} {
 }
 
 # Repair
-# Every cell that the repair does not add or resize stays where it is.
 global_route -start_incremental
 if {[dict get $before electrical] && [info exists eco_electrical_by_size]} {
-    # A level may mend a few electrical misses by sizing their drivers up instead. On the extracted
-    # wires the whole repair also sharpens the edges of every net into or over the tiles, and for
-    # the two slew misses of a low-power top it buffered some 5,000 nets (run A1).
+    # Size drivers up instead of running the full electrical repair. On the extracted wires the
+    # full repair buffers thousands of nets into and over the tiles to mend a few slew misses.
     unset_case_analysis $test_ports
     size_up_drivers $eco_slew_margin
     set_case_analysis 0 $test_ports
@@ -250,7 +235,7 @@ if {[dict get $before electrical] && [info exists eco_electrical_by_size]} {
 if {[dict get $before setup]} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
-# Legalize what the repair added or resized, with every other cell where it stands
+# Legalize new and resized cells
 proc legalize {} {
     global masters
     set locked {}
@@ -269,14 +254,9 @@ proc legalize {} {
 }
 
 # Measured setup guard
-# A delay cell that legalization puts 10 um from its load costs twice its own delay in setup: it
-# drives the longer wire slower, loads its driver, and its slew raises the register's setup time
-# (two adc_data inputs of the 1.125 GHz top lost 64 ps where 70 were allowed). Its cost is
-# therefore measured on estimated wires, before the cell and after it is legalized, and taken
-# from the endpoint's setup slack on the extracted wires. A cell whose endpoint would keep less
-# than eco_guard_setup becomes the fast cell, and is taken out again where that is still too
-# slow and hold can stand without it. The extracted wires are read again afterwards. Only the
-# new cells move, so the estimate before them and after them differ by their cost alone.
+# A legalized delay cell can cost far more setup than its own delay (longer wire, extra load,
+# slower slew at the register). Its cost is therefore measured on estimated wires before and
+# after legalization, and the cell becomes the fast cell or is removed where too little is left.
 proc estimated_setup {pins} {
     estimate_parasitics -placement
     set slacks {}
@@ -331,8 +311,8 @@ proc guard_cells {pins cells real before} {
 set guard_log {}
 
 if {[dict get $before hold]} {
-    # One delay cell goes ahead of each endpoint under the floor, round by round. Hold repair by
-    # the tool padded 1,747 paths here to mend four.
+    # Insert delay cells directly, one per failing endpoint, because the built-in hold repair
+    # pads far more paths than fail.
     for {set round 0} {$round < $eco_hold_rounds} {incr round} {
         set pins [hold_endpoints]
         if {![llength $pins]} break
@@ -381,7 +361,7 @@ if {[dict get $before hold]} {
 }
 legalize
 
-# Changes, and the wires of every net that they touch
+# Changes and touched nets
 set added {}
 set resized {}
 set moved {}
@@ -392,8 +372,7 @@ foreach inst [$block getInsts] {
         lappend added $name
     } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
         lappend resized $name
-        # A level may keep the wires of cells that only changed Vt (vt_swaps_keep_wires): the
-        # footprint and pins are the same.
+        # A Vt swap may keep its wires, because footprint and pins are unchanged.
         if {[info exists vt_swaps_keep_wires] && [regsub {_(R|L|SL)$} [dict get $masters $name] {}] eq \
                 [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]} {
             continue

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Print the [power] feed points of the top's sign-off configuration from the straps of a DEF.
-
-Bumps of 16 um stand on the M9 straps in rows that take VDD and VSS in turn, at least 27 um apart
-centre to centre, and each bump feeds its strap at three points under the pad.
-"""
+"""Print the [power] feed points of the top's sign-off configuration from the straps of a DEF."""
 import argparse
 import itertools
 import math

@@ -1,4 +1,4 @@
-# Floorplan and scan targets for one level's settings and database (CHECK_LEVEL, CHECK_STAGE, CHECK_SETTINGS, CHECK_DB)
+# Floorplan and scan checks of one level
 
 set failures 0
 proc pass {what} { puts "check: pass  $what" }
@@ -26,7 +26,7 @@ set core [$block getCoreArea]
 # Targets of the settings
 if {$level eq "tile"} {
     if {[info exists row_utilization]} {
-        # The compact derivative sizes its standard-cell rows, not its core (layout notes).
+        # Compact sizes its rows, not its core
         expect {$row_utilization == 0.65} "standard-cell rows sized for 65% starting utilization ($row_utilization)"
     } else {
         expect {$utilization == 0.60} "starting utilization is 60% ($utilization)"
@@ -72,7 +72,7 @@ foreach inst $macros {
     expect {[$inst isFixed]} "$name is fixed"
 }
 
-# Keep-outs: no row within the halo of a macro
+# Macro keep-outs
 set halo [expr {$level eq "tile" ? $macro_halo : $tile_halo}]
 set intruders 0
 foreach inst $macros {
@@ -185,7 +185,7 @@ foreach name $centre_pins {
     expect {[side_of $port] eq "bottom" && [near $x $middle 5.0]} [format "%s at the south centre (%.2f um)" $name $x]
 }
 
-# Taps: a tap within 30 um along both wells of every placed cell
+# Taps within 30 um
 set taps {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -232,9 +232,7 @@ if {$stage eq "floorplan"} {
         }
         set reserve [expr {$inputs * $hold_cells_per_pin * double([$hold getWidth]) * [$hold getHeight]}]
         set used [expr {($area + $reserve) / $core_area}]
-        # Both readings of the starting utilization: cells, taps, macros and hold reserve over the
-        # core (the released designs' rule), and cells, taps and hold reserve over the standard-cell
-        # rows (the compact derivative's rule).
+        # Utilization over core and over rows
         set macro_area 0.0
         foreach inst $macros {
             set macro_area [expr {$macro_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
@@ -251,7 +249,7 @@ if {$stage eq "floorplan"} {
                 "starting utilization %.3f of the standard-cell rows with room for %d hold cells (rule %.2f)" \
                 $row_used [expr {$inputs * $hold_cells_per_pin}] $row_utilization]
         } elseif {[info exists core_rows]} {
-            # A grade on the released outline: the outline is checked, and the utilization reported.
+            # Released outline
             expect {[um [$die dx]] == 120.096 && [um [$die dy]] == 100.44} \
                 [format "die is the released 120.096 x 100.44 um (%.3f x %.3f)" [um [$die dx]] [um [$die dy]]]
             puts [format "check: note  starting utilization %.3f with room for %d hold cells" \
@@ -267,7 +265,7 @@ if {$stage eq "floorplan"} {
 
 # Scan chains
 if {$stage eq "placed"} {
-    # Sinks of a net, looking through buffers and inverters that repair may have added.
+    # Sinks through repair buffers
     proc sinks {net} {
         set found {}
         set nets [list $net]

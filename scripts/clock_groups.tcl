@@ -1,11 +1,10 @@
-# Clock arrival at the top's registers by group and the offset of the tiles' own registers, at
-# one corner (CORNER); with FLAT=1 the tiles' registers are timed where they are
+# Clock arrival by register group at one corner
 
 source scripts/load_routed.tcl
 if {$level ne "rxdsp"} { error "clock groups: the top only" }
 set out_name $analysis/clock_groups_$corner[expr {$flat ? "_flat" : ""}].txt
 
-# Rising-edge arrival at a clock pin, midway between early and late: {clock ps}, or {} where none
+# Mean rising arrival at a pin
 proc arrival {pin} {
     with_output_to_variable text [list report_arrival -digits 3 $pin]
     if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} { return {} }
@@ -18,8 +17,6 @@ proc stats {values} {
 }
 
 # Register clock pins by group
-# A group is the module instance under the top (the tile in flat timing) and the clock. Clock gates
-# are no sinks of the tree.
 set groups {}
 set register_clock {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -38,7 +35,6 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 if {![dict size $groups]} { error "clock groups: no register arrival found" }
 
 # Port registers
-# Registers of the compute clock on paths from the inputs and to the outputs
 set ports {}
 foreach {side from_to point} [list -from [all_inputs -no_clocks] endpoint -to [all_outputs] startpoint] {
     foreach path [find_timing_paths $side $from_to -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
@@ -52,8 +48,7 @@ foreach {side from_to point} [list -from [all_inputs -no_clocks] endpoint -to [a
 }
 if {![dict size $ports]} { error "clock groups: no port register found" }
 
-# Boundary registers of each tile
-# The top's registers that launch into a tile's inputs, and those that capture its outputs.
+# Tile boundary registers
 proc boundary {tile direction} {
     upvar #0 register_clock register_clock flat flat
     set pins {}
@@ -76,8 +71,6 @@ proc boundary {tile direction} {
 }
 
 # Tiles' own registers
-# From the abstract, each tile's registers see the clock at its pin plus the insertion of its view;
-# the flow balances on the latest (max_clock_tree_path). Flat timing gives their own arrivals.
 set tile_arrival {}
 if {$flat} {
     foreach tile $tiles {
@@ -144,7 +137,6 @@ puts $out [format "tiles' registers less the top's mean: %+.1f to %+.1f ps" [tcl
     [tcl::mathfunc::max {*}$offsets]]
 
 # Trunk
-# Arrival at each buffer of the trunk to the tiles and the routed length of the net it drives
 if {!$flat} {
     puts $out [format "\n%-20s %8s %8s %12s" "trunk buffer" input output "net (um)"]
     foreach inst [[ord::get_db_block] getInsts] {

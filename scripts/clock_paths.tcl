@@ -1,10 +1,4 @@
-# Clock paths of a top from each clock port to every register of the top's own, stage by stage,
-# at one corner on extracted wires (func mode). For each stage the cell, its arrival at the input
-# and output, the net it drives, that net's routed length, and the arrival at the next pin are
-# written as rows of a table; scripts/clock_paths.py joins the corners and layouts.
-#
-# IN_DB, SPEF, TILE_LIB: the top, its wires and the tile's timing view at CORNER; OUT: table.
-# SPEF=placement times a database before routing on the flow's estimates (FLOW_SETTINGS).
+# Clock paths of a top, stage by stage
 
 set estimated [expr {$::env(SPEF) eq "placement"}]
 foreach name [expr {$estimated ? {IN_DB TILE_LIB} : {IN_DB SPEF TILE_LIB}}] {
@@ -33,7 +27,7 @@ read_wires
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Midway between early and late of the rising clock edge at a pin (either transition there)
+# Mean rising arrivals
 set arrivals {}
 proc arrival {pin clock} {
     upvar #0 arrivals arrivals
@@ -47,7 +41,7 @@ proc arrival {pin clock} {
     return $value
 }
 
-# Routed length of a net in um, from its wire's segments
+# Routed net length
 set lengths {}
 proc wire_length {net} {
     upvar #0 lengths lengths dbu dbu
@@ -74,7 +68,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[string match ICG* $master] || [get_full_name $cell] in $tiles} continue
     set iterm [$block findITerm [get_full_name $pin]]
     if {$iterm eq "NULL"} { error "clock paths: no pin [get_full_name $pin] in the database" }
-    # The clock that reaches the register: the port at the head of its net chain
+    # Trace back to the port
     set stages {}
     set sink $iterm
     set port ""
@@ -92,7 +86,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
         }
         if {$driver eq ""} { error "clock paths: net [$net getName] has no driver" }
         set inst [$driver getInst]
-        # A clock gate passes the clock from CLK, a buffer or inverter from A
+        # Clock input pin
         set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
         if {$input ne "NULL" && [$input getNet] eq "NULL"} { set input "NULL" }
         if {$input eq "NULL"} { set input "" }
@@ -106,7 +100,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     dict incr counts $port
     set level 0
     set register [get_full_name $cell]
-    # The port's own wire to the first cell
+    # Port wire
     if {[llength $stages]} {
         set first [lindex $stages 0 1]
         set first_name [[$first getInst] getName]/[[$first getMTerm] getName]

@@ -1,11 +1,9 @@
-# Clock network of one routed level: its cells and the routed length of its nets
-#
-# IN_DB is the final database, CLOCK_PORTS the clock ports (clk, or clk hclk), OUT the report.
+# Clock network cells and routed length
 
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 
-# Nets of the clock network: from each clock port through buffers, inverters and clock gates
+# Clock network nets
 set todo {}
 foreach name $::env(CLOCK_PORTS) {
     set port [$block findBTerm $name]

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Compare a delivery with an earlier release's, each text view without its first line.
-
-The text views (LEF, Liberty, netlists, constraints) name their release in their first line, so
-that line is left out. The comparison passes only where the two deliveries hold the same files,
-every other file is equal byte for byte beyond that line, and the files named by --differs (the
-GDS) differ.
-"""
+"""Compare a delivery with an earlier release's, each text view without its first line."""
 import argparse
 import hashlib
 import sys

@@ -61,9 +61,8 @@ def geometry(tokens, shapes):
 
 
 # Macros of a LEF
-# MACRO, PIN, PORT, OBS and END take no semicolon, so the file is read as words and not lines.
-# Geometry is kept as (layer, statement, numbers) with the numbers as decimals, so that 0.0840
-# equals 0.084 and nothing finer than the file's own digits is lost.
+# Read as words, because MACRO, PIN, PORT, OBS and END take no semicolon. Numbers are kept as
+# decimals, so 0.0840 equals 0.084.
 def read_lef(path):
     tokens = Tokens(path)
     macros = {}

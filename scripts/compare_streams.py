@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Compare an ECO stream with the released stream of its level, shape by shape.
-
-Every cell of either stream is compared: its instances, and its shapes and labels on each layer.
-The comparison passes only where each difference is a shape of MACRO (fakeram7_64x256) on the
-pin's metal layer (M4, 40/0), inside the macro's outline and touching one of its pins (the pin
-shapes on 40/0 that both streams share, or their labels).
-"""
+"""Compare an ECO stream with the released stream of its level, shape by shape."""
 import argparse
 import sys
 

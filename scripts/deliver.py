@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a built view into a delivery folder.
-
-A text view whose first line is its writer's own "generated-by:" comment gets a line naming the
-release instead, so that the delivery names no tool. A netlist, which has no such line, can get
-a comment line ahead of its first. A view delivered before can be delivered again for a later
-release, which its first line then names. Other files are copied unchanged.
-"""
+"""Copy a built view into a delivery folder."""
 import argparse
 import re
 import shutil

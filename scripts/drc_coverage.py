@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""DRC coverage of a level from the draws of sign-off's drc check.
-
-'draw' reads one finished draw folder (a 'signoff run --only drc --seed N --out DIR'), finds the
-window of each window*.gds that the draw wrote, counts the markers by rule, writes DIR.json and
-removes the window streams. 'table' joins the draws of a level, with the windows that its whole
-run checked, into the coverage table.
-"""
+"""DRC coverage of a level from the draws of sign-off's drc check."""
 import argparse
 import bisect
 import glob

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a Verilog netlist with some outputs of its top module turned into plain wires.
-
-Usage: drop_outputs.py NETLIST COPY TOP PORT...
-"""
+"""Copy a Verilog netlist with some outputs of its top module turned into plain wires."""
 import re
 import sys
 

@@ -1,8 +1,5 @@
-# Extracted wires of a routed DEF in OpenROAD, as sign-off extracts them, for the ECO stages
-#
-# LEFS lists the technology, cell and macro LEF files, IN_DEF the routed DEF and OUT_SPEF the
-# result. The kit's technology LEF gives its cut layers no resistance, so each cut layer takes
-# the value of the platform's wire settings (kohm there, ohm in the technology).
+# Extracted wires of a routed DEF, as sign-off extracts them
+# The kit's technology LEF gives cut layers no resistance, so they take the platform's values.
 
 foreach name {LEFS IN_DEF OUT_SPEF PLATFORM_DIR} {
     if {![info exists ::env($name)]} { error "extract_def: $name is not set" }
@@ -26,8 +23,7 @@ if {$cuts == 0} { error "extract_def: no via resistance in setRC.tcl" }
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUT_SPEF)
 
-# The writer stamps the date in the header, which would make every delivery differ from the
-# last. The date is taken out.
+# The date is removed from the header, because it would make every delivery differ.
 set file [open $::env(OUT_SPEF) r]
 fconfigure $file -translation binary
 set text [read $file]

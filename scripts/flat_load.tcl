@@ -1,5 +1,4 @@
-# The top with its eight tiles as netlists, their wires and the constraints of one mode
-# (SIGNOFF_MODE) at SS and FF: sourced by flat_timing.tcl and tile_input_budget.tcl
+# Flat top with tile netlists, one mode at SS and FF
 
 set mode $::env(SIGNOFF_MODE)
 foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF} {
@@ -7,7 +6,6 @@ foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF} {
 }
 
 # Views
-# The tiles come in as netlists, so neither their abstract nor their timing model is read.
 set platform $::env(PLATFORM_DIR)
 source flow/common/lef.tcl
 set corners {SS FF}
@@ -27,10 +25,7 @@ foreach tile $tiles {
 }
 
 # Port references
-# The top's port budgets count from the mean clock arrival at its own registers, which the tiles'
-# registers would move here. The register nearest that mean at both corners is found on provisional
-# clocks, and the constraints then count from it (port_reference in constraints/rxdsp.sdc). Clock
-# gates are left out, as they are no sinks of the tree.
+# The tiles' registers would move the mean arrival, so the nearest top register is named instead.
 proc top_reference {clock} {
     set corners [lmap scene [sta::scenes] { $scene name }]
     set arrivals {}

@@ -1,5 +1,4 @@
-# Flat timing of rxdsp with its eight tiles, from the final netlists and extracted wires of both
-# levels, in one mode (SIGNOFF_MODE) at SS and FF
+# Flat timing of rxdsp with its tiles
 
 source scripts/flat_load.tcl
 

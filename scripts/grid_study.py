@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Sign-off configuration of one grid variant of the compact top: power and IR drop alone.
-
-The variant's DEF holds the routed top with another grid (scripts/strip_grid.tcl, then
-flow/top/pdn.tcl with the variant's settings), and its feed points come from
-scripts/bump_sources.py.
-"""
+"""Sign-off configuration of one grid variant of the compact top: power and IR drop alone."""
 import argparse
 
 HEAD = '''include = ["signoff/rxdsp_compact.limits.toml", "signoff/rxdsp_shared.toml"]

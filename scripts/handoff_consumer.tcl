@@ -1,4 +1,4 @@
-# Consumer check of an rxdsp delivery at one corner: its own views, with kit registers on the ports
+# Delivery consumer check
 
 set delivery $::env(DELIVERY)
 set corner $::env(CORNER)
@@ -73,8 +73,6 @@ foreach group {SEQ INVBUF} {
 read_liberty $lib
 
 # Wrapper
-# A register launches into every budgeted input and captures every budgeted output. The block's
-# clock pins and its other inputs are the wrapper's own ports.
 set clock_ports [lmap {clock spec} $clocks { lindex $spec 1 }]
 set wrapper_ports [list seed]
 set wires {}
@@ -89,11 +87,8 @@ dict for {name direction} $directions {
         for {set bit 0} {$bit <= $width} {incr bit} { lappend ports "$name\[$bit\]" }
     }
     if {$name in $clock_ports} {
-        # A clock pin is a port of the wrapper with the driver that the constraints name on it,
-        # as the block's own timing has it. A driver cell placed in the wrapper would delay the
-        # block's clock by its own delay and so hand every input that much setup time.
-        # The wrapper's registers take the same clock from a port of their own (NAME_regs), so
-        # that the driver's load is the block's pin alone.
+        # Clock pins stay wrapper ports with the named driver, because a driver cell in the
+        # wrapper would delay the block's clock and hand every input that much setup time.
         if {![dict exists $drivers $name]} { error "consumer: the constraints name no driver for $name" }
         lappend wrapper_ports $name ${name}_regs
         lappend connections ".$name\($name\)"
@@ -146,8 +141,7 @@ dict for {port value} $cases {
     set_case_analysis $value [get_ports $port]
 }
 
-# The model adds its own insertion delay to a propagated clock only. Its arcs carry no on-chip
-# variation, so the block's derates apply to them as to any cell.
+# The model adds its insertion delay to a propagated clock only.
 set_propagated_clock [all_clocks]
 dict for {side value} $derates {
     set_timing_derate -$side $value
@@ -160,9 +154,8 @@ proc path_figure {side property args} {
 }
 
 # Registers at the budgets
-# Each register's clock is moved so that its data crosses the port exactly at the budget, which
-# takes the register's own clock-to-output, setup and hold out of the port's slack. Inputs that
-# the block never reads have no check in the model and are only listed.
+# Register clocks are shifted so data crosses each port at its budget, which keeps the register's
+# own timing out of the port slack.
 set timed {}
 set unread {}
 foreach entry $registers {

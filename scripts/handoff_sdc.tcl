@@ -1,11 +1,11 @@
-# Stand-alone constraints of rxdsp for one mode (SIGNOFF_MODE) and one corner (CORNER)
+# Delivered constraints of one mode and corner
 
 set mode $::env(SIGNOFF_MODE)
 foreach name {IN_DB SPEF TILE_LIB} {
     if {![file isfile $::env($name)]} { error "handoff sdc: $::env($name) is missing" }
 }
 
-# One corner a session, so that each reference pin is the one nearest the mean at this corner
+# One corner a session, so each reference pin is nearest the mean at that corner.
 source flow/common/kit.tcl
 read_liberty $::env(TILE_LIB)
 read_db $::env(IN_DB)
@@ -20,10 +20,7 @@ source scripts/handoff_slack.tcl
 write_slack $::env(OUT_SLACK) $mode $corner original
 
 # Port delays against the mean arrival
-# Each delay written with -reference_pin becomes a number against the clock at its port. Setup
-# takes the pin's late arrival for a launch and its early one for a capture, and hold the other
-# way round, as the timer does. The numbers lose only the common-path credit between the pin and
-# the register at the other end of a port path.
+# Reference pin delays become plain numbers, which lose only the common-path credit.
 proc pin_arrival {pin} {
     with_output_to_variable text {report_arrival -digits 4 [get_pins $pin]}
     if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {

@@ -1,4 +1,4 @@
-# Stand-alone constraints read back, against the slacks of the constraints they were written from
+# Delivered constraints read back
 
 set mode $::env(SIGNOFF_MODE)
 foreach name {IN_DB SPEF TILE_LIB SDC SLACK} {
@@ -20,9 +20,8 @@ foreach line [split [string trim [read $in]] \n] {
 }
 close $in
 
-# The whole design must match exactly. Port paths may only lose the common-path credit, which
-# stays under the tolerance; so may the whole design's figure where its worst path is a port path
-# under both constraints (its figure equals the port figure in both).
+# The whole design must match exactly, except where its worst path is a port path. Port paths
+# may lose the common-path credit, up to the tolerance.
 set tolerance $::env(PORT_TOLERANCE)
 set failed 0
 set out [open $::env(OUT) w]

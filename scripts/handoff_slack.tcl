@@ -1,4 +1,4 @@
-# Worst slacks of a timed session: the whole design, and the paths that start or end at a port
+# Worst slacks, whole and at ports
 
 proc worst_slack {side args} {
     set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]

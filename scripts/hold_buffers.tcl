@@ -1,5 +1,4 @@
-# Hold buffers of one level (LEVEL) by the class of the worst hold path through each, at FF unless
-# CORNER says otherwise, and the scan links that needed them
+# Hold buffers by path class
 
 if {![info exists ::env(CORNER)]} { set ::env(CORNER) FF }
 source scripts/load_routed.tcl
@@ -7,7 +6,7 @@ source [expr {$level eq "rxdsp" ? "flow/top/settings.tcl" : "flow/tile/settings.
 set block [ord::get_db_block]
 set out_name $analysis/hold_buffers_${level}_$corner.txt
 
-# Hold repair names its buffers hold*, and on the tile it also resizes port buffers into HB cells.
+# Hold buffers and resized HB port buffers
 proc is_hold_buffer {inst} {
     expr {[string match hold* [$inst getName]] || [string match HB* [[$inst getMaster] getName]]}
 }
@@ -50,9 +49,6 @@ proc path_class {path} {
 }
 
 # Hold buffers by class
-# Each path is kept once, with its slack and the cell delay of the hold buffers on it. Where the
-# slack exceeds that delay by the repair's margin, the path would keep the margin without them.
-# In the tile the top's side of every port is outside, so its inputs are the boundary from the top.
 if {$level eq "rxdsp_tile"} { set tiles {} }
 set held {}
 foreach inst [$block getInsts] {
@@ -91,9 +87,6 @@ proc median {values} {
 }
 
 # Scan links
-# Each scan flop's SI is traced back through buffers to the flop before it on the chain. Where the
-# two flops hang on different leaves of the clock tree, their clock paths part at some buffer
-# above, and the 5% early and late derates on the parted paths count against hold.
 proc arrival {pin} {
     with_output_to_variable text [list report_arrival -digits 3 $pin]
     if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
@@ -102,7 +95,7 @@ proc arrival {pin} {
     expr {($early + $late) / 2.0}
 }
 
-# Clock nets above a flop, each with the pin that drives it
+# Clock path of a flop
 proc clock_path {inst} {
     set path {}
     set net [[$inst findITerm CLK] getNet]

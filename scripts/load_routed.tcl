@@ -1,9 +1,4 @@
-# Routed layout of one level at one corner, timed on its extracted wires in func mode
-#
-# LEVEL is rxdsp (the default) or rxdsp_tile, CORNER is SS (the default) or FF. With FLAT=1 the
-# top is read as netlists with its eight tiles inside, as flat timing reads it. BUILD names the
-# build folder (build by default) and RXDSP_GRADE the grade; the reports go to build/analysis,
-# with the grade's suffix.
+# Routed layout of one level on extracted wires
 
 proc needed {path} {
     if {![file isfile $path]} { error "analysis: $path is missing" }
@@ -15,7 +10,7 @@ proc setting {name default} {
     return $default
 }
 
-# Wires of the last sign-off run where that run read the current DEF, else the flow's own.
+# Sign-off wires, or the flow's own
 proc routed_spef {level corner fallback} {
     upvar #0 build build
     set spef $build/signoff/$level/parasitics/$corner.spef
@@ -31,7 +26,7 @@ proc routed_spef {level corner fallback} {
     return [needed $fallback]
 }
 
-# Clock tree path of a Liberty view (mean of rise and fall at its smallest slew), as the flow reads it
+# Clock tree path of a view
 proc tree_path {liberty kind} {
     set file [open [needed $liberty]]
     set text [read $file]
@@ -69,7 +64,7 @@ if {$level eq "rxdsp_tile"} {
     set sdc [needed constraints/rxdsp_tile.sdc]
     set spef [routed_spef rxdsp_tile$suffix $corner $build/rxdsp$suffix/flat/rxdsp_tile.spef]
 } elseif {$flat} {
-    # Tiles as netlists, their wires read once for each instance
+    # Tiles as netlists
     source flow/common/lef.tcl
     source flow/common/kit.tcl
     read_verilog [needed $build/rxdsp_tile$suffix/final.v]
@@ -86,8 +81,8 @@ if {$level eq "rxdsp_tile"} {
     set spef [routed_spef rxdsp$suffix $corner $build/rxdsp$suffix/final_rcx.spef]
 }
 
-# The wires go in ahead of the constraints, which find the mean clock arrival from them, and again
-# after, since a load set later is timed wrongly until they are read once more.
+# Wires are read before and after the constraints, because a load set later is timed wrongly
+# until they are read again.
 proc read_wires {} {
     upvar #0 spef spef flat flat tiles tiles tile_spef tile_spef
     read_spef $spef

@@ -90,12 +90,11 @@ technology = pya.Technology()
 technology.load(args.technology)
 options = technology.load_layout_options
 config = options.lefdef_config
-# The reader takes LEF paths from the DEF's folder, so they are made absolute.
+# The reader resolves LEF paths from the DEF's folder, so they are made absolute.
 config.lef_files = [os.path.abspath(path) for path in args.lef]
 config.read_lef_with_def = False
 
 # Design
-# The reader leaves every placed cell and macro empty, and only the vias keep the DEF's shapes.
 layout = pya.Layout()
 read(layout, args.design, options)
 tops = layout.top_cells()
@@ -114,9 +113,7 @@ for path in args.cells:
             copy_cell(kit, cell, layout, {})
 
 # Macros drawn from their pins
-# The kit ships its SRAMs without a layout. A named macro gets its LEF abstract (outline, pins
-# and labels), and its pin shapes are copied onto the metal itself, so that the routes to its
-# pins can be traced. Reading the first LEF file brings in the macros of the whole LEF list.
+# The kit's SRAMs have no layout, so their LEF pins are drawn on metal to keep routes traceable.
 if args.draw:
     abstracts = pya.Layout()
     read(abstracts, args.lef[0], options)
@@ -144,7 +141,6 @@ for name in args.draw:
     copy_cell(abstracts, source, layout, {})
 
 # Blocks
-# A block brings its own hierarchy, and its cells that are already filled keep that layout.
 for path in args.blocks:
     block = pya.Layout()
     read(block, path)
@@ -173,9 +169,8 @@ if missing:
     fail(f"no layout for {' '.join(missing[:20])}{more}")
 
 # Stream
-# Time stamps stay out, so the same layout always gives the same bytes. The copy of --copy-tree
-# writes the instances of a cell in another order, so each level must keep the choice that its
-# released stream was made with (the tile with it, the top without).
+# No time stamps, so the bytes repeat. --copy-tree changes the instance order, so each level must
+# keep the choice its released stream was made with (the tile with it, the top without).
 writer = pya.SaveLayoutOptions()
 writer.gds2_write_timestamps = False
 if args.copy_tree:

@@ -1,20 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the register names of an RTL reading with those of a synthesized netlist.
-
-The RTL is read with Yosys's SystemVerilog frontend (read_slang), processed and flattened;
-each flip-flop bit is named after the register that the process assigns (the signal on its
-output as proc writes it). Bits that nothing reads (those that opt_clean removes once the
-reading is mapped to single-bit cells) are counted apart, since synthesis removes them too. An array that the reading keeps as a memory is listed and fails,
-since its flip-flops would be named only after mapping. The netlist's flip-flops are named by their instance names, with the
-synthesis suffix ($_DFF...) taken off. Every name found on one side only is listed; the
-script exits 1 if there is any, or if either side has no registers, or if Yosys fails.
-
-Usage: register_names.py DESIGN_JSON NETLIST REPORT [--lib LIBERTY]... [--record TSV] [--root DIR]
-                         [--work DIR]
-A register of the RTL that the synthesis record gives as removed (its fate column) is listed
-apart and does not fail, since synthesis may drop a register that nothing observes.
-Kit cells and macros that the RTL instantiates are read as black boxes from their Liberty.
-"""
+"""Compare the register names of an RTL reading with those of a synthesized netlist."""
 import argparse
 import json
 import os

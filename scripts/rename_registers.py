@@ -1,17 +1,5 @@
 #!/usr/bin/env python3
-"""Rename the registers of unpacked arrays in a netlist to the names of packed arrays.
-
-A register of an unpacked array is named NAME[i][k] (or NAME[a][i][k]) in a netlist synthesized
-from RTL that declares the array unpacked; the same register of a packed array whose outer
-dimensions ascend, as in 'logic [0:N-1][W-1:0] NAME', is NAME[(N-1-i)*W + k]. This script
-renames each such instance of NETLIST, with the array's shape taken from REFERENCE, a netlist
-of the packed RTL: every array of NETLIST with two or three indexes whose name REFERENCE holds
-with one index. The shape (N, W) is read from NETLIST's highest indexes and must give exactly
-as many bits as REFERENCE has names for, or the script stops, so that no register is paired
-with a wrong partner. A list of the renamed arrays goes to standard output.
-
-Usage: rename_registers.py NETLIST REFERENCE OUT
-"""
+"""Rename the registers of unpacked arrays in a netlist to the names of packed arrays."""
 import re
 import sys
 

@@ -1,8 +1,4 @@
-# Worst setup and hold slack of the top by path class, at one corner on extracted wires (func mode)
-#
-# Every endpoint's worst path is classed by where it starts and ends: an input or output port,
-# one of the top's own registers, or a tile (its timing view). IN_DB, SPEF, TILE_LIB, CORNER;
-# OUT gets one line a class and side: "corner side class paths worst_ps".
+# Worst slack of the top by path class
 
 foreach name {IN_DB SPEF TILE_LIB} {
     if {![file isfile $::env($name)]} { error "slack classes: $::env($name) is missing" }

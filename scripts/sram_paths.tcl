@@ -1,4 +1,4 @@
-# Clock offset and worst paths of the tile's SRAMs, at one corner (CORNER) in one mode (SIGNOFF_MODE)
+# SRAM clock offsets and worst paths
 
 if {[info exists ::env(LEVEL)] && $::env(LEVEL) ni {"" rxdsp_tile}} {
     error "sram paths: the tile only, not LEVEL=$::env(LEVEL)"
@@ -31,7 +31,7 @@ foreach pin [all_registers -data_pins] {
     if {[lindex [split [get_full_name $pin] /] 0] ni $srams} { lappend register_inputs $pin }
 }
 
-# Late rising arrival of clk at a clock pin, or {} where it has none
+# Late rising arrival
 proc late_arrival {pin} {
     with_output_to_variable text [list report_arrival -digits 3 $pin]
     if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { return {} }
@@ -39,8 +39,7 @@ proc late_arrival {pin} {
 }
 
 # Registers' mean
-# Late arrivals, as the clock tree quotes its latency. The constraints' mean lies midway between early
-# and late, which brings the SRAMs about 3 ps nearer. Clock gates and the SRAMs are left out.
+# Late arrivals, as the clock tree quotes latency. The constraints' midway mean is about 3 ps nearer.
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -61,7 +60,6 @@ foreach sram $srams {
 }
 
 # Worst paths
-# Writes end at the SRAMs' inputs; reads pass their outputs and end at registers.
 proc worst_path {args} {
     set worst {}
     foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
@@ -99,7 +97,6 @@ foreach {kind side selection} [list write setup [list -to $sram_inputs -path_del
 }
 
 # Table
-# Each session writes its own mode and corner and keeps the others' lines while the layout is unchanged.
 set title "rxdsp_tile$suffix, $layout (sha256 [string range [lindex [exec sha256sum $layout] 0] 0 11])"
 set requirements {}
 set table {}

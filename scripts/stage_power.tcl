@@ -1,5 +1,4 @@
-# Power estimate of a layout stage at TT on the bench's workload, as sign-off's power check counts
-# it, with estimated wires and the activity of an earlier whole run of the level
+# Power estimate of a layout stage at TT
 
 foreach name {IN_DB ACTIVITY LEVEL_SDC OUT_DIR} {
     if {![info exists ::env($name)]} { error "stage power: $name is not set" }
@@ -24,9 +23,8 @@ if {[info exists ::env(IN_SPEF)]} {
 }
 
 # Activity
-# Pins are matched by name with the whole run's simulation. Clock network cells are left to
-# propagation from the clock, because a new tree reuses the old tree's names on other branches.
-# Clock gates keep their names and their annotation.
+# Clock network cells are propagated from the clock, because a new tree reuses old names on other
+# branches.
 namespace eval ::so {}
 set in [open $::env(ACTIVITY)]
 while {[gets $in line] >= 0} {
@@ -64,7 +62,7 @@ foreach port [get_ports *] {
 }
 puts "stage power: $annotated pins annotated, $skipped clock network pins left to propagation"
 
-# Instance table, as sign-off writes it
+# Instance table
 file mkdir $::env(OUT_DIR)
 set table [open $::env(OUT_DIR)/instances.tsv w]
 puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Write a content hash of the given files to a stamp file, touching it only when the hash changes.
-
-Make then redoes a stage when the content of its inputs changes, not when their dates do.
-"""
+"""Write a content hash of the given files to a stamp file, touching it only when the hash changes."""
 import hashlib
 import sys
 from pathlib import Path

@@ -1,5 +1,4 @@
-# A routed top without its supply wires and pins, so that flow/top/pdn.tcl can build another grid
-# on it (the grid study of the compact derivative)
+# Routed top without its supply grid
 
 read_db $::env(IN_DB)
 foreach name {VDD VSS} {

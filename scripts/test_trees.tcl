@@ -1,5 +1,4 @@
-# Slew at the ends of the top's scan_en and test_mode trees, by tree level, with the test
-# controls free as sign-off reads the limits (SS unless CORNER says otherwise)
+# Test control tree slews by level
 
 source scripts/load_routed.tcl
 if {$level ne "rxdsp"} { error "analysis: the test trees are the top's" }
@@ -7,8 +6,7 @@ set block [ord::get_db_block]
 set out_name $analysis/test_trees_$corner.txt
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Walk each tree from its port through its buffers, and keep per level the nets, the largest
-# fanout and wire, the worst slew at any load and where it is.
+# Walk a tree by level
 proc walk_tree {port} {
     upvar #0 block block
     set levels {}

@@ -1,33 +1,5 @@
 #!/usr/bin/env python3
-"""Check the tile's port budgets against what the top's layout guarantees.
-
-For each tile input pin P of each tile k, at each corner and mode, the budget that the top
-guarantees is the minimum input delay d (at the tile's mean clock arrival, as the tile's
-constraints count it) at which the tile alone would read the same hold slack as the flat design:
-slack_tile(d) = slack_tile(0) + d, so d*(P, k) = slack_flat(P, k) - slack_tile(P), with the tile
-timed under its own constraints, whose minimum input delay is 0. One budget serves all eight
-tiles, so the least d* over every pin, tile, corner and mode is the guarantee, and the budget in
-use may not exceed it. What it leaves below the guarantee is reported as the margin.
-
-The maximum input and output budgets D count from the same mean arrival and are checked at SS.
-The tile alone, timed with the D in use, reads slack_tile = s0 - D, with s0 its slack at D = 0,
-and the flat design reads slack_flat = s0 - A, with A the delay that the top really takes on its
-side of the pin. So margin = slack_flat - slack_tile = D - A. A negative margin means that the top
-takes more than the tile's budget on its side, and that the tile's own run sees slack on that
-path which flat timing does not have. Such pins are listed, and the check fails where the flat
-setup slack itself is negative.
-
-Usage: tile_input_budget.py REPORT [--use GROUP=PS]... [--setup MODE:CORNER:TILE_FILE:FLAT_FILE]...
-       MODE:CORNER:TILE_FILE:FLAT_FILE...
-Pins are grouped as scan_in and functional (all others). --use names a budget in use for a group;
-the script then fails if the group's least d* on this layout lies below it, or if a group has no
-budget in use. It also fails if a
-pin that the tile alone times has no hold path in the flat design, or if nothing was read.
---setup gives the setup slacks of one mode, whose margins are grouped by mode, direction and
-scan_in, scan_out or functional. The script fails if a flat setup slack through a tile pin is
-negative, if a pin that the tile alone times has no setup path in the flat design, or if no
---setup was read.
-"""
+"""Check the tile's port budgets against what the top's layout guarantees."""
 import sys
 
 

@@ -1,15 +1,4 @@
-# Slack of the tile's port paths, alone and inside the top, for checking the tile's port budgets
-# against what the top guarantees (scripts/tile_input_budget.py)
-#
-# ROLE=tile: the final tile alone at CORNER with its own constraints in mode SIGNOFF_MODE (port
-# drivers included, as sign-off reads them), but with every timed input's minimum delay at 0 at
-# the mean arrival; one line a timed input port: "port slack". At SS it also writes the setup
-# slack of every timed input and output under the maximum budgets in use to OUT_SETUP:
-# "port slack input|output".
-# ROLE=flat: the top with its eight tiles as netlists (scripts/flat_load.tcl), SS and FF in one
-# session; one line a tile input pin that a hold path crosses: "corner tile port slack". The
-# setup slack through every pin that PORTS_SETUP lists goes to OUT_SETUP at SS, in the same form.
-# Slacks in ps. A path that the tile alone times and the flat design does not is written "none".
+# Tile port slack, alone and inside the top
 
 proc needed {path} {
     if {![file isfile $path]} { error "tile input budget: $path is missing" }
@@ -45,7 +34,7 @@ if {$role eq "tile"} {
         puts "tile input budget: $count ports of the tile alone timed for setup at SS in $::env(SIGNOFF_MODE)"
     }
 
-    # Every input's minimum delay at 0 at the mean arrival, whatever budget the constraints use
+    # Minimum input delays at 0
     set inputs [get_ports -filter "direction == input"]
     set timed {}
     foreach port $inputs {

@@ -1,16 +1,4 @@
-# Port arcs of a hardened level at one corner and mode, as slacks with every port at the clock edge
-#
-# ROLE=block: the level itself, as its own sign-off times it: LEVEL (rxdsp_tile or rxdsp), its
-# routed database IN_DB, its wires SPEF and its constraints SDC (with their derates), read without
-# port drivers; a top reads its tiles' views TILE_LIB. ROLE=model: the level's timing view LIB alone,
-# in a wrapper whose ports are those of the view, with the clocks, uncertainty, case analysis and
-# derates that the block session wrote to CLOCKS (cell and net derates of 5%, which a consumer's
-# constraints apply to the view's delay arcs; the view's check arcs are not derated).
-#
-# In both, each port's budget is replaced by a delay of 0 against the clock that the constraints
-# time it by, so that a slack measures the port's own arc: for an input, the setup and hold
-# requirement at the pin against the clock pin; for an output, its clock-to-output delay.
-# OUT gets one line a port: "port direction clock setup_slack hold_slack" (ps, "none" if no path).
+# Port arcs of a hardened level, block or view, at one corner and mode
 
 
 proc needed {path} {
@@ -38,7 +26,7 @@ if {$role eq "block"} {
     set_propagated_clock [all_clocks]
     read_spef $::env(SPEF)
 
-    # The clock of each port's budget, from the worst path through it
+    # Clock of each port budget
     set port_clock {}
     foreach port [get_ports *] {
         set name [get_full_name $port]
@@ -60,7 +48,7 @@ if {$role eq "block"} {
     }
     if {![dict size $port_clock]} { error "view arcs: no port of $::env(LEVEL) is timed" }
 
-    # What the model session repeats
+    # Settings for the model session
     set out [open $clocks_file w]
     foreach clock [all_clocks] {
         set source [get_full_name [lindex [get_property $clock sources] 0]]
@@ -82,7 +70,7 @@ if {$role eq "block"} {
         set direction [get_property $pin direction]
         if {$direction in {input output}} { lappend names [list [get_name $pin] $direction] }
     }
-    # Bus pins come as bits: the wrapper declares each bus whole, with the view's widths.
+    # Buses declared whole
     set buses {}
     foreach entry $names {
         lassign $entry name direction
@@ -136,7 +124,7 @@ if {$role eq "block"} {
     error "view arcs: ROLE must be block or model, not $role"
 }
 
-# Uncertainty cancels in the comparison; it is left out of both.
+# Uncertainty cancels, so it is left out of both.
 foreach clock [all_clocks] {
     set_clock_uncertainty -setup 0 $clock
     set_clock_uncertainty -hold 0 $clock

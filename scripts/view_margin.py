@@ -1,25 +1,5 @@
 #!/usr/bin/env python3
-"""Compare a timing view's port arcs with the level's own timing, and correct the view.
-
-Inputs are the files of scripts/view_arcs.tcl: BLOCK (the level, timed as its sign-off times it,
-derates included) and MODEL (the view alone, with the derates that a consumer's constraints
-apply), each with one slack for setup and one for hold at every timed port, every port at the
-clock edge. A model slack above the block's slack is optimism: the view promises time that the
-level does not have.
-
-  view_margin.py check BLOCK... --model MODEL... --tolerance PS --report FILE
-      Fails (exit 1) if any port of any pair reads more than PS optimistic, if a port of one side is
-      missing from the other, or if a slack is missing on one side only. BLOCK and MODEL files pair
-      up in order (one pair a mode).
-  view_margin.py correct LIB OUT BLOCK... --model MODEL... --guard PS --report FILE
-      Writes OUT, a copy of the view LIB in which each port's arcs are made slower by its worst
-      optimism over the pairs plus PS: an input's setup_rising and hold_rising constraint tables
-      grow by the setup and hold optimism; an output's rising_edge delay tables grow by the setup
-      optimism over the late derate, and where its hold would then read optimistic, a second
-      rising_edge arc, faster by the hold optimism over the early derate, serves the early side.
-  view_margin.py alter LIB OUT --ports REGEX --kind TYPE --delta PS
-      For the checks' own tests: a copy of LIB with the TYPE arcs of the matching pins shifted.
-"""
+"""Compare a timing view's port arcs with the level's own timing, and correct the view."""
 import argparse
 import re
 import sys
@@ -166,10 +146,8 @@ def correct(args):
             new_body = re.sub(r"timing\(\)\s*\{(?:[^{}]|\{[^{}]*\})*\}", edit, body)
             changes.append("input  %-24s setup %+6.2f hold %+6.2f ps" % (port, setup_add, hold_add))
         elif direction == "output":
-            # One arc serves the late and the early side, which a consumer derates by LATE and
-            # EARLY. The arc grows by the setup optimism over LATE; where the early side would
-            # then read optimistic, a second arc, faster by the hold optimism over EARLY, joins
-            # it: a timer takes the slower of two arcs for setup and the faster for hold.
+            # A second, faster arc is added where the early side would read optimistic, because a
+            # timer takes the slower of two arcs for setup and the faster for hold.
             delay_add = setup_add / LATE
             hold_after = (hold or 0.0) + EARLY * delay_add
             early_add = -(max(0.0, hold or 0.0) + args.guard) / EARLY if hold_after > 0 else 0.0

@@ -1,5 +1,4 @@
-# Worst setup paths of one level (LEVEL) at SS in func mode: where they lie on the floorplan and
-# what their delay is made of
+# Worst setup paths of one level at SS
 
 if {![info exists ::env(CORNER)]} { set ::env(CORNER) SS }
 source scripts/load_routed.tcl
@@ -19,7 +18,7 @@ proc arrival {pin side} {
     expr {$side eq "early" ? $early : $side eq "late" ? $late : ($early + $late) / 2.0}
 }
 
-# Centre of a pin or port, in um
+# Pin centre (um)
 proc location {pin} {
     upvar #0 block block dbu dbu
     if {[$pin is_top_level_port]} {
@@ -38,8 +37,6 @@ proc box {inst} {
 }
 
 # Floorplan region of a point
-# The top has strips south and north of the tile rows, the row channel between them and column
-# channels between the tiles. The tile is cut into thirds each way, with the SRAMs named.
 proc region {x y} {
     upvar #0 level level tiles tiles block block dbu dbu
     if {$level eq "rxdsp"} {
@@ -74,7 +71,7 @@ proc register_clock {pin} {
     get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == true"
 }
 
-# Worst paths, one to an endpoint
+# Worst paths
 set paths {}
 foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
     lappend paths [list [get_property $path slack] $path]

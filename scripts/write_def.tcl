@@ -1,4 +1,4 @@
-# DEF of a database, for tools that read no database of this flow
+# DEF of a database
 
 read_db $::env(IN_DB)
 write_def $::env(OUT_DEF)

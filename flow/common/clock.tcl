@@ -1,7 +1,6 @@
 # Macro clock pins around the clock tree
 
-# Take the clock pins of the given macros off their nets, so that the tree builder balances
-# the registers alone; returns {instance net} pairs for attach_macro_clocks.
+# Detach macro clock pins
 proc detach_macro_clocks {macros pin} {
     set detached {}
     foreach inst $macros {
@@ -14,8 +13,7 @@ proc detach_macro_clocks {macros pin} {
     return $detached
 }
 
-# The buffers of a tree below a net that drive register clock pins, found through buffers alone
-# so that no leaf lies behind a clock gate.
+# Leaf buffers of a tree
 proc tree_leaves {net} {
     set leaves {}
     set nets [list $net]
@@ -41,9 +39,7 @@ proc tree_leaves {net} {
     return [lsort -unique $leaves]
 }
 
-# Hang each detached macro clock pin on a buffer of its own, driven from the net that feeds the
-# nearest leaf buffer of its own tree, so that the macro is clocked about when the registers
-# beside it are.
+# Attach macro clock pins
 proc attach_macro_clocks {detached pin buffer {levels 0}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer]
@@ -64,8 +60,7 @@ proc attach_macro_clocks {detached pin buffer {levels 0}} {
         foreach term [$nearest getITerms] {
             if {[$term isInputSignal]} { set feed [$term getNet] }
         }
-        # levels > 0 hangs the macro that many buffers further up the tree, so that its clock
-        # arrives ahead of the registers on the leaf
+        # Further up the tree, so the macro is clocked early
         for {set level 0} {$level < $levels} {incr level} {
             set up ""
             foreach term [$feed getITerms] {

@@ -1,5 +1,4 @@
-# ASAP7 timing views for one corner (SS unless CORNER says otherwise), or for each corner that
-# a stage lists in corners before it sources this file
+# ASAP7 timing views
 
 set platform $::env(PLATFORM_DIR)
 set corner SS
@@ -27,7 +26,6 @@ if {[info exists corners] && [llength $corners] > 1} {
 }
 
 # Cells kept out of repair
-# The thin xp cells crowd pin access and DFFHQx4 has no scan twin. The HB delay cells are barred
-# too, since setup and electrical repair would take them for buffers. Hold repair frees them.
+# The HB delay cells are barred too, because repair would use them as buffers. Hold repair frees them.
 set hold_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*}

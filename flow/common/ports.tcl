@@ -1,6 +1,6 @@
 # Port buffers
 
-# The input signal ports but those named in skip, each with its net, as {port net} pairs
+# Input ports and nets
 proc input_port_nets {skip} {
     set found {}
     foreach port [[ord::get_db_block] getBTerms] {
@@ -11,7 +11,7 @@ proc input_port_nets {skip} {
     return $found
 }
 
-# Whether every load of a net is a buffer or an inverter
+# Buffer-only loads
 proc only_buffers {net} {
     foreach iterm [$net getITerms] {
         if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
@@ -19,8 +19,7 @@ proc only_buffers {net} {
     return 1
 }
 
-# Put a buffer behind every input port, but those named in skip, that meets logic directly.
-# Synthesis leaves ports that feed clock gates and reset gates without one.
+# Buffer bare inputs
 proc buffer_bare_inputs {master skip} {
     set count 0
     foreach pair [input_port_nets $skip] {
@@ -33,8 +32,7 @@ proc buffer_bare_inputs {master skip} {
     return $count
 }
 
-# Keep the net of every input port whose loads are all buffers or inverters, but those named in
-# skip, from repair (set_dont_touch), so that no repair removes the port's buffer.
+# Keep port buffers from repair
 proc keep_port_nets {skip} {
     set count 0
     foreach pair [input_port_nets $skip] {

@@ -1,6 +1,6 @@
 # Placed timing reports
 
-# One line a path: slack, logic depth (cells between the launching and the capturing pin), start and end.
+# Worst paths, one line each
 proc report_worst_paths {file count} {
     set out [open $file w]
     puts $out [format "%8s  %5s  %s" slack depth "start -> end"]

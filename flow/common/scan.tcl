@@ -1,7 +1,6 @@
 # Scan flops and chains by database edits
 
-# Swap every DFFHQNxN for SDFHxN of the same threshold. Both have only QN, so the swap keeps the
-# polarity. SE goes to the scan enable port; SI stays open until the chains are stitched.
+# Scan flop swap
 proc swap_scan_flops {scan_enable skip_patterns} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -31,8 +30,7 @@ proc swap_scan_flops {scan_enable skip_patterns} {
     return $swapped
 }
 
-# Cut the scan flops of one clock into chains by location. Each chain covers a band of
-# columns and snakes through it in rows of the given height.
+# Chain order by location
 proc scan_chain_order {flops count band_height} {
     set placed {}
     foreach inst $flops {
@@ -64,9 +62,7 @@ proc scan_chain_order {flops count band_height} {
     return $chains
 }
 
-# Join one ordered chain from its scan input port to its scan output port. The output port's
-# tie cell is removed. With a buffer master, each port gets a buffer of its own, placed at the
-# port's end of the chain, so that no port meets a flop directly.
+# Stitch one chain
 proc stitch_scan_chain {order scan_in scan_out {buffer ""}} {
     set block [ord::get_db_block]
     set previous [[$block findBTerm $scan_in] getNet]
@@ -93,7 +89,7 @@ proc stitch_scan_chain {order scan_in scan_out {buffer ""}} {
     }
 }
 
-# A buffer for a scan port, driven by a net and placed on a flop; returns the new net that it drives.
+# Scan port buffer
 proc scan_port_buffer {net flop master port} {
     set block [ord::get_db_block]
     set name [string map {[ _ ] ""} $port]
@@ -109,7 +105,7 @@ proc scan_port_buffer {net flop master port} {
     return $out
 }
 
-# The clock port that reaches a flop's CLK through clock gates and buffers.
+# Clock port of a flop
 proc clock_source {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {

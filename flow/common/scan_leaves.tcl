@@ -1,10 +1,6 @@
-# Scan chains by clock leaf, for a level whose chains were cut by location before its clock tree
-# stood: neighbours on a chain often hang on different leaves of the tree, and hold repair then
-# pads the shift path between them. restitch_by_leaf keeps each chain's flops, its first and its
-# last, and takes the others leaf by leaf in the order in which the chain first reached each leaf.
-# A chain may run through buffers and inverters that repair put on a link; the new links join each
-# flop's output to the next flop's scan input directly, and buffers and inverters left without a
-# load go. The procedures use the global "block".
+# Scan chains by clock leaf
+# Chains cut by location before the clock tree mix leaves, and hold repair then pads their shift
+# paths, so the chains are stitched again leaf by leaf.
 
 proc buffer_pin {inst direction} {
     foreach iterm [$inst getITerms] {
@@ -99,8 +95,7 @@ proc remove_idle_buffers {} {
     return $removed
 }
 
-# Restitches chains first to first + count - 1, each from its scan_in port, and returns one line a
-# chain with its leaf changes before and after.
+# Restitch chains by leaf
 proc restitch_by_leaf {first count} {
     set lines {}
     for {set chain $first} {$chain < $first + $count} {incr chain} {

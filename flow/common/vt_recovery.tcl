@@ -1,5 +1,4 @@
-# Vt recovery: cells off the clock network move to a slower Vt where every path through them keeps
-# a setup margin. Slower cells only delay data, so hold can only gain.
+# Vt recovery
 
 proc clock_network_cell {inst} {
     foreach pin [get_pins -of_objects $inst -filter {direction == output}] {
@@ -8,7 +7,7 @@ proc clock_network_cell {inst} {
     return 0
 }
 
-# Worst setup slack of the paths through an instance: its outputs, and a register's inputs too
+# Setup slack through an instance
 proc instance_setup_slack {inst register} {
     set worst 1e9
     foreach pin [get_pins -of_objects $inst] {
@@ -19,8 +18,8 @@ proc instance_setup_slack {inst register} {
     return $worst
 }
 
-# Cells on paths through a block's pins: the block's own run sees the whole slack of such a path,
-# while the top has spent part of it, so recovery leaves them alone.
+# Boundary cells
+# Left alone, because the top has already spent part of their slack.
 proc boundary_cells {} {
     set names {}
     set sources {}
@@ -36,10 +35,9 @@ proc boundary_cells {} {
     return $names
 }
 
-# Slew guard: where a level sets vt_recovery_max_slew (ps), a cell that a recovery slows or shrinks
-# must leave every pin that it drives at or under that slew, since a slower cell drives a slower
-# edge. Without it, the low-power top's recoveries left two data pins over sign-off's 320 ps
-# limit, and the ECO's electrical repair then buffered some 5,000 nets into the tiles.
+# Slew guard
+# A slowed cell must keep its loads under vt_recovery_max_slew, because a slew miss here makes the
+# ECO's electrical repair buffer thousands of nets.
 proc load_slew_ok {inst} {
     if {![info exists ::vt_recovery_max_slew]} { return 1 }
     foreach iterm [$inst getITerms] {
@@ -77,7 +75,7 @@ proc recover_vt {from to margin {kept_cells {}}} {
     puts "Vt recovery $from to $to at $margin ps of setup: $swapped moved, $kept kept"
 }
 
-# Worst hold slack at an instance's pins
+# Hold slack at an instance
 proc instance_hold_slack {inst} {
     set worst 1e9
     foreach pin [get_pins -of_objects $inst] {
@@ -87,9 +85,8 @@ proc instance_hold_slack {inst} {
     return $worst
 }
 
-# Registers that setup repair sized up go back to the smallest size where their paths keep the
-# setup margin. A smaller register is faster from clock to output on light loads, so its hold
-# slack must stay as it was, or at the hold margin that the level repairs to.
+# Register size recovery
+# A smaller register is faster on light loads, so hold slack must not drop below the margin.
 proc recover_register_size {margin {kept_cells {}} {hold_margin 0}} {
     set db [ord::get_db]
     set resized 0

@@ -1,4 +1,4 @@
-# rxdsp_tile clock tree and setup repair behind it
+# rxdsp_tile clock tree
 
 source $::env(FLOW_SETTINGS)
 source flow/common/kit.tcl
@@ -9,8 +9,8 @@ source flow/common/clock.tcl
 source $::env(LAYOUT_OPTIONS)
 
 # Clock tree
-# The SRAMs come off the clock for the build. Left on, they would get a tree of their own, far
-# earlier than the registers, and every SRAM input would need more hold cells.
+# The SRAMs are taken off the clock for the build, because their own tree would arrive far early
+# and cost hold cells at every SRAM input.
 set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
@@ -28,15 +28,12 @@ attach_macro_clocks $detached clk $clock_macro_buffer $clock_macro_levels
 detailed_placement
 
 # Scan chains by clock leaf
-# The chains were cut by location at global placement; neighbours on other leaves needed hold
-# buffers on their shift paths (451 of them in release 1.1).
 source flow/common/scan_leaves.tcl
 foreach line [restitch_by_leaf 0 $scan_chains] { puts $line }
 puts "idle buffers removed: [remove_idle_buffers]"
 
 # Constraints again with the tree
-# Port delays count from the registers' mean clock arrival, which the constraints find only
-# once the tree is built.
+# Port delays count from the mean register arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
 read_sdc constraints/rxdsp_tile.sdc
 set_propagated_clock [all_clocks]

@@ -12,7 +12,7 @@ set report $::env(REPORTS)/route_drc.rpt
 detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1
 write_db $::env(OUT_DB)
 
-# The stage fails on any violation left, and the database stays for a look.
+# Fail on any violation left
 if {[file size $report] > 0} {
     error "the router left violations, listed in $report"
 }

@@ -1,4 +1,4 @@
-# rxdsp_tile fill, final database and netlist, and timing on extracted wires
+# rxdsp_tile finish
 
 set corners {SS FF}
 source $::env(FLOW_SETTINGS)
@@ -9,14 +9,13 @@ read_sdc constraints/rxdsp_tile.sdc
 source flow/common/parasitics.tcl
 
 # Fill
-# Filler cells carry only the rails, so they go in after routing. Every row is filled, since
-# the well check wants each n-well to reach a tap.
+# Every row is filled, because the well check wants each n-well to reach a tap.
 filler_placement $fill_cells
 global_connect
 check_placement
 
 # Final database and netlist
-# Both are written before extraction, which would drop the router's patches.
+# Written before extraction, which would drop the router's patches.
 write_db $::env(OUT_DB)
 write_def [file rootname $::env(OUT_DB)].def
 write_verilog -remove_cells $fill_cells [file rootname $::env(OUT_DB)].v

@@ -1,4 +1,4 @@
-# rxdsp_tile floorplan: outline, SRAMs, taps and pins
+# rxdsp_tile floorplan
 
 source $::env(FLOW_SETTINGS)
 source flow/common/lef.tcl
@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Hold cells count as placed cells, one group for each SRAM input pin.
+# Hold cell reserve at SRAM inputs
 set hold_master [[ord::get_db] findMaster $hold_cell]
 set hold_area [expr {[$hold_master getWidth] * [$hold_master getHeight] / double($dbu * $dbu)}]
 set sram_inputs 0
@@ -50,8 +50,7 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site_object getWidth] / double($dbu)}]
 set row_height [expr {[$site_object getHeight] / double($dbu)}]
 
-# Put an SRAM on the row grid with its signal pins on M4 tracks, stepping a row at a time
-# away from the given edge (its bottom for up, its top for down).
+# SRAM on row grid and M4 tracks
 proc place_sram {name x y orient direction} {
     upvar core_lly core_lly row_height row_height dbu dbu
     set block [ord::get_db_block]
@@ -86,7 +85,7 @@ if {$input eq "" || $output eq ""} {
     error "SRAMs not found: $input_sram $output_sram among [lmap inst $macros {$inst getName}]"
 }
 # Outline
-# The core is sized twice, the second time with the taps that the first outline needed.
+# Sized twice, the second time with the taps
 set tap_area 0.0
 foreach pass {1 2} {
     if {[info exists core_rows]} {
@@ -110,8 +109,6 @@ foreach pass {1 2} {
     source $platform/openRoad/make_tracks.tcl
 
     # SRAMs
-    # The input SRAM faces east from the south-west corner. The output SRAM faces east from the
-    # north-west corner, or west from the north-east corner on a core lower than east_corner_below.
     set core_height [expr {$core_ury - $core_lly}]
     place_sram $input $core_llx $core_lly MY up
     set output_side west
@@ -124,7 +121,7 @@ foreach pass {1 2} {
     }
 
     # A core just over east_corner_below can still be too low for both SRAMs once their pins
-    # are on tracks, and the output SRAM then takes the north-east corner as well.
+    # are on tracks, so the output SRAM moves to the north-east corner then too.
     if {$output_side eq "east"} {
         set width [expr {[[[$block findInst $output] getMaster] getWidth] / double($dbu)}]
         set x [expr {$core_llx + floor(($core_urx - $core_llx - $width) / $site_width) * $site_width}]
@@ -140,8 +137,7 @@ foreach pass {1 2} {
     puts [format "pass %d: core %.3f x %.3f um, %d taps" $pass [expr {$core_urx - $core_llx}] $core_height $taps]
 }
 
-# Starting utilization read both ways: cells, taps and macros over the core (with the hold
-# reserve), and cells, taps and hold reserve over the standard-cell rows.
+# Starting utilization
 set row_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]

@@ -1,4 +1,4 @@
-# rxdsp_tile global placement and scan stitching
+# rxdsp_tile global placement
 
 source $::env(FLOW_SETTINGS)
 source flow/common/kit.tcl
@@ -10,8 +10,7 @@ source flow/common/scan.tcl
 global_placement -timing_driven -density $place_density
 
 # Scan chains
-# The tile has one clock, so its scan flops are cut into chains by location alone. Each scan
-# port gets a buffer, since sign-off wants one between every switching port and the logic.
+# Each scan port gets a buffer, because sign-off wants one between every switching port and logic.
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {

@@ -1,4 +1,4 @@
-# rxdsp_tile global route and timing repair on the routes
+# rxdsp_tile global route
 
 set corners {SS FF}
 source $::env(FLOW_SETTINGS)
@@ -19,9 +19,8 @@ report_worst_slack -min -digits 1 >> $::env(REPORTS)/global_route_before.txt
 # Repair on the routes
 global_route -start_incremental
 repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
-# A level that recovers Vt repairs setup here only where it misses: the repair aims past 0 for the
-# wires to come, and on the low-power tile it turned 4,048 cells SLVT again on routes that met by
-# 4.1 ps (run L4).
+# With Vt recovery, setup is repaired only where it misses, because the repair aims past 0 and
+# turns thousands of cells SLVT again on routes that already meet.
 if {![info exists vt_recovery_margin] || [worst_slack -max] < 0} {
     repair_timing -setup
 }
@@ -31,7 +30,7 @@ set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS)/congestion_after.rpt
 
-# Vt recovery again on the routes; a Vt keeps the cell's footprint and pins, so no route changes.
+# Vt recovery on the routes
 if {[info exists vt_recovery_margin]} {
     source flow/common/vt_recovery.tcl
     estimate_parasitics -global_routing
@@ -53,7 +52,7 @@ report_design_area > $::env(REPORTS)/global_route_area.txt
 
 write_db $::env(OUT_DB)
 
-# Detailed routing starts only from routes that nearly meet the clock.
+# Slack gate for detailed routing
 if {[worst_slack -max] < $route_least_slack} {
     error "setup misses by more than [expr {-$route_least_slack}] ps on the global routes"
 }

@@ -1,4 +1,4 @@
-# rxdsp_tile hold repair at FF and setup at SS, both corners loaded
+# rxdsp_tile hold and setup repair
 
 set corners {SS FF}
 source $::env(FLOW_SETTINGS)
@@ -12,10 +12,8 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 1 > $::env(REPORTS)/hold_before.txt
 
 # Scan flops back from SLVT
-# A level may set scan_flop_vt. Setup repair at placement turns several hundred scan flops SLVT,
-# and their fast clock-to-output breaks hold at FF on scan links within one clock branch (most of
-# the 163 shift-link hold buffers of release 1.2's tile). Each goes back to that Vt where every
-# path into and out of it keeps scan_flop_vt_setup of setup slack.
+# SLVT scan flops break hold at FF on short scan links, so they go back to scan_flop_vt where
+# setup allows.
 if {[info exists scan_flop_vt]} {
     set block [ord::get_db_block]
     set swapped 0
@@ -39,9 +37,7 @@ if {[info exists scan_flop_vt]} {
 }
 
 # Hold repair
-# The SRAM Liberty asks 50 ps of hold at every corner, so each SRAM input needs a delay cell at
-# FF. The HB delay cells are freed for this step alone. The floorplan counted their area, and
-# they go into the rows beside the SRAM pin edges.
+# The SRAMs ask 50 ps of hold at every corner, so the HB delay cells are freed for this step alone.
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
@@ -53,10 +49,8 @@ repair_timing -setup
 detailed_placement
 
 # Vt recovery
-# A level may set vt_recovery_margin: cells off the clock tree move from SLVT to LVT and from LVT
-# to RVT where every path through them keeps that much setup slack, and registers that setup
-# repair sized up go back to SDFHx1. Paths through the tile's pins are left as they are: flat
-# timing has up to 172 ps less slack on them than the tile alone (make tile-budget).
+# Paths through the tile's pins are left alone, because flat timing has up to 172 ps less slack
+# on them than the tile alone.
 if {[info exists vt_recovery_margin]} {
     source flow/common/vt_recovery.tcl
     set boundary [boundary_cells]

@@ -1,4 +1,4 @@
-# rxdsp_tile power grid: M1 and M2 rails, M5 and M6 straps, M6 as the supply pins
+# rxdsp_tile power grid
 
 source $::env(FLOW_SETTINGS)
 read_db $::env(IN_DB)
@@ -19,7 +19,6 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM supply pins
-# The SRAMs' VDD and VSS run east-west on M4 under the core's M5 straps, which take them with vias.
 define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
 

@@ -51,8 +51,7 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_macro_buffer BUFx12f_ASAP7_75t_L
-# The SRAMs hang this many buffers above the leaf nearest them, so that their clock arrives ahead
-# of the registers that launch into them (their Liberty asks 50 ps of hold at every corner).
+# The SRAM clocks tap the tree two levels up, so they arrive early against their 50 ps hold.
 set clock_macro_levels 2
 set clock_cluster_size 24
 set clock_max_skew 20

@@ -1,34 +1,14 @@
-# Tree aim: the mean clock arrival at the top's own registers, aimed at a published table
-#
-# Sourced by the tree stage (flow/top/cts.tcl) once the trees, the trunk and the root stand, where
-# a level sets clock_aim_table. The table gives the mean arrival of each clock at SS and FF that
-# a chip was planned with (arrival_table). Both corners are loaded and the wires are estimated
-# with the clock's own layers.
-#
-# clk: the root is split. One buffer at the root drives the trunk to the tiles and one drives the
-# register tree, so that the root's long net to the trunk no longer lies on the registers' path.
-# Cells added ahead of the split move the tiles with the top's registers; the register head moves
-# the registers alone. The search picks the register head, the register tree's first cell and a
-# root chain by estimated arrival at both corners, then the trunk head that keeps the tiles'
-# registers where the tree builder put them against the top's.
-# hclk: its own tree has no tiles on it; the cells of its first levels are resized or moved to
-# another Vt, one at a time. Its sizes start at BUFx4, so that no branch is slowed below the rest.
-#
-# The trim stage (flow/top/trim.tcl) later corrects the routed arrival by Vt alone. A Vt change
-# moves FF by a fixed share of what it moves at SS, so the trim can take out an error of that
-# shape and little else. With aim_objective residual the search therefore weighs most what the
-# trim cannot take out (see aim_cost); with error, the larger error of the two corners.
+# Clock tree aim at the published arrival table
 
 source flow/top/aim_table.tcl
 
-# Master of the same function in another size and Vt: BUFx12f_ASAP7_75t_L -> size x8, Vt R
+# Same function, other size and Vt
 proc aim_master {size vt} {
     set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
     expr {$master eq "NULL" ? "" : $master}
 }
 
-# Try each master on an instance and keep the one with the least cost (a command prefix that
-# returns a number); returns the cost kept
+# Keep the cheapest master
 proc aim_pick {inst masters cost_command} {
     set best [$inst getMaster]
     set best_cost [{*}$cost_command]
@@ -66,7 +46,9 @@ set clk_before [aim_means clk]
 set gap_before [lmap corner {SS FF} { tile_register_gap $tile_iterms [dict get $insertion $corner] $corner }]
 puts $aim_out "clk before: [aim_text clk $clk_before]; tiles' registers less the top's: [format {SS %.1f, FF %.1f} {*}$gap_before]"
 
-# The split: a trunk head and a register head side by side at the root
+# Root split
+# The trunk and the register tree get their own root buffers, so the long net to the trunk
+# is kept off the registers' path.
 set split_location [list $root_x [expr {$trunk_root_y + 2 * $trunk_leaf_drop}]]
 set first [lindex $aim_masters 0]
 set trunk_buffer [insert_buffer -buffer_cell [$first getName] -load_pins [get_pins $trunk_head] \
@@ -78,9 +60,8 @@ set trunk_inst [$block findInst [get_full_name $trunk_buffer]]
 set register_inst [$block findInst [get_full_name $register_buffer]]
 estimate_parasitics -placement
 
-# The trunk head keeps the tiles' registers where the tree builder put them against the top's
-# (gap_before), at both corners, so that the aim moves the tiles with the top's registers: the
-# lp tile's budgets were checked against that relationship.
+# The trunk head must hold the tiles' registers at their gap to the top's registers
+# (gap_before), because the tile budgets were checked against that gap.
 proc aim_gap_cost {} {
     global tile_iterms insertion gap_before
     tcl::mathfunc::max {*}[lmap corner {SS FF} before $gap_before {
@@ -88,11 +69,8 @@ proc aim_gap_cost {} {
     }]
 }
 
-# The trim moves a clock's arrival by Vt, whose delay changes at FF by a ratio of its change at SS.
-# That ratio is measured here on the clock's head cell (its twin of another Vt swapped in and out).
-# An error e_SS, e_FF is then cut by the trim to |e_FF - ratio * e_SS| / (1 + ratio) at best (the
-# part that is not a Vt change's shape), and with aim_objective residual the search aims at that,
-# with aim_error_weight of the larger error as well, so that the trim's reach is not exceeded.
+# The later trim changes Vt only, which moves FF by a fixed ratio of SS. It can cut an error
+# to |e_FF - ratio * e_SS| / (1 + ratio) at best, so the residual objective aims at that part.
 proc measure_ratio {inst clock} {
     set original [$inst getMaster]
     if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$original getName] -> stem vt]} { error "aim: no Vt in [$original getName]" }
@@ -122,7 +100,7 @@ puts $aim_out [format "clk: a Vt swap at the register head moves FF by %.3f of S
 proc aim_clk_cost {} {
     aim_cost clk $::clk_ratio
 }
-# The register tree's first cell, which every register is reached through, joins the search
+# Register tree first cell
 set register_first {}
 if {$aim_objective eq "residual"} {
     foreach iterm [[[$register_inst findITerm Y] getNet] getITerms] {
@@ -131,7 +109,7 @@ if {$aim_objective eq "residual"} {
         }
     }
 }
-# A root chain of up to aim_root_cells buffers ahead of the split, each kept only where it helps
+# Root chain search
 set root_chain {}
 for {set round 0} {$round < 3} {incr round} {
     aim_pick $register_inst $aim_masters aim_clk_cost
@@ -148,7 +126,7 @@ for {set round 0} {$round < 3} {incr round} {
         [[$trunk_inst getMaster] getName] \
         [join [lmap inst $root_chain { [$inst getMaster] getName }] " "] [aim_text clk [aim_means clk]]]
     if {$error <= $aim_tolerance || [llength $root_chain] >= $aim_root_cells} break
-    # One more buffer ahead of the split, kept if the best of its masters lowers the error
+    # Try one more root buffer
     set pins {}
     foreach iterm [$root_net getITerms] {
         if {[$iterm isInputSignal]} { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }

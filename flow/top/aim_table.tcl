@@ -1,6 +1,6 @@
-# Procedures of the tree aim and the trim: the published arrival table and the register means
+# Arrival table and register means
 
-# {clock {corner ps}} from a table of lines 'clock corner ps'; '#' starts a comment
+# Read the arrival table
 proc arrival_table {path} {
     set file [open $path]
     set table {}
@@ -17,7 +17,7 @@ proc arrival_table {path} {
     return $table
 }
 
-# Larger error of the two corners (ps) of one clock's register mean against the table
+# Register mean error
 proc aim_means {clock} {
     set means {}
     foreach corner {SS FF} {
@@ -39,7 +39,7 @@ proc aim_text {clock means} {
     }] ", "
 }
 
-# The buffers of a clock tree's first levels below a net, level by level
+# First tree levels
 proc tree_head_cells {net levels} {
     set nets [list $net]
     set cells {}

@@ -1,7 +1,6 @@
 # Channels between the tiles
 
-# Boxes {xMin yMin xMax yMax} (dbu) of the column channels, the die's side strips included, over
-# the height of the tile rows, with a window cut out at the clock trunk's middle buffers.
+# Closed channel boxes (dbu)
 proc closed_channels {} {
     upvar #0 tile_rows tile_rows tile_pairs tile_pairs trunk_leaf_drop drop trunk_window window
     set block [ord::get_db_block]

@@ -1,6 +1,6 @@
 # Clock trunk and balance procedures
 
-# A buffer placed at x y (um) that takes the input net and drives a new net of the given name.
+# Trunk buffer
 proc trunk_buffer {master name x y input output} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -17,15 +17,14 @@ proc trunk_buffer {master name x y input output} {
     return $net
 }
 
-# Centre of an instance pin, in um.
+# Pin centre (um)
 proc pin_centre {iterm} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Clock insertion delay inside a block, from max_clock_tree_path in its Liberty view (mean of
-# rise and fall); 0 where the view has none, as for a block that has no tree yet.
+# Block insertion delay
 proc block_insertion {liberty} {
     set file [open $liberty]
     set text [read $file]
@@ -41,7 +40,7 @@ proc block_insertion {liberty} {
     expr {([tcl::mathop::+ {*}$values]) / [llength $values]}
 }
 
-# Clock arrival at a pin for one corner: midway between early and late, from report_arrival.
+# Mean clock arrival at a pin
 proc pin_arrival {pin clock corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
     set head "($clock ^) r "
@@ -52,8 +51,7 @@ proc pin_arrival {pin clock corner} {
     expr {($early + $late) / 2.0}
 }
 
-# Mean clock arrival at the tiles' own registers (pin plus insertion) less that at the top's
-# registers, at one corner.
+# Tile to top register gap
 proc tile_register_gap {tile_iterms insertion corner} {
     set arrivals {}
     foreach iterm $tile_iterms {
@@ -63,7 +61,7 @@ proc tile_register_gap {tile_iterms insertion corner} {
     expr {$tiles - [mean_clock_arrival clk $corner]}
 }
 
-# Clock pins of the top's registers on port paths of one clock, found from the timed paths.
+# Port register clock pins
 proc port_register_pins {clock corner} {
     set pins {}
     foreach {side ports} [list -from [all_inputs -no_clocks] -to [all_outputs]] {
@@ -85,8 +83,7 @@ proc port_register_pins {clock corner} {
     return $found
 }
 
-# Tile pin arrivals, tile insertion, the gap to the registers and the spread of the port
-# registers about their mean, at each corner.
+# Balance report
 proc report_clock_balance {file tile_iterms corners} {
     set out [open $file w]
     foreach corner $corners {

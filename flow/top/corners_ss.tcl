@@ -1,5 +1,5 @@
-# Kit and tile timing views at SS alone, as sign-off loads one corner a run: the port budgets'
-# reference register (at_mean_arrival) is then the one that sign-off picks at SS
+# Views at SS alone
+# One corner, as in sign-off, so the port budgets' reference register matches sign-off's.
 
 set corners {SS}
 set ::env(CORNER) SS

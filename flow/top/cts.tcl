@@ -1,4 +1,4 @@
-# rxdsp register clock trees, trunk to the tiles and the balance between them
+# rxdsp clock trees
 
 source $::env(FLOW_SETTINGS)
 source flow/top/corners.tcl
@@ -12,8 +12,7 @@ set block [ord::get_db_block]
 set clock_net [[$block findBTerm $clock_port] getNet]
 
 # Tile clock pins
-# The pins come off the compute clock's port net, so that the tree builder neither buffers them
-# again nor balances them on its macro tree.
+# The tile pins are taken off the port net, so the tree builder does not buffer or balance them.
 set tile_pins {}
 foreach row $tile_rows {
     set pins {}
@@ -28,13 +27,10 @@ lassign [pin_centre [lindex $tile_pins 0 0]] - south_y
 lassign [pin_centre [lindex $tile_pins 1 0]] - north_y
 
 # Register trees
-# The builder sees the registers and clock gates of both clocks, so that gated branches are
-# balanced against the rest. The trunk to the tiles follows, and is left to no builder.
 clock_tree_synthesis -buf_list $tree_cells {*}[register_tree_options]
 set_propagated_clock [all_clocks]
 
 # Root
-# One buffer at the port drives the register tree and the trunk.
 lassign [pin_centre [lindex [$clock_net getBTerms] 0]] root_x -
 set root_net [trunk_buffer $trunk_root_cell clk_root $root_x $trunk_root_y $clock_net clk_root_net]
 foreach iterm [$clock_net getITerms] {
@@ -44,9 +40,6 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # Tile trunk
-# Each pair of tile columns gets a branch up the channel between them. Its middle buffer sits
-# halfway between the south and north rows, and feeds one buffer under each row, which drives
-# the two pins of that row. Every tile pin is then the same distance from the root.
 set trunk_nets [list clk_root_net]
 set side 0
 foreach pair $tile_pairs {
@@ -74,11 +67,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Balance
-# The top's registers should see the clock when the tiles' own registers do, at a tile pin plus
-# the insertion inside the tile that its timing view gives. A buffer goes ahead of whichever
-# side is early, one at a time, while the gap at SS shrinks. A view without a tree (from the
-# placed tile) gives no insertion, and its pin load is the whole clock net, so the trunk is
-# then left as built.
+# A tile view without a tree gives no insertion, so the trunk is then left as built.
 set ::clock_tree_built 1
 set tile_iterms [concat {*}$tile_pins]
 set insertion {}
@@ -98,7 +87,7 @@ foreach iterm [$root_net getITerms] {
 if {[dict get $insertion SS] <= 0.0} {
     puts "balance: the tile views carry no clock tree, so the trunk is not balanced"
 } elseif {[info exists clock_aim_table]} {
-    # A level that aims its arrivals at a table splits the root instead (flow/top/aim.tcl)
+    # Aimed arrivals
     source flow/top/aim.tcl
 } else {
     set location [list $root_x [expr {$trunk_root_y + 2 * $trunk_leaf_drop}]]

@@ -1,21 +1,18 @@
-# rxdsp ECO edits: the tile trunk balanced against the top's registers, a hold floor and Vt recovery
+# rxdsp ECO edits
 
 # Hold floor
-# Flat timing reads the read-back paths from the tiles about 1 ps worse at FF than the top
-# alone with the tiles' views, so the top's ECO repairs hold slack below 5 ps.
+# Flat timing reads the tile read-back paths about 1 ps worse at FF than the views do, so hold
+# is repaired up to 5 ps.
 set eco_hold_floor 5
-# A grade may keep that padding off endpoints short of setup (hold_setup_room in its settings).
+# Hold fixes near setup limit
 if {[info exists hold_setup_room]} {
     set eco_hold_setup_room $hold_setup_room
     set eco_hold_keep $hold_keep
 }
 
 # Trunk balance
-# The tree stage balances the trunk at SS on estimated wires. Routed, the trunk's long nets come
-# out faster than their estimates, so the tiles' registers see the clock up to 16 ps ahead of
-# the top's, and the two corners drift apart. Each balance buffer that the tree stage left is
-# sized again here, on the routed database, for the least gap over both corners. The ECO stage
-# reroutes the nets of a buffer that changes.
+# The routed trunk is faster than its estimate, so the balance buffers are sized again on the
+# routed database for the least gap over both corners.
 source flow/top/clock.tcl
 
 set block [ord::get_db_block]
@@ -69,12 +66,9 @@ puts $balance_out "after: [dict map {corner gap} $gaps { format %.1f $gap }]"
 close $balance_out
 
 
-# Padding on input paths short of setup
-# Hold repair before routing pads input paths at FF on estimated wires, and some come out routed
-# with more hold slack at FF than they need and little setup slack at SS. A grade may set
-# port_setup_room: on each input path with less setup slack than that, the delay cells that hold
-# repair put there are swapped one by one to SLVT, whose delay falls about three times as much at
-# SS as at FF, as long as hold keeps the floor. Only the master changes, so no cell moves.
+# Input padding short of setup
+# Hold padding on such inputs is swapped to SLVT, whose delay falls about three times as much at
+# SS as at FF, while hold keeps the floor.
 proc slvt_master {master} {
     set name [regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL}]
     if {$name eq [$master getName]} { return "" }
@@ -113,12 +107,9 @@ if {[info exists port_setup_room]} {
     puts "eco: $swapped delay cells on [llength $port_paths] input paths swapped to SLVT"
 }
 
-# Vt recovery on the extracted wires
-# A grade may set eco_vt_recovery_margin: cells off the clock tree and off the paths through the
-# top's ports move to a slower Vt where every path through them keeps that much setup slack on
-# sign-off's extraction. Global routes read setup up to 100 ps worse than the extracted wires
-# here, so recovery on them kept back 2,096 SLVT cells (run L11). Vt swaps keep their wires
-# (vt_swaps_keep_wires).
+# Vt recovery on extracted wires
+# Recovery is repeated here because global routes read setup up to 100 ps worse than the
+# extracted wires and kept many SLVT cells back.
 if {[info exists eco_vt_recovery_margin]} {
     source flow/common/vt_recovery.tcl
     set boundary [boundary_cells]

@@ -1,2 +1,2 @@
-# rxdsp ECO counts after the hold pass: no edits, and a miss is any hold slack below 0
+# ECO counts after the hold pass
 set eco_hold_floor 0

@@ -1,12 +1,10 @@
-# rxdsp ECO edits of the hold pass at FF alone: the hold floor of the first pass, no other edit
+# ECO hold pass at FF
 
-# Sign-off times each corner in a run of its own, so the port budgets count from the register that
-# is nearest the mean clock arrival at FF alone; with SS and FF in one session the first pass
-# counts from the register nearest the mean at both.
+# FF is timed alone as in sign-off, because the reference register differs from the one the
+# two-corner pass uses.
 set eco_hold_floor 5
 
-# A grade may give this pass a floor of its own (fast_hold_floor in its settings), and its output
-# ports a higher one (output_hold_floor).
+# Grade floors
 if {[info exists fast_hold_floor]} {
     set eco_hold_floor $fast_hold_floor
 }

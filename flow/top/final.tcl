@@ -1,4 +1,4 @@
-# rxdsp fill, final database, netlist and parasitics
+# rxdsp finish
 
 source $::env(FLOW_SETTINGS)
 source flow/top/corners.tcl
@@ -17,7 +17,7 @@ global_connect
 check_placement
 
 # Views
-# The database and DEF are written ahead of extraction, which drops the router's patches.
+# Written before extraction, which drops the router's patches.
 set stem [file rootname $::env(OUT_DB)]
 write_db $::env(OUT_DB)
 write_def $stem.def

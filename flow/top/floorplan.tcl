@@ -1,4 +1,4 @@
-# rxdsp floorplan: outline, tiles, taps and pins
+# rxdsp floorplan
 
 source $::env(FLOW_SETTINGS)
 source flow/common/lef.tcl
@@ -16,7 +16,7 @@ set swapped [swap_scan_flops $scan_enable $scan_skip]
 puts "scan flops: $swapped"
 
 # Grid steps
-# Tiles go on a step that is both a site and an M5 track, so that their pins meet the top's tracks.
+# Tiles sit on a site and M5 track step, so their pins meet the top's tracks.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach lib [[ord::get_db] getLibs] {
@@ -34,8 +34,6 @@ set track_nm [expr {round($track * 1000)}]
 set column_step [expr {$site_nm * $track_nm / [gcd $site_nm $track_nm] / 1000.0}]
 
 # Outline
-# The core holds the south strip, two rows of tiles with a channel between them and the north
-# strip. The die is twice as wide as it is high.
 set tile [[ord::get_db] findMaster $tile_master]
 set tile_width [expr {[$tile getWidth] / double($dbu)}]
 set tile_height [expr {[$tile getHeight] / double($dbu)}]
@@ -79,9 +77,8 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
     -halo_width_x $tile_halo -halo_width_y $tile_halo -tap_prefix TAP_ -endcap_prefix ENDCAP_
 
 # Column channels
-# The column channels carry the wires between the strips and the tiles' pins, so their rows go,
-# with the taps on them, but for a window at the clock trunk's middle buffers. Repair buffers
-# that stood there drew their nets up and down the channels.
+# The channel rows are removed except at the trunk's middle buffers, because repair buffers placed
+# there drew their nets up and down the channels.
 source flow/top/channels.tcl
 set removed 0
 foreach box [closed_channels] {

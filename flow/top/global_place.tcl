@@ -1,4 +1,4 @@
-# rxdsp global placement of the top's own cells, north tile feeds and scan stitching
+# rxdsp global placement
 
 source $::env(FLOW_SETTINGS)
 source flow/common/kit.tcl
@@ -9,8 +9,7 @@ source flow/common/parasitics.tcl
 source flow/common/scan.tcl
 
 # Row channel
-# The row channel carries the buses to the tiles' pins on every horizontal layer that the top
-# has, so global placement fills it to a low density only.
+# Kept at low density, because the buses to the tile pins use every horizontal layer there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -24,10 +23,8 @@ global_placement -timing_driven -density $place_density
 odb::dbBlockage_destroy $row_channel
 
 # North tile feeds
-# Each input on the south edge of a north-row tile gets a buffer of its own under the south-row
-# tile beneath it, so that its last wire climbs straight up over that tile on M7. Left to
-# repair, these buses ran as buffer chains along the row channel, which has no room for them.
-# The feed nets are kept from repair, and their buffers may only be sized.
+# Each feed gets its own buffer under the south tile and is kept from repair, because repair ran
+# these buses as buffer chains along the full row channel.
 set feed_master [[ord::get_db] findMaster $feed_buffer]
 set feed_y [expr {$tile_bottom - round($feed_drop * $dbu)}]
 set feeds 0
@@ -57,8 +54,7 @@ foreach name [lindex $tile_rows 1] {
 puts "north tile feeds: $feeds"
 
 # Scan chains
-# No chain mixes clocks. The compute clock's flops take chains 32 to 34 and the fabric's chain 35,
-# which the constraints time on hclk.
+# No chain mixes clocks. Chain 35 holds the hclk fabric flops.
 set domains {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {

@@ -1,4 +1,4 @@
-# rxdsp global route and repair on the routed estimates
+# rxdsp global route
 
 source $::env(FLOW_SETTINGS)
 source flow/top/corners.tcl
@@ -14,21 +14,14 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $::env(REPORTS)/global_route_congestion.rpt -verbose
 
 # Repair
-# Electrical repair stays at placement, with a wide slew margin for the routes to come. On
-# global routes it buffered some 10,000 nets that run over the tiles. Hold stays with the
-# placement estimates and the extracted wires too: global routes put the register tree's
-# leaves some 60 ps late at FF, against both, and hold repair here padded about 800 paths
-# from the tiles with 4,000 buffers that the extracted wires do not need.
+# Only setup is repaired here. On global routes electrical repair buffers nets over the tiles,
+# and hold repair pads tile paths that the extracted wires do not need.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 
 # Power recovery
-# A grade may set route_power_margin: repair buffers off the clock tree and off the paths through
-# the top's ports step down in size, and then cells move to a slower Vt, wherever every path
-# through them keeps that much setup slack on the global routes. The ECO stage repairs what the
-# extracted wires then miss. Done in the ECO instead, it routed 13,000 nets again and left four
-# paths 11 ps short of setup (run L10).
+# Done here and not in the ECO, which would reroute far more nets.
 proc smaller_buffer {master} {
     set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
     if {![regexp {^(BUFx\w+?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> size vt]} { return "" }

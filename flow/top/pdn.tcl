@@ -1,4 +1,4 @@
-# rxdsp power grid: M1 and M2 rails, M7 straps onto the tiles' M6 pins, M8 and M9 above
+# rxdsp power grid
 
 source $::env(FLOW_SETTINGS)
 read_db $::env(IN_DB)
@@ -16,15 +16,14 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-# The stacks from the rails hold V6 arrays too, which need a wider cut pitch than the default.
+# The V6 arrays need a wider cut pitch than the default.
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8}
 # Default via arrays between M8 and M9 break the cut spacing rule, so their pitch is widened.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tile supply pins
-# The M7 straps land on the tiles' M6 straps. Default V6 arrays stand too close for the cut
-# spacing rule, so their pitch is widened.
+# Default V6 arrays break the cut spacing rule, so their pitch is widened.
 define_pdn_grid -name tiles -macro -cells rxdsp_tile -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 

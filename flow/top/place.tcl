@@ -1,4 +1,4 @@
-# rxdsp electrical and setup repair, detailed placement and placed timing
+# rxdsp placement repair
 
 source $::env(FLOW_SETTINGS)
 source flow/common/kit.tcl
@@ -8,7 +8,7 @@ read_sdc constraints/rxdsp.sdc
 source flow/common/parasitics.tcl
 source flow/common/reports.tcl
 
-# Options that the place-and-route tool needs beyond OpenROAD's, from its make include
+# Extra repair options
 set repair_design_options {}
 if {[info exists ::env(REPAIR_DESIGN_OPTIONS)]} {
     set repair_design_options $::env(REPAIR_DESIGN_OPTIONS)
@@ -16,18 +16,16 @@ if {[info exists ::env(REPAIR_DESIGN_OPTIONS)]} {
 
 estimate_parasitics -placement
 # Port buffers
-# Synthesis leaves ports that feed clock gates, reset gates and the tiles without a buffer.
 source flow/common/ports.tcl
 puts "input buffers: [buffer_bare_inputs $port_buffer {clk hclk scan_en test_mode}]"
 
 # Test controls
-# Their trees are built after the clock tree, so repair leaves the two nets alone until then.
+# Their trees are built after the clock tree, so repair leaves them alone until then.
 foreach port {scan_en test_mode} {
     set_dont_touch [get_nets -of_objects [get_ports $port]]
 }
 
-# Later repairs rebuilt the logic behind a few ports and took their buffers out, so every
-# buffer on an input port is kept from them.
+# Input port buffers are kept, because later repairs removed a few of them.
 foreach port [get_ports -quiet [all_inputs -no_clocks]] {
     foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
         set cell [$pin instance]
@@ -38,7 +36,7 @@ foreach port [get_ports -quiet [all_inputs -no_clocks]] {
 }
 
 # Electrical repair
-# Case analysis comes off so that every net reached from scan_en and test_mode is repaired too.
+# Case analysis is lifted so the nets behind scan_en and test_mode are repaired too.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_design_options
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -1,11 +1,10 @@
-# rxdsp hold repair at both corners and setup repair on the built clock trees
+# rxdsp repair after the clock tree
 
 source $::env(FLOW_SETTINGS)
 source flow/top/corners.tcl
 read_db $::env(IN_DB)
 
-# Port budgets count from the mean arrival at the registers once the tree stands, on the wires:
-# the estimates go in ahead of the constraints, as sign-off reads its extracted wires first.
+# Wires are estimated before the constraints, as sign-off reads its wires first.
 set ::clock_tree_built 1
 source flow/common/parasitics.tcl
 estimate_parasitics -placement
@@ -13,7 +12,7 @@ read_sdc constraints/rxdsp.sdc
 set_propagated_clock [all_clocks]
 source flow/top/reports.tcl
 
-# Options that the place-and-route tool needs beyond OpenROAD's, from its make include
+# Extra repair options
 set repair_design_options {}
 if {[info exists ::env(REPAIR_DESIGN_OPTIONS)]} {
     set repair_design_options $::env(REPAIR_DESIGN_OPTIONS)
@@ -22,8 +21,6 @@ if {[info exists ::env(REPAIR_DESIGN_OPTIONS)]} {
 estimate_parasitics -placement
 
 # Electrical repair
-# The test control trees are planned and kept from repair. A fanout bound in this session
-# splits the other wide nets.
 set_max_fanout $max_fanout [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_design_options
@@ -31,7 +28,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin $setup_margin
 
-# Hold repair, but for the paths from the tiles to the top's registers (flow/top/tile_paths.tcl)
+# Hold repair except tile paths
 source flow/top/tile_paths.tcl
 set kept_nets [tile_to_top_nets $tile_rows]
 set_dont_touch $kept_nets
@@ -40,9 +37,8 @@ repair_timing -hold -hold_margin $hold_margin
 unset_dont_touch $kept_nets
 detailed_placement
 
-# Vt recovery, where a level sets vt_recovery_margin (flow/common/vt_recovery.tcl). Paths through
-# the top's ports keep their cells: the adc_data inputs need both their setup and the ECO's hold
-# padding, and with their cells slowed the guard found one 0.7 ps short of setup (run L8).
+# Vt recovery
+# Port paths keep their cells, because the adc_data inputs need both their setup and hold padding.
 if {[info exists vt_recovery_margin]} {
     source flow/common/vt_recovery.tcl
     set boundary [boundary_cells]
@@ -59,8 +55,7 @@ estimate_parasitics -placement
 report_stage $::env(REPORTS) post_cts $corners
 write_db $::env(OUT_DB)
 
-# A level that sets preroute_check also writes the netlist and its estimated wires, so that flat
-# timing and the tile budgets can be read before routing (make preroute-check).
+# Preroute check netlist
 if {[info exists preroute_check]} {
     set stem [file rootname $::env(OUT_DB)]
     write_verilog -remove_cells [list $tap_cell] $stem.v

@@ -1,4 +1,4 @@
-# Stage reports of the top, at each loaded corner
+# Top stage reports
 
 proc corner_slack {corner side} {
     set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
@@ -26,7 +26,7 @@ proc report_stage {reports stage corners} {
     report_design_area > $reports/${stage}_area.txt
     report_checks -path_delay max -group_path_count 10 -fields {fanout slew cap} -digits 1 > $reports/${stage}_setup.txt
     report_checks -path_delay min -group_path_count 10 -fields {fanout slew cap} -digits 1 > $reports/${stage}_hold.txt
-    # Limits are read with the test controls free, as sign-off reads them.
+    # Test controls free, as sign-off reads limits
     unset_case_analysis [get_ports {scan_en test_mode}]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
     set_case_analysis 0 [get_ports {scan_en test_mode}]

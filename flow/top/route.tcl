@@ -1,4 +1,4 @@
-# rxdsp detailed route and repair on extracted wires
+# rxdsp detailed route
 
 source $::env(FLOW_SETTINGS)
 source flow/top/corners.tcl
@@ -14,9 +14,9 @@ source $::env(TOP_OPTIONS)
 set report $::env(REPORTS)/route_drc.rpt
 detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1
 
-# Repair, but for the paths from the tiles to the top's registers (flow/top/tile_paths.tcl). In
-# release 1.1 this repair padded 798 such paths with about 1,300 buffers, 771 of which had no need
-# of them on sign-off's extraction.
+# Repair except tile paths
+# Tile-to-top paths are left to the ECO, because this repair pads them where sign-off's
+# extraction needs nothing.
 source flow/top/tile_paths.tcl
 set kept_nets [tile_to_top_nets $tile_rows]
 set_dont_touch $kept_nets
@@ -28,7 +28,7 @@ if {$violations} {
     error "the router left $violations violations, listed in $report"
 }
 
-# The database goes out ahead of extraction, which drops the router's patches.
+# Written before extraction, which drops the router's patches.
 write_db $::env(OUT_DB)
 set spef [file rootname $::env(OUT_DB)].spef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

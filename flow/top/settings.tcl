@@ -29,7 +29,7 @@ set clock_layers M4-M7
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
-# M7 repeats 24 times in the tile step of 131.76 um, with a VDD strap over each tile's centre line
+# M7 pitch fits the tile step, with VDD over each tile's centre
 set m7_width 0.544
 set m7_spacing 0.256
 set m7_pitch 5.49
@@ -88,9 +88,7 @@ set balance_tolerance 3.0
 set setup_margin 25
 set max_fanout 24
 set test_tree_buffer BUFx6f_ASAP7_75t_R
-# Hold repair after the tree (estimated wires) and after routing (the flow's own extraction) aims
-# at 0; the ECO stage then repairs hold to 5 ps on sign-off's extraction. Both also leave the paths
-# from the tiles to the top to the ECO (flow/top/tile_paths.tcl).
+# Hold repair before the ECO aims at 0 and leaves the tile-to-top paths to the ECO.
 set hold_margin 0
 
 # Global route

@@ -1,24 +1,18 @@
-# rxdsp scan chains by clock leaf, and the scan enable and test mode trees
+# Scan chains and test control trees
 
 source $::env(FLOW_SETTINGS)
 source flow/top/corners.tcl
 source flow/common/scan_leaves.tcl
 read_db $::env(IN_DB)
 
-# Both nets reach every scan flop and clock gate of the top's three strips and the eight tiles.
-# Left to electrical repair they grew into buffer chains 30 deep with nets of 300 um, whose far
-# ends missed the slew limit once routed. Here each net becomes a tree: the sinks are cut by
-# location into leaves of a few tens of micrometres, each leaf gets a buffer at its centre, the
-# leaf buffers are grouped the same way level by level, and no wire from a driver to a buffer
-# it feeds runs longer than a repeater step. Every net and buffer of the trees is then kept
-# from repair. The trees are built once the clock tree stands, since the tree builder moves
-# the clock gates, some of them by more than 100 um.
+# scan_en and test_mode are built as trees and kept from repair, because electrical repair
+# grew them into deep buffer chains that missed slew once routed. They are built after the
+# clock tree, which moves the clock gates.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Keep-outs
-# A buffer that falls on a tile moves to the nearest strip or channel beside it.
 set keepouts {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -44,8 +38,8 @@ proc legal_point {x y} {
 }
 
 # Sinks
-# A sink is any input on the net or behind its buffers. The north tiles' feed buffers are sinks,
-# since their nets are already planned, and so are the reset synchronizers' bypass inverters.
+# The north tiles' feed buffers and the reset bypass inverters count as sinks, because their
+# nets are already planned.
 proc tree_sinks {root} {
     set nets [list $root]
     set sinks {}
@@ -74,8 +68,7 @@ proc iterm_point {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Cut a list of {x y payload} in halves across its longer side until every part has at most
-# count members and spans at most span on its half perimeter.
+# Cut by location
 proc cut_by_location {items count span} {
     set xs {}
     set ys {}
@@ -104,8 +97,7 @@ proc new_buffer {name master x y} {
     return $inst
 }
 
-# Drive the loads (iterms) from a new buffer at (x, y), and bring each load that lies further
-# than step from it through repeaters in a straight line.
+# Buffer and repeaters
 proc drive_loads {prefix master x y loads step} {
     global block dbu
     set driver [new_buffer $prefix $master $x $y]
@@ -141,7 +133,6 @@ proc build_test_tree {port} {
     lassign [tree_sinks $root] sinks buffers
 
     # Old buffers
-    # The placement stage kept the port nets and their first buffers from repair.
     $root setDoNotTouch 0
     foreach inst $buffers {
         $inst setDoNotTouch 0
@@ -160,7 +151,7 @@ proc build_test_tree {port} {
         $iterm disconnect
     }
 
-    # Leaves, then branch levels until one driver is left
+    # Leaves and branch levels
     set items {}
     foreach iterm $sinks {
         lappend items [concat [iterm_point $iterm] [list $iterm]]
@@ -197,7 +188,7 @@ proc build_test_tree {port} {
         incr level
     }
 
-    # Port buffer beside the pin, and repeaters from it to the tree's top
+    # Port buffer
     lassign [iterm_point [lindex $items 0 2]] x y
     set pin [lindex [[$block findBTerm $port] getBPins] 0]
     set box [$pin getBBox]
@@ -209,7 +200,7 @@ proc build_test_tree {port} {
     return $report
 }
 
-# Scan chains by clock leaf (flow/common/scan_leaves.tcl)
+# Scan chains by clock leaf
 
 set chain $scan_first_chain
 foreach {clock count} $scan_clocks {

@@ -1,13 +1,4 @@
-# Trim: the routed clock arrival at the top's own registers, corrected at each clock's root
-#
-# On the database of the last route, with its wires as sign-off extracts them (IN_SPEF), the mean
-# arrival of each clock at SS and FF is read against the table (clock_aim_table) and corrected by
-# Vt alone, on the same footprint, so that nothing is placed or routed again. clk is corrected
-# ahead of the split of the tree stage (the root and the root chain), where the tiles move with
-# the top's registers, and at the register head only where that is not enough; hclk at the cells
-# of its first levels. Every combination of the candidates' Vt is timed, the one with the least
-# larger error of the two corners is kept, and a combination that leaves a setup or hold miss
-# at either corner that was not there is passed over. The arrivals are measured again after.
+# Clock arrival trim by Vt
 
 source $::env(FLOW_SETTINGS)
 source flow/top/corners.tcl
@@ -59,8 +50,7 @@ proc slack_text {found} {
     format "setup SS %.1f FF %.1f, hold SS %.1f FF %.1f" [dict get $found max SS] [dict get $found max FF] \
         [dict get $found min SS] [dict get $found min FF]
 }
-# A combination is refused if it takes the worst setup or hold slack of a corner below
-# trim_slack_floor (ps), or further below it where it already was
+# Slack guard
 proc guard_ok {before after} {
     foreach side {max min} {
         foreach corner {SS FF} {
@@ -72,7 +62,7 @@ proc guard_ok {before after} {
     return 1
 }
 
-# Vt twins of a master on the same footprint: BUFx12f_ASAP7_75t_L -> R, L and SL
+# Vt twins of a master
 proc vt_twins {master} {
     if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> stem]} { return [list $master] }
     set twins {}
@@ -83,7 +73,7 @@ proc vt_twins {master} {
     return $twins
 }
 
-# Every combination of the candidates' twins: {{inst master} ...} lists
+# Vt combinations
 proc combinations {insts} {
     set combos [list {}]
     foreach inst $insts {
@@ -97,7 +87,7 @@ proc combinations {insts} {
     }
     return $combos
 }
-# The tree stage keeps its own buffers from repair; the trim changes their Vt alone
+# Apply a combination
 proc apply_combo {combo} {
     foreach pair $combo {
         lassign $pair inst master
@@ -109,7 +99,7 @@ proc apply_combo {combo} {
     }
 }
 
-# Trim one clock over the given cells; returns the combination kept
+# Trim one clock
 proc trim_clock {clock insts out} {
     global aim_targets
     set original [lmap inst $insts { list $inst [$inst getMaster] }]
@@ -124,7 +114,7 @@ proc trim_clock {clock insts out} {
         }
         lappend ranked [list [aim_error $clock $means] $changed $combo $means]
     }
-    # Least error first, to half a picosecond, then the fewest cells changed
+    # Least error, then fewest changes
     set ranked [lsort -real -index 0 [lsort -integer -index 1 [lmap entry $ranked {
         lset entry 0 [expr {round([lindex $entry 0] * 2) / 2.0}]
     }]]]
@@ -161,14 +151,14 @@ set gap_before [gaps]
 puts $out "before: clk [aim_text clk [dict get $before clk]]; hclk [aim_text hclk [dict get $before hclk]]"
 puts $out [format "before: tiles' registers less the top's SS %.1f, FF %.1f; %s" {*}$gap_before [slack_text [slacks]]]
 
-# clk: ahead of the split first; the register head joins only if that leaves more than the tolerance
+# clk
 set root_cells [list [$block findInst clk_root]]
 foreach inst [$block getInsts] {
     if {[string match clk_aim_root* [$inst getName]]} { lappend root_cells $inst }
 }
 set combo [trim_clock clk $root_cells $out]
 if {[aim_error clk [aim_means clk]] > $trim_tolerance} {
-    # The register head and the first levels of the register tree below it
+    # Register head and levels below
     set head ""
     foreach inst [$block getInsts] {
         if {[string match clk_aim_register* [$inst getName]]} { set head $inst }
@@ -177,7 +167,7 @@ if {[aim_error clk [aim_means clk]] > $trim_tolerance} {
     set below [tree_head_cells [[$head findITerm Y] getNet] $trim_register_levels]
     set combo [trim_clock clk [concat $root_cells [list $head] $below] $out]
 }
-# hclk: the cells of its first levels
+# hclk
 set combo [trim_clock hclk [hclk_head_cells $trim_hclk_levels] $out]
 
 set gap_after [gaps]
