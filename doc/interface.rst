@@ -75,16 +75,24 @@ transfer gets ERROR, and has no effect, when:
 Bit 0 of such a write is known only in the data phase, and the response is
 driven from registers. A write of ``COMMIT`` or ``SNAPSHOT`` whose address
 phase is taken while ``STATUS.CMP_RESET`` is high therefore gets one wait
-state, and then ERROR if bit 0 is set or OKAY if it is clear. This is the only
-OKAY with a wait state.
+state, and then ERROR if bit 0 is set or OKAY if it is clear. Apart from a
+transfer taken during a fabric reset (below), this is the only OKAY with a
+wait state.
 
-A transfer captured while the fabric's internal reset is active (in the
-cycles after ``hresetn`` rises) waits with ``ahb_readyout`` low until the
-internal reset ends, and then completes as above. A transfer that has waited
-through three cycles of internal reset gets ERROR and has no effect, which
-only happens to a transfer made while ``hresetn`` is low. Otherwise, from the
-fifth cycle of internal reset on, ``ahb_readyout`` is high and ``ahb_resp``
-low. Reads have no side effects.
+A master may drive transfers while ``hresetn`` is low. A transfer taken while
+the fabric's internal reset is active waits with ``ahb_readyout`` low until
+the internal reset ends, three cycles at most, and then completes as above. If
+the internal reset has not ended by then, the transfer gets ERROR and has no
+effect. Through the synchronizer, a transfer taken at or after the first edge
+at which ``hresetn`` is high completes as above, one taken at the last edge at
+which it is low may end either way, and one taken earlier gets ERROR. If
+``hresetn`` falls again while a transfer waits for the release, the transfer
+has no effect. It gets ERROR if its size, alignment, address or direction is
+in error, and OKAY otherwise. From the end of the fifth cycle of internal
+reset, ``ahb_readyout`` is high and ``ahb_resp`` low unless a transfer is in
+its data phase (waiting, or in either cycle of its ERROR). The specification
+gives the exact conditions under AHB during a fabric reset. Reads have no side
+effects.
 
 Registers
 ---------

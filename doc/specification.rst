@@ -302,22 +302,56 @@ handshake signal low.
 AHB during a fabric reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slave captures an address phase whenever the bus offers one, whether
-or not the fabric's internal reset is active, because the capture register
-needs no reset. A master drives IDLE while ``hresetn`` is low, so in practice
-this matters in the cycles after ``hresetn`` rises, while the internal reset
-is still active. A transfer captured then waits with ``ahb_readyout`` low
-until the internal reset has ended, and then completes normally. A transfer
-in the first cycle after a reset is therefore never lost, and no logic reads
-the raw ``hresetn``.
+The slave takes an address phase whenever the bus offers one, whether or not
+the fabric's internal reset is active, because the capture register needs no
+reset. A master may go on driving transfers while ``hresetn`` is low, and the
+rules below hold for any master that keeps to AHB-Lite. No logic reads the raw
+``hresetn``.
 
-A transfer waits through at most three cycles of internal reset. That covers
-the release cycles, two when ``hresetn`` rises well before an edge and three
-when the synchronizer resolves late. A transfer that is still waiting after
-three cycles of internal reset was made while ``hresetn`` was low. It gets an
-ERROR response and has no effect. The same rule clears whatever state the
-slave powers up in, so after the fifth cycle of internal reset
-``ahb_readyout`` is high and ``ahb_resp`` low unless a transfer waits.
+A transfer taken while the internal reset is active waits with
+``ahb_readyout`` low for as long as the slave sees the internal reset, three
+cycles at most. When the internal reset ends within those three cycles, the
+transfer goes on as it would without a reset (OKAY, ERROR, or the wait state
+of a ``COMMIT`` or ``SNAPSHOT`` write in compute reset). Otherwise it gets
+ERROR and has no effect. No write takes effect while the internal reset is
+active.
+
+Three cycles cover the release, which the slave sees two edges after the
+synchronizer's first flop samples ``hresetn`` high. That flop samples the rise
+at the first edge after it, or at the next one when it resolves late, so the
+outcome depends on where the transfer is taken:
+
+* A transfer taken at or after the first edge at which ``hresetn`` is high
+  waits three cycles at most and completes normally, provided ``hresetn``
+  stays high until it completes. A transfer in the first cycle after a reset
+  is therefore never lost.
+* A transfer taken at the last edge at which ``hresetn`` is low completes
+  normally or gets ERROR, since the two cases look alike through the
+  synchronizer.
+* A transfer taken while the internal reset is active, with the first flop
+  holding the reset at that edge and two or more edges before it samples
+  ``hresetn`` high, gets ERROR and has no effect.
+
+For example, take a read of ``ID`` and ``hresetn`` rising between edges 10
+and 11. The slave sees the release at edge 13, or at edge 14 when the first
+flop resolves late. A read taken at edge 11 completes with OKAY at edge 14 or
+15. One taken at edge 10 completes with OKAY at edge 14 if the release is seen
+at edge 13, and gets ERROR otherwise. One taken at edge 9 or earlier gets
+ERROR.
+
+``hresetn`` can fall again while a transfer still waits for the release only
+if it was high for one or two cycles. If the first flop samples that fall
+before the wait ends, the transfer has no effect. It leaves the wait at the
+next edge and ends with ERROR if its address, size or direction is in error,
+and with OKAY otherwise, also for a ``COMMIT`` or ``SNAPSHOT`` write with bit 0
+set.
+
+The same rules clear whatever state the slave powers up in. Counting the
+first cycle in which the internal reset is active as the first, from the end
+of the fifth cycle on ``ahb_readyout`` is high and ``ahb_resp`` low unless a
+transfer is in its data phase (waiting, or in either cycle of its ERROR). This
+holds whether or not the internal reset is still active by then, because a
+reset of the minimum length keeps it active for three cycles at least.
 
 Modes
 -----
@@ -492,7 +526,9 @@ scan ports, outside in func       94.1 ps                    88.8 ps
 tile input budgets                20 ps, -11 ps              20 ps, -11 ps
 ================================  =========================  ===================================
 
-The grades share the outlines, pins, macro places, layers and scan chains.
+The grades share the outlines, macro places, layers and scan chains. Their
+pins share names, edges and layers, but only 104 of the 647 share their
+places, so a chip planned for one grade routes its pins again for the other.
 ``hclk``, the shift clock, the uncertainty, OCV, the AHB-Lite budget, the SLVT
 cap and the IR drop limits do not change. Both grades deliver cells named
 ``rxdsp`` and ``rxdsp_tile`` with different contents, so one chip takes one

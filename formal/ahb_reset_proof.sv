@@ -1,0 +1,478 @@
+// Proof harness of the AHB-Lite slave through fabric resets
+module ahb_reset_proof
+  import rxdsp_pkg::*;
+(
+  input logic hclk,
+  input logic hresetn,
+  input logic hresetn_late,
+  input logic compute_reset,
+  input logic compute_late,
+  input logic loaded,
+  input logic loaded_late,
+  input logic ahb_sel,
+  input logic [11:0] ahb_addr,
+  input logic ahb_transfer,
+  input logic ahb_write,
+  input logic [2:0] ahb_size,
+  input logic [11:0] ahb_wdata,
+  input logic commit_busy,
+  input logic snap_busy,
+  input logic snap_valid,
+  input logic snap_abort,
+  input logic [N_TAPS:0][CORR_SUM_BITS-1:0] corr,
+  input logic [27:0] loop_state
+);
+
+  // Synchronizers
+  logic hrst;
+  logic reset_first;
+  logic cmp_reset;
+  logic set_loaded;
+
+  sync_model u_sync_hresetn (
+    .clk(hclk),
+    .level(~hresetn),
+    .late(hresetn_late),
+    .first(reset_first),
+    .q(hrst)
+  );
+
+  sync_model u_sync_cmp_reset (
+    .clk(hclk),
+    .level(compute_reset),
+    .late(compute_late),
+    .first(),
+    .q(cmp_reset)
+  );
+
+  sync_model u_sync_loaded (
+    .clk(hclk),
+    .level(loaded),
+    .late(loaded_late),
+    .first(),
+    .q(set_loaded)
+  );
+
+  // Slave, alone on its bus
+  logic ahb_readyout;
+  logic [31:0] ahb_rdata;
+  logic ahb_resp;
+  logic commit_go;
+  logic snap_go;
+  logic [N_TAPS-1:0][COEF_BITS-1:0] commit_ffe;
+  logic [DFE_BITS-1:0] commit_dfe;
+  logic [8:0] commit_ctrl;
+
+  top_regs u_regs (
+    .hclk(hclk),
+    .hrst(hrst),
+    .scan_en(1'b0),
+    .ahb_sel(ahb_sel),
+    .ahb_addr(ahb_addr),
+    .ahb_transfer(ahb_transfer),
+    .ahb_write(ahb_write),
+    .ahb_size(ahb_size),
+    .ahb_wdata(ahb_wdata),
+    .ahb_ready(ahb_readyout),
+    .ahb_readyout(ahb_readyout),
+    .ahb_rdata(ahb_rdata),
+    .ahb_resp(ahb_resp),
+    .cmp_reset(cmp_reset),
+    .set_loaded(set_loaded),
+    .commit_busy(commit_busy),
+    .snap_busy(snap_busy),
+    .snap_valid(snap_valid),
+    .snap_abort(snap_abort),
+    .corr(corr),
+    .loop_state(loop_state),
+    .commit_go(commit_go),
+    .snap_go(snap_go),
+    .commit_ffe(commit_ffe),
+    .commit_dfe(commit_dfe),
+    .commit_ctrl(commit_ctrl)
+  );
+
+  logic write_now;
+  logic [11:0] phase_addr;
+  logic [8:0] shadow_ctrl;
+  logic [N_TAPS-1:0][COEF_BITS-1:0] shadow_ffe;
+  logic [DFE_BITS-1:0] shadow_dfe;
+
+  assign write_now = u_regs.write_now;
+  assign phase_addr = u_regs.phase_addr;
+  assign shadow_ctrl = u_regs.shadow_ctrl;
+  assign shadow_ffe = u_regs.shadow_ffe;
+  assign shadow_dfe = u_regs.shadow_dfe;
+
+  // Reset values of the register map
+  localparam logic [8:0] CTRL_RESET = {8'h44, 1'b0};
+
+  function automatic logic [N_TAPS-1:0][COEF_BITS-1:0] ffe_reset();
+    logic [N_TAPS-1:0][COEF_BITS-1:0] value;
+    value = '0;
+    value[2] = 8'h20;
+    return value;
+  endfunction
+
+  // Access rules of the register map
+  function automatic logic is_writable(input logic [11:0] addr);
+    return (addr == 12'h004) || (addr == 12'h008) || (addr == 12'h00C) || (addr == 12'h044)
+        || ((addr >= 12'h020) && (addr < 12'h020 + 12'(4 * N_TAPS)));
+  endfunction
+
+  function automatic logic is_readonly(input logic [11:0] addr);
+    return (addr == 12'h000) || (addr == 12'h010) || (addr == 12'h014) || (addr == 12'h0A4)
+        || (addr == 12'h0A8) || ((addr >= 12'h080) && (addr < 12'h080 + 12'(4 * N_TAPS)));
+  endfunction
+
+  function automatic logic gets_error(input logic [11:0] addr, input logic [2:0] size, input logic write);
+    logic mapped;
+    mapped = (addr[1:0] == 2'd0) && (is_writable(addr) || is_readonly(addr));
+    return (size != 3'd2) || !mapped || (write && !is_writable(addr));
+  endfunction
+
+  function automatic logic is_request(input logic [11:0] addr, input logic write);
+    return write && ((addr == 12'h008) || (addr == 12'h00C));
+  endfunction
+
+  // Steps from the start of the trace, to 2
+  logic [1:0] steps = 2'd0;
+
+  always_ff @(posedge hclk) begin
+    if (steps != 2'd2) begin
+      steps <= steps + 2'd1;
+    end
+  end
+
+  // hresetn low for 4 hclk periods at least
+  logic [2:0] low_count = 3'd0;
+
+  always_ff @(posedge hclk) begin
+    if (hresetn) begin
+      low_count <= 3'd0;
+    end else if (low_count < 3'd4) begin
+      low_count <= low_count + 3'd1;
+    end
+  end
+
+  always_comb begin
+    if ((low_count != 3'd0) && (low_count < 3'd4)) begin
+      assume (!hresetn);
+    end
+  end
+
+  // Master
+  // The address phase is held while HREADY is low, except in the first cycle
+  // of an ERROR, where AHB-Lite lets the master cancel it. The master is free
+  // otherwise, during a fabric reset too, and so is the write data.
+  logic [18:0] address_phase;
+  logic [18:0] address_before;
+  logic ready_before = 1'b1;
+  logic resp_before = 1'b0;
+
+  assign address_phase = {ahb_sel, ahb_transfer, ahb_write, ahb_size, ahb_addr};
+
+  always_ff @(posedge hclk) begin
+    ready_before <= ahb_readyout;
+    resp_before <= ahb_resp;
+    address_before <= address_phase;
+  end
+
+  always_comb begin
+    if (!ready_before && !resp_before) begin
+      assume (address_phase == address_before);
+    end
+  end
+
+  // Data phases on the bus
+  logic capture;
+  logic in_data = 1'b0;
+
+  assign capture = ahb_sel & ahb_transfer & ahb_readyout;
+
+  always_ff @(posedge hclk) begin
+    in_data <= capture | (in_data & ~ahb_readyout);
+  end
+
+  // Reset history
+  // reset_history holds hrst of the last five steps, the newest in bit 0.
+  logic first_before = 1'b0;
+  logic [4:0] reset_history = 5'd0;
+
+  always_ff @(posedge hclk) begin
+    first_before <= reset_first;
+    reset_history <= {reset_history[3:0], hrst};
+  end
+
+  // Watched transfer
+  // Transfers taken from the third step on are watched. Before that the bus
+  // outputs and the second synchronizer flop still hold power-up values.
+  typedef enum logic [2:0] {
+    EXPECT_WAIT,
+    EXPECT_DATA,
+    EXPECT_OKAY,
+    EXPECT_ERROR1,
+    EXPECT_ERROR2,
+    EXPECT_DONE
+  } expect_t;
+
+  logic watch;
+  logic tracked = 1'b0;
+  logic [2:0] age;
+  logic [11:0] transfer_addr;
+  logic [2:0] transfer_size;
+  logic transfer_write;
+  logic low_at_capture;
+  logic held_first;
+  logic high_since;
+  logic high_after;
+  logic reset_since;
+  logic cut;
+  logic timed_out;
+  expect_t expected;
+
+  assign watch = capture & (steps == 2'd2);
+
+  // Cases, as far as this step
+  // high_now: hresetn high from the capture on.
+  // early_now: taken in internal reset, with the first flop holding the reset
+  // at the capture and for the next two edges.
+  // last_edge_now: taken at the last edge of hresetn low, high after it.
+  // cut_now: still waiting for the release after the edge at which the first
+  // flop samples a new fall.
+  logic high_now;
+  logic early_now;
+  logic last_edge_now;
+  logic cut_now;
+  logic done;
+  logic timed_out_now;
+
+  assign high_now = tracked & high_since & hresetn;
+  assign early_now = tracked & held_first & ((age > 3'd2) | reset_first);
+  assign last_edge_now = tracked & low_at_capture & high_after & hresetn;
+  assign cut_now = tracked & reset_since & reset_first & ~first_before & ~ahb_readyout & ~ahb_resp;
+  assign done = tracked & ahb_readyout;
+  assign timed_out_now = tracked & (timed_out | ((expected == EXPECT_WAIT) & hrst & (age == 3'd3)));
+
+  // Reference transfer
+  // It waits while the slave sees the internal reset, for three cycles at
+  // most, and then goes on as it would without a reset.
+  expect_t step_from;
+  expect_t expected_next;
+  logic [11:0] step_addr;
+  logic [2:0] step_size;
+  logic step_write;
+  logic [2:0] step_age;
+  logic timed_out_next;
+
+  assign step_from = watch ? EXPECT_WAIT : expected;
+  assign step_addr = watch ? ahb_addr : transfer_addr;
+  assign step_size = watch ? ahb_size : transfer_size;
+  assign step_write = watch ? ahb_write : transfer_write;
+  assign step_age = watch ? 3'd0 : age;
+
+  always_comb begin
+    expected_next = EXPECT_DONE;
+    timed_out_next = watch ? 1'b0 : timed_out;
+    case (step_from)
+      EXPECT_WAIT: begin
+        if (!hrst) begin
+          if (gets_error(step_addr, step_size, step_write)) begin
+            expected_next = EXPECT_ERROR1;
+          end else if (is_request(step_addr, step_write) && cmp_reset) begin
+            expected_next = EXPECT_DATA;
+          end else begin
+            expected_next = EXPECT_OKAY;
+          end
+        end else if (step_age == 3'd3) begin
+          expected_next = EXPECT_ERROR1;
+          timed_out_next = 1'b1;
+        end else begin
+          expected_next = EXPECT_WAIT;
+        end
+      end
+      EXPECT_DATA: begin
+        expected_next = ahb_wdata[0] ? EXPECT_ERROR1 : EXPECT_OKAY;
+      end
+      EXPECT_ERROR1: begin
+        expected_next = EXPECT_ERROR2;
+      end
+      default: begin
+        expected_next = EXPECT_DONE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge hclk) begin
+    tracked <= watch | (tracked & ~ahb_readyout);
+    expected <= expected_next;
+    timed_out <= timed_out_next;
+    if (watch) begin
+      age <= 3'd1;
+      transfer_addr <= ahb_addr;
+      transfer_size <= ahb_size;
+      transfer_write <= ahb_write;
+      low_at_capture <= ~hresetn;
+      held_first <= hrst & reset_first;
+      high_since <= hresetn;
+      high_after <= 1'b1;
+      reset_since <= hrst;
+      cut <= 1'b0;
+    end else begin
+      if (age != 3'd7) begin
+        age <= age + 3'd1;
+      end
+      held_first <= early_now;
+      high_since <= high_now;
+      high_after <= high_after & hresetn;
+      reset_since <= reset_since & hrst;
+      cut <= cut | cut_now;
+    end
+  end
+
+  // Data phase of six cycles at most
+  always_comb begin
+    if (tracked) begin
+      bounded_data_phase: assert (age <= 3'd6);
+    end
+  end
+
+  // Reference kept
+  logic reference_holds;
+
+  assign reference_holds = high_now | early_now | last_edge_now;
+
+  always_comb begin
+    if (reference_holds) begin
+      case (expected)
+        EXPECT_WAIT, EXPECT_DATA: reference_wait: assert (!ahb_readyout && !ahb_resp);
+        EXPECT_OKAY: reference_okay: assert (ahb_readyout && !ahb_resp);
+        EXPECT_ERROR1: reference_error1: assert (!ahb_readyout && ahb_resp);
+        EXPECT_ERROR2: reference_error2: assert (ahb_readyout && ahb_resp);
+        default: reference_ended: assert (1'b0);
+      endcase
+      reference_effect: assert (write_now == ((expected == EXPECT_OKAY) && transfer_write));
+      if (write_now) begin
+        reference_register: assert (phase_addr[7:2] == transfer_addr[7:2]);
+        reference_commit: assert (commit_go == ((transfer_addr == 12'h008) && ahb_wdata[0]));
+        reference_snapshot: assert (snap_go == ((transfer_addr == 12'h00C) && ahb_wdata[0]));
+      end
+      if ((expected == EXPECT_OKAY) && !transfer_write && (transfer_addr == 12'h000)) begin
+        reference_read_id: assert (ahb_rdata == 32'h5258_4436);
+      end
+    end
+  end
+
+  // Taken with hresetn high: no ERROR for the wait
+  always_comb begin
+    if (high_now) begin
+      high_completes: assert (!timed_out_now);
+    end
+  end
+
+  // Taken two or more edges before the release is sampled: ERROR
+  always_comb begin
+    if (early_now && (age >= 3'd3)) begin
+      early_gets_error: assert (timed_out_now);
+    end
+  end
+
+  // Release wait cut by a new fall
+  logic cut_seen;
+
+  assign cut_seen = tracked & (cut | cut_now);
+
+  always_comb begin
+    if (cut_seen) begin
+      cut_no_effect: assert (!write_now && !commit_go && !snap_go);
+      if (done) begin
+        cut_response: assert (ahb_resp == gets_error(transfer_addr, transfer_size, transfer_write));
+        if (ahb_resp) begin
+          cut_error_two_cycles: assert (!ready_before && resp_before);
+        end
+      end
+    end
+  end
+
+  // No bus write in internal reset
+  logic reset_before = 1'b0;
+  logic [8:0] ctrl_before;
+  logic [N_TAPS-1:0][COEF_BITS-1:0] ffe_before;
+  logic [DFE_BITS-1:0] dfe_before;
+  logic [8:0] commit_ctrl_before;
+  logic [N_TAPS-1:0][COEF_BITS-1:0] commit_ffe_before;
+  logic [DFE_BITS-1:0] commit_dfe_before;
+
+  always_ff @(posedge hclk) begin
+    reset_before <= hrst;
+    ctrl_before <= shadow_ctrl;
+    ffe_before <= shadow_ffe;
+    dfe_before <= shadow_dfe;
+    commit_ctrl_before <= commit_ctrl;
+    commit_ffe_before <= commit_ffe;
+    commit_dfe_before <= commit_dfe;
+  end
+
+  always_comb begin
+    if (hrst) begin
+      reset_no_write: assert (!write_now && !commit_go && !snap_go);
+    end
+    if (reset_before) begin
+      reset_ctrl: assert ((shadow_ctrl == CTRL_RESET) || (shadow_ctrl == ctrl_before));
+      reset_ffe: assert ((shadow_ffe == ffe_reset()) || (shadow_ffe == ffe_before));
+      reset_dfe: assert ((shadow_dfe == '0) || (shadow_dfe == dfe_before));
+      reset_commit_ctrl: assert ((commit_ctrl == CTRL_RESET) || (commit_ctrl == commit_ctrl_before));
+      reset_commit_ffe: assert ((commit_ffe == ffe_reset()) || (commit_ffe == commit_ffe_before));
+      reset_commit_dfe: assert ((commit_dfe == '0) || (commit_dfe == commit_dfe_before));
+    end
+  end
+
+  // Bus idle after the fifth cycle of internal reset
+  // Cycles count from the first in which the slave sees hrst high, whether or
+  // not it is still high by the fifth. A reset of the minimum length keeps it
+  // high for three cycles at least, which is what is asked of it here.
+  logic fifth_done;
+  logic flushed_before = 1'b0;
+  logic flushed;
+
+  assign fifth_done = reset_history[4] & reset_history[3] & reset_history[2];
+  assign flushed = flushed_before | fifth_done;
+
+  always_ff @(posedge hclk) begin
+    flushed_before <= flushed;
+  end
+
+  always_comb begin
+    if (flushed && !in_data) begin
+      idle_after_fifth_cycle: assert (ahb_readyout && !ahb_resp);
+    end
+  end
+
+  // Covers
+  logic power_up_wait = 1'b0;
+
+  always_ff @(posedge hclk) begin
+    if (steps == 2'd0) begin
+      power_up_wait <= (u_regs.state == 3'd2) & ~capture;
+    end
+  end
+
+  always_comb begin
+    cover_capture_low: cover (watch && !hresetn);
+    cover_high_wait_three: cover (high_now && (age == 3'd3) && (expected == EXPECT_WAIT) && !hrst);
+    cover_high_error: cover (high_now && done && ahb_resp && (age >= 3'd3));
+    cover_high_after_wait_data: cover (high_now && done && (age >= 3'd3) && (expected == EXPECT_OKAY) && transfer_write);
+    cover_early_error: cover (early_now && done && (age >= 3'd3));
+    cover_last_edge_normal: cover (last_edge_now && done && !timed_out);
+    cover_last_edge_error: cover (last_edge_now && done && timed_out);
+    cover_cut: cover (cut_now);
+    cover_cut_okay: cover (cut_seen && done && !ahb_resp && transfer_write);
+    cover_cut_error: cover (cut_seen && done && ahb_resp);
+    cover_write_in_reset: cover (tracked && hrst && (u_regs.state == 3'd1) && u_regs.phase_write);
+    cover_fifth_cycle: cover (fifth_done && !flushed_before && (reset_history == 5'b11111) && !in_data);
+    cover_fifth_cycle_short: cover (fifth_done && !flushed_before && !reset_history[1] && !in_data);
+    cover_fifth_cycle_busy: cover (fifth_done && !flushed_before && in_data);
+    cover_fifth_cycle_power_up: cover (fifth_done && !flushed_before && power_up_wait && !in_data);
+  end
+
+endmodule
