@@ -1,15 +1,12 @@
-# Woodruff-RXDSP builds: synthesis, layout through placement, and the layout checks
+# Woodruff-RXDSP build
 
 include tools/flow.mk
 -include tools/sim.mk
 
 BUILD := build
 
-# Speed grade (constraints/grade.tcl): empty for the 1.0625 GHz grade, whose levels are rxdsp and
-# rxdsp_tile, 1125 for the 1.125 GHz grade, whose levels are rxdsp_1125 and rxdsp_tile_1125, or
-# compact for the compact derivative of the 1.0625 GHz design, whose levels are rxdsp_compact and
-# rxdsp_tile_compact. Each level has its own build folder and sign-off configuration; the modules
-# keep their names.
+# Speed grade (empty for 1.0625 GHz, 1125, compact or lp)
+# Levels and build folders take the grade as a suffix, but the modules keep their names.
 GRADE ?=
 export RXDSP_GRADE := $(GRADE)
 SUFFIX := $(if $(GRADE),_$(GRADE))
@@ -28,9 +25,9 @@ TILE_RTL := $(PACKAGE) $(WRAPPERS) $(sort $(wildcard rtl/tile_*.sv)) rtl/rxdsp_t
 TOP_RTL := $(PACKAGE) $(WRAPPERS) $(sort $(wildcard rtl/top_*.sv)) rtl/rxdsp_tile.sv rtl/rxdsp.sv
 COMMON := $(sort $(wildcard flow/common/*.tcl))
 
-# $(call routed_wires,STEM,LEFS): STEM.odb to STEM.def, and its wires to STEM_rcx.spef in OpenROAD,
-# whose extraction sign-off uses. The flow's own extraction read long wires up to a third faster.
-# $(call extract_wires,DEF,SPEF,LEFS) does the second part alone.
+# $(call routed_wires,STEM,LEFS) and $(call extract_wires,DEF,SPEF,LEFS)
+# Wires are extracted in OpenROAD, as sign-off does, because the router's own extraction read long
+# wires up to a third faster.
 EXTRACT_BIN ?= openroad
 extract_wires = LEFS='$(3)' IN_DEF=$(1) OUT_SPEF=$(2) PLATFORM_DIR='$(PLATFORM_DIR)' \
 	$(EXTRACT_BIN) -no_splash -threads $(THREADS) -exit scripts/extract_def.tcl > $(2).log 2>&1 \
@@ -66,22 +63,23 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 	$(call synthesize,rxdsp,$@,$(TOP_DIR)/synth,constraints/rxdsp.sdc,$(TOP_RTL),rxdsp_tile)
 	@grep -h "FLOW-040" $(TOP_DIR)/synth/synth.log
 
-# Equivalence of the synthesized netlists with the RTL
+# Netlist against RTL
 equiv: equiv-tile equiv-top
 equiv-tile: $(TILE_DIR)/synth.v
 	$(call equivalence,rxdsp_tile,$<,$(TILE_DIR)/synth/stages,$(TILE_DIR)/equiv,clk,,$(TILE_RTL))
 equiv-top: $(TOP_DIR)/synth.v
 	$(call equivalence,rxdsp,$<,$(TOP_DIR)/synth/stages,$(TOP_DIR)/equiv,clk hclk,rxdsp_tile,$(TOP_RTL))
 
-# Equivalence of the tile after global placement and of the final tile, with the scan chains
-# stitched: scan_en holds them off and the scan outputs, tied low in the RTL, are left out.
+# Placed and final tile against RTL
+# The scan chains are stitched by then, so scan_en is held low and the scan outputs (tied low in
+# the RTL) are left out.
 ci-equiv: $(TILE_DIR)/global_place.v
 	$(call equivalence_held,rxdsp_tile,$<,$(TILE_DIR)/synth/stages,$(TILE_DIR)/equiv_place,clk,scan_en=0,scan_out,$(TILE_RTL))
 equiv-final-tile: $(TILE_DIR)/final.v
 	$(call equivalence_held,rxdsp_tile,$<,$(TILE_DIR)/synth/stages,$(TILE_DIR)/equiv_final,clk,scan_en=0,scan_out,$(TILE_RTL))
 
-# Register names: every flop of the tile's RTL, as Yosys's SystemVerilog frontend reads it (the
-# frontend of sign-off's RTL check), has the same name in the synthesized netlist.
+# Register names, RTL against netlist
+# The RTL is read by the Yosys frontend that sign-off's RTL check uses.
 NAME_LIBS = $(addprefix --lib ,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_*.lib.gz)) \
 	$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz)) \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib)
@@ -89,11 +87,9 @@ check-register-names: $(TILE_DIR)/synth.v
 	$(PYTHON) scripts/register_names.py designs/rxdsp_tile.json $< $(TILE_DIR)/register_names.txt \
 		$(NAME_LIBS) --record $(TILE_DIR)/synth/registers.tsv --work $(TILE_DIR)/register_names
 
-# Release 1.0's tile RTL (commit RELEASED_COMMIT) against this one. Both are synthesized by the same
-# script; the released netlist's registers of unpacked arrays are renamed to their packed names
-# (scripts/rename_registers.py) and the two netlists are proved equal register by register. With
-# equiv-tile (this netlist against this RTL) and the released netlist against the released RTL
-# (below), this proves the two RTL versions equal.
+# Release 1.0 tile RTL against this one
+# The released netlist's unpacked-array registers are renamed to their packed names before the
+# register-by-register proof. With both netlist-to-RTL proofs this shows the two RTL versions equal.
 RELEASED_COMMIT ?= 7f0a166
 RELEASED_DIR := $(TILE_DIR)/released
 $(RELEASED_DIR)/synth.v:
@@ -111,8 +107,7 @@ equiv-released-tile: $(RELEASED_DIR)/synth.v $(TILE_DIR)/synth.v
 		> $(RELEASED_DIR)/renamed.txt && tail -n 1 $(RELEASED_DIR)/renamed.txt
 	@$(call equivalence_paired,rxdsp_tile,$(RELEASED_DIR)/renamed.v,$(TILE_DIR)/synth.v,$(RELEASED_DIR)/paired,clk)
 
-# Both checks above must fail on a bad input: the released RTL's names (unpacked arrays) against its
-# own netlist, and the paired proof with two registers' names swapped in the golden.
+# Name check and paired proof, failing cases
 check-names-cases: $(RELEASED_DIR)/synth.v $(TILE_DIR)/synth.v
 	@if $(PYTHON) scripts/register_names.py $(RELEASED_DIR)/src/designs/rxdsp_tile.json $(RELEASED_DIR)/synth.v \
 		$(RELEASED_DIR)/register_names.txt $(NAME_LIBS) --record $(RELEASED_DIR)/synth/registers.tsv \
@@ -160,7 +155,7 @@ $(TILE_DIR)/place.odb: $(TILE_DIR)/place.stamp
 	$(TILE_ENV) IN_DB=$(TILE_DIR)/global_place.odb OUT_DB=$@ $(call layout,flow/tile/place.tcl,$(TILE_DIR)/place.log)
 	@cat $(TILE_DIR)/reports/place_timing.txt
 
-# Tile back end: clock tree, hold, routes, fill and streaming
+# Tile back end
 cts-tile: $(TILE_DIR)/cts.odb
 hold-tile: $(TILE_DIR)/hold.odb
 global-route-tile: $(TILE_DIR)/global_route.odb
@@ -195,8 +190,7 @@ $(TILE_DIR)/detail_route.odb: $(TILE_DIR)/detail_route.stamp
 	$(TILE_ENV) IN_DB=$(TILE_DIR)/global_route.odb OUT_DB=$@ $(call layout,flow/tile/detail_route.tcl,$(TILE_DIR)/detail_route.log)
 	@grep -h "Number of violations" $(TILE_DIR)/detail_route.log | tail -n 1
 
-# ECO on the routed tile. Its wires are extracted from the DEF in OpenROAD, as sign-off extracts
-# them; a second count on the result must find nothing left.
+# Tile ECO and recount
 eco-tile: $(TILE_DIR)/eco.odb
 
 $(TILE_DIR)/eco.stamp: $(TILE_DIR)/detail_route.odb flow/eco.tcl flow/tile/eco.tcl flow/tile/corners.tcl $(TILE_SETTINGS) $(COMMON) \
@@ -220,14 +214,12 @@ $(TILE_DIR)/final.odb: $(TILE_DIR)/final.stamp
 	@cat $(TILE_DIR)/reports/final_timing.txt
 $(TILE_DIR)/final.def $(TILE_DIR)/final.v: $(TILE_DIR)/final.odb ;
 
-# The kit has no layout of the SRAM, so the stream gets one drawn from its LEF pins. Its pins are
-# 36 nm long, and M4 asks 44 nm of a shape, so an unused pin drawn as it is breaks the width rule
-# (seen by the compact top's sign-off). The compact derivative and the low-power layout draw them
-# 44 nm long, into the SRAM; the released grades' streams stay as they were delivered.
+# The SRAM layout is drawn from its LEF, whose 36 nm pins break the 44 nm M4 minimum length when
+# unused. The compact and low-power streams draw them 44 nm long, and the released grades' streams
+# stay as delivered.
 SRAM_PIN_LENGTH := $(if $(filter compact lp,$(GRADE)),--pin-length 0.044)
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-# The kit's layouts are read in name order and the tree is copied, as the tile's released stream
-# was made, because either choice changes the bytes.
+# Keep the sorted cell list and --copy-tree, because either changes the bytes of the released stream.
 $(TILE_DIR)/gds.stamp: $(TILE_DIR)/final.def scripts/merge_gds.py $(SRAM_LEF) FORCE
 	$(STAMP)
 $(TILE_DIR)/final.gds: $(TILE_DIR)/gds.stamp
@@ -236,16 +228,11 @@ $(TILE_DIR)/final.gds: $(TILE_DIR)/gds.stamp
 		> $(TILE_DIR)/gds.log 2>&1 || { tail -n 20 $(TILE_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(TILE_DIR)/gds.log
 
-# Tile views for the top, one corner a session. They come from the routed tile, timed on the wires
-# that sign-off extracts; abstract-tile writes them from placement for a top that starts before the
-# tile is routed (those are not measured or corrected).
-#
-# The model writer leaves the derates aside, so each view is measured against the tile's own
-# timing (scripts/view_arcs.tcl: every port at the clock edge, both modes, the tile's derates on
-# the tile and a consumer's on the view) and corrected (scripts/view_margin.py: each port's arcs
-# made slower by its optimism plus VIEW_GUARD). The corrected view is measured again and must read
-# no port more than VIEW_TOLERANCE ps better than the tile. raw/ keeps the writer's model and
-# arcs/ the measurements, corrections and checks.
+# Tile views, one corner per session
+# abstract-tile writes unmeasured views from placement, for a top that starts before the tile is routed.
+# The model writer ignores derates, so each view is measured against the tile's own timing and each
+# port is slowed by its optimism plus VIEW_GUARD. The corrected view must read no port more than
+# VIEW_TOLERANCE ps better than the tile.
 CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_TOLERANCE ?= 0.5
@@ -260,7 +247,7 @@ abstract-tile:
 # $(call view_arcs,ROLE,CORNER,MODE,OUT,CLOCKS,VARIABLES)
 view_arcs = ROLE=$(1) CORNER=$(2) SIGNOFF_MODE=$(3) OUT=$(4) CLOCKS=$(5) $(6) \
 	$(call layout,scripts/view_arcs.tcl,$(basename $(4)).log)
-# $(call correct_view,CELL,CORNER,RAW,VIEW,ARCS,BLOCK_VARIABLES): a shell fragment for one corner
+# $(call correct_view,CELL,CORNER,RAW,VIEW,ARCS,BLOCK_VARIABLES), one corner
 correct_view = for mode in $(VIEW_MODES); do \
 		$(call view_arcs,block,$(2),$$mode,$(5)/block_$${mode}_$(2).txt,$(5)/clocks_$${mode}_$(2).txt,$(6)) || exit 1; \
 		$(call view_arcs,model,$(2),$$mode,$(5)/raw_$${mode}_$(2).txt,$(5)/clocks_$${mode}_$(2).txt,LIB=$(3) CELL=$(1)) || exit 1; \
@@ -332,10 +319,9 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 	$(TOP_ENV) IN_DB=$(TOP_DIR)/global_place.odb OUT_DB=$@ $(call layout,flow/top/place.tcl,$(TOP_DIR)/place.log)
 	@cat $(TOP_DIR)/reports/place_timing.txt
 
-# Top back end: clock trees, repair, routes, fill and streaming. Each stage also reads the
-# tiles' timing views, so a new routed tile redoes them.
-# The low-power top aims its clock arrivals at the published table in the tree stage and trims
-# them on the routed database (flow/top/aim.tcl, flow/top/trim.tcl); the other grades do neither.
+# Top back end
+# Every stage reads the tile's timing views, so a new routed tile reruns them. Only the low-power
+# top aims its clock arrivals at the published table and trims them after routing.
 TOP_AIM := $(if $(filter lp,$(GRADE)),constraints/clock_arrivals.txt flow/top/aim.tcl flow/top/aim_table.tcl)
 TOP_TRIM := $(if $(filter lp,$(GRADE)),trim)
 TOP_HELPERS := $(TOP_SETTINGS) flow/top/corners.tcl flow/top/clock.tcl flow/top/reports.tcl flow/top/tile_paths.tcl $(COMMON) \
@@ -356,7 +342,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(TOP_ENV) IN_DB=$(TOP_DIR)/place.odb OUT_DB=$@ $(call layout,flow/top/cts.tcl,$(TOP_DIR)/cts.log)
 	@cat $(TOP_DIR)/reports/cts_clock.txt
 
-# Scan enable and test mode trees, once the clock gates have their places
+# Test trees, after the clock gates are placed
 $(TOP_DIR)/test_tree.stamp: $(TOP_DIR)/cts.odb flow/top/test_tree.tcl $(TOP_HELPERS) FORCE
 	$(STAMP)
 $(TOP_DIR)/test_tree.odb: $(TOP_DIR)/test_tree.stamp
@@ -381,7 +367,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(TOP_ENV) IN_DB=$(TOP_DIR)/global_route.odb OUT_DB=$@ $(call layout,flow/top/route.tcl,$(TOP_DIR)/route.log)
 	@cat $(TOP_DIR)/reports/route_timing.txt
 
-# ECO on the routed top, with the trunk balanced first and the wires extracted as for the tile
+# Top ECO
 eco-top: $(TOP_DIR)/eco_hold.odb
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb flow/eco.tcl flow/top/eco.tcl scripts/write_def.tcl scripts/extract_def.tcl \
@@ -394,9 +380,8 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	@head -n 4 $(TOP_DIR)/reports/eco.txt
 	$(call routed_wires,$(TOP_DIR)/eco,$(KIT_LEF) $(SRAM_LEF) $(TILE_VIEWS)/rxdsp_tile.lef)
 
-# A second pass repairs hold at FF with that corner alone loaded, as sign-off times it. Its result
-# is counted again at SS alone, at FF alone and at both together, each with a floor of 0 (no
-# edits), and none of the three may find a miss.
+# Hold is repaired at FF with only that corner loaded, as sign-off times it. The recounts at SS,
+# FF and both together make no edits and must find no miss.
 $(TOP_DIR)/eco_hold.stamp: $(TOP_DIR)/eco.odb flow/eco.tcl flow/top/eco_hold.tcl flow/top/eco_count.tcl \
 		flow/top/corners_ss.tcl flow/top/corners_ff.tcl $(TOP_HELPERS) FORCE
 	$(STAMP)
@@ -417,7 +402,7 @@ $(TOP_DIR)/eco_hold.odb: $(TOP_DIR)/eco_hold.stamp
 		$(call layout,flow/eco.tcl,$(TOP_DIR)/eco_hold_both_check.log)
 	@head -n 1 $(TOP_DIR)/reports/eco_hold_both_check.txt
 
-# Trim of the clock arrivals by Vt on the last routed database (the low-power top alone)
+# Clock arrival trim (low-power top only)
 $(TOP_DIR)/trim.stamp: $(TOP_DIR)/eco_hold.odb flow/top/trim.tcl $(TOP_HELPERS) FORCE
 	$(STAMP)
 $(TOP_DIR)/trim.odb: $(TOP_DIR)/trim.stamp
@@ -433,7 +418,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
 	@cat $(TOP_DIR)/reports/final_timing.txt
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
 
-# The top's stream takes the kit's cells and the routed tile's own stream.
+# Top stream
 KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.def scripts/merge_gds.py $(TILE_DIR)/final.gds $(TILE_VIEWS)/rxdsp_tile.lef FORCE
@@ -444,14 +429,14 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
 		--empty fakeram7_64x256 > $(TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(TOP_DIR)/gds.log
 
-# Top views for chip integration, one corner a session
+# Top views, one corner per session
 TOP_VIEWS := $(TOP_DIR)/views
 views-top: $(TOP_VIEWS)/rxdsp.lef
 
 $(TOP_DIR)/abstract.stamp: $(TOP_DIR)/final.odb $(TOP_DIR)/final_rcx.spef flow/top/abstract.tcl constraints/rxdsp.sdc \
 		$(CORNERS:%=$(TILE_VIEWS)/rxdsp_tile_%.lib) scripts/view_arcs.tcl scripts/view_margin.py $(COMMON) FORCE
 	$(STAMP)
-# Measured and corrected as the tile's views are, with the tile's corrected views inside the top.
+# Corrected as for the tile, with the tile's corrected views inside
 $(TOP_VIEWS)/rxdsp.lef: $(TOP_DIR)/abstract.stamp
 	@mkdir -p $(TOP_VIEWS)/raw $(TOP_VIEWS)/arcs
 	@for corner in $(CORNERS); do \
@@ -462,9 +447,8 @@ $(TOP_VIEWS)/rxdsp.lef: $(TOP_DIR)/abstract.stamp
 		$(call correct_view,rxdsp,$$corner,$(TOP_VIEWS)/raw/rxdsp_$$corner.lib,$(TOP_VIEWS)/rxdsp_$$corner.lib,$(TOP_VIEWS)/arcs,LEVEL=rxdsp IN_DB=$(TOP_DIR)/final.odb SPEF=$(TOP_DIR)/final_rcx.spef SDC=constraints/rxdsp.sdc TILE_LIB=$(TILE_VIEWS)/rxdsp_tile_$$corner.lib) || exit 1; \
 	done
 
-# Flat timing across the hierarchy: the top and every tile from their final netlists and
-# wires extracted from the final DEF files as sign-off extracts them, both modes, SS and FF.
-# The same SPEF files go to chip integration.
+# Flat timing
+# The same SPEF files are delivered for chip integration.
 FLAT_DIR := $(TOP_DIR)/flat
 flat-timing: $(FLAT_DIR)/flat_timing.txt
 
@@ -492,12 +476,9 @@ $(FLAT_DIR)/flat_timing.txt: $(FLAT_DIR)/flat.stamp
 	cat $(FLAT_DIR)/flat_func.txt $(FLAT_DIR)/flat_shift.txt > $@
 	@cat $@
 
-# The tile's minimum input budgets against what the top guarantees on the final layouts
-# (specification, Timing budgets): the tile alone and the flat design, both modes, SS and FF. It
-# fails if a budget in use exceeds its group's least guarantee. The budgets in use are the grade's
-# own, from constraints/grade.tcl. The maximum input and output budgets are compared at SS in both
-# modes: pins where the top's side of a path takes more than the tile's budget are listed, since
-# the tile's own run sees slack there that flat timing lacks, and it fails on a negative flat slack.
+# Tile input budgets (specification, Timing budgets)
+# Maximum budgets are checked at SS. Pins where the top takes more than the tile's budget are only
+# listed, because the tile's own run overstates their slack, and a negative flat slack fails.
 PERIOD_PS := $(shell printf '%s\n' 'source constraints/grade.tcl' 'puts $$clk_period_func' | tclsh)
 TILE_BUDGETS ?= $(shell printf '%s\n' 'source constraints/grade.tcl' \
 	'puts "functional=$$tile_min_functional scan_in=$$tile_min_scan_in"' | tclsh)
@@ -521,8 +502,8 @@ tile-budget: $(FLAT_DIR)/rxdsp_tile.spef $(BUDGET_TOP_SPEF)
 		$(foreach mode,func shift,--setup $(mode):SS:$(BUDGET_DIR)/tile_setup_$(mode).txt:$(BUDGET_DIR)/flat_setup_$(mode).txt) \
 		$(foreach mode,func shift,$(foreach corner,SS FF,$(mode):$(corner):$(BUDGET_DIR)/tile_$(mode)_$(corner).txt:$(BUDGET_DIR)/flat_$(mode).txt))
 
-# The setup part must fail on a pin whose flat setup slack is negative, and name it. It reads the
-# files of the last tile-budget run, with one pin of the func mode set to -1 ps.
+# Setup failing case
+# It edits the files of the last tile-budget run, so tile-budget must run first.
 CASE_TILE ?= u_tile5
 CASE_PORT ?= rd_data[7]
 .PHONY: tile-budget-case
@@ -542,11 +523,9 @@ tile-budget-case:
 		|| { echo "tile-budget-case: the script did not name $(CASE_TILE)/$(CASE_PORT)"; exit 1; }
 	@echo "tile-budget-case: the setup part fails on $(CASE_TILE)/$(CASE_PORT) at -1 ps of flat setup slack and names it, as it must"
 
-# The top-to-tile relationship before routing: flat timing and the tile budgets on the netlist and
-# the estimated wires of the stage after the tree (post_cts.v, post_cts_est_SS.spef, which a level
-# writes where it sets preroute_check), against the final tile. Wires estimated from placement
-# read setup within about 10 ps of the extracted ones on this top; global routes read up to 100 ps
-# worse, so the check stands after the tree stage's repairs and ahead of global routing.
+# Flat timing and tile budgets after the tree stage (the level must set preroute_check)
+# Estimated wires read setup within about 10 ps of extracted ones on this top, while global routes
+# read up to 100 ps worse, so the check runs before global routing.
 PREROUTE_DIR := $(FLAT_DIR)/preroute
 .PHONY: preroute-check
 preroute-check: $(TOP_DIR)/post_cts.odb $(FLAT_DIR)/rxdsp_tile.spef
@@ -564,19 +543,16 @@ preroute-check: $(TOP_DIR)/post_cts.odb $(FLAT_DIR)/rxdsp_tile.spef
 		BUDGET_TOP_SPEF=$(TOP_DIR)/post_cts_est_SS.spef || status=1; \
 	exit $$status
 
-# Sign-off of the slack, limits and clocks alone, between layouts
+# Quick sign-off of slack, limits and clocks
 signoff-top-quick: $(TOP_DIR)/final.gds
 	signoff run signoff/$(TOP_LEVEL).toml --only slack,electrical,clocks --out $(TOP_DIR)/signoff_quick
 
-# Whole sign-off of the grade (or the derivative) that GRADE names
-# Both levels are rebuilt from empty build folders, then judged by the sign-off command and by
-# the project's own checks; every step runs, and the target fails at the end if any failed.
-# SIGNOFF_FLAGS=--release gives the release run. signoff-grades runs it for both grades. For the
-# two released grades, whose current levels are the ECO levels of release 1.5, make signoff is
-# signoff-eco (eco/eco.mk); signoff-levels still signs off their frozen levels.
+# Whole sign-off of one grade
+# Every step runs, and the target fails at the end if any failed. For the two released grades make
+# signoff is signoff-eco (eco/eco.mk), because their current levels are the ECO levels of release 1.5.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
-# SIGNOFF_JOBS pins sign-off's cores; it takes all of them otherwise.
+# Sign-off takes every core unless SIGNOFF_JOBS is set.
 SIGNOFF_JOBS ?=
 SIGNOFF_JOBS_FLAG := $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 GRADES := "" 1125
@@ -602,17 +578,24 @@ signoff-levels:
 		--never compare-abstract $(if $(filter --release,$(SIGNOFF_FLAGS)),--release) $$steps || exit 1; \
 	if [ -n "$$failed" ]; then exit 1; fi
 
-# The verdict over the project's steps, on made-up results: a listed compare-arrival leaves the
-# target OPEN (exit 0, and 1 with --release), a listed compare-abstract, a row under a step that
-# passes and an unlisted failure each fail it.
+# Verdict cases on made-up rows, for the verdict script and the sign-off command
+# The command runs in a linked copy of the root whose signoff/pending holds the case's rows. A
+# clean clone has nothing for lock to compare, so design runs beside it to give the command
+# something to judge.
 VERDICT_CASES := $(BUILD)/verdict_cases
+VERDICT_ROOT ?= $(VERDICT_CASES)/root
+VERDICT_CHECKS ?= lock,design
+VERDICT_JOBS ?= 4
+SIGNOFF_LEVELS := $(filter-out %_layout %_shared %.limits,$(basename $(notdir $(wildcard signoff/*.toml))))
 verdict = $(PYTHON) scripts/project_verdict.py --label case --level rxdsp_lp --pending $(VERDICT_CASES)/$(1) \
 	--never compare-abstract $(2) > $(VERDICT_CASES)/$(3).txt
 .PHONY: signoff-verdict-case
 signoff-verdict-case: scripts/project_verdict.py
-	@rm -rf $(VERDICT_CASES) && mkdir -p $(VERDICT_CASES)
-	@printf 'rxdsp_lp:compare-arrival  clk 6.1 ps late at SS (made-up row of the case)\n' > $(VERDICT_CASES)/arrival
-	@printf 'rxdsp_lp:compare-abstract  made-up row of the case\n' > $(VERDICT_CASES)/abstract
+	@rm -rf $(VERDICT_CASES) $(VERDICT_ROOT) && mkdir -p $(VERDICT_CASES) $(VERDICT_ROOT)/signoff $(VERDICT_ROOT)/tb
+	@printf 'rxdsp_lp:goals:bench_x  made-up row of the case\nrxdsp_lp.compare-arrival  clk 6.1 ps late at SS (made-up row of the case)\n' \
+		> $(VERDICT_CASES)/arrival
+	@printf 'rxdsp_lp.compare-abstract  made-up row of the case\n' > $(VERDICT_CASES)/abstract
+	@printf 'rxdsp_lp:compare-arrival  clk 6.1 ps late at SS (made-up row of the case)\n' > $(VERDICT_CASES)/colon
 	@$(call verdict,arrival,--release compare-abstract=0 compare-arrival=1 flat-timing=0,release) \
 		&& { echo "signoff-verdict-case: --release passed with a listed row"; exit 1; } || true
 	@grep -q "^case: OPEN" $(VERDICT_CASES)/release.txt
@@ -628,7 +611,26 @@ signoff-verdict-case: scripts/project_verdict.py
 	@$(call verdict,none,compare-abstract=0 compare-arrival=0 flat-timing=1,unlisted) \
 		&& { echo "signoff-verdict-case: an unlisted failure passed"; exit 1; } || true
 	@grep -q "^case: FAIL: failed: flat-timing" $(VERDICT_CASES)/unlisted.txt
-	@echo "signoff-verdict-case: OPEN with a listed row (exit 1 with --release, 0 without); FAIL on a listed compare-abstract, a stale row and an unlisted failure, as it must"
+	@$(call verdict,colon,compare-abstract=0 compare-arrival=1,colon) \
+		&& { echo "signoff-verdict-case: a project step in the sign-off command's form passed"; exit 1; } || true
+	@grep -q "in the sign-off command's form" $(VERDICT_CASES)/colon.txt
+	@for entry in $$(ls -A | grep -v -x -e .git -e build -e signoff -e tb); do ln -s $(CURDIR)/$$entry $(VERDICT_ROOT)/$$entry; done
+	@ln -s $(abspath $(BUILD)) $(VERDICT_ROOT)/build
+	@for file in signoff/* tb/*; do [ "$${file##*/}" = pending ] || ln -s $(CURDIR)/$$file $(VERDICT_ROOT)/$$file; done
+	@cp $(VERDICT_CASES)/arrival $(VERDICT_ROOT)/signoff/pending
+	@cd $(VERDICT_ROOT) && printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(VERDICT_JOBS) -I{} sh -c \
+		'signoff run signoff/{}.toml --only $(VERDICT_CHECKS) -j 1 --out $(abspath $(VERDICT_CASES))/lock_{} \
+		> $(abspath $(VERDICT_CASES))/lock_{}.txt 2>&1 || echo "signoff-verdict-case: --only $(VERDICT_CHECKS) failed at {}"'
+	@for level in $(SIGNOFF_LEVELS); do grep -h "^\(PASS\|N/A\|FAIL\) *lock\|^SIGNOFF" $(VERDICT_CASES)/lock_$$level.txt; done \
+		| tee $(VERDICT_CASES)/lock.txt
+	@test $$(grep -c "^SIGNOFF PARTIAL" $(VERDICT_CASES)/lock.txt) -eq $(words $(SIGNOFF_LEVELS)) \
+		|| { echo "signoff-verdict-case: the sign-off command did not take the list at every level"; exit 1; }
+	@cp $(VERDICT_CASES)/colon $(VERDICT_ROOT)/signoff/pending
+	@cd $(VERDICT_ROOT) && signoff run signoff/rxdsp_lp.toml --only lock -j 1 --out $(abspath $(VERDICT_CASES))/lock_colon \
+		> $(VERDICT_CASES)/lock_colon.txt 2>&1; test $$? -eq 2 \
+		|| { echo "signoff-verdict-case: the sign-off command took a project step in its own form"; exit 1; }
+	@grep -q "^SIGNOFF ERROR: signoff/pending: rxdsp_lp:compare-arrival must name one check" $(VERDICT_CASES)/lock_colon.txt
+	@echo "signoff-verdict-case: the sign-off command takes the list at $(words $(SIGNOFF_LEVELS)) levels and stops on a project step in its own form; the verdict is OPEN with a listed row (exit 1 with --release, 0 without) and FAIL on a listed compare-abstract, a stale row, an unlisted failure and a colon key, as it must"
 
 signoff-grades:
 	@failed=""; for grade in $(GRADES); do \
@@ -637,9 +639,7 @@ signoff-grades:
 	if [ -n "$$failed" ]; then echo "make signoff-grades: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-grades: both grades passed every step"
 
-# Layout reports: clock arrival by register group, slew at the test trees' ends, hold buffers by
-# path class, the worst setup paths, placed cells, IR drop and the DFE loop in each tile, all
-# from the final layouts.
+# Layout reports from the final layouts
 ANALYSIS := $(BUILD)/analysis$(SUFFIX)
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 .PHONY: layout-reports sram-paths images congestion-tile
@@ -660,10 +660,8 @@ layout-reports:
 		--out $(ANALYSIS)/dfe_loop.txt
 	@ls $(ANALYSIS)/*.txt
 
-# Clock paths of the top from each clock port to its own registers, stage by stage at SS and FF
-# (scripts/clock_paths.tcl), joined by scripts/clock_paths.py: release 1.5's top (the reference of
-# the arrival table) and this grade's top after the tree stage (estimated wires), after the last
-# route, before the trim, and in the final layout (extracted wires).
+# Top clock paths by stage, SS and FF
+# Release 1.5's top is the reference of the arrival table.
 CLOCK_PATHS := $(ANALYSIS)/clock_paths
 REFERENCE_TOP := $(BUILD)/rxdsp_eco1
 .PHONY: clock-paths
@@ -684,8 +682,7 @@ clock-paths: $(REFERENCE_TOP)/final_rcx.spef $(TOP_DIR)/final_rcx.spef
 	$(PYTHON) scripts/clock_paths.py $(foreach stage,1.5 tree routed final,--layout $(stage) $(CLOCK_PATHS)/$(stage)_SS.tsv \
 		$(CLOCK_PATHS)/$(stage)_FF.tsv) --out $(CLOCK_PATHS)/clock_paths.txt
 
-# The tile's SRAM paths: clock offset of each SRAM against the registers' mean, and the worst
-# write and read paths, both modes, SS and FF
+# Tile SRAM paths
 sram-paths:
 	@mkdir -p $(ANALYSIS)
 	@rm -f $(ANALYSIS)/sram_paths.txt
@@ -695,7 +692,7 @@ sram-paths:
 	done; done
 	@cat $(ANALYSIS)/sram_paths.txt
 
-# The tile's routing congestion at global route, as a map and a picture
+# Tile congestion map
 OPENROAD_GUI ?= openroad
 congestion-tile: $(TILE_DIR)/global_route.odb
 	@mkdir -p $(BUILD)/images$(SUFFIX)
@@ -711,11 +708,9 @@ images:
 	$(PYTHON_KLAYOUT) scripts/floorplan_image.py --top-def $(TOP_DIR)/final.def --tile-def $(TILE_DIR)/final.def \
 		--tile-lef $(TILE_VIEWS)/rxdsp_tile.lef --out $(BUILD)/images$(SUFFIX)
 
-# Power by cell class at both levels, from the instance table of sign-off's power check and the
-# final layout's connectivity. A breakdown run gives its own sign-off folder in TILE_POWER_DIR or
-# TOP_POWER_DIR. The released layouts are the ECO levels of release 1.5, so for them TILE_DEF and
-# TOP_DEF name build/rxdsp_tile_eco1/final.def and build/rxdsp_eco1/final.def (or TILE_LEVEL and
-# TOP_LEVEL name the ECO levels, which also names the reports after them).
+# Power by cell class
+# The released layouts are the ECO levels of release 1.5, so for them set TILE_DEF and TOP_DEF to
+# the eco1 final DEF files, or TILE_LEVEL and TOP_LEVEL to the ECO levels.
 TILE_POWER_DIR ?= $(SIGNOFF_DIR)/$(TILE_LEVEL)/power
 TOP_POWER_DIR ?= $(SIGNOFF_DIR)/$(TOP_LEVEL)/power
 TILE_DEF ?= $(TILE_DIR)/final.def
@@ -729,7 +724,7 @@ power-classes:
 	$(PYTHON) scripts/power_classes.py --instances $(TOP_POWER_DIR)/instances.tsv --def $(TOP_DEF) --level top \
 		--out $(ANALYSIS)/power_classes_$(TOP_LEVEL).txt --json $(ANALYSIS)/power_classes_$(TOP_LEVEL).json
 
-# The class script must stop on a cell that belongs to no class, and name its instance.
+# Unknown cell case
 power-classes-case:
 	@mkdir -p $(POWER_CASE_DIR)
 	@awk -v OFS='\t' '{ print } NR == 2 { print "u_mystery", "MYSTERY_CELL", 1e-6, 1e-6, 1e-9, 2.001e-6 }' \
@@ -742,7 +737,6 @@ power-classes-case:
 	@echo "power-classes-case: the script stops on a cell of no class and names it, as it must"
 
 # Checks
-# TILE_CHECK_DB and TOP_CHECK_DB name the placed database that the checks read.
 TILE_CHECK_DB ?= $(TILE_DIR)/place.odb
 TOP_CHECK_DB ?= $(TOP_DIR)/place.odb
 CHECK = scripts/check_layout.tcl
@@ -760,12 +754,12 @@ check-top: $(TOP_DIR)/floorplan.odb $(TOP_CHECK_DB)
 	$(call layout_check,$(CHECK),$(TOP_DIR)/check_placed.log,CHECK_LEVEL=top CHECK_STAGE=placed \
 		CHECK_SETTINGS=flow/top/settings.tcl CHECK_DB=$(TOP_CHECK_DB))
 
-# SLVT_NETLISTS lists what is counted: the synthesized netlists, and placed DEF files where they exist.
+# SLVT share
 SLVT_NETLISTS ?= $(TILE_DIR)/synth.v $(TOP_DIR)/synth.v $(wildcard $(TILE_DIR)/place.def $(TOP_DIR)/place.def)
 check-slvt: $(TILE_DIR)/synth.v $(TOP_DIR)/synth.v
 	$(PYTHON) scripts/slvt_share.py $(SLVT_NETLISTS)
 
-# The layout check must fail on wrong settings and on a database that is not there.
+# Layout check failing cases
 check-cases: $(TILE_DIR)/floorplan.odb
 	@mkdir -p $(BUILD)/flow-scratch
 	@if $(call layout_check,$(CHECK),$(BUILD)/flow-scratch/check_bad_settings.log,CHECK_LEVEL=tile \
@@ -789,8 +783,7 @@ ifeq ($(GRADE),compact)
 endif
 	@echo "check-cases: the check fails on wrong settings and on a missing database, as it must"
 
-# Grid study of the compact top (run I1): each variant in runs/grid-study/ builds its grid on the
-# routed top, takes its bumps, and is judged by sign-off's power and IR drop alone.
+# Grid study of the compact top
 GRID_VARIANTS ?= v1 v2 v3 v4
 GRID_TILE_MW ?= 21.61
 GRID_STUDY := $(BUILD)/grid-study
@@ -809,10 +802,8 @@ grid-study: $(TOP_DIR)/route.odb
 		$(PYTHON) -c "import json, sys; f = json.load(open(sys.argv[1]))['figures']; print(sys.argv[2], f['ir_drop_pct'])" $(GRID_STUDY)/$$v/report.json $$v; \
 	done
 
-# DRC coverage: further draws of sign-off's drc check on a delivered stream. Each draw has its
-# own folder, since a run empties its folder, and a fixed thread count. DRAW_LEVEL names the
-# level and DRAW_SEEDS the seeds; DRAW_JOBS draws run side by side. drc-coverage joins a level's
-# draws, and the windows of its whole run, into build/drc-draws/LEVEL/coverage.txt.
+# DRC coverage draws
+# Each draw gets its own folder, because a sign-off run empties its folder.
 DRAWS_DIR := $(BUILD)/drc-draws
 DRAW_LEVEL ?= $(TILE_LEVEL)
 DRAW_SEEDS ?= 1 2 3 4
@@ -834,7 +825,7 @@ drc-draw:
 		--seed $(DRAW_SEED) --threads $(DRAW_THREADS) --wall $$wall --def $(BUILD)/$(DRAW_LEVEL)/final.def || exit 1; \
 	exit $$status
 
-# The windows of a level's whole run, taken before its folder is emptied again
+# Whole-run windows, taken before the folder is emptied again
 drc-whole-run:
 	@mkdir -p $(DRAWS_DIR)/$(DRAW_LEVEL)
 	$(PYTHON_KLAYOUT) scripts/drc_coverage.py draw $(SIGNOFF_DIR)/$(DRAW_LEVEL) --level $(DRAW_LEVEL) --seed 0 \
@@ -845,8 +836,7 @@ drc-coverage:
 	$(PYTHON_KLAYOUT) scripts/drc_coverage.py table $(wildcard $(DRAWS_DIR)/$(DRAW_LEVEL)/seed*.json) --level $(DRAW_LEVEL) \
 		--def $(BUILD)/$(DRAW_LEVEL)/final.def --lef $(DRAW_LEFS) --out $(DRAWS_DIR)/$(DRAW_LEVEL)/coverage.txt
 
-# The ECO's count must fail when an endpoint behind one of its delay cells keeps less setup
-# than the guard asks (a level whose settings set hold_guard to measured).
+# ECO guard failing case
 check-guard-case: $(TOP_DIR)/eco_hold.odb
 	@mkdir -p $(BUILD)/flow-scratch
 	@if $(call layout_check,flow/eco.tcl,$(BUILD)/flow-scratch/guard_case.log,$(TOP_ENV) \
@@ -856,7 +846,7 @@ check-guard-case: $(TOP_DIR)/eco_hold.odb
 	@grep -q "endpoints behind delay cells below 1000 ps of setup" $(BUILD)/flow-scratch/guard_case.log
 	@echo "check-guard-case: the ECO's count fails when the guard's setup is out of reach, as it must"
 
-# Continuous integration: synthesis of both levels, the tile through global placement, and the checks
+# Continuous integration
 ci-flow:
 	$(MAKE) synth-tile synth-top global-place-tile
 	$(MAKE) check-tile TILE_CHECK_DB=$(TILE_DIR)/global_place.odb
@@ -869,3 +859,4 @@ clean-flow:
 FORCE:
 include handoff.mk
 include eco/eco.mk
+include formal/proof.mk

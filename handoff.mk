@@ -1,8 +1,6 @@
-# rxdsp delivery for chip integration, built from the final layout of both levels
+# Delivery for chip integration
 
-# Each grade, the compact derivative and the low-power layout have their own release, folder,
-# banner and committed views. All of them deliver cells named rxdsp and rxdsp_tile, so a chip takes
-# one of them.
+# Every grade delivers cells named rxdsp and rxdsp_tile, so a chip can take only one of them.
 RELEASE := $(if $(filter compact,$(GRADE)),1.4,$(if $(filter lp,$(GRADE)),1.7,$(if $(GRADE),1.3,1.2)))
 RELEASE_LABEL := $(RELEASE)$(if $(filter 1125,$(GRADE)), (1.125 GHz grade))$(if $(filter compact,$(GRADE)), (compact derivative))$(if $(filter lp,$(GRADE)), (low-power layout))
 HANDOFF := $(BUILD)/handoff/$(TOP_LEVEL)-$(RELEASE)
@@ -38,7 +36,7 @@ $(HANDOFF)/spef/rxdsp.spef: $(TOP_DIR)/final_rcx.spef scripts/deliver.py
 $(HANDOFF)/spef/rxdsp_tile.spef: $(FLAT_DIR)/rxdsp_tile.spef scripts/deliver.py
 	$(DELIVER) $< $@
 
-# Stand-alone constraints, one session for each mode and corner
+# Stand-alone constraints, one session per mode and corner
 SDC_WORK := $(HANDOFF_WORK)/sdc
 SDC_INPUTS := $(TOP_DIR)/final.odb $(HANDOFF)/spef/rxdsp.spef $(CORNERS:%=$(TILE_VIEWS)/rxdsp_tile_%.lib) \
 	constraints/rxdsp.sdc scripts/handoff_sdc.tcl scripts/handoff_slack.tcl flow/common/kit.tcl handoff.mk
@@ -52,8 +50,8 @@ $(HANDOFF_SDC) &: $(SDC_INPUTS)
 		$(call layout,scripts/handoff_sdc.tcl,$(SDC_WORK)/write_$${mode}_$$corner.log) || exit 1; \
 	done; done
 
-# Each stand-alone file, read back in a session of its own, must time the layout as the
-# constraints did. Port paths may read worse by the common-path credit, up to PORT_TOLERANCE ps.
+# Stand-alone constraints read back
+# Port paths lose the common-path credit, so they may read up to PORT_TOLERANCE ps worse.
 PORT_TOLERANCE ?= 30
 handoff-sdc-check: $(HANDOFF_SDC) scripts/handoff_sdc_check.tcl
 	@for mode in $(MODES); do for corner in $(CORNERS); do \
@@ -66,15 +64,13 @@ handoff-sdc-check: $(HANDOFF_SDC) scripts/handoff_sdc_check.tcl
 	@cat $(foreach mode,$(MODES),$(CORNERS:%=$(SDC_WORK)/check_$(mode)_%.txt)) > $(SDC_WORK)/sdc_check.txt
 	@cat $(SDC_WORK)/sdc_check.txt
 
-# Consumer check: the delivery alone, with registers on the ports at their budgets
+# Consumer check
 # $(call consumer_check,DELIVERY,WORK)
 consumer_check = rm -rf $(2) && mkdir -p $(2) && for corner in $(CORNERS); do \
 	DELIVERY=$(1) CORNER=$$corner WORK=$(2) \
 	$(call layout,scripts/handoff_consumer.tcl,$(2)/consumer_$$corner.log) || exit 1; done
 
-# View check of the delivery: each delivered timing model, alone in a wrapper, against the top's own
-# timing of its ports (the block measurements that make views-top took), both modes; no port may
-# read more than VIEW_TOLERANCE ps better than the block.
+# Delivered models against the top's measurements
 # $(call view_check,DELIVERY,WORK)
 view_check = rm -rf $(2) && mkdir -p $(2) && for corner in $(CORNERS); do \
 	for mode in $(VIEW_MODES); do \
@@ -95,20 +91,20 @@ handoff-consumer: $(HANDOFF_SMALL) scripts/handoff_consumer.tcl
 handoff-files: $(HANDOFF_FILES)
 	$(PYTHON) scripts/manifest.py $(HANDOFF) $(HANDOFF)/MANIFEST
 
-# The delivery must equal the committed manifest, byte for byte.
+# Delivery against the committed manifest
 handoff: handoff-files handoff-sdc-check handoff-consumer handoff-view-check
 	$(PYTHON) scripts/manifest.py $(HANDOFF) $(COMMITTED_VIEWS)/MANIFEST --check
 
-# Renew the committed views and manifest from the delivery, for a new layout. The netlists, like
-# the GDS and SPEF files, are kept in the manifest by hash alone.
+# Renew the committed views
+# Netlists, GDS and SPEF files are kept in the manifest by hash alone.
 handoff-views: handoff-files handoff-sdc-check handoff-consumer handoff-view-check
 	@for file in $(filter-out netlist/%,$(HANDOFF_SMALL:$(HANDOFF)/%=%)); do \
 		mkdir -p $(COMMITTED_VIEWS)/$$(dirname $$file) && cp $(HANDOFF)/$$file $(COMMITTED_VIEWS)/$$file || exit 1; \
 	done
 	cp $(HANDOFF)/MANIFEST $(COMMITTED_VIEWS)/MANIFEST
 
-# The comparison must fail on an altered file, and the consumer check on a missing one. The
-# copies share the delivery's files by hard links, so a file is replaced, never edited in place.
+# Delivery failing cases
+# The copies are hard links to the delivery, so a file is replaced rather than edited in place.
 CASES := $(HANDOFF_WORK)/cases
 handoff-cases: handoff-files scripts/handoff_consumer.tcl
 	@rm -rf $(CASES)
@@ -134,10 +130,8 @@ handoff-cases: handoff-files scripts/handoff_consumer.tcl
 	@grep -q "^FAIL input adc_data.* setup optimistic by" $(CASES)/views_optimistic/check_SS.txt
 	@echo "handoff-cases: the manifest fails on an altered file, the consumer check on a missing one and the view check on a model 10 ps optimistic, as they must"
 
-# Drop-in check of the low-power top: it must take release 1.5's place in a chip that was planned
-# with it, so its abstract must equal 1.5's (compare-abstract) and its clocks must arrive where
-# 1.5's did, within 5 ps at SS and FF (compare-arrival). make signoff GRADE=lp runs both as steps
-# of their own: compare-abstract may never be listed in signoff/pending, compare-arrival may.
+# Drop-in check of the low-power top against release 1.5
+# compare-abstract may never be listed in signoff/pending, while compare-arrival may.
 DROPIN_GRADE := lp
 DROPIN_RELEASE := 1.7
 DROPIN_REFERENCE_LEF ?= views_eco1/lef/rxdsp.lef
@@ -145,8 +139,7 @@ DROPIN_LEF ?= $(BUILD)/handoff/rxdsp_$(DROPIN_GRADE)-$(DROPIN_RELEASE)/lef/rxdsp
 DROPIN_LOGS ?= $(foreach corner,SS FF,$(BUILD)/handoff-work_$(DROPIN_GRADE)/sdc/write_func_$(corner).log)
 DROPIN_WORK ?= $(BUILD)/handoff-work_$(DROPIN_GRADE)
 DROPIN_TOLERANCE ?= 5
-# Mean clock arrivals (ps) at the reference registers, from the one table that the layout's tree
-# and trim stages aim at (constraints/clock_arrivals.txt)
+# Published mean clock arrivals (ps), also aimed at by the tree and trim stages
 DROPIN_TABLE := constraints/clock_arrivals.txt
 DROPIN_ARRIVALS := $(shell awk '!/^\#/ && NF == 3 { printf "%s:%s=%s ", $$1, $$2, $$3 }' $(DROPIN_TABLE))
 DROPIN_CASES := $(DROPIN_WORK)/dropin_cases
@@ -168,16 +161,16 @@ compare-arrival: scripts/compare_dropin.py $(DROPIN_TABLE)
 	@$(call compare_arrival,$(DROPIN_LOGS),$(DROPIN_WORK)/compare_arrival.txt); \
 		status=$$?; cat $(DROPIN_WORK)/compare_arrival.txt; exit $$status
 
-# Both parts, each run whatever the other gives
+# Both parts, each run regardless of the other
 compare-dropin:
 	@failed=""; \
 	$(MAKE) --no-print-directory compare-abstract || failed="$$failed compare-abstract"; \
 	$(MAKE) --no-print-directory compare-arrival || failed="$$failed compare-arrival"; \
 	if [ -n "$$failed" ]; then echo "compare-dropin: failed:$$failed"; exit 1; fi; echo "compare-dropin: both parts passed"
 
-# The abstract comparison must fail on a LEF with one pin moved 0.1 um along its edge, and the
-# arrival comparison on logs whose clk arrival at SS stands 6 ps after the published one (set
-# there, not added to the layout's own, which may lie anywhere in the window).
+# Drop-in failing cases
+# The late arrival is the published one plus 6 ps, not the layout's own plus 6 ps, because the
+# layout's may lie anywhere in the window.
 compare-dropin-case: scripts/compare_dropin.py
 	@rm -rf $(DROPIN_CASES)
 	@mkdir -p $(DROPIN_CASES)/moved $(DROPIN_CASES)/late

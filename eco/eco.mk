@@ -1,6 +1,4 @@
-# Release 1.5: the metal-only ECO of a released grade (GRADE empty or 1125). It reads the grade's
-# final databases as make rebuilds them, writes them as the ECO levels' own, and streams the tile
-# and the top with the SRAM's pin metal drawn 44 nm long.
+# Release 1.5 metal-only ECO (GRADE empty or 1125)
 
 ECO := eco1
 ECO_RELEASE := 1.5
@@ -34,9 +32,9 @@ $(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/final.stamp
 	@grep "^eco1:" $(ECO_TOP_DIR)/final.log
 $(ECO_TOP_DIR)/final.def: $(ECO_TOP_DIR)/final.odb ;
 
-# Start databases for sign-off's [frozen]: each released final database, read from its DEF by the
-# OpenROAD that sign-off runs. The ECO's own DEF is byte for byte the release's, and sign-off
-# refuses a start that is the final layout itself, so the start must be a database.
+# Start databases for sign-off's [frozen]
+# The ECO's DEF equals the release's and sign-off refuses a start that is the final layout itself,
+# so the start is the released DEF read into a database by sign-off's OpenROAD.
 SIGNOFF_DB_BIN ?= openroad
 start_db = LEFS='$(3)' IN_DEF=$(1) OUT_DB=$(2) $(SIGNOFF_DB_BIN) -no_splash -exit eco/start_db.tcl > $(2).log 2>&1 \
 	|| { tail -n 20 $(2).log; exit 1; }
@@ -45,7 +43,7 @@ $(ECO_TILE_DIR)/start.odb: $(ECO_TILE_DIR)/final.stamp eco/start_db.tcl
 $(ECO_TOP_DIR)/start.odb: $(ECO_TOP_DIR)/final.stamp eco/start_db.tcl
 	$(call start_db,$(TOP_DIR)/final.def,$@,$(KIT_LEF) $(SRAM_LEF) $(TILE_VIEWS)/rxdsp_tile.lef)
 
-# Streams, made as the released ones were, with the SRAM's pins drawn 44 nm long
+# Streams with the SRAM pins drawn 44 nm long
 $(ECO_TILE_DIR)/gds.stamp: $(ECO_TILE_DIR)/final.def scripts/merge_gds.py $(SRAM_LEF) eco/stream.mk FORCE
 	$(STAMP)
 $(ECO_TILE_DIR)/final.gds: $(ECO_TILE_DIR)/gds.stamp
@@ -63,14 +61,14 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/gds.stamp
 		--empty fakeram7_64x256 > $(ECO_TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_TOP_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(ECO_TOP_DIR)/gds.log
 
-# Each ECO stream against the released stream of its level: only the SRAM's pin metal may change.
+# ECO streams against the released ones
 compare-streams: $(ECO_TILE_DIR)/final.gds $(ECO_TOP_DIR)/final.gds
 	@$(PYTHON_KLAYOUT) scripts/compare_streams.py $(TILE_DIR)/final.gds $(ECO_TILE_DIR)/final.gds \
 		> $(ECO_TILE_DIR)/compare_streams.txt; status=$$?; cat $(ECO_TILE_DIR)/compare_streams.txt; exit $$status
 	@$(PYTHON_KLAYOUT) scripts/compare_streams.py $(TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.gds \
 		> $(ECO_TOP_DIR)/compare_streams.txt; status=$$?; cat $(ECO_TOP_DIR)/compare_streams.txt; exit $$status
 
-# The comparison must fail on an ECO stream with one more changed shape: an M4 box in the tile.
+# Stream comparison failing case
 compare-streams-case: $(ECO_TILE_DIR)/final.gds
 	@mkdir -p $(BUILD)/flow-scratch
 	$(PYTHON_KLAYOUT) -c "import klayout.db as db, sys; l = db.Layout(); l.read(sys.argv[1]); \
@@ -82,9 +80,9 @@ compare-streams-case: $(ECO_TILE_DIR)/final.gds
 	@grep -q "FAIL  cell rxdsp_tile layer 40/0: 0 shapes removed and 1 added" $(BUILD)/flow-scratch/compare_streams_case.txt
 	@echo "compare-streams-case: the comparison fails on one more changed shape, as it must"
 
-# Delivery of release 1.5: the ECO top's stream, and the release's other files, each text view's
-# first line naming release 1.5. The ECO's databases are the release's ([frozen] in sign-off),
-# so its views, netlists and parasitics are too.
+# Release 1.5 delivery
+# Only the stream is new, because the ECO's databases are the release's. The other files differ
+# in their first line alone.
 ECO_RELEASE_LABEL := $(ECO_RELEASE)$(if $(filter 1125,$(GRADE)), (1.125 GHz grade))
 ECO_HANDOFF := $(BUILD)/handoff/$(ECO_TOP_LEVEL)-$(ECO_RELEASE)
 ECO_VIEWS := views$(SUFFIX)_$(ECO)
@@ -101,7 +99,7 @@ $(ECO_SMALL): $(ECO_HANDOFF)/%: $(HANDOFF)/% scripts/deliver.py eco/eco.mk
 handoff-eco-files: $(ECO_FILES)
 	$(PYTHON) scripts/manifest.py $(ECO_HANDOFF) $(ECO_HANDOFF)/MANIFEST
 
-# The delivery must equal the committed manifest, and differ from the release's in the GDS alone.
+# Delivery against the committed manifest and the release
 handoff-eco: handoff-eco-files compare-delivery
 	$(PYTHON) scripts/manifest.py $(ECO_HANDOFF) $(ECO_VIEWS)/MANIFEST --check
 
@@ -116,7 +114,7 @@ handoff-eco-views: handoff-eco-files compare-delivery
 	done
 	cp $(ECO_HANDOFF)/MANIFEST $(ECO_VIEWS)/MANIFEST
 
-# The comparison must fail on a delivery in which a line other than the first differs.
+# Delivery comparison failing case
 compare-delivery-case: handoff-eco-files
 	@rm -rf $(BUILD)/flow-scratch/eco_delivery_case
 	@mkdir -p $(BUILD)/flow-scratch
@@ -130,32 +128,28 @@ compare-delivery-case: handoff-eco-files
 	@grep -q "FAIL  lib/rxdsp_SS.lib differs beyond its first line" $(BUILD)/flow-scratch/compare_delivery_case.txt
 	@echo "compare-delivery-case: the comparison fails on a view changed beyond its first line, as it must"
 
-# Whole sign-off of the grade's ECO from empty build folders: the released levels are rebuilt
-# first (and their delivery held to the release's manifest), then the ECO, its sign-off and the
-# project's own checks. SIGNOFF_FLAGS=--release gives the release run.
+# Whole sign-off of the grade's ECO
 signoff-eco:
 	rm -rf $(TILE_DIR) $(TOP_DIR) $(ECO_TILE_DIR) $(ECO_TOP_DIR) $(ECO_HANDOFF)
 	$(MAKE) final-tile views-tile final-top views-top handoff
 	$(MAKE) eco handoff-eco-files
-	@failed=""; \
+	@failed=""; steps=""; \
 	signoff run signoff/$(ECO_TILE_LEVEL).toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_FLAG) --out $(SIGNOFF_DIR)/$(ECO_TILE_LEVEL) || failed="$$failed $(ECO_TILE_LEVEL)"; \
 	signoff run signoff/$(ECO_TOP_LEVEL).toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_FLAG) --out $(SIGNOFF_DIR)/$(ECO_TOP_LEVEL) || failed="$$failed $(ECO_TOP_LEVEL)"; \
-	$(MAKE) compare-streams || failed="$$failed compare-streams"; \
-	$(MAKE) compare-streams-case || failed="$$failed compare-streams-case"; \
-	$(MAKE) handoff-eco || failed="$$failed handoff-eco"; \
-	$(MAKE) compare-delivery-case || failed="$$failed compare-delivery-case"; \
-	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
-	$(MAKE) tile-budget || failed="$$failed tile-budget"; \
-	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
-	$(MAKE) xcheck || failed="$$failed xcheck"; \
-	$(MAKE) checks SLVT_NETLISTS="$(ECO_TILE_DIR)/final.def $(ECO_TOP_DIR)/final.def" || failed="$$failed checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff-eco$(SUFFIX): failed:$$failed"; exit 1; fi; \
-	echo "make signoff-eco$(SUFFIX): every step passed"
+	for step in compare-streams compare-streams-case handoff-eco compare-delivery-case flat-timing tile-budget scan-shift \
+		xcheck checks; do \
+		$(MAKE) $$step SLVT_NETLISTS="$(ECO_TILE_DIR)/final.def $(ECO_TOP_DIR)/final.def"; \
+		steps="$$steps $$step=$$?"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff-eco$(SUFFIX): sign-off failed:$$failed"; fi; \
+	$(PYTHON) scripts/project_verdict.py --label "make signoff-eco$(SUFFIX)" --level $(ECO_TOP_LEVEL) --pending signoff/pending \
+		--never handoff-eco $(if $(filter --release,$(SIGNOFF_FLAGS)),--release) $$steps || exit 1; \
+	if [ -n "$$failed" ]; then exit 1; fi
 
-# The fault and the fix on the same windows. Sign-off's drc draws the same windows for an ECO level
-# as for its released level at the same seed, and the whole runs' draws hold no stub. These seeds
-# draw a window that holds the input SRAM's unused read pins: in the tile at (34.33, 12.96 to
-# 14.45) um, and in the top in each tile's copy of that window (found by trial draws).
+# Fault and fix on the same windows
+# Sign-off draws the same windows for an ECO level as for its released level at the same seed, and
+# no whole-run draw covers a stub. These seeds draw the window over the input SRAM's unused read
+# pins (tile at 34.33, 12.96 to 14.45 um, and each tile's copy of it in the top).
 STUB_SEED_TILE := $(if $(filter 1125,$(GRADE)),282,149)
 STUB_SEED_TOP := $(if $(filter 1125,$(GRADE)),401,304)
 STUB_WINDOWS_TILE := 3,1
@@ -185,7 +179,7 @@ stub-windows-top: $(ECO_TOP_DIR)/final.gds
 		--windows $(STUB_WINDOWS_TOP) > $(STUB_DIR)/$(ECO_TOP_LEVEL).txt; status=$$?; cat $(STUB_DIR)/$(ECO_TOP_LEVEL).txt; \
 		exit $$status
 
-# The stub comparison must fail where the stream called released shows no marker on the window.
+# Stub comparison failing case
 stub-windows-case:
 	@if $(PYTHON) scripts/drc_coverage.py stub --released $(STUB_DIR)/$(ECO_TILE_LEVEL).json \
 		--eco $(STUB_DIR)/$(ECO_TILE_LEVEL).json --windows $(STUB_WINDOWS_TILE) > $(STUB_DIR)/stub_case.txt; then \

@@ -1,20 +1,14 @@
 #!/usr/bin/env python3
-"""Verdict of make signoff over the project's own steps.
-
-Each step is given as NAME=STATUS (0 passed, anything else failed). A failed step whose key
-LEVEL:NAME stands in the pending file is open, not failed; a step that may never be listed
-(--never) fails the target whatever the file says, and a row for it is an error; a row under which
-nothing fails must be removed. The verdict is FAIL (exit 1) if any step failed unlisted or a row
-is wrong, OPEN while a listed step fails (exit 0, or 1 with --release, since a release may leave
-nothing open), and PASS when every step passed.
-"""
+"""Verdict of make signoff over the project's own steps, against the list of open items."""
 import argparse
 import re
 import sys
 
+PROJECT_KEY = re.compile(r"([\w-]+)\.([\w.-]+)")
+
 
 def read_pending(path):
-    rows = {}
+    rows = []
     try:
         with open(path) as reader:
             lines = reader.read().splitlines()
@@ -27,7 +21,7 @@ def read_pending(path):
         match = re.match(r"^(\S+)\s+(\S.*)$", text)
         if not match:
             sys.exit(f"project verdict: {path}:{number}: a row needs a key and a reason: {line}")
-        rows[match[1]] = match[2]
+        rows.append((number, match[1], match[2]))
     return rows
 
 
@@ -49,23 +43,49 @@ def main():
         results[match[1]] = int(match[2])
     if not results:
         sys.exit("project verdict: no step was given")
-    rows = read_pending(args.pending)
-    prefix = f"{args.level}:"
-    project_rows = {key[len(prefix):]: reason for key, reason in rows.items() if key.startswith(prefix)
-                    and key[len(prefix):] in results}
+    project_steps = set(results) | set(args.never)
 
-    failed, listed, wrong = [], [], []
+    # A sign-off row (NAME:CHECK[:ITEM]) whose check names a project step stops the command's run,
+    # so it is an error here too.
+    project_rows = {}
+    wrong = []
+    for number, key, reason in read_pending(args.pending):
+        where = f"{args.pending}:{number}"
+        if ":" in key:
+            check = key.split(":")[1]
+            if check in project_steps:
+                wrong.append(f"{where}: {key} names the project step {check} in the sign-off command's form; "
+                             f"key it {key.split(':')[0]}.{check}")
+            continue
+        match = PROJECT_KEY.fullmatch(key)
+        if not match:
+            wrong.append(f"{where}: {key} is neither LEVEL.STEP nor the sign-off command's NAME:CHECK")
+            continue
+        if match[1] != args.level:
+            continue
+        if len(reason.split()) < 3:
+            wrong.append(f"{where}: {key} needs a reason of three words or more, with its figure")
+        if match[2] not in project_steps:
+            wrong.append(f"{where}: {key} names no project step of {args.level}")
+            continue
+        project_rows[match[2]] = reason
+
+    failed, listed = [], []
     for name, status in results.items():
+        key = f"{args.level}.{name}"
         if name in project_rows and name in args.never:
-            wrong.append(f"{args.level}:{name} may never be listed, and stands in {args.pending}")
+            wrong.append(f"{key} may never be listed, and stands in {args.pending}")
         if status == 0:
             if name in project_rows:
-                wrong.append(f"{args.level}:{name} stands in {args.pending} but passed: remove the row")
+                wrong.append(f"{key} stands in {args.pending} but passed: remove the row")
             continue
         if name in project_rows and name not in args.never:
             listed.append(f"{name} ({project_rows[name]})")
         else:
             failed.append(name)
+    for name in set(args.never) - set(results):
+        if name in project_rows:
+            wrong.append(f"{args.level}.{name} may never be listed, and stands in {args.pending}")
 
     for text in wrong:
         print(f"{args.label}: {text}")
