@@ -629,10 +629,15 @@ was found in scan shift or at the ports' hold.
        failure, a listed ``compare-abstract`` or a row under a step that
        passes.
      - ``make compare-dropin-case`` (a pin moved 0.1 um, a ``clk`` arrival
-       6 ps late) and ``make signoff-verdict-case`` (a listed row with and
-       without ``--release``, a listed ``compare-abstract``, a stale row, an
-       unlisted failure), both steps of ``make signoff GRADE=lp``; the
-       release run R26.
+       6 ps late), a step of ``make signoff GRADE=lp``, and the release run
+       R26. The verdict's case of 1.7 ran the script alone on made-up files
+       with rows keyed ``rxdsp_lp:compare-arrival``. The sign-off command
+       stops on such a key, and on a ``signoff/pending`` beside the project's
+       ``tb/pending``, so the first listed miss would have stopped both
+       levels' sign-off. Since release 1.8 the case is ``make
+       signoff-verdict-case`` with rows keyed ``rxdsp_lp.compare-arrival`` in
+       the one list, which also runs the sign-off command on that list at
+       every level (case H9).
    * - K4
      - Superseding 1.6 moves the clocks of a chip that took 1.6 (balanced to
        390.4 and 248.4 ps for ``clk``, 205.0 and 124.1 ps for ``hclk``) by up
@@ -645,3 +650,106 @@ was found in scan shift or at the ports' hold.
        and its release missed the drop-in target, and give each clock its
        own skew limit.
      - The integration notes and release notes of 1.7.
+
+Review of release 1.8, one list of open items and the AHB slave's reset rules
+-----------------------------------------------------------------------------
+
+The plan of release 1.8 was read against the requirements and the sign-off
+command's help on overview, project, closing, function and levels. The
+verdict's keys and exit codes, the AHB slave's reset rules edge by edge at the
+synchronizer's two- and three-cycle releases, the comment edits against the
+byte-for-byte rebuilds and the machine time were worked through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - With the master held to IDLE while ``hresetn`` is low, no trace takes
+       a transfer during reset, so the ERROR rule passes vacuously and a
+       slave that answers OKAY and applies the write passes.
+     - serious
+     - The master keeps its address phase while ``ahb_readyout`` is low and
+       is free otherwise. Every rule's condition has a cover that must be
+       reached, and a second deliberate fault answers OKAY for ERROR.
+     - ``make proof-ahb-reset`` (15 of 15 covers, among them a transfer taken
+       while ``hresetn`` is low) and ``make proof-ahb-reset-cases`` with the
+       traces ``tests/cases/ahb_reset_wait_two.yw`` and
+       ``ahb_reset_error_okay.yw`` (run M1).
+   * - H2
+     - A transfer taken at the last edge before ``hresetn`` rises with a fast
+       synchronizer and one taken at the first edge after with a slow one give
+       the slave the same values on the same edges, so no slave can answer the
+       first with ERROR and the second normally.
+     - serious
+     - The ERROR rule holds for a transfer taken two or more edges before the
+       synchronizer's first flop samples the rise; one taken at the last edge
+       before may end either way, and the specification and interface say so.
+     - The proof, with covers of the last-edge case ending each way; the
+       specification, section AHB during a fabric reset.
+   * - H3
+     - "No register changes during internal reset" fails on a correct slave,
+       whose reset loads reset values and whose address-phase registers hold
+       a waiting transfer.
+     - serious
+     - No bus write takes effect during internal reset: each register of the
+       map keeps its value or takes its reset value.
+     - The proof (``reset_no_write`` and the ``reset_*`` registers).
+   * - H4
+     - A transfer taken just after a rise, with ``hresetn`` falling again,
+       waits and gets ERROR, whose second cycle has ``ahb_resp`` high after
+       the fifth cycle of internal reset, against the rule as written.
+     - serious
+     - After the fifth cycle ``ahb_readyout`` is high and ``ahb_resp`` low
+       unless a transfer is in its data phase, waiting or in either ERROR
+       cycle.
+     - The proof (``idle_after_fifth_cycle``), with a cover of a wait cut by
+       a new reset.
+   * - H5
+     - A transfer taken after the rise, during whose wait ``hresetn`` falls
+       again, cannot both complete normally and leave the registers alone.
+     - serious
+     - Normal completion is required only while ``hresetn`` stays high from
+       capture to completion. A wait cut by a new fall has no effect and ends
+       with ERROR for an access in error and OKAY otherwise, as the
+       specification now states.
+     - The proof (``cut_no_effect``, ``cut_response``); the specification.
+   * - H6
+     - A k-induction step that fails from an unreachable state is no
+       counterexample, and the simulator cannot replay a three-cycle release,
+       since its synchronizer always takes two edges.
+     - minor
+     - The induction passes at length 6 with no invariant added, and abc pdr
+       proves every property as well. Only a base-case trace counts as a
+       counterexample, and the kept traces are Yosys witness files replayed
+       through the proof's own model with the synchronizer model in it.
+     - The proof's engines and cases (run M1).
+   * - H7
+     - With the model choosing a late release on a fall too, an ``hresetn``
+       low at a single edge can be missed, a reset that the RTL would see.
+     - minor
+     - The proof assumes the specification's minimum of 4 ``hclk`` periods
+       low.
+     - The proof's assumptions (``formal/ahb_reset_proof.sv``).
+   * - H8
+     - The 1.125 GHz ECO target and the compact target change too, but only
+       the lp and 1.0625 GHz targets were to run ``--release``.
+     - minor
+     - Every changed target runs ``--release`` from a clean checkout, and the
+       case's sign-off runs take every level.
+     - The release runs R27 to R30.
+   * - H9
+     - A verdict that reads only keys without a colon never sees a colon key,
+       so its case of a colon key cannot fail.
+     - minor
+     - The verdict reads every key and fails on a colon key whose check part
+       names a project step; the sign-off command stops on the same row.
+     - ``make signoff-verdict-case`` (in CI): OPEN with a listed row (exit 1
+       with ``--release``), FAIL on a listed ``compare-abstract``, a stale
+       row, an unlisted failure and a colon key, and the sign-off command on
+       the list at all 12 levels (run Q1).

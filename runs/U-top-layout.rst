@@ -84,3 +84,23 @@ failed checks          gatesim         electrical
 =====================  ==============  ==============
 
 Excerpts of both reports are in ``runs/excerpts/``.
+
+Overflow by measure
+-------------------
+
+The first global route of each layout, all made with the placed tile's views
+before the routed tile was ready:
+
+=============================================  ===============================
+layout                                         first global route overflow
+=============================================  ===============================
+no measures                                    54,870 tracks
+column channels without rows, row channel 40%  10,191 tracks
+row channel at 15%                             1,138 tracks
+north tile feeds as well                       none past the free tracks
+=============================================  ===============================
+
+The final layout keeps all three measures. Before the M7 straps were aligned
+with the tile's M6 pitch, a grid with M7 every 10.8 um and M8 every 21.6 um
+read 4.1% at a tile's load point, most of it along the M6 strap to the
+nearest M7 strap.

@@ -184,3 +184,61 @@ Not checked in full: sign-off's DRC reads 292 of the top's 1,458 windows in a
 run (36 of the tile's 143), drawn at random, so each run covers a different
 fifth of the die. It does not judge 472,452 markers in 16 rules that stock
 ASAP7 blocks break too (12,361 in 11 rules in the tile).
+
+The 1.0 top in figures
+----------------------
+
+The flow's own timing of the final top at each stage (ps):
+
+==============  ==================  =================  ==============================
+stage           setup WNS at SS     hold WNS at FF     timed with
+==============  ==================  =================  ==============================
+place           -51.5                                  ideal clocks, before the tree
+post_cts        40.2                10.6               estimated wires
+global_route    30.6                -30.0              global routes, hold left
+route           46.1                10.0               the flow's extraction
+final           46.0                10.0               the flow's extraction
+==============  ==================  =================  ==============================
+
+Placement, timed with ideal clocks before the tree and its repair, missed by
+51.5 ps (TNS -92.7 ps). Global routes read hold 30 ps short at FF, the
+estimate that is no longer repaired, and the routed layout was back at
++10.0 ps. The final layout held 22,502 cells of the top's own besides fill and
+taps, among them 2,190 hold buffers and 7,849 buffers of the electrical and
+setup repairs.
+
+The tile pins of that layout spread by 21 ps at SS (265.5 to 286.4 ps; 149.8
+to 166.9 ps at FF). The trunk's 269 um balance net reached
+``clk_trunk_lead0`` later than ``lead1``, and the south rows' nets were longer
+(162 and 173 um) than the north rows' (134 um), so tiles 0 and 1 were latest
+and tiles 6 and 7 earliest.
+
+The test control trees on sign-off's extraction at SS, against the 320 ps
+limit (``test_trees_SS.txt``):
+
+=========  =====  ====  ==================  =====================  ==================
+tree       depth  nets  longest net (um)    worst at a buffer      worst at a sink
+=========  =====  ====  ==================  =====================  ==================
+scan_en    19     602   167                 138.7 ps               80.0 ps
+test_mode  16     55    234                 139.6 ps               10.0 ps
+=========  =====  ====  ==================  =====================  ==================
+
+The worst sink of ``scan_en`` was a read-back register's ``SE`` pin, and the
+clock gates that missed the limit in U6 read under 75 ps.
+
+Flat timing F3, in ps, gave the DFE loop 368.5 at SS and 650.2 at FF (func
+mode) in each of the eight tiles, and over the whole design:
+
+======  ============  ============  ===============================
+mode    setup, SS     hold, FF      worst across a tile's edge
+======  ============  ============  ===============================
+func    25.8          3.1           176.2 setup, 5.2 hold
+shift   695.5         3.1           8393.6 setup, 5.2 hold
+======  ============  ============  ===============================
+
+The worst setup path lay inside a tile, in the demapper, and the worst hold
+path (+3.1 ps) did not cross a tile's edge. The worst setup path across an
+edge ran from a tile's ``rd_data`` to the read-back, and the worst hold path
+from ``scan_in`` to a tile's first scan flop. U9's static drop was 1.93% on
+VDD (13.5 mV, at the load point of tile 1) and 1.97% on VSS (13.8 mV, at tile
+3), with 189.3 mW at TT in all.

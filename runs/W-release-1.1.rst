@@ -152,3 +152,6 @@ passing against T7 and U11, and the project's flat timing, scan shift (4 tile
 and 36 top chains), four-state and layout checks passing
 (``excerpts/R5-rxdsp_tile-release-clean.txt``,
 ``excerpts/R6-rxdsp-release-clean.txt``).
+
+T7 read a static drop of 0.44% (3.06 mV) with the two SRAMs at 10.0 mW, and
+a cell area of 3,999 um2 (fill and taps aside).

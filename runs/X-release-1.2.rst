@@ -145,3 +145,22 @@ The top's power counts each tile with 21.7 mW, release 1.0's figure. Both
 power figures hold the SRAMs' Liberty power and the specification's 2 mW each,
 and are estimates. The tile's power rose by 0.34 mW (sequential and clock
 power) although it lost 1,455 cells; the report does not split it further.
+
+Top sign-off of releases 1.0 to 1.2
+-----------------------------------
+
+The routed top's whole sign-off in each release (U9 on commit cbea34b, U11 on
+the layouts of commit ae2af50, U12 on commit 49c20fe):
+
+=====================  ====================  =====================  ====================  ============================================
+figure                 U9 (1.0)              U11 (1.1)              U12 (1.2)             limit
+=====================  ====================  =====================  ====================  ============================================
+setup slack, SS        47.0 ps               8.6 ps                 16.9 ps               0
+hold slack, FF         5.8 ps                4.9 ps                 5.1 ps                0
+worst slew             0.220 ns              0.176 ns               0.196 ns              0.32 ns
+clock pin slew, TT     27.2 ps               29.6 ps                39.5 ps               60 ps
+port register spread   6.3 / 7.5 / 8.3 ps    11.5 / 12.9 / 12.8 ps  11.0 / 7.8 / 6.3 ps   5% of the period (47 ps), at SS / TT / FF
+static drop            1.93% VDD, 1.97% VSS  1.93% VDD, 1.97% VSS   1.92% VDD, 1.97% VSS  2% (an estimate)
+power, TT              189.3 mW              189.2 mW               188.8 mW              (an estimate)
+die                    144,637 um2           144,637 um2            144,637 um2           144,637 um2, frozen
+=====================  ====================  =====================  ====================  ============================================
