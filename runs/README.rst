@@ -134,6 +134,15 @@ D3   tops       --       drc draws         --     --   --     --        0       
 R21  both lp    24069d4  stopped           --     --   --     --        --      537.8 x 268.9       ``Z-release-1.7.rst``
 R25  both lp    419a1c7  clean sign-off    +4.3   0    +5.0   0         0       537.8 x 268.9       ``Z-release-1.7.rst``
 R26  both lp    95a61a2  clean sign-off    +4.3   0    +5.0   0         0       537.8 x 268.9       ``Z-release-1.7.rst``
+U21  top lp     d403821  stopped           --     --   --     --        --      537.8 x 268.9       ``Z-release-1.8.rst``
+Q1   all        894b8bc  verdict case      --     --   --     --        --      --                  ``Z-release-1.8.rst``
+M1   regs       894b8bc  formal proof      --     --   --     --        --      --                  ``Z-release-1.8.rst``
+D4   tops       --       drc draws         --     --   --     --        0       all                 ``Z-release-1.8.rst``
+R27  both eco   894b8bc  clean release     +16.9  0    +5.2   0         0       537.8 x 268.9       ``Z-release-1.8.rst``
+R28  both eco2  894b8bc  clean release     +6.5   0    +3.0   0         0       537.8 x 268.9       ``Z-release-1.8.rst``
+R29  both cmp   894b8bc  clean release     +16.0  0    +5.0   0         0       499.0 x 249.5       ``Z-release-1.8.rst``
+R30  both lp    894b8bc  clean release     +4.3   0    +5.0   0         0       537.8 x 268.9       ``Z-release-1.8.rst``
+U22  top lp     894b8bc  whole sign-off    +4.3   0    +5.0   0         0       537.8 x 268.9       ``Z-release-1.8.rst``
 ===  =========  =======  ================  =====  ===  =====  ========  ======  ==================  ==========================
 
 P2's WNS column gives the top's worst slack at placement; the tile's was
@@ -242,3 +251,16 @@ SIGNOFF_FLAGS=--release`` on clean clones: R21 stopped after the delivery on
 a fault of the target's recipe (fixed in commit 419a1c7), R25 failed at the
 drop-in comparison's failing case alone, whose late arrival stayed inside the
 window (fixed in 95a61a2), and R26 ran on the release commit.
+
+U21 to U22 belong to release 1.8, which changes no layout. U21 was a whole
+run of the delivered lp top with ``--record`` on the working tree after
+commit d403821, stopped after its ``exceptions`` check read a constraints
+file in the middle of a comment edit. Q1 is ``make signoff-verdict-case``
+with its copy of the project root beside the locked set, and M1 ``make
+proof-ahb-reset proof-ahb-reset-cases``, both on the files of commit 894b8bc.
+D4 is the set of the last ``drc`` draws owed to the four top streams. R27 to
+R30 are ``make signoff SIGNOFF_FLAGS=--release`` for each changed target
+(``GRADE`` empty, ``1125``, ``compact`` and ``lp``) on clean clones of the
+release commit, two side by side; R27 and R28 give the ECO tops' figures. U22
+is the whole run of the delivered lp top with ``--record`` that brought
+``signoff.csv`` to the 1.7 layout, on the files of commit 894b8bc.

@@ -88,21 +88,21 @@ rxdsp_lp,bench_cycles,3281
 rxdsp_lp,bench_symbols_per_cycle,30
 rxdsp_lp,bench_workload_end_ns,1645.2
 rxdsp_lp,bench_workload_start_ns,681.6
-rxdsp_lp,cell_area_um2,3153.23
+rxdsp_lp,cell_area_um2,3157.84
 rxdsp_lp,core_area_um2,142898
 rxdsp_lp,die_area_um2,144636
 rxdsp_lp,excepted_endpoints,2716
 rxdsp_lp,exceptions,11
-rxdsp_lp,hold_slack_ns,0.005012
+rxdsp_lp,hold_slack_ns,0.004974
 rxdsp_lp,max_delays_ns,10.941
 rxdsp_lp,period_ns,0.941
-rxdsp_lp,power_mw,177.311
-rxdsp_lp,receiver_placed_cells,217788
-rxdsp_lp,receiver_standard_cell_power_mw,97.2951
-rxdsp_lp,setup_slack_ns,0.004839
+rxdsp_lp,power_mw,177.229
+rxdsp_lp,receiver_placed_cells,217810
+rxdsp_lp,receiver_standard_cell_power_mw,97.2132
+rxdsp_lp,setup_slack_ns,0.004276
 rxdsp_lp,synth_cells,9621
 rxdsp_lp,timed_endpoints,23014
-rxdsp_lp,wire_length_um,916920
+rxdsp_lp,wire_length_um,916948
 rxdsp_tile,bench_cycles,3281
 rxdsp_tile,bench_symbols_per_cycle,30
 rxdsp_tile,bench_workload_end_ns,1645.2
