@@ -20,7 +20,10 @@ module ahb_reset_proof
   input logic snap_valid,
   input logic snap_abort,
   input logic [N_TAPS:0][CORR_SUM_BITS-1:0] corr,
-  input logic [27:0] loop_state
+  input logic [27:0] loop_state,
+  input logic other_ready,
+  input logic other_resp,
+  input logic [3:0] tap
 );
 
   // Synchronizers
@@ -53,7 +56,8 @@ module ahb_reset_proof
     .q(set_loaded)
   );
 
-  // Slave, alone on its bus
+  // Slave
+  logic ahb_ready;
   logic ahb_readyout;
   logic [31:0] ahb_rdata;
   logic ahb_resp;
@@ -73,7 +77,7 @@ module ahb_reset_proof
     .ahb_write(ahb_write),
     .ahb_size(ahb_size),
     .ahb_wdata(ahb_wdata),
-    .ahb_ready(ahb_readyout),
+    .ahb_ready(ahb_ready),
     .ahb_readyout(ahb_readyout),
     .ahb_rdata(ahb_rdata),
     .ahb_resp(ahb_resp),
@@ -92,14 +96,10 @@ module ahb_reset_proof
     .commit_ctrl(commit_ctrl)
   );
 
-  logic write_now;
-  logic [11:0] phase_addr;
   logic [8:0] shadow_ctrl;
   logic [N_TAPS-1:0][COEF_BITS-1:0] shadow_ffe;
   logic [DFE_BITS-1:0] shadow_dfe;
 
-  assign write_now = u_regs.write_now;
-  assign phase_addr = u_regs.phase_addr;
   assign shadow_ctrl = u_regs.shadow_ctrl;
   assign shadow_ffe = u_regs.shadow_ffe;
   assign shadow_dfe = u_regs.shadow_dfe;
@@ -135,6 +135,46 @@ module ahb_reset_proof
     return write && ((addr == 12'h008) || (addr == 12'h00C));
   endfunction
 
+  // One tap of a set
+  function automatic logic [COEF_BITS-1:0] ffe_at(input logic [N_TAPS-1:0][COEF_BITS-1:0] ffe, input logic [3:0] tap);
+    logic [COEF_BITS-1:0] value;
+    value = '0;
+    for (int index = 0; index < N_TAPS; index++) begin
+      if (tap == 4'(index)) begin
+        value = ffe[index];
+      end
+    end
+    return value;
+  endfunction
+
+  // Read data of ID, CTRL, COMMIT, SNAPSHOT, PARAM, DFE and one FFE tap
+  function automatic logic read_checked(input logic [11:0] addr, input logic [11:0] ffe_addr);
+    return (addr == 12'h000) || (addr == 12'h004) || (addr == 12'h008) || (addr == 12'h00C)
+        || (addr == 12'h014) || (addr == 12'h044) || (addr == ffe_addr);
+  endfunction
+
+  function automatic logic [31:0] map_value(
+    input logic [11:0] addr,
+    input logic [8:0] ctrl,
+    input logic [11:0] ffe_addr,
+    input logic [COEF_BITS-1:0] ffe_tap,
+    input logic [DFE_BITS-1:0] dfe
+  );
+    logic [31:0] value;
+    value = '0;
+    case (addr)
+      12'h000: value = 32'h5258_4436;
+      12'h004: value = {20'd0, ctrl[8:1], 3'd0, ctrl[0]};
+      12'h014: value = 32'(N_TAPS);
+      12'h044: value = {25'd0, dfe};
+      default: value = '0;
+    endcase
+    if (addr == ffe_addr) begin
+      value = {24'd0, ffe_tap};
+    end
+    return value;
+  endfunction
+
   // Steps from the start of the trace, to 2
   logic [1:0] steps = 2'd0;
 
@@ -161,37 +201,50 @@ module ahb_reset_proof
     end
   end
 
+  // Bus with other slaves
+  // HREADY and HRESP are the slave's own while it holds the data phase and
+  // free otherwise.
+  logic capture;
+  logic in_data = 1'b0;
+  logic power_up_phase = 1'b1;
+  logic owned;
+  logic bus_resp;
+
+  assign owned = in_data | power_up_phase;
+  assign ahb_ready = owned ? ahb_readyout : other_ready;
+  assign bus_resp = owned ? ahb_resp : other_resp;
+  assign capture = ahb_sel & ahb_transfer & ahb_ready;
+
+  // The slave may power up mid data phase, which holds the bus until its first readyout after step 0.
+  always_ff @(posedge hclk) begin
+    in_data <= capture | (in_data & ~ahb_ready);
+    power_up_phase <= power_up_phase & ((steps == 2'd0) | ~ahb_readyout);
+  end
+
   // Master
-  // The address phase is held while HREADY is low, except in the first cycle
-  // of an ERROR, where AHB-Lite lets the master cancel it. The master is free
-  // otherwise, during a fabric reset too, and so is the write data.
-  logic [18:0] address_phase;
-  logic [18:0] address_before;
-  logic ready_before = 1'b1;
-  logic resp_before = 1'b0;
+  // A transfer in its address phase is held while HREADY is low, except in
+  // the first cycle of an ERROR, where AHB-Lite lets the master cancel it.
+  // The master is free otherwise, during a fabric reset too, and so is the
+  // write data.
+  logic [17:0] address_phase;
+  logic [17:0] address_before;
+  logic transfer_before = 1'b0;
+  logic bus_ready_before = 1'b1;
+  logic bus_resp_before = 1'b0;
 
   assign address_phase = {ahb_sel, ahb_transfer, ahb_write, ahb_size, ahb_addr};
 
   always_ff @(posedge hclk) begin
-    ready_before <= ahb_readyout;
-    resp_before <= ahb_resp;
+    bus_ready_before <= ahb_ready;
+    bus_resp_before <= bus_resp;
     address_before <= address_phase;
+    transfer_before <= ahb_transfer;
   end
 
   always_comb begin
-    if (!ready_before && !resp_before) begin
+    if (!bus_ready_before && !bus_resp_before && transfer_before) begin
       assume (address_phase == address_before);
     end
-  end
-
-  // Data phases on the bus
-  logic capture;
-  logic in_data = 1'b0;
-
-  assign capture = ahb_sel & ahb_transfer & ahb_readyout;
-
-  always_ff @(posedge hclk) begin
-    in_data <= capture | (in_data & ~ahb_readyout);
   end
 
   // Reset history
@@ -222,6 +275,7 @@ module ahb_reset_proof
   logic [11:0] transfer_addr;
   logic [2:0] transfer_size;
   logic transfer_write;
+  logic transfer_waited;
   logic low_at_capture;
   logic held_first;
   logic high_since;
@@ -312,6 +366,7 @@ module ahb_reset_proof
       transfer_addr <= ahb_addr;
       transfer_size <= ahb_size;
       transfer_write <= ahb_write;
+      transfer_waited <= hrst;
       low_at_capture <= ~hresetn;
       held_first <= hrst & reset_first;
       high_since <= hresetn;
@@ -339,8 +394,12 @@ module ahb_reset_proof
 
   // Reference kept
   logic reference_holds;
+  logic write_known;
+  logic read_known;
 
   assign reference_holds = high_now | early_now | last_edge_now;
+  assign write_known = reference_holds & (expected == EXPECT_OKAY) & transfer_write;
+  assign read_known = reference_holds & (expected == EXPECT_OKAY) & ~transfer_write;
 
   always_comb begin
     if (reference_holds) begin
@@ -351,15 +410,9 @@ module ahb_reset_proof
         EXPECT_ERROR2: reference_error2: assert (ahb_readyout && ahb_resp);
         default: reference_ended: assert (1'b0);
       endcase
-      reference_effect: assert (write_now == ((expected == EXPECT_OKAY) && transfer_write));
-      if (write_now) begin
-        reference_register: assert (phase_addr[7:2] == transfer_addr[7:2]);
-        reference_commit: assert (commit_go == ((transfer_addr == 12'h008) && ahb_wdata[0]));
-        reference_snapshot: assert (snap_go == ((transfer_addr == 12'h00C) && ahb_wdata[0]));
-      end
-      if ((expected == EXPECT_OKAY) && !transfer_write && (transfer_addr == 12'h000)) begin
-        reference_read_id: assert (ahb_rdata == 32'h5258_4436);
-      end
+    end
+    if (write_known) begin
+      write_outside_reset: assert (!hrst);
     end
   end
 
@@ -379,51 +432,137 @@ module ahb_reset_proof
 
   // Release wait cut by a new fall
   logic cut_seen;
+  logic readyout_before;
+  logic resp_before;
 
   assign cut_seen = tracked & (cut | cut_now);
 
+  always_ff @(posedge hclk) begin
+    readyout_before <= ahb_readyout;
+    resp_before <= ahb_resp;
+  end
+
   always_comb begin
-    if (cut_seen) begin
-      cut_no_effect: assert (!write_now && !commit_go && !snap_go);
-      if (done) begin
-        cut_response: assert (ahb_resp == gets_error(transfer_addr, transfer_size, transfer_write));
-        if (ahb_resp) begin
-          cut_error_two_cycles: assert (!ready_before && resp_before);
-        end
+    if (cut_seen && done) begin
+      cut_response: assert (ahb_resp == gets_error(transfer_addr, transfer_size, transfer_write));
+      if (ahb_resp) begin
+        cut_error_two_cycles: assert (!readyout_before && resp_before);
       end
     end
   end
 
-  // No bus write in internal reset
-  logic reset_before = 1'b0;
-  logic [8:0] ctrl_before;
-  logic [N_TAPS-1:0][COEF_BITS-1:0] ffe_before;
-  logic [DFE_BITS-1:0] dfe_before;
-  logic [8:0] commit_ctrl_before;
-  logic [N_TAPS-1:0][COEF_BITS-1:0] commit_ffe_before;
-  logic [DFE_BITS-1:0] commit_dfe_before;
-
-  always_ff @(posedge hclk) begin
-    reset_before <= hrst;
-    ctrl_before <= shadow_ctrl;
-    ffe_before <= shadow_ffe;
-    dfe_before <= shadow_dfe;
-    commit_ctrl_before <= commit_ctrl;
-    commit_ffe_before <= commit_ffe;
-    commit_dfe_before <= commit_dfe;
+  // ERROR shape
+  always_comb begin
+    if (steps == 2'd2) begin
+      if (ahb_readyout && ahb_resp) begin
+        error2_after_error1: assert (!readyout_before && resp_before);
+      end
+      if (!readyout_before && resp_before) begin
+        error1_then_error2: assert (ahb_readyout && ahb_resp);
+      end
+    end
   end
+
+  // One FFE tap for the register checks
+  // Each step compares one tap, chosen by a free input, to keep PDR fast.
+  // Since any tap may be chosen, every tap is checked.
+  logic [3:0] tap_before;
+  logic [11:0] tap_ffe_addr;
+
+  assign tap_ffe_addr = 12'h020 + {6'd0, tap, 2'd0};
+
+  always_comb begin
+    assume (tap < 4'(N_TAPS));
+  end
+
+  // Writes and requests at this edge
+  // A write can take effect only at the OKAY end of its data phase. It must
+  // when the reference holds, must not when cut, and may in the other cases,
+  // in which hresetn is low at some point of the transfer. Data phases left
+  // from power-up or taken before the third step are not recorded, and are
+  // not checked.
+  logic recorded;
+  logic write_may;
+  logic write_ends;
+  logic commit_expected;
+  logic snap_expected;
+  logic [8:0] ctrl_written;
+  logic [COEF_BITS-1:0] tap_written;
+  logic [DFE_BITS-1:0] dfe_written;
+
+  assign recorded = ~power_up_phase & (tracked | ~in_data);
+  assign write_may = tracked & transfer_write & ~reference_holds & ~cut_seen & ahb_readyout & ~ahb_resp;
+  assign write_ends = write_known | write_may;
+  assign commit_expected = write_ends & (transfer_addr == 12'h008) & ahb_wdata[0];
+  assign snap_expected = write_ends & (transfer_addr == 12'h00C) & ahb_wdata[0];
+  assign ctrl_written = (write_ends && (transfer_addr == 12'h004)) ? {ahb_wdata[11:4], ahb_wdata[0]} : shadow_ctrl;
+  assign tap_written = (write_ends && (transfer_addr == tap_ffe_addr)) ? ahb_wdata[COEF_BITS-1:0] : ffe_at(shadow_ffe, tap);
+  assign dfe_written = (write_ends && (transfer_addr == 12'h044)) ? ahb_wdata[DFE_BITS-1:0] : shadow_dfe;
 
   always_comb begin
     if (hrst) begin
-      reset_no_write: assert (!write_now && !commit_go && !snap_go);
+      reset_no_request: assert (!commit_go && !snap_go);
     end
+    if (recorded) begin
+      request_commit: assert ((commit_go == commit_expected) || (write_may && !commit_go));
+      request_snapshot: assert ((snap_go == snap_expected) || (write_may && !snap_go));
+    end
+  end
+
+  // Register contents after the edge
+  logic reset_before = 1'b0;
+  logic recorded_before = 1'b0;
+  logic may_before;
+  logic [8:0] ctrl_before;
+  logic [COEF_BITS-1:0] ffe_before;
+  logic [DFE_BITS-1:0] dfe_before;
+  logic [8:0] ctrl_expected;
+  logic [COEF_BITS-1:0] ffe_expected;
+  logic [DFE_BITS-1:0] dfe_expected;
+  logic [COEF_BITS-1:0] ffe_now;
+
+  assign ffe_now = ffe_at(shadow_ffe, tap_before);
+
+  always_ff @(posedge hclk) begin
+    reset_before <= hrst;
+    recorded_before <= recorded;
+    may_before <= write_may;
+    ctrl_before <= shadow_ctrl;
+    tap_before <= tap;
+    ffe_before <= ffe_at(shadow_ffe, tap);
+    dfe_before <= shadow_dfe;
+    ctrl_expected <= ctrl_written;
+    ffe_expected <= tap_written;
+    dfe_expected <= dfe_written;
+  end
+
+  always_comb begin
     if (reset_before) begin
-      reset_ctrl: assert ((shadow_ctrl == CTRL_RESET) || (shadow_ctrl == ctrl_before));
-      reset_ffe: assert ((shadow_ffe == ffe_reset()) || (shadow_ffe == ffe_before));
-      reset_dfe: assert ((shadow_dfe == '0) || (shadow_dfe == dfe_before));
-      reset_commit_ctrl: assert ((commit_ctrl == CTRL_RESET) || (commit_ctrl == commit_ctrl_before));
-      reset_commit_ffe: assert ((commit_ffe == ffe_reset()) || (commit_ffe == commit_ffe_before));
-      reset_commit_dfe: assert ((commit_dfe == '0) || (commit_dfe == commit_dfe_before));
+      reset_ctrl: assert (shadow_ctrl == CTRL_RESET);
+      reset_ffe: assert (shadow_ffe == ffe_reset());
+      reset_dfe: assert (shadow_dfe == '0);
+      reset_commit_ctrl: assert (commit_ctrl == CTRL_RESET);
+      reset_commit_ffe: assert (commit_ffe == ffe_reset());
+      reset_commit_dfe: assert (commit_dfe == '0);
+    end else begin
+      if (recorded_before) begin
+        effect_ctrl: assert ((shadow_ctrl == ctrl_expected) || (may_before && (shadow_ctrl == ctrl_before)));
+        effect_ffe: assert ((ffe_now == ffe_expected) || (may_before && (ffe_now == ffe_before)));
+        effect_dfe: assert ((shadow_dfe == dfe_expected) || (may_before && (shadow_dfe == dfe_before)));
+      end
+    end
+  end
+
+  // Read data
+  // It is loaded at the edge before the end of the data phase, from the
+  // contents the registers take at that edge.
+  logic [31:0] read_expected;
+
+  assign read_expected = map_value(transfer_addr, shadow_ctrl, tap_ffe_addr, ffe_at(shadow_ffe, tap), shadow_dfe);
+
+  always_comb begin
+    if (read_known && read_checked(transfer_addr, tap_ffe_addr)) begin
+      read_data: assert (ahb_rdata == read_expected);
     end
   end
 
@@ -452,8 +591,8 @@ module ahb_reset_proof
   logic power_up_wait = 1'b0;
 
   always_ff @(posedge hclk) begin
-    if (steps == 2'd0) begin
-      power_up_wait <= (u_regs.state == 3'd2) & ~capture;
+    if (steps == 2'd1) begin
+      power_up_wait <= ~ahb_readyout & ~in_data;
     end
   end
 
@@ -468,11 +607,18 @@ module ahb_reset_proof
     cover_cut: cover (cut_now);
     cover_cut_okay: cover (cut_seen && done && !ahb_resp && transfer_write);
     cover_cut_error: cover (cut_seen && done && ahb_resp);
-    cover_write_in_reset: cover (tracked && hrst && (u_regs.state == 3'd1) && u_regs.phase_write);
+    cover_write_in_reset: cover (tracked && hrst && transfer_write && ahb_readyout && !ahb_resp);
     cover_fifth_cycle: cover (fifth_done && !flushed_before && (reset_history == 5'b11111) && !in_data);
     cover_fifth_cycle_short: cover (fifth_done && !flushed_before && !reset_history[1] && !in_data);
     cover_fifth_cycle_busy: cover (fifth_done && !flushed_before && in_data);
     cover_fifth_cycle_power_up: cover (fifth_done && !flushed_before && power_up_wait && !in_data);
+    cover_offer_other_wait: cover ((steps == 2'd2) && ahb_sel && ahb_transfer && !owned && !other_ready);
+    cover_waited_write_ctrl: cover (write_known && transfer_waited && (transfer_addr == 12'h004) && (ahb_addr != 12'h004));
+    cover_waited_write_ffe: cover (write_known && transfer_waited && (transfer_addr == tap_ffe_addr));
+    cover_waited_read_ctrl: cover (read_known && transfer_waited && (transfer_addr == 12'h004));
+    cover_waited_read_ffe: cover (read_known && transfer_waited && (transfer_addr == tap_ffe_addr));
+    cover_write_may: cover (write_may && (shadow_ctrl != ctrl_written));
+    cover_reset_clears: cover (flushed && hrst && (shadow_ctrl != CTRL_RESET));
   end
 
 endmodule
