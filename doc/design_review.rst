@@ -677,10 +677,10 @@ byte-for-byte rebuilds and the machine time were worked through.
      - The master keeps its address phase while ``ahb_readyout`` is low and
        is free otherwise. Every rule's condition has a cover that must be
        reached, and a second deliberate fault answers OKAY for ERROR.
-     - ``make proof-ahb-reset`` (15 of 15 covers, among them a transfer taken
+     - ``make proof-ahb-reset`` (22 of 22 covers, among them a transfer taken
        while ``hresetn`` is low) and ``make proof-ahb-reset-cases`` with the
-       traces ``tests/cases/ahb_reset_wait_two.yw`` and
-       ``ahb_reset_error_okay.yw`` (run M1).
+       traces of both faults and of the two that a probe found surviving
+       the first proof (runs M1 to M3).
    * - H2
      - A transfer taken at the last edge before ``hresetn`` rises with a fast
        synchronizer and one taken at the first edge after with a slow one give
@@ -699,7 +699,8 @@ byte-for-byte rebuilds and the machine time were worked through.
      - serious
      - No bus write takes effect during internal reset: each register of the
        map keeps its value or takes its reset value.
-     - The proof (``reset_no_write`` and the ``reset_*`` registers).
+     - The proof (``write_outside_reset``, ``reset_no_request``, the
+       ``effect_*`` and ``reset_*`` registers, run M3).
    * - H4
      - A transfer taken just after a rise, with ``hresetn`` falling again,
        waits and gets ERROR, whose second cycle has ``ahb_resp`` high after
@@ -718,7 +719,8 @@ byte-for-byte rebuilds and the machine time were worked through.
        capture to completion. A wait cut by a new fall has no effect and ends
        with ERROR for an access in error and OKAY otherwise, as the
        specification now states.
-     - The proof (``cut_no_effect``, ``cut_response``); the specification.
+     - The proof (``cut_response`` and the ``effect_*`` registers); the
+       specification.
    * - H6
      - A k-induction step that fails from an unreachable state is no
        counterexample, and the simulator cannot replay a three-cycle release,
@@ -728,7 +730,7 @@ byte-for-byte rebuilds and the machine time were worked through.
        proves every property as well. Only a base-case trace counts as a
        counterexample, and the kept traces are Yosys witness files replayed
        through the proof's own model with the synchronizer model in it.
-     - The proof's engines and cases (run M1).
+     - The proof's engines and cases (runs M1 and M3).
    * - H7
      - With the model choosing a late release on a fall too, an ``hresetn``
        low at a single edge can be missed, a reset that the RTL would see.

@@ -17,7 +17,9 @@ Release 1.8 is commit 894b8bc. It changes no layout and no delivered file, so
 every delivery of releases 1.4, 1.5 and 1.7 stands as released, and each was
 rebuilt to its manifest and signed off again from a clean checkout of the
 release commit (R27 to R30). The RTL, bench, constraints and limits do not
-change. The changes:
+change. The stronger proof of commit 5b91dea came after the release runs and
+changes only ``formal/`` and ``tests/cases/``, which no build reads. The
+changes:
 
 * The project keeps one list of open items, ``signoff/pending``, and its copy
   of ``tb/pending`` is dropped, as the locked list allows. A row for one of
@@ -39,7 +41,10 @@ change. The changes:
   a change one edge late (M1). It closes the weakness listed since release
   1.0, that the three-cycle wait through a late release was unchecked. ``make
   proof-ahb-reset-cases`` shows the proof failing with the wait cut to two
-  cycles and with OKAY answered for ERROR. The specification and interface
+  cycles, with OKAY answered for ERROR, and with the two faults that a probe
+  of the first proof found surviving (M2): a write after a release wait
+  decoded from the live address, and a capture that ignores ``ahb_ready``.
+  The specification and interface
   now say that a transfer taken at the last edge before ``hresetn`` rises may
   end either way, and give the response of a wait cut by a new fall.
 * The specification's sentence that the grades share their pins now says
@@ -56,8 +61,9 @@ change. The changes:
 =====================================  ===================================================
 figure                                 value (run)
 =====================================  ===================================================
-proof, k-induction and pdr             pass, induction back to step 2 of 8, 15 of 15
-                                       covers, 16 s with its cases (M1)
+proof, k-induction and pdr             pass, induction back to step 2 of 8, 22 of 22
+                                       covers, four faults caught, 34 s with its cases
+                                       (M3; M1 before the probe M2)
 verdict case                           lock PASS at 12 of 12 levels with a project row,
                                        SIGNOFF ERROR on a colon key, OPEN and FAIL as
                                        required (Q1)
@@ -73,7 +79,7 @@ release runs, compact and lp           PASS, deliveries equal to ``views_compact
 lp top record                          SIGNOFF PASS, 30 checks, 97.213 mW, 217,810 cells
                                        (U22)
 CI on a clean clone                    24 passed, 0 failed, 981 s at 6 threads beside R30
-                                       and U22 (commit 894b8bc)
+                                       and U22 (commit 894b8bc), 842 s alone (5b91dea)
 =====================================  ===================================================
 
 Release 1.7
@@ -542,7 +548,10 @@ open. A weakness that a release closed is given in that release's section.
   been low for a while; after a high of one or two cycles the same transfer
   falls under the rule of a wait cut by a new fall (OKAY with no effect). A
   write taken in the edges before the internal reset asserts takes effect and
-  is then cleared by the reset, which the proof does not cover. The comment
+  is then cleared by the reset, which the proof does not cover, nor the read
+  data of ``STATUS``, the correlation words and ``LOOP``, the committed set
+  taking the shadows on a commit, or the read data of a read cut by a new
+  fall of ``hresetn`` (M3). The comment
   in ``rtl/top_regs.sv`` that a master drives IDLE while ``hresetn`` is low
   stays as released, since the RTL does not change in 1.8.
 * No mutant survives in the whole sign-off runs. In a release run, where the

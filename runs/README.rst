@@ -137,6 +137,8 @@ R26  both lp    95a61a2  clean sign-off    +4.3   0    +5.0   0         0       
 U21  top lp     d403821  stopped           --     --   --     --        --      537.8 x 268.9       ``Z-release-1.8.rst``
 Q1   all        894b8bc  verdict case      --     --   --     --        --      --                  ``Z-release-1.8.rst``
 M1   regs       894b8bc  formal proof      --     --   --     --        --      --                  ``Z-release-1.8.rst``
+M2   regs       894b8bc  proof probe       --     --   --     --        --      --                  ``Z-release-1.8.rst``
+M3   regs       5b91dea  formal proof      --     --   --     --        --      --                  ``Z-release-1.8.rst``
 D4   tops       --       drc draws         --     --   --     --        0       all                 ``Z-release-1.8.rst``
 R27  both eco   894b8bc  clean release     +16.9  0    +5.2   0         0       537.8 x 268.9       ``Z-release-1.8.rst``
 R28  both eco2  894b8bc  clean release     +6.5   0    +3.0   0         0       537.8 x 268.9       ``Z-release-1.8.rst``
@@ -258,6 +260,8 @@ commit d403821, stopped after its ``exceptions`` check read a constraints
 file in the middle of a comment edit. Q1 is ``make signoff-verdict-case``
 with its copy of the project root beside the locked set, and M1 ``make
 proof-ahb-reset proof-ahb-reset-cases``, both on the files of commit 894b8bc.
+M2 ran that proof on five further faults of the slave, two of which survived,
+and M3 is the stronger proof on commit 5b91dea, which catches them.
 D4 is the set of the last ``drc`` draws owed to the four top streams. R27 to
 R30 are ``make signoff SIGNOFF_FLAGS=--release`` for each changed target
 (``GRADE`` empty, ``1125``, ``compact`` and ``lp``) on clean clones of the

@@ -103,6 +103,60 @@ that holds only when ``hresetn`` had been low for a while, because after a
 high of one or two cycles the same transfer falls under the rule of a wait
 cut by a new fall.
 
+A probe of the proof (M2) and the stronger proof (M3)
+-----------------------------------------------------
+
+M2 ran the proof of 894b8bc on five further faults of ``top_regs``, each a
+copy of the RTL that a careful reader would expect the proof to catch
+(``runs/excerpts/M2-proof-probe.txt``). Three failed it: a ``CTRL`` write that
+reaches the shadow during internal reset (``reset_ctrl``), an ERROR cut to one
+cycle by a new reset (``cut_response``) and the read data of a waited read
+taken from the live address (``reference_read_id``). Two survived, and both
+break the interface: a ``CTRL`` write after a release wait decoded from the
+live address instead of the captured one, and an address phase taken without
+``ahb_ready``. The first slipped through because the effect of a write was
+checked on the slave's internal write strobe and captured address, not on the
+registers. The second because ``ahb_ready`` was tied to the slave's own
+``ahb_readyout``, so the proof covered a bus with this slave alone.
+
+The harness was made stronger, and the RTL was left as it is. HREADY and
+HRESP of the bus follow the slave's own outputs while it owns the data phase
+and are free otherwise, and the master holds only a non-IDLE address phase
+in a wait, as AHB-Lite asks. A data phase left from power-up counts as the
+slave's own until its first ``ahb_readyout`` high, because the specification
+promises nothing of that state before the fifth cycle of reset, which the
+fifth-cycle rule still checks. Effects are checked on the shadow registers and
+on the ``commit_go`` and ``snap_go`` outputs from the harness's own record of
+each transfer, every reset edge must leave the reset values, the ERROR
+response must always take two cycles, and every OKAY read of ``ID``,
+``CTRL``, ``PARAM``, ``DFE`` and the FFE taps must return the register's value.
+Seven covers were added, among them an address phase offered while another
+slave holds HREADY low and a ``CTRL`` write completing after a release wait.
+The two survivors are kept as cases with their traces.
+
+M3 is the stronger proof on commit 5b91dea (``runs/excerpts/M3-proof.txt``):
+
+==============================  ====================================================
+part                            result
+==============================  ====================================================
+k-induction, smtbmc and z3      pass, induction back to step 2 of 8, 5 s
+abc pdr                         PASS, 13 s
+covers                          22 of 22 reached, 3 s
+wait cut to two cycles          ``reference_wait`` fails at step 5
+OKAY answered for ERROR         ``reference_error1`` fails at step 3
+write from the live address     ``effect_ctrl`` fails at step 5
+capture without HREADY          ``request_snapshot`` fails at step 3
+both targets                    34 s
+==============================  ====================================================
+
+Nine further faults, the three that M2 caught among them, failed M3 as well
+(a shadow reset one edge late, a DFE write of the wrong bits, a write on an
+ERROR, a wrong committed reset value and a capture that ignores HREADY during
+reset among them). The proof still leaves unchecked the read data of
+``STATUS``, the correlation words and ``LOOP``, the committed set taking the
+shadows on a commit, and the read data of a read cut by a new fall of
+``hresetn``. Each roughly doubled the pdr time when written.
+
 A stopped record run (U21)
 --------------------------
 
@@ -233,4 +287,7 @@ CI
 
 ``.ci/run`` on a clean clone of commit 894b8bc with an empty HOME and
 ``THREADS=6``, beside R30 and U22: 24 passed, 0 failed, 981 s. It now runs
-``make signoff-verdict-case`` (42 s) and the proof with its cases (14 s).
+``make signoff-verdict-case`` (42 s) and the proof with its cases (14 s,
+the proof of M1).
+On a clean clone of commit 5b91dea, with the stronger proof and the machine
+otherwise idle: 24 passed, 0 failed, 842 s, the proof and its cases 31 s.
