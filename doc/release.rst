@@ -49,7 +49,7 @@ changes:
   end either way, and give the response of a wait cut by a new fall.
 * The specification's sentence that the grades share their pins now says
   they share pin names, edges and layers, and 104 of the 647 places.
-* The README is 181 lines instead of 452, and the release history has moved
+* The README is 175 lines instead of 452, and the release history has moved
   here, one section per release with one list of open weaknesses (1,097 lines
   before). The layout notes (1,088 lines before) explain the released layout
   first and each derivative by its differences. Comments in the flow,

@@ -223,8 +223,8 @@ Documents and comments
 =========================================  ========  =======
 file                                       before    after
 =========================================  ========  =======
-README                                     452       181
-release notes                              1,097     661
+README                                     452       175
+release notes                              1,097     676
 layout notes                               1,088     884
 comment lines in 103 flow, script,         959       612
 constraint, ECO and tool files
