@@ -11,7 +11,7 @@ SIM_BENCH := tb/rxdsp_model_pkg.sv tb/rxdsp_tb.sv
 SIM_XCHECK := tb/rxdsp_xcheck_tb.sv
 
 # Runs as test:seed
-SIM_RUNS ?= workload:1 rates:2 impulse:3 formats:4 commits:5 resets:6 crossings:7 scan:8 registers:9
+SIM_RUNS ?= workload:1 rates:2 impulse:3 formats:4 commits:5 resets:6 crossings:7 scan:8 registers:9 snapshot_reset:10 reset_ready:11
 SIM_PERIOD ?= $(shell $(PYTHON) -c 'print($(PERIOD_PS) / 1000)')
 
 # Run verdict
