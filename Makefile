@@ -215,9 +215,8 @@ $(TILE_DIR)/final.odb: $(TILE_DIR)/final.stamp
 $(TILE_DIR)/final.def $(TILE_DIR)/final.v: $(TILE_DIR)/final.odb ;
 
 # The SRAM layout is drawn from its LEF, whose 36 nm pins break the 44 nm M4 minimum length when
-# unused. The compact and low-power streams draw them 44 nm long, and the released grades' streams
-# stay as delivered.
-SRAM_PIN_LENGTH := $(if $(filter compact lp,$(GRADE)),--pin-length 0.044)
+# unused, so every stream draws them 44 nm long.
+SRAM_PIN_LENGTH := --pin-length 0.044
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 # Keep the sorted cell list and --copy-tree, because either changes the bytes of the released stream.
 $(TILE_DIR)/gds.stamp: $(TILE_DIR)/final.def scripts/merge_gds.py $(SRAM_LEF) FORCE
@@ -548,8 +547,7 @@ signoff-top-quick: $(TOP_DIR)/final.gds
 	signoff run signoff/$(TOP_LEVEL).toml --only slack,electrical,clocks --out $(TOP_DIR)/signoff_quick
 
 # Whole sign-off of one grade
-# Every step runs, and the target fails at the end if any failed. For the two released grades make
-# signoff is signoff-eco (eco/eco.mk), because their current levels are the ECO levels of release 1.5.
+# Every step runs, and the target fails at the end if any failed.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 # Sign-off takes every core unless SIGNOFF_JOBS is set.
@@ -557,7 +555,7 @@ SIGNOFF_JOBS ?=
 SIGNOFF_JOBS_FLAG := $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 GRADES := "" 1125
 .PHONY: signoff signoff-levels signoff-grades
-signoff: $(if $(filter compact lp,$(GRADE)),signoff-levels,signoff-eco)
+signoff: signoff-levels
 
 signoff-levels:
 	rm -rf $(TILE_DIR) $(TOP_DIR)
@@ -586,7 +584,8 @@ VERDICT_CASES := $(BUILD)/verdict_cases
 VERDICT_ROOT ?= $(VERDICT_CASES)/root
 VERDICT_CHECKS ?= lock,design
 VERDICT_JOBS ?= 4
-SIGNOFF_LEVELS := $(filter-out %_layout %_shared %.limits,$(basename $(notdir $(wildcard signoff/*.toml))))
+# Release 1.5's ECO levels stay in signoff/ for their own commit and are left out.
+SIGNOFF_LEVELS := $(filter-out %_layout %_shared %.limits %_eco1,$(basename $(notdir $(wildcard signoff/*.toml))))
 verdict = $(PYTHON) scripts/project_verdict.py --label case --level rxdsp_lp --pending $(VERDICT_CASES)/$(1) \
 	--never compare-abstract $(2) > $(VERDICT_CASES)/$(3).txt
 .PHONY: signoff-verdict-case
@@ -709,8 +708,6 @@ images:
 		--tile-lef $(TILE_VIEWS)/rxdsp_tile.lef --out $(BUILD)/images$(SUFFIX)
 
 # Power by cell class
-# The released layouts are the ECO levels of release 1.5, so for them set TILE_DEF and TOP_DEF to
-# the eco1 final DEF files, or TILE_LEVEL and TOP_LEVEL to the ECO levels.
 TILE_POWER_DIR ?= $(SIGNOFF_DIR)/$(TILE_LEVEL)/power
 TOP_POWER_DIR ?= $(SIGNOFF_DIR)/$(TOP_LEVEL)/power
 TILE_DEF ?= $(TILE_DIR)/final.def
@@ -858,5 +855,4 @@ clean-flow:
 
 FORCE:
 include handoff.mk
-include eco/eco.mk
 include formal/proof.mk

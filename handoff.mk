@@ -1,7 +1,7 @@
 # Delivery for chip integration
 
 # Every grade delivers cells named rxdsp and rxdsp_tile, so a chip can take only one of them.
-RELEASE := $(if $(filter compact,$(GRADE)),1.4,$(if $(filter lp,$(GRADE)),1.7,$(if $(GRADE),1.3,1.2)))
+RELEASE := 1.9
 RELEASE_LABEL := $(RELEASE)$(if $(filter 1125,$(GRADE)), (1.125 GHz grade))$(if $(filter compact,$(GRADE)), (compact derivative))$(if $(filter lp,$(GRADE)), (low-power layout))
 HANDOFF := $(BUILD)/handoff/$(TOP_LEVEL)-$(RELEASE)
 HANDOFF_WORK := $(BUILD)/handoff-work$(SUFFIX)
@@ -133,7 +133,7 @@ handoff-cases: handoff-files scripts/handoff_consumer.tcl
 # Drop-in check of the low-power top against release 1.5
 # compare-abstract may never be listed in signoff/pending, while compare-arrival may.
 DROPIN_GRADE := lp
-DROPIN_RELEASE := 1.7
+DROPIN_RELEASE := $(RELEASE)
 DROPIN_REFERENCE_LEF ?= views_eco1/lef/rxdsp.lef
 DROPIN_LEF ?= $(BUILD)/handoff/rxdsp_$(DROPIN_GRADE)-$(DROPIN_RELEASE)/lef/rxdsp.lef
 DROPIN_LOGS ?= $(foreach corner,SS FF,$(BUILD)/handoff-work_$(DROPIN_GRADE)/sdc/write_func_$(corner).log)

@@ -72,7 +72,9 @@
       "+test=resets +seed=6",
       "+test=crossings +seed=7",
       "+test=scan +seed=8",
-      "+test=registers +seed=9"
+      "+test=registers +seed=9",
+      "+test=snapshot_reset +seed=10",
+      "+test=reset_ready +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

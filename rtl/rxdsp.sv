@@ -162,6 +162,7 @@ module rxdsp
   top_regs u_regs (
     .hclk(hclk),
     .hrst(hrst),
+    .hresetn(hresetn),
     .scan_en(scan_en),
     .ahb_sel(ahb_sel),
     .ahb_addr(ahb_addr),

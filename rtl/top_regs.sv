@@ -4,12 +4,16 @@
 // registers take at that edge, so a read right after a write sees the write.
 // Three cases wait: an ERROR (two cycles), a COMMIT or SNAPSHOT write taken
 // while the compute domain is in reset (one cycle, to see the write data), and
-// an address phase taken while the internal reset is still releasing.
+// an address phase taken while the internal reset is still releasing. At the
+// first hclk edge that samples hresetn low, a data phase in progress is cut:
+// ahb_readyout is high in the next cycle, which ends the transfer with OKAY
+// and no effect, or with its ERROR if the first ERROR cycle has been shown.
 module top_regs
   import rxdsp_pkg::*;
 (
   input  logic hclk,
   input  logic hrst,
+  input  logic hresetn,
   input  logic scan_en,
   // bus
   input  logic ahb_sel,
@@ -98,6 +102,12 @@ module top_regs
 
   bus_state_t state;
   bus_state_t state_next;
+  bus_state_t state_now;
+  logic hresetn_low;
+  logic hresetn_low_last;
+  logic cut;
+  logic readyout_held;
+  logic resp_held;
   logic [11:0] phase_addr;
   logic [2:0] phase_size;
   logic phase_write;
@@ -109,9 +119,22 @@ module top_regs
   logic held_error;
   logic held_wait;
 
+  // hresetn as each edge samples it, apart from its synchronizer, which sets
+  // the internal reset two edges later. The first edge that samples it low
+  // cuts the data phase in progress: that cycle ends it as if the slave were
+  // idle, with no effect.
+  always_ff @(posedge hclk) begin
+    hresetn_low <= ~hresetn;
+    hresetn_low_last <= hresetn_low;
+  end
+
+  assign cut = hresetn_low & ~hresetn_low_last;
+  assign state_now = cut ? BUS_IDLE : state;
+  assign ahb_readyout = readyout_held | cut;
+  assign ahb_resp = resp_held & (~cut | (state == BUS_ERROR2));
+
   // An address phase is taken during the internal reset too, so that a
-  // transfer in the release cycles waits instead of being lost. The master
-  // drives IDLE while hresetn is low.
+  // transfer in the release cycles waits instead of being lost.
   assign capture = ahb_sel & ahb_transfer & ahb_ready & ahb_readyout;
   assign live_error = access_error(ahb_addr, ahb_size, ahb_write);
   assign live_wait = ahb_write & is_request(ahb_addr[7:2]) & cmp_reset;
@@ -127,7 +150,7 @@ module top_regs
       // covers the release cycles even when the synchronizer resolves late.
       // One that has waited longer was made while hresetn was low, or is a
       // state left from power-up, and ends in ERROR with no effect.
-      case (state)
+      case (state_now)
         BUS_WAIT_RESET: begin
           state_next = BUS_WAIT_RESET2;
         end
@@ -147,7 +170,7 @@ module top_regs
         end
       endcase
     end else begin
-      case (state)
+      case (state_now)
         BUS_WAIT_RESET,
         BUS_WAIT_RESET2,
         BUS_WAIT_RESET3: begin
@@ -185,8 +208,8 @@ module top_regs
 
   always_ff @(posedge hclk) begin
     state <= state_next;
-    ahb_readyout <= (state_next == BUS_IDLE) || (state_next == BUS_OKAY) || (state_next == BUS_ERROR2);
-    ahb_resp <= (state_next == BUS_ERROR1) || (state_next == BUS_ERROR2);
+    readyout_held <= (state_next == BUS_IDLE) || (state_next == BUS_OKAY) || (state_next == BUS_ERROR2);
+    resp_held <= (state_next == BUS_ERROR1) || (state_next == BUS_ERROR2);
   end
 
   always_ff @(posedge hclk) begin
@@ -201,7 +224,7 @@ module top_regs
   logic write_now;
   logic [5:0] write_word;
 
-  assign write_now = ~hrst & (state == BUS_OKAY) & phase_write;
+  assign write_now = ~hrst & (state_now == BUS_OKAY) & phase_write;
   assign write_word = phase_addr[7:2];
   assign commit_go = write_now & (write_word == WORD_COMMIT) & ahb_wdata[0];
   assign snap_go = write_now & (write_word == WORD_SNAPSHOT) & ahb_wdata[0];

@@ -2,7 +2,10 @@
 // raises a request, the compute side collects the correlation sums and the
 // loop state and acknowledges, and the fabric copies the held result into its
 // CORR and LOOP registers. A compute reset seen before the acknowledge aborts
-// the snapshot; one seen after it lets the snapshot complete.
+// the snapshot; one seen after it lets the snapshot complete. A collection
+// whose request falls before it is done (a fabric reset drops the request) is
+// dropped: it runs to its end but is never acknowledged, and a request that
+// stands when it ends starts a new collection.
 module top_snap_link
   import rxdsp_pkg::*;
 (
@@ -122,6 +125,7 @@ module top_snap_link
   // Compute side
   logic armed;
   logic collecting;
+  logic dropped;
   logic start;
   logic done;
 
@@ -137,6 +141,7 @@ module top_snap_link
     if (rst) begin
       armed <= 1'b0;
       collecting <= 1'b0;
+      dropped <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       if (!request_seen) begin
@@ -147,7 +152,13 @@ module top_snap_link
       end else if (done) begin
         collecting <= 1'b0;
       end
-      if (done) begin
+      // The request fell while this collection ran
+      if (start) begin
+        dropped <= 1'b0;
+      end else if (collecting & ~request_seen) begin
+        dropped <= 1'b1;
+      end
+      if (done & request_seen & ~dropped) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;

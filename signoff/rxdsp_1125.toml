@@ -18,16 +18,16 @@ lib = { slow = "build/rxdsp_tile_1125/views/rxdsp_tile_SS.lib", typical = "build
 # make handoff has just built, and the manifest holds the hashes of every delivered file.
 [[rebuilt]]
 committed = "views_1125/lef/*.lef"
-built = "build/handoff/rxdsp_1125-1.3/lef/*.lef"
+built = "build/handoff/rxdsp_1125-1.9/lef/*.lef"
 
 [[rebuilt]]
 committed = "views_1125/lib/*.lib"
-built = "build/handoff/rxdsp_1125-1.3/lib/*.lib"
+built = "build/handoff/rxdsp_1125-1.9/lib/*.lib"
 
 [[rebuilt]]
 committed = "views_1125/sdc/*.sdc"
-built = "build/handoff/rxdsp_1125-1.3/sdc/*.sdc"
+built = "build/handoff/rxdsp_1125-1.9/sdc/*.sdc"
 
 [[rebuilt]]
 committed = "views_1125/MANIFEST"
-built = "build/handoff/rxdsp_1125-1.3/MANIFEST"
+built = "build/handoff/rxdsp_1125-1.9/MANIFEST"

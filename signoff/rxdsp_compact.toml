@@ -29,19 +29,19 @@ lib = { slow = "build/rxdsp_tile_compact/views/rxdsp_tile_SS.lib", typical = "bu
 # make handoff has just built, and the manifest holds the hashes of every delivered file.
 [[rebuilt]]
 committed = "views_compact/lef/*.lef"
-built = "build/handoff/rxdsp_compact-1.4/lef/*.lef"
+built = "build/handoff/rxdsp_compact-1.9/lef/*.lef"
 
 [[rebuilt]]
 committed = "views_compact/lib/*.lib"
-built = "build/handoff/rxdsp_compact-1.4/lib/*.lib"
+built = "build/handoff/rxdsp_compact-1.9/lib/*.lib"
 
 [[rebuilt]]
 committed = "views_compact/sdc/*.sdc"
-built = "build/handoff/rxdsp_compact-1.4/sdc/*.sdc"
+built = "build/handoff/rxdsp_compact-1.9/sdc/*.sdc"
 
 [[rebuilt]]
 committed = "views_compact/MANIFEST"
-built = "build/handoff/rxdsp_compact-1.4/MANIFEST"
+built = "build/handoff/rxdsp_compact-1.9/MANIFEST"
 
 # Shift-mode budgets: the functional ports keep their func delays under the 10 ns shift clock.
 [[timing.port]]

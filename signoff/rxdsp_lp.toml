@@ -18,19 +18,19 @@ lib = { slow = "build/rxdsp_tile_lp/views/rxdsp_tile_SS.lib", typical = "build/r
 # Views of release 1.7 (the low-power top aimed at release 1.5's clock arrivals): the committed copies must equal the ones that make handoff has just built.
 [[rebuilt]]
 committed = "views_lp/lef/*.lef"
-built = "build/handoff/rxdsp_lp-1.7/lef/*.lef"
+built = "build/handoff/rxdsp_lp-1.9/lef/*.lef"
 
 [[rebuilt]]
 committed = "views_lp/lib/*.lib"
-built = "build/handoff/rxdsp_lp-1.7/lib/*.lib"
+built = "build/handoff/rxdsp_lp-1.9/lib/*.lib"
 
 [[rebuilt]]
 committed = "views_lp/sdc/*.sdc"
-built = "build/handoff/rxdsp_lp-1.7/sdc/*.sdc"
+built = "build/handoff/rxdsp_lp-1.9/sdc/*.sdc"
 
 [[rebuilt]]
 committed = "views_lp/MANIFEST"
-built = "build/handoff/rxdsp_lp-1.7/MANIFEST"
+built = "build/handoff/rxdsp_lp-1.9/MANIFEST"
 
 [power]
 # Each tile adds the power of the lp tile's own sign-off run (20.510 mW at TT in run T18), so that

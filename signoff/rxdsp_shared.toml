@@ -12,6 +12,16 @@ input_pct = [0, 10]
 output_pct = [0, 10]
 
 # Resets
+# The slave's own sample of hresetn ends the data phase in progress at the first edge that sees
+# hresetn low, before the internal reset asserts. Only the bus outputs and the transfer's effect
+# read it, and a master samples them a cycle later.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.hresetn_low"]
+modes = ["func"]
+reason = "one flop samples hresetn for the AHB outputs, which must answer at the first edge that sees the reset; a master samples them an hclk cycle later, so the flop has a whole cycle to resolve, and the bench's reset_ready run tests the cut"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
