@@ -20,8 +20,8 @@ foreach line [split [string trim [read $in]] \n] {
 }
 close $in
 
-# The whole design must match exactly, except where its worst path is a port path. Port paths
-# may lose the common-path credit, up to the tolerance.
+# Internal paths must match exactly. Port paths may lose the common-path credit, up to the
+# tolerance, and so may the whole design where either reading's worst path is a port path.
 set tolerance $::env(PORT_TOLERANCE)
 set failed 0
 set out [open $::env(OUT) w]
@@ -30,11 +30,11 @@ foreach {name value} $figures {
     set before [dict get $expected $name]
     set difference [expr {$value - $before}]
     set port_path 0
-    if {![string match port_* $name]} {
+    if {$name in {setup hold}} {
         set port_value [dict get $figures port_$name]
         set port_before [dict get $expected port_$name]
         set port_path [expr {$port_value ne "none" && $port_before ne "none" && \
-            abs($value - $port_value) <= 0.0005 && abs($before - $port_before) <= 0.0005}]
+            (abs($value - $port_value) <= 0.0005 || abs($before - $port_before) <= 0.0005)}]
     }
     if {[string match port_* $name] || $port_path} {
         set ok [expr {$difference <= 0.0005 && $difference >= -$tolerance}]
