@@ -5,6 +5,7 @@ module ahb_reset_proof
   input logic hclk,
   input logic hresetn,
   input logic hresetn_late,
+  input logic hresetn_low_late,
   input logic compute_reset,
   input logic compute_late,
   input logic loaded,
@@ -56,6 +57,21 @@ module ahb_reset_proof
     .q(set_loaded)
   );
 
+  // The slave's own flop on hresetn
+  // It is apart from the synchronizer, so its late choice is a separate one.
+  logic hresetn_before;
+  logic hresetn_taken;
+  logic low_taken;
+  logic low_taken_before;
+
+  assign hresetn_taken = hresetn_low_late ? hresetn_before : hresetn;
+
+  always_ff @(posedge hclk) begin
+    hresetn_before <= hresetn;
+    low_taken <= ~hresetn_taken;
+    low_taken_before <= low_taken;
+  end
+
   // Slave
   logic ahb_ready;
   logic ahb_readyout;
@@ -70,6 +86,7 @@ module ahb_reset_proof
   top_regs u_regs (
     .hclk(hclk),
     .hrst(hrst),
+    .hresetn(hresetn_taken),
     .scan_en(1'b0),
     .ahb_sel(ahb_sel),
     .ahb_addr(ahb_addr),
@@ -184,6 +201,13 @@ module ahb_reset_proof
     end
   end
 
+  // Cut cycle
+  // The cycle after the first edge at which the slave's flop takes hresetn
+  // low. Both that flop and ours hold power-up values before the third step.
+  logic cut_cycle;
+
+  assign cut_cycle = (steps == 2'd2) & low_taken & ~low_taken_before;
+
   // hresetn low for 4 hclk periods at least
   logic [2:0] low_count = 3'd0;
 
@@ -281,7 +305,7 @@ module ahb_reset_proof
   logic high_since;
   logic high_after;
   logic reset_since;
-  logic cut;
+  logic fall;
   logic timed_out;
   expect_t expected;
 
@@ -292,19 +316,22 @@ module ahb_reset_proof
   // early_now: taken in internal reset, with the first flop holding the reset
   // at the capture and for the next two edges.
   // last_edge_now: taken at the last edge of hresetn low, high after it.
-  // cut_now: still waiting for the release after the edge at which the first
+  // fall_now: still waiting for the release after the edge at which the first
   // flop samples a new fall.
+  // cut_seen: in its cut cycle, which ends it.
   logic high_now;
   logic early_now;
   logic last_edge_now;
-  logic cut_now;
+  logic fall_now;
+  logic cut_seen;
   logic done;
   logic timed_out_now;
 
   assign high_now = tracked & high_since & hresetn;
   assign early_now = tracked & held_first & ((age > 3'd2) | reset_first);
   assign last_edge_now = tracked & low_at_capture & high_after & hresetn;
-  assign cut_now = tracked & reset_since & reset_first & ~first_before & ~ahb_readyout & ~ahb_resp;
+  assign fall_now = tracked & reset_since & reset_first & ~first_before & ~ahb_readyout & ~ahb_resp;
+  assign cut_seen = tracked & cut_cycle;
   assign done = tracked & ahb_readyout;
   assign timed_out_now = tracked & (timed_out | ((expected == EXPECT_WAIT) & hrst & (age == 3'd3)));
 
@@ -372,7 +399,7 @@ module ahb_reset_proof
       high_since <= hresetn;
       high_after <= 1'b1;
       reset_since <= hrst;
-      cut <= 1'b0;
+      fall <= 1'b0;
     end else begin
       if (age != 3'd7) begin
         age <= age + 3'd1;
@@ -381,7 +408,7 @@ module ahb_reset_proof
       high_since <= high_now;
       high_after <= high_after & hresetn;
       reset_since <= reset_since & hrst;
-      cut <= cut | cut_now;
+      fall <= fall | fall_now;
     end
   end
 
@@ -392,12 +419,14 @@ module ahb_reset_proof
     end
   end
 
-  // Reference kept
+  // Reference kept, up to the cut
+  // In the early case the slave's flop may see a short high that the
+  // synchronizer misses, and the fall after it then cuts the wait.
   logic reference_holds;
   logic write_known;
   logic read_known;
 
-  assign reference_holds = high_now | early_now | last_edge_now;
+  assign reference_holds = (high_now | early_now | last_edge_now) & ~cut_seen;
   assign write_known = reference_holds & (expected == EXPECT_OKAY) & transfer_write;
   assign read_known = reference_holds & (expected == EXPECT_OKAY) & ~transfer_write;
 
@@ -430,12 +459,14 @@ module ahb_reset_proof
     end
   end
 
-  // Release wait cut by a new fall
-  logic cut_seen;
+  // Cut
+  // The cut cycle has HREADY high and OKAY, unless the first cycle of an
+  // ERROR was shown before it. The ERROR then completes.
   logic readyout_before;
   logic resp_before;
+  logic error1_before;
 
-  assign cut_seen = tracked & (cut | cut_now);
+  assign error1_before = ~readyout_before & resp_before;
 
   always_ff @(posedge hclk) begin
     readyout_before <= ahb_readyout;
@@ -443,11 +474,59 @@ module ahb_reset_proof
   end
 
   always_comb begin
-    if (cut_seen && done) begin
-      cut_response: assert (ahb_resp == gets_error(transfer_addr, transfer_size, transfer_write));
+    if (cut_cycle) begin
+      cut_ready: assert (ahb_readyout);
+      cut_response: assert (ahb_resp == error1_before);
+    end
+  end
+
+  // Release wait cut by a new fall
+  // A transfer taken in internal reset, with hrst high since, ends with OKAY,
+  // even for an access that would get ERROR.
+  logic wait_cut;
+
+  assign wait_cut = cut_seen & reset_since & (expected == EXPECT_WAIT);
+
+  always_comb begin
+    if (wait_cut) begin
+      wait_cut_okay: assert (ahb_readyout && !ahb_resp);
+    end
+  end
+
+  // Release wait met by a new fall at the synchronizer
+  // The slave's flop takes the same fall up to an edge apart from the first
+  // flop, or misses the short high before it and does not cut. The wait then
+  // ends with OKAY at the cut or is decoded as usual, so an ERROR is still
+  // possible, but only for an access in error.
+  logic fall_seen;
+
+  assign fall_seen = tracked & (fall | fall_now);
+
+  always_comb begin
+    if (fall_seen && done) begin
+      fall_response: assert (!ahb_resp || gets_error(transfer_addr, transfer_size, transfer_write));
       if (ahb_resp) begin
-        cut_error_two_cycles: assert (!readyout_before && resp_before);
+        fall_error_two_cycles: assert (!readyout_before && resp_before);
       end
+    end
+  end
+
+  // Master idle while hresetn is low
+  // Only for such a master, so the idle bus is part of the condition and not
+  // assumed. quiet_now: cut seen, hresetn low since and the master idle
+  // before this cycle.
+  logic quiet = 1'b0;
+  logic quiet_now;
+
+  assign quiet_now = (cut_cycle | quiet) & ~hresetn;
+
+  always_ff @(posedge hclk) begin
+    quiet <= quiet_now & ~ahb_transfer;
+  end
+
+  always_comb begin
+    if (quiet_now) begin
+      idle_master_ready: assert (ahb_readyout);
     end
   end
 
@@ -477,10 +556,11 @@ module ahb_reset_proof
 
   // Writes and requests at this edge
   // A write can take effect only at the OKAY end of its data phase. It must
-  // when the reference holds, must not when cut, and may in the other cases,
-  // in which hresetn is low at some point of the transfer. Data phases left
-  // from power-up or taken before the third step are not recorded, and are
-  // not checked.
+  // when the reference holds, must not when cut or after a new fall, and may
+  // in the other cases, in which hresetn is low at some point of the transfer.
+  // Data phases left from power-up or taken before the third step are not
+  // recorded, and are not checked, except that none may take effect in a cut
+  // cycle.
   logic recorded;
   logic write_may;
   logic write_ends;
@@ -490,8 +570,8 @@ module ahb_reset_proof
   logic [COEF_BITS-1:0] tap_written;
   logic [DFE_BITS-1:0] dfe_written;
 
-  assign recorded = ~power_up_phase & (tracked | ~in_data);
-  assign write_may = tracked & transfer_write & ~reference_holds & ~cut_seen & ahb_readyout & ~ahb_resp;
+  assign recorded = (~power_up_phase & (tracked | ~in_data)) | cut_cycle;
+  assign write_may = tracked & transfer_write & ~reference_holds & ~fall_seen & ~cut_seen & ahb_readyout & ~ahb_resp;
   assign write_ends = write_known | write_may;
   assign commit_expected = write_ends & (transfer_addr == 12'h008) & ahb_wdata[0];
   assign snap_expected = write_ends & (transfer_addr == 12'h00C) & ahb_wdata[0];
@@ -589,8 +669,10 @@ module ahb_reset_proof
 
   // Covers
   logic power_up_wait = 1'b0;
+  logic quiet_before = 1'b0;
 
   always_ff @(posedge hclk) begin
+    quiet_before <= quiet;
     if (steps == 2'd1) begin
       power_up_wait <= ~ahb_readyout & ~in_data;
     end
@@ -604,9 +686,15 @@ module ahb_reset_proof
     cover_early_error: cover (early_now && done && (age >= 3'd3));
     cover_last_edge_normal: cover (last_edge_now && done && !timed_out);
     cover_last_edge_error: cover (last_edge_now && done && timed_out);
-    cover_cut: cover (cut_now);
-    cover_cut_okay: cover (cut_seen && done && !ahb_resp && transfer_write);
-    cover_cut_error: cover (cut_seen && done && ahb_resp);
+    cover_fall: cover (fall_now);
+    cover_fall_okay: cover (fall_seen && done && !ahb_resp && transfer_write);
+    cover_fall_error: cover (fall_seen && done && ahb_resp);
+    cover_cut: cover (wait_cut && !low_at_capture);
+    cover_cut_okay: cover (wait_cut && transfer_write && !gets_error(transfer_addr, transfer_size, transfer_write));
+    cover_cut_bad_access: cover (wait_cut && gets_error(transfer_addr, transfer_size, transfer_write));
+    cover_cut_request: cover (cut_seen && (expected == EXPECT_DATA) && !transfer_waited && ahb_wdata[0] && ahb_readyout);
+    cover_cut_error: cover (cut_seen && error1_before && ahb_readyout && ahb_resp);
+    cover_idle_master: cover (quiet && quiet_before && hrst);
     cover_write_in_reset: cover (tracked && hrst && transfer_write && ahb_readyout && !ahb_resp);
     cover_fifth_cycle: cover (fifth_done && !flushed_before && (reset_history == 5'b11111) && !in_data);
     cover_fifth_cycle_short: cover (fifth_done && !flushed_before && !reset_history[1] && !in_data);

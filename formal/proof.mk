@@ -9,7 +9,7 @@ PROOF_DIR := $(BUILD)/formal
 PROOF_SBY := formal/ahb_reset.sby
 PROOF_SOURCE ?= rtl
 PROOF_RTL := $(addprefix $(PROOF_SOURCE)/,rxdsp_pkg.sv clock_gate.sv top_regs.sv)
-PROOF_CASES := wait_two error_okay write_live_address capture_without_hready
+PROOF_CASES := wait_two error_okay write_live_address capture_without_hready cut_ignored
 PROOF_TIMEOUT ?= 900
 
 # $(call proof_run,TASK,RTL_DIR,WORK_DIR): one task of the sby file, logged in WORK_DIR.log
