@@ -1,11 +1,5 @@
 # rxdsp_1125 layout settings, beside those of rxdsp
 
-# Output hold floor
-# A consumer has no common-path credit with the budgets' reference register, so the delivered
-# views read output hold up to 26.4 ps below the top's own timing at FF. Output ports are
-# therefore padded below 30 ps.
-set output_hold_floor 30
-
 # FF hold pass
 # Repairs below 2 ps only, because repairing to 5 ps again stacks a second delay cell on paths
 # that the first pass left at 4.9 ps.

@@ -18,11 +18,6 @@ set route_power_margin 25
 set eco_vt_recovery_margin 5
 set vt_swaps_keep_wires 1
 
-# Output hold floor
-# The delivered views read output hold below the top's own timing at FF, so the ECO pads output
-# ports below 30 ps at FF.
-set output_hold_floor 30
-
 # Clock arrival aim
 # The trim can only remove the part of the error shaped like a Vt change, so the aim weighs the
 # rest most (aim_objective residual).

@@ -100,6 +100,12 @@ set route_time_limit 3000
 set routed_repair_rounds 2
 set routed_setup_margin 10
 
+# Output hold floor
+# A consumer has no common-path credit with the budgets' reference register, so the delivered
+# views read output hold up to 26.4 ps below the top's own timing at FF. The ECO therefore pads
+# output ports below 30 ps.
+set output_hold_floor 30
+
 # Fill
 set fill_cells {}
 foreach vt {R L SL} {
