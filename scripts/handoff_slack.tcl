@@ -8,7 +8,10 @@ proc worst_slack {side args} {
 
 # Worst path that neither starts at an input nor ends at an output
 proc internal_slack {side} {
-    set ports [concat [get_full_name [all_inputs]] [get_full_name [all_outputs]]]
+    set ports {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        lappend ports [get_full_name $port]
+    }
     foreach path [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
         set start [get_full_name [get_property $path startpoint]]
         set end [get_full_name [get_property $path endpoint]]
