@@ -18,6 +18,12 @@ set route_power_margin 25
 set eco_vt_recovery_margin 5
 set vt_swaps_keep_wires 1
 
+# Input setup room
+# A consumer of the delivered views reads adc_data setup up to 4.8 ps short at SS without the
+# common-path credit, so the ECO swaps the hold padding of inputs to SLVT until they have 20 ps
+# of setup, as the 1.125 GHz grade does.
+set port_setup_room 20
+
 # Clock arrival aim
 # The trim can only remove the part of the error shaped like a Vt change, so the aim weighs the
 # rest most (aim_objective residual).
