@@ -294,7 +294,7 @@ global-place-top: $(TOP_DIR)/global_place.odb
 place-top: $(TOP_DIR)/place.odb
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(TILE_VIEWS)/rxdsp_tile.lef flow/top/floorplan.tcl $(TOP_SETTINGS) \
-		flow/top/channels.tcl $(COMMON) constraints/rxdsp.sdc FORCE
+		flow/top/channels.tcl $(COMMON) constraints/rxdsp.sdc $(wildcard constraints/pins_*.txt) FORCE
 	$(STAMP)
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	@mkdir -p $(TOP_DIR)/reports
@@ -660,9 +660,10 @@ layout-reports:
 	@ls $(ANALYSIS)/*.txt
 
 # Top clock paths by stage, SS and FF
-# Release 1.5's top is the reference of the arrival table.
+# Release 1.5's top is the reference of the arrival table. Its database is built by make eco at
+# commit 894b8bc and read from REFERENCE_TOP.
 CLOCK_PATHS := $(ANALYSIS)/clock_paths
-REFERENCE_TOP := $(BUILD)/rxdsp_eco1
+REFERENCE_TOP ?= $(BUILD)/rxdsp_eco1
 .PHONY: clock-paths
 $(REFERENCE_TOP)/final_rcx.spef: $(REFERENCE_TOP)/final.def
 	$(call extract_wires,$<,$@,$(KIT_LEF) $(SRAM_LEF) $(BUILD)/rxdsp_tile/views/rxdsp_tile.lef)

@@ -1,6 +1,13 @@
 SRAM pin ECO of release 1.5
 ===========================
 
+Release 1.9 lays both grades out again and streams the SRAM pins 44 nm long in
+the flow itself, so this ECO is no longer part of the build or of CI. Its
+scripts, its sign-off configurations (``signoff/*_eco1.toml``) and its views
+(``views_eco1/``, ``views_1125_eco1/``) stay as they were, and they run at
+commit 894b8bc (release 1.8), where ``make signoff`` and ``make signoff
+GRADE=1125`` build and check them.
+
 The kit has no layout of ``fakeram7_64x256``, so each stream draws the SRAM
 from its LEF, with the pin shapes copied onto M4. The LEF's pins are 36 nm long
 and M4 asks 44 nm of a shape. A pin that a route reaches is covered by the

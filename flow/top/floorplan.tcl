@@ -101,15 +101,36 @@ foreach box [closed_channels] {
 puts "column channels: $removed rows removed"
 
 # Pins
-foreach {side patterns} [list bottom $south_pins top $north_pins left $west_pins right $east_pins] {
-    set_io_pin_constraint -pin_names [lmap port [get_ports $patterns] {get_name $port}] -region $side:*
+# The pin placer follows the netlist, so a changed RTL moves pins. Each grade takes its
+# released places from a table instead, which keeps the abstract that chips were planned with.
+if {[info exists pin_table]} {
+    set in [open $pin_table]
+    set placed 0
+    foreach line [split [string trim [read $in]] \n] {
+        if {[string match #* $line]} continue
+        lassign $line name layer x1 y1 x2 y2
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+        incr placed
+    }
+    close $in
+    set ports 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} { incr ports }
+    }
+    if {$placed != $ports} { error "floorplan: $pin_table places $placed pins of $ports ports" }
+    puts "pins: $placed placed from $pin_table"
+} else {
+    foreach {side patterns} [list bottom $south_pins top $north_pins left $west_pins right $east_pins] {
+        set_io_pin_constraint -pin_names [lmap port [get_ports $patterns] {get_name $port}] -region $side:*
+    }
+    set x [expr {$die_width / 2.0}]
+    foreach name $south_centre_pins {
+        place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+        set x [expr {$x + 1.0}]
+    }
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }
-set x [expr {$die_width / 2.0}]
-foreach name $south_centre_pins {
-    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
-    set x [expr {$x + 1.0}]
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 write_db $::env(OUT_DB)

@@ -1,5 +1,8 @@
 # rxdsp_1125 layout settings, beside those of rxdsp
 
+# Released pin places, those of releases 1.3 and 1.5
+set pin_table constraints/pins_1125.txt
+
 # FF hold pass
 # Repairs below 2 ps only, because repairing to 5 ps again stacks a second delay cell on paths
 # that the first pass left at 4.9 ps.

@@ -1,5 +1,8 @@
 # rxdsp_compact layout settings, beside those of rxdsp
 
+# Released pin places, those of release 1.4
+set pin_table constraints/pins_compact.txt
+
 # Power grid
 # Pitches divide the 120.096 um tile step, so straps sit astride each tile's centre where
 # sign-off loads it.

@@ -106,6 +106,9 @@ set routed_setup_margin 10
 # output ports below 30 ps.
 set output_hold_floor 30
 
+# Released pin places (scripts/pin_table.py)
+set pin_table constraints/pins_1062.txt
+
 # Fill
 set fill_cells {}
 foreach vt {R L SL} {
