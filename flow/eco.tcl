@@ -31,6 +31,8 @@ set eco_cap_margin 10
 set eco_setup_margin 5
 set eco_hold_floor 0
 set eco_output_hold_floor 0
+set eco_tile_hold_floor 0
+set eco_tile_hold_pins {}
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 set eco_hold_rounds 4
 # Hold fixes near setup limit
@@ -51,12 +53,22 @@ proc failing_endpoints {side {floor 0}} {
 # Endpoints under the hold floor
 proc hold_endpoints {} {
     set floor $::eco_hold_floor
-    set port_floor [expr {max($floor, $::eco_output_hold_floor)}]
+    set port_floor [expr {max($floor, $::eco_output_hold_floor, $::eco_tile_hold_floor)}]
     set pins {}
     foreach path [find_timing_paths -path_delay min -slack_max $port_floor -group_path_count 1000000 -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
-        if {[get_property $path slack] <= $floor || ([$pin is_top_level_port] && [get_property $pin direction] eq "output")} {
+        set slack [get_property $path slack]
+        if {$slack <= $floor} {
             lappend pins $pin
+        } elseif {[$pin is_top_level_port]} {
+            if {[get_property $pin direction] eq "output" && $slack <= $::eco_output_hold_floor} { lappend pins $pin }
+        } elseif {$slack <= $::eco_tile_hold_floor} {
+            foreach pattern $::eco_tile_hold_pins {
+                if {[string match $pattern [get_full_name $pin]]} {
+                    lappend pins $pin
+                    break
+                }
+            }
         }
     }
     return $pins

@@ -106,6 +106,15 @@ set routed_setup_margin 10
 # output ports below 30 ps.
 set output_hold_floor 30
 
+# Tile coefficient pins
+# Flat timing of the 1.0625 GHz top read 16.9 ps on coef_ffe[70] of u_tile0 against the tiles'
+# 20 ps input hold budget at FF, where the top's own timing read 22.3 ps. That top's ECO pads
+# the tiles' coefficient pins below 30 ps of hold at FF.
+if {[info exists ::env(RXDSP_GRADE)] && $::env(RXDSP_GRADE) eq ""} {
+    set tile_hold_floor 30
+    set tile_hold_pins {u_tile*/coef_ffe* u_tile*/coef_dfe*}
+}
+
 # Released pin places (scripts/pin_table.py)
 set pin_table constraints/pins_1062.txt
 
