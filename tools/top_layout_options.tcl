@@ -2,7 +2,10 @@
 
 # Skew bound of the register trees
 proc register_tree_options {} {
-    list -max_skew $::tree_max_skew
+    set options [list -max_skew $::tree_max_skew]
+    if {[info exists ::tree_cluster_size]} { lappend options -sink_clustering_size $::tree_cluster_size }
+    if {[info exists ::tree_buffer_distance]} { lappend options -distance_between_buffers $::tree_buffer_distance }
+    return $options
 }
 
 # Undoable change
