@@ -24,6 +24,13 @@ set vt_swaps_keep_wires 1
 # of setup, as the 1.125 GHz grade does.
 set port_setup_room 20
 
+# Register tree
+# The 1.9 netlist gave the register tree one level more (path depth 11 to 14, latency up to
+# 411 ps against 387), 36 ps past the published clk arrival at SS before the aim, and the late
+# top registers took 866 hold cells on paths from the tiles. Tree cells up to 80 um apart take
+# out part of that level.
+set tree_buffer_distance 80
+
 # Clock arrival aim
 # The trim can only remove the part of the error shaped like a Vt change, so the aim weighs the
 # rest most (aim_objective residual).
