@@ -3,36 +3,36 @@ rxdsp,bench_cycles,3281
 rxdsp,bench_symbols_per_cycle,30
 rxdsp,bench_workload_end_ns,1645.2
 rxdsp,bench_workload_start_ns,681.6
-rxdsp,cell_area_um2,3645.95
+rxdsp,cell_area_um2,3538.95
 rxdsp,core_area_um2,142898
 rxdsp,die_area_um2,144636
-rxdsp,excepted_endpoints,2716
+rxdsp,excepted_endpoints,2720
 rxdsp,exceptions,11
-rxdsp,hold_slack_ns,0.005155
+rxdsp,hold_slack_ns,0.005089
 rxdsp,max_delays_ns,10.941
 rxdsp,period_ns,0.941
-rxdsp,power_mw,188.756
-rxdsp,setup_slack_ns,0.016863
-rxdsp,synth_cells,9621
-rxdsp,timed_endpoints,23014
-rxdsp,wire_length_um,917204
+rxdsp,power_mw,188.681
+rxdsp,setup_slack_ns,0.01515
+rxdsp,synth_cells,9607
+rxdsp,timed_endpoints,23025
+rxdsp,wire_length_um,914102
 rxdsp_1125,bench_cycles,3332
 rxdsp_1125,bench_symbols_per_cycle,30
 rxdsp_1125,bench_workload_end_ns,1584.5
 rxdsp_1125,bench_workload_start_ns,675.2
-rxdsp_1125,cell_area_um2,3617.49
+rxdsp_1125,cell_area_um2,3682.97
 rxdsp_1125,core_area_um2,142898
 rxdsp_1125,die_area_um2,144636
-rxdsp_1125,excepted_endpoints,2716
+rxdsp_1125,excepted_endpoints,2720
 rxdsp_1125,exceptions,11
-rxdsp_1125,hold_slack_ns,0.002959
+rxdsp_1125,hold_slack_ns,0.002007
 rxdsp_1125,max_delays_ns,10.888
 rxdsp_1125,period_ns,0.888
-rxdsp_1125,power_mw,193.052
-rxdsp_1125,setup_slack_ns,0.006473
-rxdsp_1125,synth_cells,9660
-rxdsp_1125,timed_endpoints,23014
-rxdsp_1125,wire_length_um,896973
+rxdsp_1125,power_mw,193.106
+rxdsp_1125,setup_slack_ns,0.022067
+rxdsp_1125,synth_cells,9630
+rxdsp_1125,timed_endpoints,23025
+rxdsp_1125,wire_length_um,922895
 rxdsp_1125_eco1,bench_cycles,3332
 rxdsp_1125_eco1,bench_symbols_per_cycle,30
 rxdsp_1125_eco1,bench_workload_end_ns,1584.5
@@ -54,19 +54,19 @@ rxdsp_compact,bench_cycles,3281
 rxdsp_compact,bench_symbols_per_cycle,30
 rxdsp_compact,bench_workload_end_ns,1645.2
 rxdsp_compact,bench_workload_start_ns,681.6
-rxdsp_compact,cell_area_um2,3733.97
+rxdsp_compact,cell_area_um2,3943.18
 rxdsp_compact,core_area_um2,122869
 rxdsp_compact,die_area_um2,124481
-rxdsp_compact,excepted_endpoints,2716
+rxdsp_compact,excepted_endpoints,2720
 rxdsp_compact,exceptions,11
-rxdsp_compact,hold_slack_ns,0.005032
+rxdsp_compact,hold_slack_ns,0.007283
 rxdsp_compact,max_delays_ns,10.941
 rxdsp_compact,period_ns,0.941
-rxdsp_compact,power_mw,186.564
-rxdsp_compact,setup_slack_ns,0.015953
-rxdsp_compact,synth_cells,9621
-rxdsp_compact,timed_endpoints,23014
-rxdsp_compact,wire_length_um,852827
+rxdsp_compact,power_mw,187.756
+rxdsp_compact,setup_slack_ns,0.00835
+rxdsp_compact,synth_cells,9607
+rxdsp_compact,timed_endpoints,23025
+rxdsp_compact,wire_length_um,849042
 rxdsp_eco1,bench_cycles,3281
 rxdsp_eco1,bench_symbols_per_cycle,30
 rxdsp_eco1,bench_workload_end_ns,1645.2
@@ -88,21 +88,21 @@ rxdsp_lp,bench_cycles,3281
 rxdsp_lp,bench_symbols_per_cycle,30
 rxdsp_lp,bench_workload_end_ns,1645.2
 rxdsp_lp,bench_workload_start_ns,681.6
-rxdsp_lp,cell_area_um2,3157.84
+rxdsp_lp,cell_area_um2,3164.6
 rxdsp_lp,core_area_um2,142898
 rxdsp_lp,die_area_um2,144636
-rxdsp_lp,excepted_endpoints,2716
+rxdsp_lp,excepted_endpoints,2720
 rxdsp_lp,exceptions,11
-rxdsp_lp,hold_slack_ns,0.004974
+rxdsp_lp,hold_slack_ns,0.005879
 rxdsp_lp,max_delays_ns,10.941
 rxdsp_lp,period_ns,0.941
-rxdsp_lp,power_mw,177.229
-rxdsp_lp,receiver_placed_cells,217810
-rxdsp_lp,receiver_standard_cell_power_mw,97.2132
-rxdsp_lp,setup_slack_ns,0.004276
-rxdsp_lp,synth_cells,9621
-rxdsp_lp,timed_endpoints,23014
-rxdsp_lp,wire_length_um,916948
+rxdsp_lp,power_mw,177.156
+rxdsp_lp,receiver_placed_cells,218231
+rxdsp_lp,receiver_standard_cell_power_mw,97.1399
+rxdsp_lp,setup_slack_ns,0.005044
+rxdsp_lp,synth_cells,9607
+rxdsp_lp,timed_endpoints,23025
+rxdsp_lp,wire_length_um,920501
 rxdsp_tile,bench_cycles,3281
 rxdsp_tile,bench_symbols_per_cycle,30
 rxdsp_tile,bench_workload_end_ns,1645.2
