@@ -755,3 +755,123 @@ byte-for-byte rebuilds and the machine time were worked through.
        with ``--release``), FAIL on a listed ``compare-abstract``, a stale
        row, an unlisted failure and a colon key, and the sign-off command on
        the list at all 12 levels (run Q1).
+
+Review of release 1.9, the snapshot and AHB reset mends
+-------------------------------------------------------
+
+The mends of release 1.9 were read against the specification's sections
+Snapshots, Clocks and resets and AHB during a fabric reset, AMBA 3 AHB-Lite's
+reset rule, the sign-off command's help on logic (crossings) and closing, and
+the locked bench's bus master. The snapshot handshake was worked through for a
+fabric reset at every step of a collection, and the slave's outputs edge by
+edge for a fall in each kind of data phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - A fabric reset drops a snapshot request while the compute domain
+       collects for it. The fabric's ``SNAP_ARM`` waits only for the
+       acknowledge to be low, which it is while the old collection runs, so
+       the next request is answered by the old collection's ``done``.
+     - serious
+     - The compute side marks a collection whose request falls before it is
+       done and acknowledges only one whose request stood to its end. A
+       request that stands when a dropped collection ends starts its own.
+     - Bench run ``snapshot_reset`` (eight tries, fails on the 1.8 RTL).
+   * - J2
+     - The set link could show the same shape.
+     - none
+     - None needed: the compute side loads the set and raises the acknowledge
+       in the one cycle in which it sees the request, so no load outlives its
+       request.
+     - Bench runs ``commits`` and ``resets``.
+   * - J3
+     - The slave sees ``hresetn`` only through its synchronizer, so a
+       transfer in its data phase when ``hresetn`` falls runs on for two
+       edges and can show an ERROR cycle with ``ahb_readyout`` low during
+       reset, against AHB-Lite's reset rule.
+     - serious
+     - A flop of the slave's own samples ``hresetn``. The first edge at which
+       it reads low cuts the data phase in progress: ``ahb_readyout`` is high
+       in the next cycle, the transfer ends with OKAY and has no effect.
+     - Bench run ``reset_ready`` (12 tries, fails on the 1.8 RTL); the
+       proof's ``cut_ready`` and kept fault ``cut_ignored``.
+   * - J4
+     - Holding ``ahb_readyout`` high for every cycle in which that flop reads
+       low answers a transfer taken during the internal reset at once, which
+       breaks the wait that the bench requires of such transfers (the first
+       try failed bench run ``registers``).
+     - serious
+     - Only the first low sample cuts. Transfers taken while ``hresetn`` is
+       low keep the rules of release 1.8.
+     - Bench run ``registers``; the proof's reference rules.
+   * - J5
+     - Forcing OKAY in the cycle after an ERROR's first cycle would end an
+       ERROR without its second cycle.
+     - serious
+     - An ERROR whose first cycle was shown before the cut completes.
+     - Bench run ``reset_ready`` (reads in error); the proof's
+       ``cut_response``.
+   * - J6
+     - The cut flop and the synchronizer's first flop sample the same pin and
+       may resolve a fall at different edges.
+     - minor
+     - The rules name the edge at which the slave's own flop reads low, and
+       the proof chooses each flop's edge on its own.
+     - ``make proof-ahb-reset`` (28 of 28 covers).
+   * - J7
+     - One flop on an asynchronous pin that feeds logic is not the two-flop
+       chain that sign-off's reset scheme verifies.
+     - minor
+     - Its crossing is listed as ``other`` with the reason: the master
+       samples the outputs one cycle later, so the flop has a whole cycle to
+       resolve. Sign-off prints it as not verified.
+     - Listed under Open weaknesses; bench run ``reset_ready``.
+   * - J8
+     - The delivered-constraints check failed a correct delivery whose worst
+       hold path became a port path only in the stand-alone reading.
+     - minor
+     - Internal paths are compared exactly on their own, and the whole design
+       within the port tolerance where either reading's worst is a port path.
+     - The check fails on a stand-alone SDC with 2 ps more hold uncertainty
+       on ``clk`` (internal hold 3.06 against 5.06 ps, run G1).
+   * - J9
+     - A new layout run places the pins again from the new netlist and moves
+       them (1,076 shape differences on the 1.0625 GHz top, G1), so a chip
+       planned with the earlier release would have to route to new places.
+     - serious
+     - Each top takes its pins from a table of its released abstract.
+     - ``scripts/compare_dropin.py`` finds all 647 pins equal on each 1.9
+       abstract against its earlier release (G9 to G12), and the low-power
+       top's ``compare-abstract`` in its sign-off steps.
+   * - J10
+     - A top laid out again can read its ports differently in a consumer of
+       its views, which has no common-path credit: ``fec_data[104]`` hold
+       -0.6 ps at SS (G1), 25 ``adc_data`` inputs up to 4.8 ps short of setup
+       on the low-power top (G2), while sign-off's own slack passed.
+     - serious
+     - Every top pads output ports below 30 ps of hold at FF, and the
+       low-power top keeps 20 ps of setup on its inputs, as the 1.125 GHz
+       grade did.
+     - ``make handoff`` (the consumer check) on every 1.9 delivery.
+   * - J11
+     - The 1.0625 GHz top gave ``coef_ffe[70]`` of ``u_tile0`` 16.93 ps of
+       flat hold against the tiles' 20 ps input budget (G8).
+     - serious
+     - That top pads the tiles' coefficient pins below 30 ps of hold at FF.
+     - ``make tile-budget`` (least 20.95 ps, G12).
+   * - J12
+     - The new tops' clock arrivals move by up to 33 ps from the releases
+       they replace.
+     - minor
+     - Not mended for the three tops without an aim stage; the integration
+       notes give each move. The low-power top aims at release 1.5's
+       arrivals but misses by up to 8.8 ps (G16), which stays listed.
+     - Integration notes, section Release 1.9; listed under Open weaknesses.

@@ -3,9 +3,11 @@ Integration notes
 
 ``rxdsp`` is delivered as a hard macro of 537.84 x 268.92 um with its eight
 tiles inside. This page lists what chip integration receives and what it must
-know to place, supply, clock and time the block. The figures are those of
-release 1.2: the whole sign-off runs U12 of the top and T8 of the tile
-(``runs/README.rst``), on the layouts of commit 49c20fe.
+know to place, supply, clock and time the block. Its figures are those of
+release 1.2 (the whole sign-off runs U12 of the top and T8 of the tile, on
+the layouts of commit 49c20fe) where no later section gives others. The 1.9
+tops differ from them in their clock arrivals and timing (section Release
+1.9), and each delivery's own constraints and models hold its figures.
 
 Grades and the compact derivative
 ---------------------------------
@@ -24,16 +26,15 @@ Each has its own delivery, built by ``make handoff`` with ``GRADE`` empty,
 ====================  =========================================  ============================  ======================================
 design                delivery folder                            committed views               banner of LEF and Liberty
 ====================  =========================================  ============================  ======================================
-1.0625 GHz            ``build/handoff/rxdsp_eco1-1.5/``          ``views_eco1/``               release 1.5
-1.125 GHz             ``build/handoff/rxdsp_1125_eco1-1.5/``     ``views_1125_eco1/``          release 1.5 (1.125 GHz grade)
-compact derivative    ``build/handoff/rxdsp_compact-1.4/``       ``views_compact/``            release 1.4 (compact derivative)
-low-power layout      ``build/handoff/rxdsp_lp-1.7/``            ``views_lp/``                 release 1.7 (low-power layout)
+1.0625 GHz            ``build/handoff/rxdsp-1.9/``               ``views/``                    release 1.9
+1.125 GHz             ``build/handoff/rxdsp_1125-1.9/``          ``views_1125/``               release 1.9 (1.125 GHz grade)
+compact derivative    ``build/handoff/rxdsp_compact-1.9/``       ``views_compact/``            release 1.9 (compact derivative)
+low-power layout      ``build/handoff/rxdsp_lp-1.9/``            ``views_lp/``                 release 1.9 (low-power layout)
 ====================  =========================================  ============================  ======================================
 
-The two grades' deliveries of release 1.5 (``make handoff-eco``, with ``GRADE``
-empty or ``GRADE=1125``) supersede those of releases 1.2 and 1.3
-(``build/handoff/rxdsp-1.2/`` and ``build/handoff/rxdsp_1125-1.3/``, views in
-``views/`` and ``views_1125/``), which ``make handoff`` still rebuilds.
+Release 1.9 supersedes every earlier delivery (section Release 1.9 below).
+The deliveries of release 1.5 stay in ``views_eco1/`` and ``views_1125_eco1/``
+as records, and commit 894b8bc rebuilds them.
 
 Each folder holds its own ``MANIFEST``. All of them deliver cells named
 ``rxdsp`` and ``rxdsp_tile`` with different contents and timing. The two
@@ -47,8 +48,8 @@ and layers). A chip takes
 one of them, and its views must all come from that one's folder. The
 port budgets in each delivery's stand-alone constraints follow its period
 (ADC 612 ps for 1.2 and 1.4, 578 ps for 1.3; ``fec_data`` 425 or 400 ps).
-The rest of this page gives the figures of release 1.2; those of releases
-1.3, 1.4, 1.6 and 1.7 are in the release notes.
+The rest of this page gives the figures of release 1.2; those of later
+releases are in the release notes.
 
 Release 1.5 and the SRAM pins
 -----------------------------
@@ -133,6 +134,47 @@ arrivals, and moves to 1.7's by up to +17.4 ps (``clk`` at SS) and -16.6 ps
 period of that clock's mean at every corner (47 ps for ``clk``, 200 ps for
 ``hclk``). The port budgets are unchanged and count from these arrivals.
 The figures are in the release notes.
+
+Release 1.9
+-----------
+
+Release 1.9 mends two faults of the top's RTL (release notes, section
+Release 1.9) and so lays out every top again, from the same tiles. For a
+chip the changes are these:
+
+* A fabric reset now ends an AHB data phase at the first ``hclk`` edge that
+  samples ``hresetn`` low, with ``ahb_readyout`` high, as AHB-Lite asks
+  (specification, section AHB during a fabric reset).
+* Each top's abstract is that of the release it replaces, pin for pin: 1.5's
+  for both grades and the low-power layout, 1.4's for the compact derivative.
+  The floorplan places every pin from a table of those places
+  (``constraints/pins_*.txt``), and ``scripts/compare_dropin.py`` finds all
+  647 pins equal in direction, use and shapes.
+* The stream of every design draws the SRAM pins 44 nm long, as 1.5's did.
+* The clock trees were built again, so the mean arrival at the registers
+  that the delivered constraints count from moves (``scripts/delivery_arrivals.py``
+  on the earlier delivery and the new one, SS and FF, ps):
+
+  ===================  =======  ==============  ==============  ==============
+  design               clock    earlier         1.9 SS          1.9 FF
+  ===================  =======  ==============  ==============  ==============
+  1.0625 GHz (G12)     clk      1.5             393.5 (-16.1)   245.1 (-6.7)
+  1.0625 GHz (G12)     hclk     1.5             176.0 (-12.4)   105.5 (-9.5)
+  1.125 GHz (G9)       clk      1.5             377.8 (-33.0)   241.2 (-8.7)
+  1.125 GHz (G9)       hclk     1.5             180.9 (+12.6)   112.5 (+13.1)
+  compact (G10)        clk      1.4             375.2 (-8.3)    230.4 (-6.1)
+  compact (G10)        hclk     1.4             168.6 (+2.9)    101.2 (+3.4)
+  low-power (G16)      clk      1.5             417.2 (+7.6)    260.5 (+8.8)
+  low-power (G16)      hclk     1.5             183.8 (-4.6)    111.2 (-3.8)
+  ===================  =======  ==============  ==============  ==============
+
+The low-power top still aims its arrivals at release 1.5's, but its
+``clk`` ends 7.6 ps late at SS and 8.8 ps at FF, outside the 5 ps that a
+drop-in allows, while ``hclk`` stays inside (release notes, section Open
+weaknesses). So none of the 1.9 tops is a drop-in for the release it
+replaces: a chip keeps its placement and its routes to the pins, but must
+balance its clocks to the new arrivals and time the block again with the
+1.9 views. The port budgets are unchanged and count from the new arrivals.
 
 Views
 -----

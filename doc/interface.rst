@@ -79,16 +79,22 @@ state, and then ERROR if bit 0 is set or OKAY if it is clear. Apart from a
 transfer taken during a fabric reset (below), this is the only OKAY with a
 wait state.
 
-A master may drive transfers while ``hresetn`` is low. A transfer taken while
-the fabric's internal reset is active waits with ``ahb_readyout`` low until
-the internal reset ends, three cycles at most, and then completes as above. If
-the internal reset has not ended by then, the transfer gets ERROR and has no
-effect. Through the synchronizer, a transfer taken at or after the first edge
-at which ``hresetn`` is high completes as above, one taken at the last edge at
-which it is low may end either way, and one taken earlier gets ERROR. If
-``hresetn`` falls again while a transfer waits for the release, the transfer
-has no effect. It gets ERROR if its size, alignment, address or direction is
-in error, and OKAY otherwise. From the end of the fifth cycle of internal
+The slave keeps to AHB-Lite's reset rule. From the first ``hclk`` edge at
+which it samples ``hresetn`` low, a transfer in its data phase ends at the
+next edge with OKAY and no effect, or with the second cycle of an ERROR whose
+first cycle has already been shown. With a master that drives IDLE,
+``ahb_readyout`` then stays high and ``ahb_resp`` low while ``hresetn`` is
+low.
+
+A master may also drive transfers while ``hresetn`` is low. A transfer taken
+while the fabric's internal reset is active waits with ``ahb_readyout`` low
+until the internal reset ends, three cycles at most, and then completes as
+above. If the internal reset has not ended by then, the transfer gets ERROR
+and has no effect. Through the synchronizer, a transfer taken at or after the
+first edge at which ``hresetn`` is high completes as above, one taken at the
+last edge at which it is low may end either way, and one taken earlier gets
+ERROR. If ``hresetn`` falls again while a transfer waits for the release, the
+fall cuts the transfer as above. From the end of the fifth cycle of internal
 reset, ``ahb_readyout`` is high and ``ahb_resp`` low unless a transfer is in
 its data phase (waiting, or in either cycle of its ERROR). The specification
 gives the exact conditions under AHB during a fabric reset. Reads have no side
@@ -147,6 +153,9 @@ Requests that meet
 * The automatic reload and a commit share the one link. Whichever starts first
   is active and the other is pending, and both carry the latest committed set.
 * A commit and a snapshot are independent, and either order is allowed.
+* A fabric reset drops a snapshot request in flight. The first request after
+  it is answered with a snapshot cut after that request, never with the one
+  that the reset dropped.
 
 Tile ports
 ----------

@@ -4,13 +4,13 @@ Woodruff-RXDSP layout
 The block is laid out in two levels. The tile, ``rxdsp_tile``, is hardened
 once and placed eight times by the top, ``rxdsp``, which adds its own logic in
 two strips and the channels between the tiles. This page explains the
-1.0625 GHz grade as it was released, from the synthesized netlists to the
-signed-off layouts, and where its sizes and margins come from. Its layouts
-are those of release 1.2 (commit 49c20fe, runs T8 and U12), which release 1.5
-delivers with a corrected SRAM drawing. The 1.125 GHz grade, the compact
-derivative and the low-power layout follow, each by what it changes. The plan
-is in the specification (sections Floorplan and Timing budgets), and the runs
-that led to each setting are in the run records.
+1.0625 GHz grade, from the synthesized netlists to the signed-off layouts,
+and where its sizes and margins come from. Its tile is that of release 1.2
+(commit 49c20fe, run T8), and its top was laid out again for release 1.9
+(section Release 1.9 below). The 1.125 GHz grade, the compact derivative and
+the low-power layout follow, each by what it changes. The plan is in the
+specification (sections Floorplan and Timing budgets), and the runs that led
+to each setting are in the run records.
 
 Flow
 ----
@@ -49,6 +49,39 @@ on a hash stamp of its inputs (``scripts/stamp.py``). From the clock tree on,
 every stage reads the constraints with ``::clock_tree_built`` set, so that the
 port delays count from the registers' mean clock arrival, and from the hold
 repair on, SS and FF are loaded together.
+
+Release 1.9
+-----------
+
+Release 1.9 changes the top's RTL, so every top is laid out again while the
+tiles keep their layouts (each tile's extracted wires and netlist are those
+it was released with). A new layout of a top moves more than its logic, and
+three of the flow's settings now hold what a chip was planned with:
+
+* The pin placer follows the netlist, and the new netlist moved 1,076 pin
+  shapes of the 1.0625 GHz top (G1). The floorplan therefore places every pin
+  from a table of the abstract that the top replaces
+  (``constraints/pins_*.txt``, written by ``scripts/pin_table.py`` from
+  release 1.5's LEFs of both grades and release 1.4's compact LEF), and the
+  low-power top takes the 1.0625 GHz table.
+* Every top's ECO pads output ports below 30 ps of hold at FF. A consumer of
+  the views has no common-path credit with the register that the budgets
+  count from, and the first new 1.0625 GHz top read -0.6 ps on
+  ``fec_data[104]`` there (G1). The 1.125 GHz grade and the low-power top had
+  this floor already.
+* The low-power top keeps 20 ps of setup on its inputs by swapping their
+  hold padding to SLVT, as the 1.125 GHz grade does. Its first new layout
+  gave a consumer 25 ``adc_data`` inputs up to 4.8 ps short at SS (G2).
+* The 1.0625 GHz top pads the tiles' coefficient pins below 30 ps of hold at
+  FF. Its flat timing read 16.93 ps on ``coef_ffe[70]`` of ``u_tile0``
+  against the tiles' 20 ps input hold budget (G8), where the top's own timing
+  read 22.3 ps. The other tops kept their tile budgets without it.
+
+Every stream now draws the SRAM pins 44 nm long, as the ECO of release 1.5
+did (section The SRAM pin ECO), so the grades need that ECO no longer. The clock
+trees are built again on each placement, so the arrivals move (integration
+notes, section Release 1.9); only the low-power top aims at published ones.
+The figures of each new top are in the release notes.
 
 Tile
 ----

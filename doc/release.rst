@@ -10,6 +10,98 @@ set beside the clone, so its ``lock`` check is not applicable there, and the
 levels' recorded whole runs passed it. The weaknesses that are still open are
 listed once, at the end (section Open weaknesses).
 
+Release 1.9
+-----------
+
+Release 1.9 is commit 2f60b6c. It mends two faults of the top's RTL, which
+every delivery carried, and so lays every top out again. The tiles' layouts
+do not change (each tile's final DEF is the one it was released with), and
+each top keeps the pins of the abstract that it replaces. Every level was
+signed off again (runs G9, G10, G12 and G16), and every delivery changes.
+
+* A snapshot requested soon after a fabric reset was answered with the
+  snapshot that the reset had dropped. The compute side let a collection run
+  on after its request fell and acknowledged it when done, and the fabric's
+  next request took that acknowledge. The compute side now marks a
+  collection whose request falls and acknowledges only one whose request
+  stood to its end. A request that stands when a dropped collection ends
+  starts its own (specification, section Snapshots). The coefficient link
+  has no such shape: it loads the set and acknowledges in the one cycle in
+  which it sees the request.
+* ``ahb_readyout`` could be low for a cycle while ``hresetn`` was low, since
+  the slave saw the reset only through its two-flop synchronizer. A flop of
+  the slave's own now samples ``hresetn``, and the first edge at which it
+  reads low ends the data phase in progress: ``ahb_readyout`` is high in the
+  next cycle and the transfer ends with OKAY and no effect, or with the second
+  cycle of an ERROR whose first cycle was already shown. Transfers taken while
+  ``hresetn`` is low keep the rules of 1.8 (specification, section AHB during
+  a fabric reset). The outputs still change only at ``hclk`` edges.
+* The bench holds two new runs, ``snapshot_reset`` and ``reset_ready``, which
+  fail on the 1.8 RTL and pass on 1.9's with the other nine, in both
+  simulators. The AHB reset proof follows the new rules (28 of 28 covers,
+  k-induction and PDR pass), and a fifth kept fault (``cut_ignored``) fails
+  it.
+* Every stream draws the SRAM pins 44 nm long, so release 1.5's stream ECO
+  leaves the build and CI, and both grades deliver their own levels
+  (``rxdsp`` and ``rxdsp_tile``, ``rxdsp_1125`` and ``rxdsp_tile_1125``)
+  again.
+* The pin placer follows the netlist, and the new netlist moved 1,076 pin
+  shapes of the 1.0625 GHz top (G1). Each top now takes its pins from a
+  table of its released abstract.
+* Every top pads output ports below 30 ps of hold at FF, which the
+  1.125 GHz grade and the low-power top did already: the 1.0625 GHz top's
+  views gave a consumer -0.6 ps of hold on ``fec_data[104]`` at SS (G1). The
+  low-power top keeps 20 ps of setup on its inputs by swapping their hold
+  padding to SLVT, as the 1.125 GHz grade does: its views gave a consumer 25
+  ``adc_data`` inputs short of setup at SS by up to 4.8 ps (G2). The
+  1.0625 GHz top pads the tiles' coefficient pins below 30 ps of hold at FF:
+  flat timing read 16.93 ps on ``coef_ffe[70]`` of ``u_tile0`` against the
+  tiles' 20 ps input hold budget (G8).
+* The delivered constraints' check compared the whole design's worst hold
+  exactly, and failed a correct delivery whose worst path became a port path
+  only in the stand-alone reading (3.19 ps against the project's 5.06 ps,
+  G1). Internal paths are now compared exactly on their own, and the check
+  still fails on a stand-alone file with 2 ps more hold uncertainty on
+  ``clk`` (internal hold 3.06 against 5.06 ps).
+* No release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+  of the release commit) was made. Each level's whole sign-off ran on a clean
+  clone of the commit that built it, and clean clones of commit 0968790 (the
+  release commit's files but for ``runs/signoff.csv``) rebuilt all four
+  deliveries to their manifests byte for byte (G17 to G20).
+
+Every level's whole sign-off passed, the tiles with ``--release`` and the
+tops with ``--record``, which renewed their rows of ``runs/signoff.csv``
+(a release run compares its figures with that file and cannot write it).
+The tiles' figures equal those of their releases:
+
+==========================  ===========  ===========  ===========  ===========
+figure                      1.0625 GHz   1.125 GHz    compact      low-power
+==========================  ===========  ===========  ===========  ===========
+runs                        G12          G9           G10          G16
+top setup SS, hold FF       +15.2, +5.1  +22.1, +2.0  +8.3, +7.3   +5.0, +5.9
+flat setup SS, hold FF      +12.9, +5.1  +21.0, +2.1  +10.1, +7.3  +3.6, +5.8
+tile budget, least          +20.95       +31.37       +30.15       +39.50
+top placed cells            21,753       24,145       27,286       21,927
+receiver placed cells       217,057      216,769      221,814      218,231
+top worst slew SS (ns)      0.216        0.238        0.205        0.315
+top IR drop                 1.97%        1.57%        1.23%        1.86%
+top SLVT share              11.7%        9.2%         12.6%        0.8%
+port registers from mean    15.9 ps      12.4 ps      22.7 ps      25.3 ps
+==========================  ===========  ===========  ===========  ===========
+
+Against the releases they replace, the 1.125 GHz top gained setup (+22.1
+against +6.5 ps) and lost 1.0 ps of hold (+2.0 against +3.0 ps), the compact
+top lost setup (+8.3 against +16.0 ps) and holds 2,208 more placed cells
+(27,286 against 25,078), and the 1.0625 GHz top lost 1.7 ps of setup (+15.2
+against +16.9 ps) with 1,377 fewer cells. The low-power top kept its goals (receiver
+97.14 mW of standard cells against 97.86, 218,231 placed cells against
+218,434) with +5.0 ps of setup against +4.3 ps, but not its drop-in
+arrival (section Open weaknesses).
+
+The three tops other than the low-power one are no longer drop-ins for the
+releases they replace: their pins are the same, but their clock arrivals
+move by up to 33 ps (integration notes, section Release 1.9).
+
 Release 1.8
 -----------
 
@@ -542,18 +634,20 @@ Open weaknesses
 These were found by the runs, the bench or by reading the design, and are
 open. A weakness that a release closed is given in that release's section.
 
-* The AHB slave's reset rules are proved on a model of the synchronizers
-  (M1), not on their cells, and the proof's ERROR rule is stated through the
-  synchronizer's first flop. In pin terms it holds only after ``hresetn`` has
-  been low for a while; after a high of one or two cycles the same transfer
-  falls under the rule of a wait cut by a new fall (OKAY with no effect). A
-  write taken in the edges before the internal reset asserts takes effect and
-  is then cleared by the reset, which the proof does not cover, nor the read
-  data of ``STATUS``, the correlation words and ``LOOP``, the committed set
-  taking the shadows on a commit, or the read data of a read cut by a new
-  fall of ``hresetn`` (M3). The comment
-  in ``rtl/top_regs.sv`` that a master drives IDLE while ``hresetn`` is low
-  stays as released, since the RTL does not change in 1.8.
+* The AHB slave's reset rules are proved on a model of the synchronizer and
+  of the slave's own flop on ``hresetn`` (M4), not on their cells, and the
+  proof's ERROR rule is stated through the synchronizer's first flop. The
+  proof does not cover the read data of ``STATUS``, the correlation words and
+  ``LOOP``, the committed set taking the shadows on a commit, or the value of
+  a cut read, which the specification leaves open.
+* The slave's own flop on ``hresetn`` is one flop on an asynchronous pin
+  that feeds logic. Sign-off takes its crossing on the listed reason alone
+  (``other``), since the command verifies no synchronizer of fewer than two
+  stages, and the bench's ``reset_ready`` run is its only test in simulation.
+* The snapshot mend rests on the compute side seeing every fall of the
+  request, which a fabric reset holds low for four ``hclk`` cycles at least.
+  The bench's ``snapshot_reset`` run tests it eight times; no proof covers
+  it.
 * No mutant survives in the whole sign-off runs. In a release run, where the
   tile's own bench does not count, one tile mutant survives
   (``u_control.seg_start`` stuck at 1 in the logic of ``u_input.rd_half``),
@@ -583,11 +677,10 @@ open. A weakness that a release closed is given in that release's section.
   optimism plus 0.5 ps. A consumer far from that point may see a difference
   of a few tenths of a picosecond.
 * ``drc`` samples its windows (36 of the tile's 143 and 292 of the top's
-  1,458 in a run). The plan's 20 tile and 8 top draws of each delivered
-  stream are made: the tile streams got 22, 22 and 21 draws (D1) and the lp
-  tile 20 (D2), and the four top streams 8 each (808, 818, 676 and 820
-  windows checked, D4). The windows left lie mostly over the SRAMs in the
-  tiles and over the tiles at the tops. No draw found a judged marker.
+  1,458 in a run). The tile layouts of 1.9 are those that D1 and D2 drew 20
+  to 22 times, but the 1.9 top streams are new and have one draw each, that
+  of their sign-off run, against the plan's 8. The windows left lie mostly
+  over the tiles. No draw found a judged marker.
 * The 1.2 and 1.3 GDS files keep the SRAM's 36 nm M4 pins, on the input
   SRAM's 32 unused read bits and on pins of the output SRAM that W4 found,
   and must not be used. A chip must keep the block's copy of
@@ -597,67 +690,60 @@ open. A weakness that a release closed is given in that release's section.
 * The two grades' abstracts share pin names, edges and layers but only 104
   of the 647 pins' places (found in release 1.6 by ``make compare-dropin``),
   so a chip planned for one grade routes its pins again for the other.
-* The 1.0625 GHz top's margins are thin: hold +5.1 ps at FF (U12) on a
-  read-back path from ``u_tile6``, the ECO's floor, and setup +16.9 ps at SS
-  on the ``adc_data`` inputs, whose capture registers sit about 11 ps after
-  the mean clock arrival that the port budgets count from.
+* The 1.0625 GHz top's margins are thin: hold +5.1 ps at FF (G12) on a
+  path from ``u_tile7``'s correlation output, the ECO's floor, and its tile
+  budget keeps 0.95 ps over the 20 ps in use on ``seg_start``.
 * The top's registers and the tiles' do not see the clock together at both
-  corners (-14.9 to -2.4 ps at SS, +3.3 to +13.1 ps at FF, U12). The trunk is
-  mostly wire and the register tree mostly cells, so one balance buffer
-  cannot match both corners.
-* The design holds 218,434 placed cells against the plan's 205,000 (+6.6%,
-  U12). Of the hold buffers that remain, 756 at the top's ports stand for the
-  specification's port budgets, and 411 on each tile's inputs come mostly
-  from the tile's 12 ps hold repair margin on top of its 20 ps budget (run
-  record of release 1.2).
+  corners (-14.9 to -2.4 ps at SS, +3.3 to +13.1 ps at FF in U12). The trunk
+  is mostly wire and the register tree mostly cells, so one balance buffer
+  cannot match both corners. The 1.9 tops were not measured this way.
+* The design holds 217,057 placed cells against the plan's 205,000 (+5.9%,
+  G12), the 1.125 GHz grade 216,769, the compact derivative 221,814 and the
+  low-power layout 218,231 (G16). The tile's 411 delay cells on its inputs come
+  mostly from its 12 ps hold repair margin on top of its 20 ps budget (run
+  record of release 1.2). The compact top holds 2,208 more cells than in 1.4
+  (27,286, G10), which was not traced.
 * Of the fall in the tile's hold buffers from 1.2 to 1.3, the SLVT scan flops
   and the SRAM clock offset are traced. Why 1.2's repair at global route
   padded past its margin, and why its port registers sit 2.1 ps later, are
   not (run record of release 1.4).
 * The 1.125 GHz grade's margins are thinner still: the tile's hold +1.0 ps
-  at FF on ``scan_in[0]`` (T10), the top's setup +6.5 ps at SS on
-  ``adc_data`` and hold +3.0 ps at FF (U13), and the delivery's consumer
-  check +2.4 ps of ``adc_data`` setup and +1.8 ps of ``fec_data`` hold. The
-  ``adc_data`` capture registers are clocked early at SS and late at FF
-  against the mean, which narrows their window from both sides. The grade's
-  ECO priced a delay cell at 70 ps of setup, and two routed cells on
-  ``adc_data[162]`` and ``[165]`` cost 64 ps. The measured guard of release
-  1.4 is not used by this grade.
+  at FF on ``scan_in[0]`` (T10), and the top's hold +2.0 ps at FF (G9), with
+  +2.1 ps in flat timing. The grade's ECO prices a delay cell at 70 ps of
+  setup, and the measured guard of release 1.4 is not used by this grade.
 * The 1.125 GHz grade's drop figures rest on 22.14 mW a tile and on the
   specification's SRAM estimate. Its grid widths were chosen on the drop
   alone, with no look at the V7 and V8 arrays beyond sign-off's ``drc`` and
   ``grid``.
-* The compact derivative's tile inputs keep 1.6 ps of margin over the 20 ps
-  budget in use (least guarantee +21.6 ps on ``coef_ffe[30]``, R12), and its
-  top holds 2,067 more repair buffers than release 1.2's top (11,943), the
-  main part of its +7.1% in placed cells. That cause was not traced.
-* The low-power layout's ``clk`` arrival keeps 3.15 ps of the 5 ps window at
-  SS and 2.95 ps at FF (R26). The trim corrects by Vt alone, which moves FF
-  by 0.31 of SS, so it takes out little of an error that is alike at both
-  corners. The tree stage must land within about 15 ps of such an error, and
-  in A5 the trim found no ``clk`` combination that gained 0.5 ps. A chip that
-  took 1.6 must balance its clocks again (up to +17.4 ps for ``clk`` and
-  -16.6 ps for ``hclk``, at SS).
+* The compact top's setup fell to +8.3 ps at SS (G10) from +16.0 ps.
+* The low-power top's ``clk`` arrival misses release 1.5's by 7.6 ps at SS
+  and 8.8 ps at FF, where 5 ps are allowed (G16, listed in
+  ``signoff/pending``), so it is no longer a drop-in for 1.5 in ``clk``. The
+  1.9 netlist gave its register tree one more level, the aim can take out no
+  level, and the trim corrects by Vt alone, which moves FF by 0.31 of SS and
+  so takes out little of an error that is alike at both corners. Three
+  attempts missed (G11, G14, G16). A chip that took 1.6 must balance its
+  clocks again in any case.
+* The other tops keep their pins but not their clock arrivals: ``clk`` moves
+  by up to -33.0 ps (1.125 GHz grade at SS) and ``hclk`` by up to +13.1 ps
+  (integration notes, section Release 1.9).
 * The low-power layout spent its setup margins on power. The tile keeps
-  3.6 ps at SS (38.7 ps in 1.2, T19), flat timing 3.6 ps (F15) and the top
-  4.3 ps (U20), and the top's worst slew is 0.310 ns at SS against 0.32 ns,
-  on the pin that left the ECO an electrical miss in A1 and A2. Against 1.6,
-  recovery took 19.4 ps of setup from an ``adc_data`` input path and 162 ps
-  from a read-back path (19.5 and 72.5 ps left), since each new tree leaves
-  recovery other cells.
+  3.6 ps at SS (38.7 ps in 1.2, T19), flat timing 3.6 ps (G16) and the top
+  5.0 ps (G16), and the top's worst slew is 0.315 ns at SS against 0.32 ns.
 * The low-power top's ECO mends its electrical misses by sizing their
   drivers up. The whole repair, which the other levels use, buffered some
   5,000 nets into the tiles for two slew misses on this top (A1), so a level
   with many misses would need another way.
-* The tile's 60% maximum input budget is not what the top keeps. On 1,015
-  pin paths of 1.7 (1,043 of 1.6, 241 of 1.2) the top takes more, up to
-  220 ps more on ``coef_ffe``, where flat timing leaves 5.7 ps (F15). The lp
-  tile's Vt recovery leaves the cells on those paths alone, and flat timing
-  holds them.
+* The tile's 60% maximum input budget is not what the top keeps. On 1,117
+  pin paths of the 1.9 low-power top (462 of the 1.125 GHz top, 103 of the
+  compact top, none of the 1.0625 GHz top) the top takes more, and flat
+  timing holds them all. The lp tile's Vt recovery leaves the cells on those
+  paths alone.
 * The low-power layout moved hold between classes: 174 delay cells at the
   tile's SRAM inputs (38 in 1.2), since the SRAMs' clock is 46 ps ahead at SS
-  instead of 57, and 192 at the top on paths from the tiles (47 in 1.2). The
-  receiver holds 6,540 hold buffers against 5,910.
+  instead of 57, and at the top 902 delay cells in 1.9 (G16), most on paths
+  from the tiles, whose registers see the clock about 32 ps before the top's
+  at SS.
 * In every tile 613 registers hold their value on 98% of the clock edges
   (0.844 mW a tile, B1). Gating them is a change of the RTL, left for later.
 * The stage power estimate (``scripts/stage_power.tcl``) reads about 2% over
@@ -668,8 +754,6 @@ open. A weakness that a release closed is given in that release's section.
   project root. In a clean clone, and so in CI, the copy has no locked set
   beside it and ``lock`` is not applicable there; it compared only in Q1,
   whose copy stood beside the locked set.
-* ``make signoff``'s recipes for the released grades and for the derivatives
-  repeat the same step loop and verdict call in two makefiles.
 * The trim stage's setup of the tiles' clock pins repeats ten lines of the
   released ECO (``flow/top/eco.tcl``), which stays unchanged so that the
   released grades rebuild as they are. The Vt recovery pair of 1.6 is

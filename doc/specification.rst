@@ -249,6 +249,14 @@ the result with the phase code and the integrator. The fabric copies it into
 the ``CORR`` and ``LOOP`` registers and sets ``STATUS.SNAP_VALID``. A snapshot
 request while one is in flight is ignored.
 
+The answer to a request is always a snapshot cut after that request. A fabric
+reset drops a request in flight, but the compute domain may already be
+collecting for it, and a collection always runs to its end. The compute
+domain therefore acknowledges only a collection whose request stood until the
+collection ended. A dropped collection ends without an acknowledge, and a new
+request that stands by then starts a collection of its own. The sums that a
+dropped collection took are lost, so the next snapshot counts from that cut.
+
 Clocks and resets
 -----------------
 
@@ -264,8 +272,10 @@ The clocks are asynchronous. ``rst_n`` resets the compute domain and
 in its own domain, for assertion as well as release, so that outputs to
 running neighbours change only on clock edges. Registers then reset
 synchronously. ASAP7 has no scan flop with an asynchronous reset, and a
-synchronized assertion keeps ``fec_valid``, ``adc_phase``, ``ahb_readyout``
-and ``ahb_resp`` free of glitches when a reset arrives in mid-traffic.
+synchronized assertion keeps ``fec_valid`` and ``adc_phase`` free of glitches
+when a reset arrives in mid-traffic. The AHB slave also samples ``hresetn``
+in one flop of its own, so that a transfer in its data phase ends at once
+(AHB during a fabric reset). That flop changes only at ``hclk`` edges too.
 
 The internal reset asserts at the second rising edge after the reset input
 falls and releases at the second rising edge after it rises. Both clocks must
@@ -302,19 +312,45 @@ handshake signal low.
 AHB during a fabric reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slave takes an address phase whenever the bus offers one, whether or not
-the fabric's internal reset is active, because the capture register needs no
-reset. A master may go on driving transfers while ``hresetn`` is low, and the
-rules below hold for any master that keeps to AHB-Lite. No logic reads the raw
-``hresetn``.
+AHB-Lite asks every slave to keep HREADYOUT high during a reset, while the
+masters drive IDLE. The synchronizer asserts the fabric's internal reset two
+edges after ``hresetn`` falls, which is too late for a transfer already in
+its data phase. We therefore sample ``hresetn`` in one more flop
+(``u_regs.hresetn_low``), which only the bus logic reads. The first edge at
+which it samples ``hresetn`` low cuts the data phase in progress:
 
-A transfer taken while the internal reset is active waits with
-``ahb_readyout`` low for as long as the slave sees the internal reset, three
-cycles at most. When the internal reset ends within those three cycles, the
-transfer goes on as it would without a reset (OKAY, ERROR, or the wait state
-of a ``COMMIT`` or ``SNAPSHOT`` write in compute reset). Otherwise it gets
-ERROR and has no effect. No write takes effect while the internal reset is
-active.
+* In the next cycle ``ahb_readyout`` is high, so the transfer ends at the
+  next edge. It ends with OKAY and has no effect, whatever it was waiting for
+  (the release of an internal reset, bit 0 of a ``COMMIT`` or ``SNAPSHOT``
+  write in compute reset, or the second cycle of an ERROR not yet shown).
+* A transfer whose first ERROR cycle (``ahb_readyout`` low, ``ahb_resp``
+  high) ended at that edge ends with its second ERROR cycle, as without the
+  reset.
+* A cut read returns what ``ahb_rdata`` holds: the value that a read without
+  a wait state loaded in its address phase, or zero once the internal reset
+  has cleared it.
+
+For example, a ``COMMIT`` write with bit 0 set, whose address phase is taken
+at edge A while ``STATUS.CMP_RESET`` is high, waits from A to A+1. If
+``hresetn`` falls between A and A+1, ``ahb_readyout`` is high from A+1 and the
+write ends at A+2 with OKAY. If the flop resolves late at A+1, the write shows
+its first ERROR cycle from A+1 and its second from A+2. Neither changes the
+committed set. With a master that drives IDLE, ``ahb_readyout`` then stays
+high and ``ahb_resp`` low for as long as ``hresetn`` is low. The flop may go
+metastable when ``hresetn`` falls close to an edge, but the master samples the
+outputs one cycle later, so it has a whole ``hclk`` period to resolve. Only
+the first low sample cuts, and the flop plays no other part in the reset.
+
+A master may go on driving transfers while ``hresetn`` is low, which an
+AHB-Lite master does not do. The slave takes an address phase whenever the
+bus offers one, whether or not the internal reset is active, because the
+capture register needs no reset. A transfer taken while the internal reset is
+active waits with ``ahb_readyout`` low for as long as the slave sees the
+internal reset, three cycles at most. When the internal reset ends within
+those three cycles, the transfer goes on as it would without a reset (OKAY,
+ERROR, or the wait state of a ``COMMIT`` or ``SNAPSHOT`` write in compute
+reset). Otherwise it gets ERROR and has no effect. No write takes effect while
+the internal reset is active.
 
 Three cycles cover the release, which the slave sees two edges after the
 synchronizer's first flop samples ``hresetn`` high. That flop samples the rise
@@ -340,11 +376,13 @@ at edge 13, and gets ERROR otherwise. One taken at edge 9 or earlier gets
 ERROR.
 
 ``hresetn`` can fall again while a transfer still waits for the release only
-if it was high for one or two cycles. If the first flop samples that fall
-before the wait ends, the transfer has no effect. It leaves the wait at the
-next edge and ends with ERROR if its address, size or direction is in error,
-and with OKAY otherwise, also for a ``COMMIT`` or ``SNAPSHOT`` write with bit 0
-set.
+if it was high for one or two cycles. When the bus flop sampled ``hresetn``
+high in between, that fall is cut like any other: the transfer ends with OKAY
+and no effect in the cycle after the flop samples the fall, even where its
+address, size or direction is in error. When only the synchronizer's first
+flop saw the high, the transfer has no effect and leaves the wait at the edge
+after that flop samples the fall, with ERROR if its address, size or direction
+is in error and OKAY otherwise.
 
 The same rules clear whatever state the slave powers up in. Counting the
 first cycle in which the internal reset is active as the first, from the end

@@ -145,6 +145,27 @@ R28  both eco2  894b8bc  clean release     +6.5   0    +3.0   0         0       
 R29  both cmp   894b8bc  clean release     +16.0  0    +5.0   0         0       499.0 x 249.5       ``Z-release-1.8.rst``
 R30  both lp    894b8bc  clean release     +4.3   0    +5.0   0         0       537.8 x 268.9       ``Z-release-1.8.rst``
 U22  top lp     894b8bc  whole sign-off    +4.3   0    +5.0   0         0       537.8 x 268.9       ``Z-release-1.8.rst``
+M4   regs       321b70e  formal proof      --     --   --     --        --      --                  ``G-release-1.9.rst``
+G1   top        4f7f867  slack, delivery   +33.5  --   +5.0   0         --      537.8 x 268.9       ``G-release-1.9.rst``
+G2   top lp     4f7f867  slack, delivery   +0.7   --   +9.7   0         --      537.8 x 268.9       ``G-release-1.9.rst``
+G3   both 1125  4f7f867  tile sign-off     +30.5  0    +1.0   0         0       120.1 x 100.4       ``G-release-1.9.rst``
+G4   compact    4f7f867  delivery          --     --   --     0         --      499.0 x 249.5       ``G-release-1.9.rst``
+G5   top        c95283b  delivery          --     --   --     0         --      537.8 x 268.9       ``G-release-1.9.rst``
+G6   compact    c95283b  delivery          --     --   --     0         --      499.0 x 249.5       ``G-release-1.9.rst``
+G7   top lp     14b7790  layout, stopped   --     --   --     --        --      537.8 x 268.9       ``G-release-1.9.rst``
+G8   both       db24730  tile sign-off     +38.7  0    +11.2  0         0       120.1 x 100.4       ``G-release-1.9.rst``
+G9   both 1125  db24730  whole sign-off    +22.1  0    +2.0   0         0       537.8 x 268.9       ``G-release-1.9.rst``
+G10  compact    db24730  whole sign-off    +8.3   0    +7.3   0         0       499.0 x 249.5       ``G-release-1.9.rst``
+G11  both lp    db24730  whole sign-off    +4.8   0    +6.9   0         0       537.8 x 268.9       ``G-release-1.9.rst``
+G12  both       b109e8f  whole sign-off    +15.2  0    +5.1   0         0       537.8 x 268.9       ``G-release-1.9.rst``
+G13  top lp     894b8bc  tree stage        --     --   --     --        --      537.8 x 268.9       ``G-release-1.9.rst``
+G14  top lp     --       tree stage        --     --   --     --        --      537.8 x 268.9       ``G-release-1.9.rst``
+G15  top lp     --       delivery          --     --   --     0         --      537.8 x 268.9       ``G-release-1.9.rst``
+G16  both lp    6e863a7  whole sign-off    +5.0   0    +5.9   0         0       537.8 x 268.9       ``G-release-1.9.rst``
+G17  both       0968790  clean rebuild     --     --   --     0         --      537.8 x 268.9       ``G-release-1.9.rst``
+G18  both 1125  0968790  clean rebuild     --     --   --     0         --      537.8 x 268.9       ``G-release-1.9.rst``
+G19  compact    0968790  clean rebuild     --     --   --     0         --      499.0 x 249.5       ``G-release-1.9.rst``
+G20  both lp    0968790  clean rebuild     --     --   --     0         --      537.8 x 268.9       ``G-release-1.9.rst``
 ===  =========  =======  ================  =====  ===  =====  ========  ======  ==================  ==========================
 
 P2's WNS column gives the top's worst slack at placement; the tile's was
@@ -268,3 +289,19 @@ R30 are ``make signoff SIGNOFF_FLAGS=--release`` for each changed target
 release commit, two side by side; R27 and R28 give the ECO tops' figures. U22
 is the whole run of the delivered lp top with ``--record`` that brought
 ``signoff.csv`` to the 1.7 layout, on the files of commit 894b8bc.
+
+M4 and G1 to G20 belong to release 1.9. M4 is the AHB reset proof on commit
+321b70e. G1 to G12 and G16 are layouts of one design each on clean clones of
+the commit named, with ``THREADS=6``: the layout stages, ``make
+handoff-views`` and ``make handoff``, then the project's steps of ``make
+signoff`` and whole sign-off one level at a time, the tiles with
+``--release`` and the tops with ``--record`` (in G9 first without it, where
+only ``record`` failed). G3 to G7 were superseded before their tops were
+signed off, by the pin tables. G8's top failed the tile budget, and G11's top
+its placed-cell goal and the drop-in arrival. G13 rebuilt 1.7's low-power top
+on commit 894b8bc to compare its register tree. G14 and G15 were trials of
+that tree on a copy of G11's build (clusters of 32 sinks, and cells up to
+80 um apart), and G16 takes the second on a clean clone of the commit that
+keeps it. G17 to G20 rebuilt every design's layouts and delivery on clean
+clones of commit 0968790, without sign-off. The layout figures of G1 and G2
+are sign-off's ``slack`` alone.
