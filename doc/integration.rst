@@ -411,7 +411,8 @@ asynchronous and active low. Each enters a two-flop synchronizer in every
 domain that it resets, so it must stay low for at least 16 ns (``rst_n``) and
 four ``hclk`` periods (``hresetn``). They may be released in either order.
 ``adc_valid`` is ignored until the block has loaded its coefficient set after
-a compute reset, which takes a few ``hclk`` periods after release.
+a compute reset, which takes at most 5 ``hclk`` cycles after the internal
+reset releases (specification, section Commits).
 
 Scan shift runs at 100 MHz (10 ns on both clocks) with ``scan_en`` and
 ``test_mode`` high, which opens every clock gate and takes both resets straight

@@ -14,7 +14,8 @@ port                dir  width  clock   function
 ``clk``             in   1              compute clock, 1.0625 GHz
 ``rst_n``           in   1              compute reset, active low, asynchronous
 ``adc_data``        in   224    clk     32 samples of 7 bits, sample 0 in bits 6:0
-``adc_valid``       in   1      clk     beat valid, high on at most 15 of 16 cycles
+``adc_valid``       in   1      clk     beat valid, low in at least one of every 16
+                                          consecutive cycles
 ``adc_phase``       out  8      clk     sampling phase code to the ADC
 ``fec_data``        out  240    clk     16 pairs of five 3-bit LLRs
 ``fec_valid``       out  1      clk     ``fec_data`` valid; there is no backpressure
@@ -44,12 +45,15 @@ ADC and host streams
 A beat is taken when ``adc_valid`` is high at a rising edge of ``clk``, the
 compute domain is out of reset and its coefficient set is loaded. Other beats
 are dropped and take no part in numbering, decoding or timing recovery.
+``adc_valid`` must be low in at least one of every 16 consecutive cycles; a
+longer run of valid cycles corrupts the output.
 
 ``fec_valid`` is high for one cycle for each output word, and the words come
 in stream order, 15 for each segment. Between words ``fec_data`` holds its
-last value. The first 15 words after a compute reset are segment 0. A
-segment's words start once the segment is decoded, so ``fec_valid`` follows
-the input by several hundred cycles. At 15 accepted beats in 16 cycles the
+last value. A compute reset may change it while ``fec_valid`` is low. The
+first 15 words after a compute reset are segment 0. A segment's words start
+once the segment is decoded, and its last word is on ``fec_data`` 172 ``clk``
+cycles after the edge that captured the segment's last beat. At 15 accepted beats in 16 cycles the
 output is 15 words in 16 cycles on average, 30 symbols per cycle.
 
 ``adc_phase`` changes only at rising edges of ``clk``, at the sixth edge after
@@ -93,8 +97,8 @@ above. If the internal reset has not ended by then, the transfer gets ERROR
 and has no effect. Through the synchronizer, a transfer taken at or after the
 first edge at which ``hresetn`` is high completes as above, one taken at the
 last edge at which it is low may end either way, and one taken earlier gets
-ERROR. If ``hresetn`` falls again while a transfer waits for the release, the
-fall cuts the transfer as above. From the end of the fifth cycle of internal
+ERROR, unless ``hresetn`` falls again before the wait ends, when the fall
+cuts the transfer as above. From the end of the fifth cycle of internal
 reset, ``ahb_readyout`` is high and ``ahb_resp`` low unless a transfer is in
 its data phase (waiting, or in either cycle of its ERROR). The specification
 gives the exact conditions under AHB during a fabric reset. Reads have no side
@@ -120,7 +124,9 @@ offset     name          access  reset         fields
 0x044      ``DFE``       RW      0             6:0 DFE tap ``d``, signed
 0x080+4k   ``CORR[k]``   RO      0             19:0 correlation of FFE tap k, sign-extended, k = 0 .. N_TAPS-1
 0x0A4      ``CORR_DFE``  RO      0             19:0 correlation of the DFE tap, sign-extended
-0x0A8      ``LOOP``      RO      0             7:0 ``adc_phase``, 27:8 integrator ``I``
+0x0A8      ``LOOP``      RO      0             7:0 phase code ``PH[15:8]`` (``adc_phase``),
+                                               27:8 integrator ``I``, both after the same
+                                               accepted beat
 =========  ============  ======  ============  ==================================================
 
 ``COMMIT`` and ``SNAPSHOT`` read as zero. A write with bit 0 clear does
@@ -139,9 +145,16 @@ bit  name             meaning
 5    ``SET_LOADED``   the compute domain reports its set loaded
 ===  ===============  ==========================================================
 
-``SNAP_VALID`` and ``SNAP_ABORT`` clear when a new snapshot is requested. The
-shadows (``CTRL``, ``FFE``, ``DFE``) read back what was written; the
-committed set is not readable.
+After ``hresetn``, ``SNAP_BUSY``, ``SNAP_VALID`` and ``SNAP_ABORT`` are 0, and
+``COMMIT_BUSY``, ``CMP_RESET`` and ``SET_LOADED`` show the compute domain.
+``CMP_RESET`` follows the compute domain's internal reset two ``hclk`` edges
+late, and a fabric reset does not clear it. ``SNAP_VALID`` and ``SNAP_ABORT``
+clear when a new snapshot is requested. A ``STATUS`` read right after a
+``COMMIT`` or ``SNAPSHOT`` write already shows ``COMMIT_BUSY`` or
+``SNAP_BUSY``, with ``SNAP_VALID`` and ``SNAP_ABORT`` clear. While
+``SNAP_BUSY`` is high, ``CORR``, ``CORR_DFE`` and ``LOOP`` hold the previous
+snapshot or already the new one. The shadows (``CTRL``, ``FFE``, ``DFE``)
+read back what was written; the committed set is not readable.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -230,6 +230,13 @@ is one transfer in flight and one pending flag:
 * ``STATUS.COMMIT_BUSY`` is high while a transfer is active or pending, or
   while the compute domain reports its set not loaded.
 
+The compute domain applies the set within 2 ``hclk`` cycles of the edge that
+ends the ``COMMIT`` write, so the timing-recovery loop has it from the first
+beat accepted after that. ``COMMIT_BUSY`` clears within 10 ``hclk`` cycles
+of that edge, and a pending transfer completes within 10 cycles of the end
+of the active one. After a compute reset the set is loaded within 5 ``hclk``
+cycles of the release of the compute domain's internal reset.
+
 A commit, or a snapshot request, written while the fabric sees the compute
 domain in reset gets an ERROR response and changes nothing.
 
@@ -246,7 +253,8 @@ Snapshots
 A write of ``SNAPSHOT`` asks the compute domain for the correlation sums and
 the loop state. The compute domain snapshots all tiles, adds them, and returns
 the result with the phase code and the integrator. The fabric copies it into
-the ``CORR`` and ``LOOP`` registers and sets ``STATUS.SNAP_VALID``. A snapshot
+the ``CORR`` and ``LOOP`` registers and sets ``STATUS.SNAP_VALID``, within 22
+``hclk`` cycles of the edge that ends the ``SNAPSHOT`` write. A snapshot
 request while one is in flight is ignored.
 
 The answer to a request is always a snapshot cut after that request. A fabric
@@ -282,16 +290,17 @@ falls and releases at the second rising edge after it rises. Both clocks must
 run during a reset. The minimum lengths are:
 
 * ``rst_n``: 16 ns (4 ``hclk`` periods), so that the fabric's synchronizer
-  sees it. That is 17 ``clk`` periods at 941 ps and 19 at 888 ps in the
-  1.125 GHz grade, where 17 periods would be only 15.1 ns.
+  sees it. That is 18 ``clk`` periods at 941 ps (16.938 ns) and 19 at 888 ps
+  in the 1.125 GHz grade.
 * ``hresetn``: 4 ``hclk`` periods (16 ns).
 
 A compute reset alone:
 
 * drops ``fec_valid`` from the third ``clk`` edge after ``rst_n`` falls, and
   ignores ``adc_valid`` until the set is reloaded after release;
-* empties the feeder, the tiles and the read-back. Segments in flight are
-  lost, and numbering restarts at segment 0 with a zero warm-up word;
+* empties the feeder, the tiles, their correlation accumulators included,
+  and the read-back. Segments in flight are lost, and numbering restarts at
+  segment 0 with a zero warm-up word;
 * clears the timing-recovery state;
 * keeps the fabric running. A transfer to the compute domain in flight is
   dropped by the fabric, which then reloads the committed set. A snapshot in
@@ -366,7 +375,8 @@ outcome depends on where the transfer is taken:
   synchronizer.
 * A transfer taken while the internal reset is active, with the first flop
   holding the reset at that edge and two or more edges before it samples
-  ``hresetn`` high, gets ERROR and has no effect.
+  ``hresetn`` high, gets ERROR and has no effect, unless ``hresetn`` falls
+  again before the wait ends (below).
 
 For example, take a read of ``ID`` and ``hresetn`` rising between edges 10
 and 11. The slave sees the release at edge 13, or at edge 14 when the first
@@ -560,7 +570,7 @@ ADC in and out, outside           612 ps                     578 ps
 ``fec_data`` outside              425 ps                     400 ps
 reset and crossing bound          941 ps                     888 ps
 scan ports, outside in func       94.1 ps                    88.8 ps
-``rst_n`` minimum                 16 ns, 17 periods          16 ns, 19 periods
+``rst_n`` minimum                 16 ns, 18 periods          16 ns, 19 periods
 tile input budgets                20 ps, -11 ps              20 ps, -11 ps
 ================================  =========================  ===================================
 
