@@ -205,7 +205,9 @@ CI
 ``.ci/run`` on a clean clone of commit b109e8f with an empty HOME and
 ``THREADS=4``, beside the sign-off runs: 23 passed, 0 failed, 1,127 s. It
 holds one step fewer than in 1.8, since the ECO levels' lock step left with
-the ECO. CIFINAL
+the ECO. On commit f223b57 (records and documents on top of the release
+commit), alone on the machine with ``THREADS=6``: 23 passed, 0 failed,
+973 s.
 
 Documents
 ---------
