@@ -63,11 +63,12 @@ signed off again (runs G9, G10, G12 and G16), and every delivery changes.
   G1). Internal paths are now compared exactly on their own, and the check
   still fails on a stand-alone file with 2 ps more hold uncertainty on
   ``clk`` (internal hold 3.06 against 5.06 ps).
-* No release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
-  of the release commit) was made. Each level's whole sign-off ran on a clean
-  clone of the commit that built it, and clean clones of commit 0968790 (the
-  release commit's files but for ``runs/signoff.csv``) rebuilt all four
-  deliveries to their manifests byte for byte (G17 to G20).
+* ``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone for the
+  compact derivative alone (R31, commit a36e8f9: PASS, exit 0). For the
+  other designs each level's whole sign-off ran on a clean clone of the
+  commit that built it, and clean clones of commit 0968790 (the release
+  commit's files but for ``runs/signoff.csv``) rebuilt all four deliveries
+  to their manifests byte for byte (G17 to G20).
 
 Every level's whole sign-off passed, the tiles with ``--release`` and the
 tops with ``--record``, which renewed their rows of ``runs/signoff.csv``

@@ -187,9 +187,15 @@ A chip that took their earlier release balances its clocks again.
 Not run
 -------
 
-No release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
-the release commit) was made for 1.9: the tops' first whole runs renewed the
-record, and a release run of all four designs takes some five hours here.
+One release run was made for 1.9. R31 is ``make signoff GRADE=compact
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 THREADS=6`` on a clean clone of
+commit a36e8f9 (the release commit's layouts and record, with later
+documents): the delivery equalled ``views_compact/MANIFEST``, both levels
+ended in SIGNOFF PASS (28 and 30 checks, ``record`` among them), every step
+passed and the verdict was PASS, exit 0, in 2,133 s
+(``runs/excerpts/R31-signoff-compact.txt``). No release run was made for the
+other three designs: the tops' first whole runs had to renew the record, and
+each release run takes 35 to 45 minutes here.
 G17 to G20 rebuilt the layouts and deliveries of all four designs on clean
 clones of commit 0968790 (the release commit's files but for the record,
 which no build reads), with ``THREADS=6`` and two side by side, and every

@@ -166,6 +166,7 @@ G17  both       0968790  clean rebuild     --     --   --     0         --      
 G18  both 1125  0968790  clean rebuild     --     --   --     0         --      537.8 x 268.9       ``G-release-1.9.rst``
 G19  compact    0968790  clean rebuild     --     --   --     0         --      499.0 x 249.5       ``G-release-1.9.rst``
 G20  both lp    0968790  clean rebuild     --     --   --     0         --      537.8 x 268.9       ``G-release-1.9.rst``
+R31  compact    a36e8f9  clean release     +8.3   0    +7.3   0         0       499.0 x 249.5       ``G-release-1.9.rst``
 ===  =========  =======  ================  =====  ===  =====  ========  ======  ==================  ==========================
 
 P2's WNS column gives the top's worst slack at placement; the tile's was
@@ -303,5 +304,6 @@ on commit 894b8bc to compare its register tree. G14 and G15 were trials of
 that tree on a copy of G11's build (clusters of 32 sinks, and cells up to
 80 um apart), and G16 takes the second on a clean clone of the commit that
 keeps it. G17 to G20 rebuilt every design's layouts and delivery on clean
-clones of commit 0968790, without sign-off. The layout figures of G1 and G2
-are sign-off's ``slack`` alone.
+clones of commit 0968790, without sign-off, and R31 is ``make signoff
+GRADE=compact SIGNOFF_FLAGS=--release`` on a clean clone of commit a36e8f9.
+The layout figures of G1 and G2 are sign-off's ``slack`` alone.
