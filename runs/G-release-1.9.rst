@@ -7,7 +7,7 @@ and ``ahb_readyout`` went low for a cycle while ``hresetn`` was low. Both are
 in the top, so every top was laid out again from the same tiles. This record
 gives the runs that decided each part, in the order they ran. Runs G1 to G12
 ran on clean clones of the commit they name, with empty HOME folders and
-``THREADS=6``; their sign-off ran with ``-j 14``, one whole run at a time.
+``THREADS=6``; their sign-off ran with ``-j 10`` to ``-j 14``, one whole run at a time.
 
 The RTL and the bench
 ---------------------
@@ -114,7 +114,7 @@ Whole sign-off (G9, G10, G12, G16)
 ----------------------------------
 
 Each level's whole sign-off ran on its run's clone, one at a time, with
-``-j 14``. The tiles ran with ``--release`` and passed 28 checks each, with
+``-j 14`` (G9's tile with ``-j 10``). The tiles ran with ``--release`` and passed 28 checks each, with
 the figures of their releases. The tops ran with ``--record``: a release run
 compares its figures with ``runs/signoff.csv`` and cannot renew it, and G9's
 first top run, without ``--record``, failed ``record`` alone (wire length
