@@ -57,3 +57,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's own chains stitched after global placement"
+
+# Snapshot latency bench
+[[extra_bench]]
+top = "rxdsp_snapshot_tb"
+files = [
+  "rtl/rxdsp_pkg.sv",
+  "rtl/clock_gate.sv",
+  "rtl/sram_64x256.sv",
+  "rtl/reset_sync.sv",
+  "rtl/sync_bit.sv",
+  "rtl/tile_control.sv",
+  "rtl/tile_corr.sv",
+  "rtl/tile_demap.sv",
+  "rtl/tile_demap_pair.sv",
+  "rtl/tile_dfe_loop.sv",
+  "rtl/tile_dfe_spec.sv",
+  "rtl/tile_ffe.sv",
+  "rtl/tile_ffe_csa.sv",
+  "rtl/tile_input.sv",
+  "rtl/tile_output.sv",
+  "rtl/tile_slice.sv",
+  "rtl/tile_spec_pair.sv",
+  "rtl/rxdsp_tile.sv",
+  "rtl/top_adc_capture.sv",
+  "rtl/top_coef_link.sv",
+  "rtl/top_corr_sum.sv",
+  "rtl/top_feeder.sv",
+  "rtl/top_readback.sv",
+  "rtl/top_regs.sv",
+  "rtl/top_snap_link.sv",
+  "rtl/top_timing_recovery.sv",
+  "rtl/rxdsp.sv",
+  "tests/rxdsp_snapshot_tb.sv",
+]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
