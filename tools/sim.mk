@@ -22,7 +22,7 @@ sim_verdict = awk '/BENCH FAIL/ {failed = 1} !/^- / && !/^FIGURE / && NF {last =
 SIM_START_RUNS ?= resets:6 crossings:7 scan:8
 SIM_STARTS ?= random:1 random:2 random:3 1
 
-.PHONY: bench bench-tile bench-verilator bench-starts xcheck scan-shift scan-shift-tile scan-shift-top scan-shift-cut sim-clean
+.PHONY: bench bench-tile bench-verilator bench-starts bench-snapshot bench-snapshot-cases xcheck scan-shift scan-shift-tile scan-shift-top scan-shift-cut sim-clean
 
 $(SIM_DIR):
 	mkdir -p $@
@@ -129,6 +129,39 @@ scan-shift-cut:
 	  if $(call scan_shift,$(SCAN_DIR)/cut_$$pin,rxdsp_tile,$(SCAN_DIR)/cut_$$pin/final.v,,scan_shift_tile_tb); then \
 	    echo "FAIL scan shift: a chain cut at $$pin passed"; exit 1; \
 	  else echo "PASS scan shift: the chain cut at $$pin was caught"; fi; \
+	done
+
+# Snapshot bench, on the RTL and on each fault under tests/cases that it must catch
+SNAPSHOT_BENCH := tests/rxdsp_snapshot_tb.sv
+SNAPSHOT_SEEDS ?= 1 2 3
+SNAPSHOT_CASES := $(patsubst tests/cases/%.patch,%,$(wildcard tests/cases/snapshot_*.patch))
+
+# $(1) file list, $(2) log prefix, $(3) seed
+snapshot_run = timeout $(SIM_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) \
+	$(SNAPSHOT_BENCH) --top rxdsp_snapshot_tb +seed=$(3) +period_ns=$(SIM_PERIOD) > $(2).$(3).log 2>&1 \
+	&& $(call sim_verdict,$(2).$(3).log)
+
+bench-snapshot: $(SIM_DIR)/sim.f
+	@status=0; for seed in $(SNAPSHOT_SEEDS); do \
+	  log=$(SIM_DIR)/poppy.snapshot.$$seed.log; \
+	  if $(call snapshot_run,$(SIM_DIR)/sim.f,$(SIM_DIR)/poppy.snapshot,$$seed); then \
+	    echo "PASS snapshot seed $$seed: $$(grep -m1 '^worst' $$log)"; \
+	  else echo "FAIL snapshot seed $$seed: $$(grep -m1 'BENCH FAIL' $$log || tail -n 1 $$log)"; status=1; fi; \
+	done; exit $$status
+
+bench-snapshot-cases: bench-snapshot
+	@test -n "$(SNAPSHOT_CASES)" || { echo "bench-snapshot-cases: no fault under tests/cases"; exit 1; }
+	@for case in $(SNAPSHOT_CASES); do \
+	  dir=$(SIM_DIR)/cases/$$case; rm -rf $$dir; mkdir -p $$dir; cp -r rtl models $$dir/; \
+	  patch -s -d $$dir -p1 < tests/cases/$$case.patch || { echo "bench-snapshot-cases: $$case does not apply"; exit 1; }; \
+	  sed "s#^#$$dir/#" $(SIM_DIR)/sim.f > $$dir/sim.f; \
+	  for seed in $(SNAPSHOT_SEEDS); do \
+	    if $(call snapshot_run,$$dir/sim.f,$$dir/poppy,$$seed); then \
+	      echo "bench-snapshot-cases: $$case passed seed $$seed"; exit 1; fi; \
+	    grep -q 'BENCH FAIL' $$dir/poppy.$$seed.log \
+	      || { echo "bench-snapshot-cases: $$case seed $$seed ended without a BENCH FAIL, see $$dir/poppy.$$seed.log"; exit 1; }; \
+	    echo "bench-snapshot-cases: $$case fails seed $$seed: $$(grep -m1 'BENCH FAIL' $$dir/poppy.$$seed.log)"; \
+	  done; \
 	done
 
 sim-clean:
