@@ -875,3 +875,52 @@ edge for a fall in each kind of data phase.
        notes give each move. The low-power top aims at release 1.5's
        arrivals but misses by up to 8.8 ps (G16), which stays listed.
      - Integration notes, section Release 1.9; listed under Open weaknesses.
+
+Review of the snapshot latency test (after release 1.9)
+-------------------------------------------------------
+
+A one-line fault of ``top_corr_sum`` passed every run of the bench: the
+collection counted the cycles between its captures instead of the captures
+(line 53, ``if (capture)`` inverted). It was worked through cycle by cycle
+and run on the collection alone. The snapshot's values do not change, since
+the tiles hold what they took at ``corr_snap`` and every later walk reads
+them again, but ``done`` comes 384 ``clk`` cycles late, after the walk
+counter has wrapped three times. ``SNAP_VALID`` then rises about 90
+``hclk`` cycles after the 22 that the specification allows (section
+Snapshots), and the bench's snapshot waits allow 400 polls of ``STATUS``.
+The RTL does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - No bench holds a snapshot to its 22-cycle bound, so a collection that
+       ends late, with the right values, passes.
+     - serious
+     - The snapshot bench (``tests/rxdsp_snapshot_tb.sv``) reads ``STATUS``
+       back to back after each of 32 requests per run, at many phases of
+       ``clk`` against ``hclk``, with the input idle and with beats, and a
+       second request in flight in 8 of them. Every snapshot must be done by
+       the read taken at the 24th edge after the write, one edge for the
+       read itself. On the RTL every snapshot is done 19 edges after its
+       request at 941 ps and 18 at 888 ps.
+     - ``make bench-snapshot-cases`` in CI: the bench passes on the RTL and
+       fails on the fault (``tests/cases/snapshot_count_inverted.patch``) at
+       the first snapshot of each seed. Sign-off's coverage and mutants
+       count the bench as an extra bench of every top, but a release run
+       counts the main bench alone.
+   * - K2
+     - The commit bounds (``COMMIT_BUSY`` clear within 10 ``hclk`` cycles,
+       a pending transfer within 10 more, the set reloaded within 5 after a
+       compute reset) are held by no run either: the bench's waits for
+       ``COMMIT_BUSY`` and for the reload also allow 400 polls.
+     - minor
+     - None. A fault that only delays a set transfer within those polls
+       can pass.
+     - Listed under Open weaknesses in the release notes.

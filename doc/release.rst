@@ -10,6 +10,30 @@ set beside the clone, so its ``lock`` check is not applicable there, and the
 levels' recorded whole runs passed it. The weaknesses that are still open are
 listed once, at the end (section Open weaknesses).
 
+After release 1.9
+-----------------
+
+A snapshot latency bench (``tests/rxdsp_snapshot_tb.sv``) follows release
+1.9. It changes no RTL and no delivered file, so 1.9 stays the release.
+
+A fault of the snapshot collection that counts the cycles between its
+captures (``top_corr_sum``, the capture condition inverted) passed every run
+of the main bench. The snapshot's values stay right, but ``SNAP_VALID``
+rises about 90 ``hclk`` cycles past the 22 that the specification allows
+(section Snapshots), and the main bench's waits allow 400 polls of
+``STATUS`` (design review, row K1). The new bench holds every snapshot to
+that bound through the top's ports, 32 per run at many phases of ``clk``
+against ``hclk``, and fails on the fault at the first snapshot of each seed
+(``make bench-snapshot-cases``, in CI). On the RTL each snapshot is done 19
+``hclk`` edges after its request at 941 ps and 18 at 888 ps.
+
+Every top's sign-off counts the bench as an extra bench in coverage and
+mutants, and a release run does not. Runs N1 to N4 (``--only
+lock,design,bench,coverage,mutants`` for each top) passed with 100% of
+lines, 99.7% of branches and 30 of 30 and 20 of 20 mutants caught, the same
+as with the main bench alone, since the drawn mutants do not include this
+fault. The layouts were not run again, since no input of theirs changed.
+
 Release 1.9
 -----------
 
@@ -649,6 +673,12 @@ open. A weakness that a release closed is given in that release's section.
   request, which a fabric reset holds low for four ``hclk`` cycles at least.
   The bench's ``snapshot_reset`` run tests it eight times; no proof covers
   it.
+* The main bench holds no snapshot or commit to its bound in ``hclk``
+  cycles, since its waits allow 400 polls of ``STATUS``. The snapshot bench
+  holds each snapshot to its 22 cycles, but a release run does not count it,
+  and no run holds ``COMMIT_BUSY``, a pending transfer or the reload after a
+  compute reset to theirs (10, 10 and 5 cycles), so a fault that only delays
+  a set transfer can pass (design review, row K2).
 * No mutant survives in the whole sign-off runs. In a release run, where the
   tile's own bench does not count, one tile mutant survives
   (``u_control.seg_start`` stuck at 1 in the logic of ``u_input.rd_half``),

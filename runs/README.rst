@@ -167,6 +167,10 @@ G18  both 1125  0968790  clean rebuild     --     --   --     0         --      
 G19  compact    0968790  clean rebuild     --     --   --     0         --      499.0 x 249.5       ``G-release-1.9.rst``
 G20  both lp    0968790  clean rebuild     --     --   --     0         --      537.8 x 268.9       ``G-release-1.9.rst``
 R31  compact    a36e8f9  clean release     +8.3   0    +7.3   0         0       499.0 x 249.5       ``G-release-1.9.rst``
+N1   top        fdce150  function checks   --     --   --     --        --      --                  ``N-snapshot-bench.rst``
+N2   top 1125   fdce150  function checks   --     --   --     --        --      --                  ``N-snapshot-bench.rst``
+N3   compact    fdce150  function checks   --     --   --     --        --      --                  ``N-snapshot-bench.rst``
+N4   top lp     fdce150  function checks   --     --   --     --        --      --                  ``N-snapshot-bench.rst``
 ===  =========  =======  ================  =====  ===  =====  ========  ======  ==================  ==========================
 
 P2's WNS column gives the top's worst slack at placement; the tile's was
@@ -307,3 +311,7 @@ keeps it. G17 to G20 rebuilt every design's layouts and delivery on clean
 clones of commit 0968790, without sign-off, and R31 is ``make signoff
 GRADE=compact SIGNOFF_FLAGS=--release`` on a clean clone of commit a36e8f9.
 The layout figures of G1 and G2 are sign-off's ``slack`` alone.
+
+N1 to N4 follow release 1.9: sign-off's ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` at each top with the snapshot latency bench as
+an extra bench, on the working tree with the files of commit fdce150.
