@@ -80,6 +80,14 @@ The figures equal those of the main bench alone, which the sign-off also
 prints. The drawn mutants hold no change of line 53, so the sign-off's draw
 does not show the fault either way; ``make bench-snapshot-cases`` does.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 3dd6510 with an empty HOME and
+``THREADS=8``, alone on the machine: 24 passed, 0 failed, 777 s. The new
+step ``snapshot_bench`` took 3 s, and ``top_sources`` (with the extra bench
+in coverage and mutants) 242 s.
+
 What was not run
 ----------------
 
